@@ -1,0 +1,703 @@
+.. ==========================================================================
+.. spec.rst  PMAP persistence map specification
+.. ==========================================================================
+
+===========================================
+PMAP Persistence Map: Block Specification
+===========================================
+
+1. Design
+=========
+
+PMAP keeps the scan-to-scan persistence of radar detections for the plot
+extractor of a terminal air-surveillance radar. The map covers 256 range bins
+of 0.5 nmi by 256 azimuth cells of 1.4 degrees, and each polar cell has a
+16-bit record. Detections arrive from the CFAR stage on four 64-bit lanes and
+update their records. A sweep that trails the antenna decays the records,
+declares the cells that persist, and passes them to a plot former, which joins
+declared cells into plots and sends them on a 128-bit AXI4-Stream. An
+AHB-Lite slave on the fabric clock holds thresholds and decay settings.
+
+The block is built in ASAP7 at 1.2 GHz as one top level (``pmap``) and eight
+copies of one hardened slice (``pmap_slice``). Slice k holds range bins
+32k to 32k+31 for all 256 azimuth cells in 16 banks of ``fakeregfile_128x64``.
+
+The following table lists the levels.
+
+=========== ============== ==================================================
+Level       Module         Contents
+=========== ============== ==================================================
+Top         ``pmap``       Ingress, spine link pipeline, root clock gates,
+                           collect, plot former, plot output, registers, CDC
+Slice       ``pmap_slice`` Link FIFOs, issue, update lanes, bank crossbar,
+                           16 SRAM banks, sweep
+=========== ============== ==================================================
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks. They are asynchronous to each other. In shift mode
+both clock ports carry the 100 MHz shift clock and keep their names.
+
+============== =================== ============== =========================
+Clock          Functional period   Shift period   Domain
+============== =================== ============== =========================
+``core_clk``   0.833 ns (1.2 GHz)  10 ns          Ingress, spine, slices,
+                                                  collect, plot former
+``fabric_clk`` 2.5 ns (400 MHz)    10 ns          AHB-Lite slave, registers
+============== =================== ============== =========================
+
+The core clock is eight times the 150 MS/s range-sample rate.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``pmap_reset_sync`` (two stages). Registers behind the
+synchronizer use a synchronous reset, because ASAP7 has no scan flip-flop
+with an asynchronous reset. Datapath registers have no reset.
+
+The following table gives each reset's effect and minimum length.
+
+================ ============ ===================================================
+Reset            Min. length  Effect
+================ ============ ===================================================
+``core_rst_n``   16 core      Clears the core domain: ingress, link pipeline,
+                 cycles       credit counters, collect, plot former, plot FIFO,
+                              every slice's FIFOs, lanes and sweep state. The
+                              root clock gates are forced open while it is
+                              asserted. After release each slice clears its
+                              map (section 7.7). The register values are kept
+                              and transferred again to the core.
+``fabric_rst_n`` 8 fabric     Returns every register to its reset value and
+                 cycles       clears the fabric side of both transfers. The
+                              core keeps running with its last configuration
+                              until the reset values arrive by transfer.
+================ ============ ===================================================
+
+The core minimum is derived as follows. The synchronizer needs 2 edges to
+pass an assertion to its second stage, but its output is asserted at once
+(asynchronous assertion), so the root gates open at the next low phase. The
+slice registers its reset input in its port register (1 edge) and then
+applies it (1 edge). Each of the three pipeline levels between a register
+and its reset must see at least one edge, which gives 4 edges, and the
+minimum of 16 cycles doubles that twice for clock-gate latency and tree
+insertion. The fabric minimum covers the 2-stage synchronizer, one edge for
+the registers and one for each stage of the transfer handshake, doubled.
+
+The following rules hold during and after a reset.
+
+* ``det_ready`` and ``plot_tvalid`` are low from the moment ``core_rst_n``
+  is asserted. Each is gated by the asynchronously asserted output of the
+  core reset synchronizer.
+* ``det_ready`` stays low after release until every slice has finished its
+  map clear (128 cycles plus the pipeline, at most 160 core cycles).
+* The AHB-Lite port follows the bus reset rules of AHB-Lite, with
+  ``fabric_rst_n`` as HRESETn. ``ahb_hreadyout`` is high and ``ahb_hresp``
+  OKAY while ``fabric_rst_n`` is low. The address-phase registers take
+  ``fabric_rst_n`` directly as a synchronous reset, so a transfer in the
+  first cycle after release is captured. If the internal synchronized reset
+  is still asserted when a captured transfer reaches its data phase,
+  ``ahb_hreadyout`` is held low until it ends. No transfer is lost or
+  acknowledged while the register file is in reset.
+* The whole register set is transferred to the core again when either reset
+  ends (section 10.3).
+
+2.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` opens every
+clock gate through its test enable, and ``scan_mode`` selects the reset
+ports in place of the synchronizer outputs. Each mode has its own SDC at
+each level.
+
+3. Top-Level Ports
+==================
+
+The ports are grouped by interface. Each prefix is fixed.
+
+===================== ===== ====== ========== ==================================
+Port                  Dir   Width  Clock      Function
+===================== ===== ====== ========== ==================================
+``core_clk``          in    1      --         Core clock
+``fabric_clk``        in    1      --         Fabric clock
+``core_rst_n``        in    1      async      Core reset, active low
+``fabric_rst_n``      in    1      async      Fabric reset (HRESETn), active low
+``det_valid``         in    4      core       Lane valid, lane i
+``det_ready``         out   4      core       Lane ready (all four bits equal)
+``det_data``          in    256    core       Lane i at bits 64i+63 to 64i
+``plot_tvalid``       out   1      core       AXI4-Stream TVALID
+``plot_tready``       in    1      core       AXI4-Stream TREADY
+``plot_tdata``        out   128    core       One plot per beat (section 9.4)
+``plot_tlast``        out   1      core       Always 1
+``ahb_hsel``          in    1      fabric     AHB-Lite HSEL
+``ahb_haddr``         in    12     fabric     HADDR[11:0]
+``ahb_htrans``        in    2      fabric     HTRANS
+``ahb_hwrite``        in    1      fabric     HWRITE
+``ahb_hsize``         in    3      fabric     HSIZE
+``ahb_hwdata``        in    32     fabric     HWDATA
+``ahb_hready``        in    1      fabric     HREADY (bus)
+``ahb_hreadyout``     out   1      fabric     HREADYOUT
+``ahb_hrdata``        out   32     fabric     HRDATA
+``ahb_hresp``         out   1      fabric     HRESP
+``irq``               out   1      fabric     Interrupt, active high, level
+``scan_en``           in    1      either     Scan shift enable
+``scan_mode``         in    1      either     Test mode (reset bypass)
+``scan_in``           in    10     either     Scan chain inputs
+``scan_out``          out   10     either     Scan chain outputs
+===================== ===== ====== ========== ==================================
+
+A detection lane transfers a word in a cycle in which both ``det_valid[i]``
+and ``det_ready[i]`` are high. ``det_ready`` is registered and does not
+depend on ``det_valid`` or ``det_data`` in the same cycle. The plot stream
+follows AXI4-Stream: ``plot_tdata`` and ``plot_tlast`` hold while
+``plot_tvalid`` is high and ``plot_tready`` low.
+
+4. Report Word
+==============
+
+Every lane word is a report of one of two kinds, selected by bit 63. All
+reserved bits must be zero. A slice drops a report with a reserved bit set,
+and returns its credit.
+
+The detection word (bit 63 = 0) has the following fields.
+
+========== ======= ========================================================
+Bits       Field   Meaning
+========== ======= ========================================================
+63         kind    0
+62:55      range   Range bin, 0 to 255; bits 62:60 select the slice
+54:47      azimuth Azimuth cell, 0 to 255
+46:43      beam    Elevation beam, 0 to 15
+42:38      doppler Doppler filter, 0 to 31
+37:22      amp     Amplitude, unsigned
+21:0       --      Reserved, zero
+========== ======= ========================================================
+
+The marker word (bit 63 = 1) has the following fields.
+
+========== ======= ========================================================
+Bits       Field   Meaning
+========== ======= ========================================================
+63         kind    1
+62:55      azimuth New antenna azimuth cell a
+54         blank   1 while the antenna is in a blanked sector
+53:0       --      Reserved, zero
+========== ======= ========================================================
+
+A marker is valid only on lane 0. The ingress drops a marker that arrives
+on lane 1, 2 or 3. A cycle that transfers a marker on lane 0 may transfer
+detections on lanes 1 to 3; these are ordered after the marker.
+
+4.1 Qualification and Weight
+----------------------------
+
+A detection is qualified when ``DOPPLER_MASK[doppler]`` and
+``BEAM_MASK[beam]`` are 1, ``amp`` is at least ``THR1`` and the reserved
+bits are zero. An unqualified detection is dropped in the slice. The weight
+of a qualified detection is
+
+  weight = 1 + (amp >= THR2) + (amp >= THR3),
+
+so it lies from 1 to 3. The comparisons are unsigned.
+
+5. Record and Map Organization
+==============================
+
+5.1 Record
+----------
+
+A record is 16 bits.
+
+========== ========== ===================================================
+Bits       Field      Meaning
+========== ========== ===================================================
+15:10      score      Hit score, 0 to 63
+9:2        window     Hit window; bit 2 (window bit 0) is the current scan
+1          declared   Declared at the last sweep
+0          cluster    Declared at the last two sweeps
+========== ========== ===================================================
+
+Window bit k is the hit of the scan k scans ago. A hit sets window bit 0.
+
+5.2 Banks
+---------
+
+A 64-bit word holds the records of four adjacent range cells: record j at
+bits 16j+15 to 16j. Within slice k, cell (r, a) with local range
+r = range - 32k lies in
+
+* word ``w = r[4:2]`` of its column, record ``j = r[1:0]``,
+* bank ``b = {a[0], w}`` (0 to 15),
+* address ``a[7:1]`` (0 to 127).
+
+The eight words of one azimuth column therefore lie in eight different
+banks. Each bank is one ``fakeregfile_128x64`` behind ``pmap_bank_ram``: one
+read port and one write port with a bit write mask, both on the core clock.
+A read and a write of one address in one cycle return the old word. The
+design never depends on this, because forwarding covers every write in
+flight.
+
+6. Ingress and Spine
+====================
+
+6.1 Ingress
+-----------
+
+The ingress takes the four lanes as one beat. ``det_ready`` is one
+registered signal driven to all four bits: it is high when the two-entry
+skid buffer of the port register stage has space, the core is out of reset,
+the map clear is done, and no clear is pending. A beat (the words of one
+cycle, with their valids) moves through the ingress in order.
+
+The decode stage steers each detection to slice ``range[7:5]`` on its own
+lane and checks the credit counter of that slice and lane. A marker on lane
+0 is broadcast to all slices on lane 0 and needs a credit in all 32
+counters. A beat that holds a marker is split: the marker goes alone, and
+the detections of lanes 1 to 3 follow in the next cycle. A beat moves only
+when every report in it has its credits; otherwise the whole beat waits.
+
+The credit counters, one for each slice and lane, start at the FIFO depth
+of 16 and count down on each report sent and up on each ``credit_return``.
+A broadcast marker takes one credit from each of the 32.
+
+6.2 Link Pipeline
+-----------------
+
+Two repeater stages carry the 256-bit report bus and each slice's four
+valids east along the spine. The second stage drives the slice pins. The
+same pipeline carries the credit returns and sweep results back, two stages
+each way. Each stage's data registers load only with a valid, so that they
+hold still at idle.
+
+7. Slice
+========
+
+7.1 Slice Ports
+---------------
+
+Every slice port is registered inside the slice. The following table lists
+the ports.
+
+====================== ===== ====== ===================================================
+Port                   Dir   Width  Function
+====================== ===== ====== ===================================================
+``core_clk``           in    1      Gated core clock from the root gate
+``core_rst_n``         in    1      Synchronous core reset from the top, active low
+``link_valid``         in    4      Report valid for each lane
+``link_data``          in    256    Report bus, lane i at bits 64i+63 to 64i
+``link_clear``         in    1      One-cycle pulse: start a map clear
+``credit_return``      out   4      One-cycle pulse per FIFO entry freed, per lane
+``sweep_valid``        out   1      Sweep result beat valid
+``sweep_data``         out   40     Sweep result beat (section 8.4)
+``sweep_credit``       in    1      One-cycle pulse: one column of space freed at the top
+``cfg_thr1``           in    16     Amplitude threshold 1
+``cfg_thr2``           in    16     Amplitude threshold 2
+``cfg_thr3``           in    16     Amplitude threshold 3
+``cfg_doppler_mask``   in    32     Doppler mask
+``cfg_beam_mask``      in    16     Beam mask
+``cfg_guard``          in    7      Sweep guard G, 2 to 127
+``cfg_m``              in    4      m of m-of-n, 1 to 8
+``cfg_n``              in    4      n of m-of-n, 1 to 8
+``cfg_score_thr``      in    6      Score threshold
+``cfg_decay``          in    6      Score decay per sweep
+``busy``               out   1      Slice has work (section 11)
+``scan_en``            in    1      Scan shift enable
+``scan_mode``          in    1      Test mode
+``scan_in``            in    4      Scan chain inputs
+``scan_out``           out   4      Scan chain outputs
+====================== ===== ====== ===================================================
+
+The ``cfg_`` inputs are static: the top changes them only through the
+configuration transfer, and a slice samples them into its own registers.
+
+7.2 Link and FIFOs
+------------------
+
+The link port register captures ``link_valid``, ``link_data`` and
+``link_clear``. In the next cycle each valid lane's report is decoded,
+qualified and written into that lane's input FIFO, 16 entries deep. A
+marker with ``link_valid[0]`` is written into all four FIFOs as a barrier
+entry. A report that is dropped (unqualified, or reserved bits set) is not
+written, and its credit is returned at once. Each FIFO entry freed returns
+one credit on ``credit_return[lane]``.
+
+7.3 Issue
+---------
+
+Each cycle the issue stage looks at the heads of the four FIFOs and at the
+sweep's next maintenance operation, and issues up to ``UPDATE_LANES``
+operations on distinct banks. An operation works on one word.
+
+* Detection heads whose cell lies in one word are merged into one
+  operation. Its per-record weight is the sum of the merged weights (at most
+  12) and its per-record mask marks each record that was hit.
+* Two operations on different words of one bank never issue in one cycle.
+* An operation on a word that was issued in the previous cycle goes to the
+  same lane. Any other operation takes any free lane.
+* A detection whose column is at or behind the sweep end (section 8.2) is
+  late: it is dropped at the head and its credit returned.
+* A maintenance operation (sweep or clear) is issued only if its word was not
+  issued in the previous cycle, and no operation on its word is issued in the
+  next cycle.
+* A maintenance operation that has waited 8 cycles takes priority over
+  detections for its bank and a lane.
+* Among heads that compete for a bank or for lanes, a round-robin pointer
+  that advances each cycle chooses.
+
+Detections to one cell from different lanes may be issued in any order. The
+result is the same, because the score add saturates and the window bit is
+set.
+
+7.4 Update Lane
+---------------
+
+Each lane is a pipeline of five stages. I is the cycle in which the
+operation stands in the issue register.
+
+===== ================================================================
+Stage Action
+===== ================================================================
+I     Issue register: bank, address, kind, per-record weight and mask
+R     Read address through the crossbar, captured by the bank
+D     Read data through the crossbar, corrected by forwarding, into
+      the lane's read-data register
+U     Update loop: the new word into the result register
+W     Result register drives write data and mask through the crossbar,
+      captured by the bank; the word then moves to the write register
+===== ================================================================
+
+Forwarding, for an operation X on word A issued at cycle I, against an
+earlier operation Y on A issued at I - k:
+
+===== ===========================================================================
+k     Source of Y's result
+===== ===========================================================================
+1     Same lane. U selects the lane's own result register in place of the
+      read-data register. This is the update loop.
+2     Any lane. D takes Y's word from that lane's result register.
+3     Any lane. D takes Y's word from that lane's write register, because
+      Y's write and X's read fall on one edge.
+4+    The bank.
+===== ===========================================================================
+
+The update loop holds the forwarding select, the saturating score add and
+the window set, and nothing else. A detection operation computes, for each
+record j whose mask bit is set,
+
+  score = min(63, score + weight_j), window bit 0 = 1,
+
+and leaves the other records unchanged. It writes only the hit records.
+
+7.5 Sweep Operation
+-------------------
+
+A sweep operation on a word computes, for each of its four records,
+
+* ``s = max(0, score - DECAY)``,
+* ``hits`` = number of ones among window bits 0 to N-1,
+* ``declared = (hits >= M) and (s >= SCORE_THR)``,
+* ``cluster = declared and old declared``,
+* ``window = window << 1`` (window bit 0 becomes 0),
+
+and writes ``{s, window, declared, cluster}`` for all four records. The
+declared flags and the four values of ``s`` go to the sweep unit. A clear
+operation writes zero to all four records.
+
+7.6 Crossbar and Bank Clock
+---------------------------
+
+``pmap_bank_xbar`` selects, for each bank, the lane whose R stage names it
+(read address and enable) and the lane whose W stage names it (write data,
+mask and enable), and for each lane the read data of the bank its D stage
+names.
+
+The bank clock pins are planned 60 ps ahead of the lane registers. Lane to
+bank (address and write) paths are budgeted at 0.833 - 0.060 - 0.025 =
+0.748 ns, and bank to lane (read data) at 0.833 + 0.060 - 0.025 = 0.868 ns
+less the macro's clock-to-output. Synthesis and placement apply this
+latency from the first run.
+
+7.7 Map Clear
+-------------
+
+A map clear writes zero to every word of all 16 banks in parallel, one
+address per cycle, in 128 cycles, through the banks' write ports. It starts
+after a core reset and on ``link_clear``. On ``link_clear`` the slice first
+waits until its FIFOs are empty and its lanes drained. A clear also empties
+the blank map and the sweep state (section 8). ``busy`` is high throughout.
+
+8. Sweep
+========
+
+8.1 Markers
+-----------
+
+A marker acts when it stands at the head of all four FIFOs, so every
+detection accepted before it has been issued first. The slice then:
+
+1. ignores the marker, apart from popping it, if its azimuth a equals the
+   azimuth of the last marker acted on;
+2. if the stored blank bit of column a is 1 and the marker's blank flag is
+   0, issues a clear operation on each of the 8 words of column a, before
+   any detection behind the marker;
+3. stores the blank flag at ``blank[a]``;
+4. sets the sweep end (section 8.2);
+5. pops the marker from all four FIFOs.
+
+8.2 Sweep Range
+---------------
+
+The slice keeps the sweep end E (the last column scheduled) and the sweep
+pointer P (the last column swept). Both are invalid after a reset or clear.
+With guard G (2 to 127) and marker azimuth a:
+
+* If E is invalid, E and P are set to (a - G) mod 256 and nothing is swept.
+* Otherwise, with d = (a - G - E) mod 256, E is set to (a - G) mod 256 if
+  d lies in 1 to 127, and is unchanged otherwise.
+
+The sweep then sweeps each column from P + 1 to E, once and in order, and
+advances P. A change of G therefore never skips or repeats a column. A
+detection to column c is late when E is valid and (E - c) mod 256 lies in
+0 to 127.
+
+8.3 Column Sweep
+----------------
+
+A column sweep starts only with a sweep credit; the slice holds 2 credits
+after reset and gets one back on each ``sweep_credit``. A column whose blank
+bit is 1 is not read: an empty-column token is sent in its place. Otherwise
+the 8 words of the column are swept (section 7.5) and their results are
+sent in word order 0 to 7.
+
+8.4 Sweep Result Beat
+---------------------
+
+``sweep_data`` has the following fields.
+
+========== ========= =====================================================
+Bits       Field     Meaning
+========== ========= =====================================================
+39         token     1: empty-column token (other fields but azimuth zero)
+38:31      azimuth   Column
+30:28      word      Word within the column, 0 to 7
+27:24      declared  Declared flag of records 3 to 0
+23:0       score     Swept score s of records 3 to 0, 6 bits each,
+                     record j at bits 6j+5 to 6j
+========== ========= =====================================================
+
+9. Collect and Plot Former
+==========================
+
+9.1 Collect
+-----------
+
+``pmap_collect`` keeps a FIFO of 2 columns (16 beats) for each slice. For
+each column it takes slice 0 to 7 in turn, and each slice's 8 beats in word
+order, so cells reach the plot former in range order 0 to 255. If the slice
+0 beat is a token, every slice's beat is a token and one token is passed
+on. A column's space is returned to its slice by ``sweep_credit`` once it
+has been read.
+
+9.2 Plot Former Algorithm
+-------------------------
+
+The plot former takes one cell a cycle in range order. It keeps a table of
+16 plot slots, a label for each range cell of the previous column
+(``prev``) and of the current column (``cur``), and a run state. A label is
+a slot number, NONE or LOST. A slot is free, open or retiring. Labels are
+resolved through a redirect table: each slot points to itself or to the slot
+it was merged into, and every redirect is kept to one level.
+
+For each declared cell at range r of column a (azimuth unwrapped from the
+plot's first column):
+
+1. If the cell starts a run (cell r - 1 of this column is not declared,
+   or r = 0): take the lowest free slot as the run's new plot. If none is
+   free, the run is LOST: the overflow count is incremented and the
+   interrupt status set.
+2. Let p be the resolved ``prev[r]``. If p is an open slot and differs from
+   the run's plot q: if q is new (it has met no earlier plot), q is merged
+   into p and p becomes the run's plot; otherwise p is merged into q. If
+   the run is LOST and p is open, p is marked truncated. If ``prev[r]`` is
+   LOST and the run has a plot, that plot is marked truncated.
+3. Unless the run is LOST, the cell is added to the run's plot: count + 1,
+   score sum + s, score-range sum + s * range, score-azimuth sum +
+   s * azimuth, and its range and azimuth extents widened. ``cur[r]`` is set
+   to the run's slot, or LOST.
+
+Merging slot x into slot y adds x's sums and count to y, takes the union of
+the extents and flags, redirects x and every slot pointing to x to y, and
+marks x retiring. A retiring slot becomes free at the end of the next
+column.
+
+At the end of each column:
+
+1. every open plot that got no cell in this column is closed;
+2. every open plot whose azimuth extent (last minus first column plus 1)
+   has reached ``EXTENT_LIMIT`` is closed with the extent flag;
+3. closed slots become free; ``prev`` takes ``cur``, and ``cur`` is cleared
+   to NONE.
+
+An empty-column token closes every open plot and clears ``prev`` to NONE.
+Closed plots are queued in the plot FIFO (16 beats). Plots leave in the
+order of the column at which they closed; among plots closed at one column
+the order is free. The plot former stalls when the FIFO is full.
+
+9.3 Azimuth Unwrapping
+----------------------
+
+A plot's azimuth is unwrapped from its first column f: a cell in column a
+has azimuth f + ((a - f) mod 256), from 0 to 381. A plot covers at most
+``EXTENT_LIMIT`` columns, and ``EXTENT_LIMIT`` is at most 127.
+
+9.4 Plot Beat
+-------------
+
+The widths follow from the largest plot, 127 columns by 256 ranges with
+every score at 63: 32,512 cells (15 bits), a score sum of 2,048,256 (21
+bits), a score-range sum of 63 x 127 x 32,640 = 261,152,640 (28 bits) and
+a score-azimuth sum of 63 x 256 x (255 + ... + 381) = 651,345,408 (30
+bits). ``plot_tdata`` has the following fields.
+
+=========== ============== ======================================================
+Bits        Field          Meaning
+=========== ============== ======================================================
+127         truncated      Plot lost cells to table overflow
+126         extent         Closed at the azimuth-extent limit
+125:118     az_first       First column (mod 256)
+117:110     az_last        Last column (mod 256)
+109:102     range_first    Lowest range bin
+101:94      range_last     Highest range bin
+93:79       count          Number of cells
+78:58       score_sum      Sum of s
+57:30       range_sum      Sum of s x range
+29:0        az_sum         Sum of s x unwrapped azimuth
+=========== ============== ======================================================
+
+10. Registers
+=============
+
+10.1 Access
+-----------
+
+The registers are 32 bits wide at word addresses in ``ahb_haddr[11:0]``.
+Only word transfers (HSIZE = 2) to aligned addresses are accepted. A
+transfer to an unmapped address, of another size, or a write to a
+read-only register gets the two-cycle ERROR response and changes nothing.
+Transfers with HTRANS IDLE or BUSY get a zero-wait OKAY. A write takes
+effect at the end of its data phase, and a read in the next address phase
+returns the new value.
+
+10.2 Register Map
+-----------------
+
+The following table gives the register map.
+
+======= ================= ====== =========================================================
+Offset  Name              Access Fields (reset value)
+======= ================= ====== =========================================================
+0x000   ID                RO     [31:0] 0x504D4150
+0x004   COMMAND           WO     [0] CLEAR: writing 1 starts a map clear; reads 0
+0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
+0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0)
+0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0)
+0x014   OVERFLOW_COUNT    RO     [15:0] plots dropped, saturating at 0xFFFF (0)
+0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
+0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
+0x028   DOPPLER_MASK      RW     [31:0] (0xFFFFFFFF)
+0x02C   BEAM_MASK         RW     [15:0] (0xFFFF)
+0x030   SWEEP_CFG         RW     [6:0] GUARD (2), [11:8] M (3), [15:12] N (4),
+                                 [21:16] SCORE_THR (8), [29:24] DECAY (1)
+0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32)
+======= ================= ====== =========================================================
+
+Unlisted bits read 0 and ignore writes. A value written outside its range
+is stored clamped: GUARD below 2 as 2, M and N of 0 as 1 and above 8 as 8,
+EXTENT_LIMIT of 0 as 1. The core uses exactly the values that read back.
+``irq`` is ``IRQ_STATUS & IRQ_ENABLE``, OR-reduced, from a register.
+
+10.3 Transfer Between Clocks
+----------------------------
+
+The configuration (thresholds, masks, sweep and plot settings, and a clear
+request toggle) crosses to the core as a four-phase handshake with held
+data, repeated continuously, so the core takes any change within two
+handshakes (at most 20 fabric plus 10 core cycles) and takes the whole set
+again after either reset. Status (CLEAR_BUSY, the overflow count) crosses
+back the same way. STATUS.CFG_PENDING is 1 from a write until the core has
+taken it. IRQ_STATUS.PLOT_OVERFLOW is set when the transferred overflow
+count changes.
+
+A register write and a column in progress meet as follows: the slices take
+G at each marker, and the other sweep settings at each sweep operation, so a
+write that arrives during a column can affect part of it.
+
+11. Clock Gating and Idle
+=========================
+
+``pmap_clock_ctrl`` holds eight root clock gates, one ahead of each slice's
+tree. The gate of slice k is open while any of these holds:
+
+* the decode stage sends slice k a report or marker (at least two cycles
+  ahead of the slice's port register),
+* slice k's ``busy`` is high,
+* a sweep credit is being returned to slice k,
+* the core reset is asserted,
+* a clear has been requested and slice k has not yet reported it done.
+
+A slice's ``busy`` is high while a FIFO holds an entry, an operation is in
+flight, a credit return or sweep beat is pending, the sweep has columns to
+do, or a clear runs. The enable registers sit beside the gates. Idle means
+no detections and no markers; then only the core clock root, the enable
+logic and the fabric domain toggle. The idle standard-cell power limit is
+15% of the full-load power.
+
+12. Scan
+========
+
+Full scan covers both domains, with no chain crossing a domain. Each slice
+has 4 chains on its own scan ports. The top's ``scan_in[k]`` for k = 0 to 7
+feeds slice k's chains in series (chain 0 to 3) to ``scan_out[k]``. Chain 8
+holds the top's core registers and chain 9 the fabric registers. No chain
+ends on a synchronizer's first stage.
+
+13. Latency and Throughput
+==========================
+
+A detection accepted at the west edge is written to its record 11 cycles
+later when nothing contends.
+
+===== ======================================================= =====
+Edge  Register                                                Level
+===== ======================================================= =====
+1     Detection port register                                 Top
+2     Decode, credit check and steering                       Top
+3, 4  Spine repeater stages, the second driving the slice pins Top
+5     Link port register                                      Slice
+6     Qualification, FIFO write                               Slice
+7     Issue register                                          Slice
+8     Read address captured by the bank                       Slice
+9     Read data into the lane                                 Slice
+10    Update loop, result register                            Slice
+11    Write data captured by the bank                         Slice
+12    Reserve                                                 --
+===== ======================================================= =====
+
+The block sustains four detections a cycle when the four lanes carry
+detections to four different slices. A burst into one slice is sustained at
+one detection per update lane per cycle, both when the detections of a cycle
+lie in one word and when they lie in different banks. Sixteen detections to
+one cell back to back on one lane are taken at one a cycle. The credit round
+trip is 11 cycles (edges 2 to 12), so a FIFO of 16 entries never limits
+these rates.
+
+14. Sizing Parameter
+====================
+
+``UPDATE_LANES`` in ``pmap_pkg`` sets the number of update lanes in each
+slice, from 2 to 4. It is set from the first synthesis to the value whose
+total cell count comes nearest 310,000 cells.

@@ -1,0 +1,98 @@
+// ==========================================================================
+// pmap_pkg.sv  PMAP sizes, field positions and shared types
+// ==========================================================================
+
+package pmap_pkg;
+
+  // Sizing
+  localparam int UPDATE_LANES   = 4;
+  localparam int DET_LANES      = 4;
+  localparam int SLICES         = 8;
+  localparam int BANKS          = 16;
+  localparam int BANK_WORDS     = 128;
+  localparam int FIFO_DEPTH     = 16;
+  localparam int SWEEP_CREDITS  = 2;
+  localparam int PLOT_SLOTS     = 16;
+  localparam int PLOT_FIFO_DEPTH = 16;
+  localparam int SLICE_CHAINS   = 4;
+  localparam int TOP_CHAINS     = 10;
+
+  // Widths
+  localparam int REPORT_W       = 64;
+  localparam int LINK_W         = DET_LANES * REPORT_W;
+  localparam int WORD_W         = 64;
+  localparam int RECORD_W       = 16;
+  localparam int SWEEP_W        = 40;
+  localparam int PLOT_W         = 128;
+
+  // Report word fields
+  localparam int KIND_BIT       = 63;
+  localparam int DET_RANGE_LSB  = 55;
+  localparam int DET_AZ_LSB     = 47;
+  localparam int DET_BEAM_LSB   = 43;
+  localparam int DET_DOP_LSB    = 38;
+  localparam int DET_AMP_LSB    = 22;
+  localparam int DET_RSVD_MSB   = 21;
+  localparam int MRK_AZ_LSB     = 55;
+  localparam int MRK_BLANK_BIT  = 54;
+  localparam int MRK_RSVD_MSB   = 53;
+
+  // Record fields
+  localparam int REC_SCORE_LSB  = 10;
+  localparam int REC_WIN_LSB    = 2;
+  localparam int REC_DECL_BIT   = 1;
+  localparam int REC_CLUS_BIT   = 0;
+
+  // Sweep result beat fields
+  localparam int SWP_TOKEN_BIT  = 39;
+  localparam int SWP_AZ_LSB     = 31;
+  localparam int SWP_WORD_LSB   = 28;
+  localparam int SWP_DECL_LSB   = 24;
+  localparam int SWP_SCORE_LSB  = 0;
+
+  // Plot beat fields
+  localparam int PLT_TRUNC_BIT  = 127;
+  localparam int PLT_EXTENT_BIT = 126;
+  localparam int PLT_AZF_LSB    = 118;
+  localparam int PLT_AZL_LSB    = 110;
+  localparam int PLT_RGF_LSB    = 102;
+  localparam int PLT_RGL_LSB    = 94;
+  localparam int PLT_COUNT_LSB  = 79;
+  localparam int PLT_SSUM_LSB   = 58;
+  localparam int PLT_RSUM_LSB   = 30;
+  localparam int PLT_ASUM_LSB   = 0;
+  localparam int PLT_COUNT_W    = 15;
+  localparam int PLT_SSUM_W     = 21;
+  localparam int PLT_RSUM_W     = 28;
+  localparam int PLT_ASUM_W     = 30;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_COMMAND        = 12'h004;
+  localparam logic [11:0] REG_STATUS         = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS     = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE     = 12'h010;
+  localparam logic [11:0] REG_OVERFLOW_COUNT = 12'h014;
+  localparam logic [11:0] REG_AMP_THR01      = 12'h020;
+  localparam logic [11:0] REG_AMP_THR2       = 12'h024;
+  localparam logic [11:0] REG_DOPPLER_MASK   = 12'h028;
+  localparam logic [11:0] REG_BEAM_MASK      = 12'h02C;
+  localparam logic [11:0] REG_SWEEP_CFG      = 12'h030;
+  localparam logic [11:0] REG_PLOT_CFG       = 12'h034;
+  localparam logic [31:0] ID_VALUE           = 32'h504D_4150;
+
+  // Static configuration, as the slices take it
+  typedef struct packed {
+    logic [15:0] thr1;
+    logic [15:0] thr2;
+    logic [15:0] thr3;
+    logic [31:0] doppler_mask;
+    logic [15:0] beam_mask;
+    logic [6:0]  guard;
+    logic [3:0]  m;
+    logic [3:0]  n;
+    logic [5:0]  score_thr;
+    logic [5:0]  decay;
+  } slice_cfg_t;
+
+endpackage
