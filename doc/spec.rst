@@ -701,3 +701,82 @@ these rates.
 ``UPDATE_LANES`` in ``pmap_pkg`` sets the number of update lanes in each
 slice, from 2 to 4. It is set from the first synthesis to the value whose
 total cell count comes nearest 310,000 cells.
+
+15. Floorplan
+=============
+
+15.1 Outline
+------------
+
+The outline is a rectangle of about 1.6 by 1. The slices sit in two rows of
+four on either side of a horizontal spine that carries the top logic.
+Column c, counted from the west, holds slice 2c in the north row and slice
+2c+1 in the south row. Every slice has its pins on its own north edge.
+South-row slices are placed unturned and north-row slices are mirrored about
+the x axis, so every slice's pins face the spine. Channels between slices in
+a row are at most 12 um wide.
+
+The first estimate is derived as follows. A slice holds 16 macros of 8.36 by
+33.6 um (4,494 um2) and about 35,000 cells of about 0.15 um2 (5,300 um2). At
+60% utilization a slice core is about 16,300 um2, for example 118 by 138
+um. Four slices and three 12 um channels give a width of about 510 um, and
+1.6 to 1 gives a height of about 320 um and a spine of about 42 um. The
+figures of the first synthesis replace these (section 15.4).
+
+15.2 Pins
+---------
+
+The following table gives the pin edges.
+
+====== ===========================================================
+Edge   Pins
+====== ===========================================================
+West   Detection lanes (``det_``)
+East   Plot stream (``plot_``)
+North  AHB-Lite (``ahb_``) and ``irq``, above a channel between slices
+South  ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
+       ``scan_``
+====== ===========================================================
+
+West and east pins stand within the band that the spine holds in both
+revisions. North pins move with the north edge in the strip revision and
+keep their order.
+
+15.3 Slice
+----------
+
+Inside a slice the link and issue logic lies along the north edge. The
+banks stand in two rows of eight in mirrored pairs whose pin edges face a
+shared vertical channel, and the lanes and crossbar lie in the band between
+the rows and in those channels. Macros are never turned by 90 degrees,
+because their pins are on M4. No macro arrangement may need more than 92% of
+the base slice height, because the strip revision takes about 7% of the
+slice height.
+
+15.4 Sizes From Synthesis
+-------------------------
+
+This section is completed from the first synthesis and floorplan.
+
+16. Clock Structure
+===================
+
+The core clock enters at the south edge, runs up the middle channel to the
+centre of the spine and then as an H-tree in the spine to the eight root
+clock gates of ``pmap_clock_ctrl``. Each root gate and its enable register
+sit beside the clock pin of its slice. Top registers that face a slice are
+clocked at the latency of the slice's port registers, which the slice's
+timing view gives, and flat timing across both levels is the judge. Inside
+the slice the bank clock pins arrive about 60 ps ahead of the lane
+registers (section 7.6).
+
+17. Power Grid
+==============
+
+Slices route and take their supply on M1 to M6, with supply pins on M6. The
+top uses M1 to M7 for signals and supply and crosses the slices only on M7.
+M8 and above belong to the chip. The block's supply pins are its M7 straps,
+and the chip's grid reaches them through M8 straps at a 25 um pitch, so each
+crossing of an M7 strap with that pitch is a power source. The static
+IR-drop limit of 3% per rail is shared as 2% to the top and 1% to the slice,
+with 1.2 mW per SRAM macro.
