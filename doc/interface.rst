@@ -1,0 +1,471 @@
+.. ==========================================================================
+.. interface.rst  PMAP behaviour at the ports and registers
+.. ==========================================================================
+
+=================================
+PMAP Persistence Map: Interface
+=================================
+
+1. Design
+=========
+
+PMAP keeps a persistence map of 256 range bins by 256 azimuth cells for
+the plot extractor of a terminal air-surveillance radar. Detections enter
+on four 64-bit valid/ready lanes, each updating the 16-bit record of its
+polar cell. Azimuth-change markers on lane 0 start a sweep that trails the
+antenna by a programmable guard, decays the records and declares the cells
+that persist. Declared cells are joined into plots, and each plot leaves as
+one 128-bit beat on an AXI4-Stream port. An AHB-Lite slave on the fabric
+clock holds the thresholds and sweep settings, the status and the
+interrupt.
+
+This document gives everything that can be seen at the ports and
+registers. The internal structure is given in the Block Specification.
+
+2. Ports
+========
+
+The following table lists the ports of ``pmap``. Each interface has a
+fixed prefix.
+
+===================== ===== ====== ========== ======================================
+Port                  Dir   Width  Clock      Function
+===================== ===== ====== ========== ======================================
+``core_clk``          in    1                 Core clock
+``fabric_clk``        in    1                 Fabric clock
+``core_rst_n``        in    1      async      Core reset, active low
+``fabric_rst_n``      in    1      async      Fabric reset (HRESETn), active low
+``det_valid``         in    4      core       Valid of lane i at bit i
+``det_ready``         out   4      core       Ready, the four bits always equal
+``det_data``          in    256    core       Lane i at bits 64i+63 to 64i
+``plot_tvalid``       out   1      core       TVALID
+``plot_tready``       in    1      core       TREADY
+``plot_tdata``        out   128    core       One plot (section 6.2)
+``plot_tlast``        out   1      core       TLAST, always 1
+``ahb_hsel``          in    1      fabric     HSEL
+``ahb_haddr``         in    12     fabric     HADDR[11:0]
+``ahb_htrans``        in    2      fabric     HTRANS
+``ahb_hwrite``        in    1      fabric     HWRITE
+``ahb_hsize``         in    3      fabric     HSIZE
+``ahb_hwdata``        in    32     fabric     HWDATA
+``ahb_hready``        in    1      fabric     HREADY of the bus
+``ahb_hreadyout``     out   1      fabric     HREADYOUT
+``ahb_hrdata``        out   32     fabric     HRDATA
+``ahb_hresp``         out   1      fabric     HRESP
+``irq``               out   1      fabric     Interrupt, active high, level
+``scan_en``           in    1      either     Scan shift enable
+``scan_mode``         in    1      either     Test mode
+``scan_in``           in    10     either     Scan chain inputs
+``scan_out``          out   10     either     Scan chain outputs
+===================== ===== ====== ========== ======================================
+
+3. Clocks, Modes and Resets
+===========================
+
+3.1 Clocks and Modes
+--------------------
+
+The two clocks are asynchronous to each other. The following table gives
+their periods in each mode.
+
+============== =================== =============== ===============================
+Clock          Functional period   Shift period    Timed ports
+============== =================== =============== ===============================
+``core_clk``   0.833 ns (1.2 GHz)  10 ns (100 MHz) ``det_``, ``plot_``
+``fabric_clk`` 2.5 ns (400 MHz)    10 ns (100 MHz) ``ahb_``, ``irq``
+============== =================== =============== ===============================
+
+In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In
+shift mode both are 1, both clock ports carry the shift clock, every clock
+gate is open and every register takes its reset from the reset port of its
+domain in place of the reset synchronizer.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset, which may be asserted at any
+time and is released synchronously inside the block. The following table
+gives the minimum length of each reset and what it does on its own.
+
+================ ============== ===================================================
+Reset            Minimum length Effect of this reset alone
+================ ============== ===================================================
+``core_rst_n``   16 core cycles Empties the ingress, the link to the slices, the
+                                sweep, the plot former and the plot FIFO, so every
+                                detection, marker and plot held inside is lost.
+                                The map is then cleared. Registers keep their
+                                values and are transferred to the core again.
+``fabric_rst_n`` 8 fabric       Returns every register to its reset value. The
+                 cycles         core keeps running on its last configuration until
+                                the reset values arrive by transfer (section 7.4).
+================ ============== ===================================================
+
+A core reset has the following effects at the ports.
+
+* ``det_ready`` and ``plot_tvalid`` fall as soon as ``core_rst_n`` is
+  asserted, without waiting for a clock edge, so no detection is accepted
+  and no plot beat completes while the reset is asserted.
+* After release ``det_ready`` stays low until the map clear is done, at
+  most 160 core cycles.
+* The first marker after the reset only sets the sweep position
+  (section 5.2).
+* ``STATUS.CLEAR_BUSY`` is 1 while the map clear runs.
+
+A fabric reset has the following effects at the ports.
+
+* While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
+  is OKAY, and ``irq`` is low.
+* A transfer whose address phase falls in the first cycle after release is
+  captured. If the register file is still in its internal reset when that
+  transfer reaches its data phase, ``ahb_hreadyout`` is held low until the
+  internal reset ends. The transfer then completes normally, so a write in
+  the first cycle after release takes effect.
+* No transfer is acknowledged and then lost.
+
+When both resets are asserted together, each domain behaves as above. The
+order in which the two are released is free. After the later release the
+core takes the reset values of the registers within the transfer time of
+section 7.4, and the map clear of the core reset runs with them.
+
+4. Detection Lanes
+==================
+
+4.1 Handshake
+-------------
+
+Lane i transfers a report in a cycle in which ``det_valid[i]`` and
+``det_ready[i]`` are both high. ``det_ready`` is registered, does not depend
+on ``det_valid`` or ``det_data`` in the same cycle, and has the same value
+on all four bits. The words transferred in one cycle form a beat, and beats
+are taken in order. A lane may be idle in any beat.
+
+``det_ready`` is low during a core reset, until the map clear after it is
+done, while a clear requested by ``COMMAND.CLEAR`` is pending or running,
+and when the block cannot take more reports.
+
+4.2 Report Word
+---------------
+
+Bit 63 gives the kind of a report. Reserved bits must be 0. The following
+table gives the detection word (bit 63 = 0).
+
+========== ========= ======================================================
+Bits       Field     Meaning
+========== ========= ======================================================
+63         kind      0
+62:55      range     Range bin, 0 to 255
+54:47      azimuth   Azimuth cell, 0 to 255
+46:43      beam      Elevation beam, 0 to 15
+42:38      doppler   Doppler filter, 0 to 31
+37:22      amp       Amplitude, unsigned
+21:0                 Reserved
+========== ========= ======================================================
+
+The following table gives the marker word (bit 63 = 1).
+
+========== ========= ======================================================
+Bits       Field     Meaning
+========== ========= ======================================================
+63         kind      1
+62:55      azimuth   New antenna azimuth cell a
+54         blank     1 while the antenna is in a blanked sector
+53:0                 Reserved
+========== ========= ======================================================
+
+4.3 Qualification and Weight
+----------------------------
+
+A detection is qualified when ``DOPPLER_MASK`` bit ``doppler`` and
+``BEAM_MASK`` bit ``beam`` are 1, ``amp`` is at least ``THR1`` and its
+reserved bits are 0. Its weight is 1, plus 1 if ``amp`` is at least
+``THR2``, plus 1 if ``amp`` is at least ``THR3``. An unqualified detection
+is dropped without effect.
+
+4.4 Marker Rules
+----------------
+
+A marker is taken only on lane 0. A marker on lane 1, 2 or 3, and a marker
+with a reserved bit set, is dropped without effect. A marker that repeats
+the azimuth of the last marker acted on is ignored, its blank flag
+included. The sender should send one marker for each new azimuth cell, in
+antenna order, because the blank flag is stored only at the azimuth that a
+marker names (section 5.3).
+
+4.5 Ordering
+------------
+
+Detections to one cell have the same effect in any order, including
+detections in one beat and detections to one word in one cycle, because
+the score add saturates and the hit bit is only set. A marker divides the
+stream. Every detection accepted in an earlier beat, and none accepted in
+a later one, is applied before the marker acts. Detections on lanes 1 to 3
+in the beat of a marker on lane 0 count as later than the marker.
+
+4.6 Throughput and Latency
+--------------------------
+
+With no contention a detection is written to its record 11 core cycles
+after the edge that accepts it. The following table gives the sustained
+rates that the top-level testbench measures over at least 4000 cycles.
+
+=========================================== ================================ ===========
+Traffic                                     Figure                           Bound
+=========================================== ================================ ===========
+Every lane a detection each cycle, the four ``spread_detections_per_kcycle`` At least
+lanes to four different slices                                               3960
+All four lanes to one slice, the            ``burst_detections_per_lane_     At least
+detections of each cycle in one word or     kcycle`` (per update lane)       990
+in distinct banks
+=========================================== ================================ ===========
+
+Sixteen detections to one cell back to back on one lane are taken at one
+a cycle, and the record ends at the saturated sum.
+
+5. Map
+======
+
+5.1 Record and Update
+---------------------
+
+Each cell holds a 6-bit score, an 8-bit hit window, a declared flag and a
+cluster flag, all 0 after a clear. Window bit k is the hit of the scan k
+scans ago. A qualified detection with weight w sets
+
+  score = min(63, score + w), window bit 0 = 1.
+
+5.2 Sweep Position
+------------------
+
+The block keeps a sweep end E and a sweep pointer P, which are invalid
+after a reset and after a clear. G is ``SWEEP_CFG.GUARD`` as it stands
+when the marker acts, and a is the marker's azimuth.
+
+* If E is invalid, E and P become (a - G) mod 256 and nothing is swept.
+* Otherwise, if d = (a - G - E) mod 256 lies in 1 to 127, E becomes
+  (a - G) mod 256. For any other d, E is unchanged.
+
+Every column from P + 1 to E is then swept once, in order, and P follows.
+A change of G therefore never skips or repeats a column, and a marker that
+moves backwards sweeps nothing. A detection to column c is late, and is
+dropped without effect, when E is valid and (E - c) mod 256 lies in 0 to
+127.
+
+5.3 Blanking
+------------
+
+The blank flag of each marker acted on is stored at the marker's own
+azimuth. When a marker with blank 0 finds the stored flag of its column at
+1, that column is cleared before any detection that follows the marker is
+applied, so the detections of the first scan after blanking are kept. A
+column whose stored flag is 1 when it is swept is not read or changed, and
+it closes every open plot (section 6.3).
+
+5.4 Column Sweep
+----------------
+
+Sweeping a column changes each of its 256 records as follows, with DECAY,
+M, N and SCORE_THR from ``SWEEP_CFG``.
+
+* s = max(0, score - DECAY).
+* hits = the number of ones among window bits 0 to N - 1, before the
+  shift.
+* declared = (hits >= M) and (s >= SCORE_THR).
+* cluster = declared and the old declared flag.
+* The window shifts by one scan, and window bit 0 becomes 0.
+
+The declared cells of the column and their values of s go to the plot
+former in range order 0 to 255.
+
+6. Plot Stream
+==============
+
+6.1 Handshake
+-------------
+
+The plot stream follows AXI4-Stream. A beat completes in a cycle in which
+``plot_tvalid`` and ``plot_tready`` are both high. ``plot_tdata`` and
+``plot_tlast`` hold while ``plot_tvalid`` is high and ``plot_tready`` is
+low. Every beat is one whole plot, and ``plot_tlast`` is always 1. A plot
+that waits for ``plot_tready`` is never dropped. When ``plot_tready`` stays
+low, the plot FIFO of 16 beats fills and the plot former stalls.
+
+6.2 Plot Beat
+-------------
+
+The following table gives the fields of ``plot_tdata``. Azimuth is
+unwrapped from the plot's first column f, so a cell in column a counts as
+f + ((a - f) mod 256), from 0 to 381.
+
+=========== ============== ====================================================
+Bits        Field          Meaning
+=========== ============== ====================================================
+127         truncated      The plot lost cells to table overflow
+126         extent         Closed at the azimuth extent limit
+125:118     az_first       First column f
+117:110     az_last        Last column, mod 256
+109:102     range_first    Lowest range bin
+101:94      range_last     Highest range bin
+93:79       count          Number of cells
+78:58       score_sum      Sum of s
+57:30       range_sum      Sum of s times range
+29:0        az_sum         Sum of s times unwrapped azimuth
+=========== ============== ====================================================
+
+The widths follow from the largest plot, 127 columns by 256 ranges with
+every s at 63, and no field can overflow.
+
+6.3 Plot Forming
+----------------
+
+The plot former takes the declared cells of each column in range order and
+has 16 plot slots. A run is a set of declared cells adjacent in range
+within one column. Cells are adjacent across columns when they have the
+same range in consecutive swept columns.
+
+* Each run starts in the lowest free slot. A run that meets open plots of
+  the previous column joins them, and plots that one run connects are
+  merged into one.
+* If no slot is free when a run starts, the run is lost. Its cells are
+  counted in no plot, ``OVERFLOW_COUNT`` is incremented and
+  ``IRQ_STATUS.PLOT_OVERFLOW`` is set. A plot that the lost run touches, in
+  this column or the previous one, is sent with ``truncated`` set.
+* A slot merged into another becomes free at the end of the next column.
+* At the end of a column, every open plot that got no cell in it is closed.
+  A plot whose azimuth extent (last column minus first column plus 1) has
+  reached ``PLOT_CFG.EXTENT_LIMIT`` is closed with ``extent`` set.
+* A blanked column closes every open plot.
+
+Plots leave in the order of the column at which they closed. Among plots
+closed at one column the order is free.
+
+7. Registers
+============
+
+7.1 Access
+----------
+
+The registers are 32 bits wide. Only word transfers (HSIZE = 2) to
+word-aligned addresses are accepted. Transfers with HTRANS IDLE or BUSY
+get a zero-wait OKAY response. A write takes effect at the end of its data
+phase, and a read in the next address phase returns the new value.
+Unlisted bits read 0 and ignore writes.
+
+7.2 Register Map
+----------------
+
+The following table gives the register map with each field's reset value.
+
+======= ================= ====== =========================================================
+Offset  Name              Access Fields (reset value)
+======= ================= ====== =========================================================
+0x000   ID                RO     [31:0] 0x504D4150
+0x004   COMMAND           WO     [0] CLEAR, write 1 to start a map clear, reads 0
+0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
+0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0)
+0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0)
+0x014   OVERFLOW_COUNT    RO     [15:0] plots lost, saturating at 0xFFFF (0)
+0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
+0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
+0x028   DOPPLER_MASK      RW     [31:0] (0xFFFFFFFF)
+0x02C   BEAM_MASK         RW     [15:0] (0xFFFF)
+0x030   SWEEP_CFG         RW     [6:0] GUARD (2), [11:8] M (3), [15:12] N (4),
+                                 [21:16] SCORE_THR (8), [29:24] DECAY (1)
+0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32)
+======= ================= ====== =========================================================
+
+A value written outside its range is stored clamped, and the core uses
+exactly the value that reads back. The following table gives the clamps.
+
+================ ===================== ===========
+Field            Written               Stored
+================ ===================== ===========
+GUARD            0 or 1                2
+M, N             0                     1
+M, N             9 to 15               8
+EXTENT_LIMIT     0                     1
+================ ===================== ===========
+
+7.3 Errors
+----------
+
+A transfer to an unmapped offset, of any size other than a word, to an
+unaligned address, or a write to a read-only register gets the two-cycle
+ERROR response and changes nothing. A write to COMMAND is accepted.
+A read of COMMAND returns 0.
+
+7.4 Transfer to the Core
+------------------------
+
+The configuration crosses to the core continuously, so the core takes any
+written value within 20 fabric cycles plus 10 core cycles.
+``STATUS.CFG_PENDING`` is 1 from a write until the core has taken it.
+``STATUS.CLEAR_BUSY`` and ``OVERFLOW_COUNT`` are copies of core state and
+lag it by the same time. The whole register set is transferred again after
+either reset ends.
+
+7.5 Interrupt
+-------------
+
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, driven from a register.
+``IRQ_STATUS.PLOT_OVERFLOW`` is set when the transferred overflow count
+changes, and is cleared by writing 1 to it. A write of 1 in the same cycle
+as a new overflow leaves it set.
+
+8. Scan
+=======
+
+Full scan covers both domains, with no chain crossing a domain. Chain k
+for k = 0 to 7 runs from ``scan_in[k]`` through the four chains of slice k
+to ``scan_out[k]``. Chain 8 holds the top's core-domain registers and chain
+9 its fabric-domain registers. The scan cells have an inverting output, so
+a chain may invert. The length and polarity of each chain are given with
+the netlist of each revision. In functional mode ``scan_out`` carries no
+function.
+
+9. Requests That Meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on
+one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Detections to one word, or to one cell, in one cycle
+     - They are merged into one update. Each record gets the saturated sum
+       of its weights and its hit bit. The order is free.
+   * - Detections to one cell in consecutive cycles
+     - Each sees the result of the one before, with no stall. The order
+       is free.
+   * - A marker and detections in the same beat
+     - The detections on lanes 1 to 3 are applied after the marker acts.
+   * - Sweep of a column and detections to it
+     - A detection accepted before the marker that schedules the sweep is
+       applied first. A detection accepted after it is late and dropped
+       when its column lies at or behind the sweep end (section 5.2).
+   * - Unblanking and detections of the new scan
+     - The column is cleared before any detection behind the unblanking
+       marker, and those detections are kept.
+   * - ``COMMAND.CLEAR`` and detection traffic
+     - ``det_ready`` falls when the request reaches the core. Every report
+       accepted before that is applied and then cleared, so the map is
+       empty when ``STATUS.CLEAR_BUSY`` falls. No report is accepted until
+       the clear is done.
+   * - A write to ``SWEEP_CFG`` and a column in progress
+     - GUARD is taken when each marker acts. DECAY, M, N and SCORE_THR are
+       taken for each 64-bit word of the column, so a write that reaches
+       the core during a column can apply to part of it.
+   * - A write to the thresholds or masks and detection traffic
+     - Each detection is qualified with the values the core holds when it
+       enters its slice, so reports near the write may see either value.
+   * - A write to ``PLOT_CFG`` and open plots
+     - EXTENT_LIMIT is applied at the end of each column to every open
+       plot.
+   * - A W1C write to ``IRQ_STATUS`` and a new overflow
+     - The new overflow wins and the bit stays set.
+   * - Reset of both domains at once
+     - Each domain resets as in section 3.2, and the release order is
+       free.
