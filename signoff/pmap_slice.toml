@@ -1,0 +1,71 @@
+# ==========================================================================
+# pmap_slice.toml  Sign-off configuration of the slice partition
+# ==========================================================================
+
+include = "signoff/pmap_slice.limits.toml"
+design = "designs/pmap_slice.json"
+
+[files]
+synth = "build/pmap_slice/synth/pmap_slice.v"
+def   = "build/pmap_slice/final/pmap_slice.def"
+gds   = "build/pmap_slice/final/pmap_slice.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pmap_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pmap_slice_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Every slice port is registered on both sides of the slice edge. Of the
+# 808 ps left after setup uncertainty, 400 ps lie outside the slice for the
+# top's register and the wire to the slice edge.
+[[timing.port]]
+name       = ["link_*", "sweep_*", "credit_*", "cfg_*", "busy", "core_rst_n"]
+modes      = ["func"]
+input_ns   = [0.0, 0.400]
+output_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Full load of the top's workload, on the copy that the bench names
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
