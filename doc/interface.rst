@@ -109,12 +109,11 @@ A core reset has the following effects at the ports.
   most 160 core cycles.
 * The first marker after the reset only sets the sweep position
   (section 5.2).
-* ``STATUS.CLEAR_BUSY`` is 1 while the map clear runs.
 
 A fabric reset has the following effects at the ports.
 
 * While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
-  is OKAY, and ``irq`` is low.
+  is OKAY. ``irq`` is low from the first fabric edge of the reset.
 * A transfer whose address phase falls in the first cycle after release is
   captured. If the register file is still in its internal reset when that
   transfer reaches its data phase, ``ahb_hreadyout`` is held low until the
@@ -322,10 +321,11 @@ has 16 plot slots. A run is a set of declared cells adjacent in range
 within one column. Cells are adjacent across columns when they have the
 same range in consecutive swept columns.
 
-* Each run starts in the lowest free slot. A run that meets open plots of
-  the previous column joins them, and plots that one run connects are
-  merged into one.
-* If no slot is free when a run starts, the run is lost. Its cells are
+* A run whose first cell is adjacent to an open plot joins that plot. Any
+  other run starts a new plot in the lowest free slot. When a run meets
+  further open plots of the previous column, the plots that it connects
+  are merged into one.
+* If a run needs a new plot and no slot is free, the run is lost. Its cells are
   counted in no plot, ``OVERFLOW_COUNT`` is incremented and
   ``IRQ_STATUS.PLOT_OVERFLOW`` is set. A plot that the lost run touches, in
   this column or the previous one, is sent with ``truncated`` set.
@@ -399,17 +399,21 @@ A read of COMMAND returns 0.
 The configuration crosses to the core continuously, so the core takes any
 written value within 20 fabric cycles plus 10 core cycles.
 ``STATUS.CFG_PENDING`` is 1 from a write until the core has taken it.
-``STATUS.CLEAR_BUSY`` and ``OVERFLOW_COUNT`` are copies of core state and
-lag it by the same time. The whole register set is transferred again after
+``STATUS.CLEAR_BUSY`` is 1 from a write of ``COMMAND.CLEAR`` until the end of
+the clear has been transferred back, and during the map clear after a core
+reset. ``OVERFLOW_COUNT`` is a copy of the core's count and lags it by up to
+the same time. The whole register set is transferred again after
 either reset ends.
 
 7.5 Interrupt
 -------------
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, driven from a register.
-``IRQ_STATUS.PLOT_OVERFLOW`` is set when the transferred overflow count
-changes, and is cleared by writing 1 to it. A write of 1 in the same cycle
-as a new overflow leaves it set.
+``IRQ_STATUS.PLOT_OVERFLOW`` is set when a transferred overflow count
+differs from the one before and is not zero. The first count after a fabric
+reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
+reset sets nothing. The bit is cleared by writing 1 to it, and a new
+overflow in the same cycle leaves it set.
 
 8. Scan
 =======
@@ -453,7 +457,8 @@ one address or resource.
      - ``det_ready`` falls when the request reaches the core. Every report
        accepted before that is applied and then cleared, so the map is
        empty when ``STATUS.CLEAR_BUSY`` falls. No report is accepted until
-       the clear is done.
+       the clear is done. Open plots and columns not yet formed are
+       discarded, and plots already waiting at the plot port are sent.
    * - A write to ``SWEEP_CFG`` and a column in progress
      - GUARD is taken when each marker acts. DECAY, M, N and SCORE_THR are
        taken for each 64-bit word of the column, so a write that reaches
