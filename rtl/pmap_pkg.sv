@@ -95,4 +95,35 @@ package pmap_pkg;
     logic [5:0]  decay;
   } slice_cfg_t;
 
+  // Configuration and status words between the clock domains
+  typedef struct packed {
+    slice_cfg_t  slice;
+    logic [6:0]  extent_limit;
+    logic        clear;
+  } core_cfg_t;
+
+  typedef struct packed {
+    logic [15:0] overflow_count;
+    logic        clear_busy;
+  } core_status_t;
+
+  localparam slice_cfg_t SLICE_CFG_RESET = '{
+    thr1:         16'h0100,
+    thr2:         16'h0400,
+    thr3:         16'h1000,
+    doppler_mask: 32'hFFFF_FFFF,
+    beam_mask:    16'hFFFF,
+    guard:        7'd2,
+    m:            4'd3,
+    n:            4'd4,
+    score_thr:    6'd8,
+    decay:        6'd1
+  };
+
+  localparam core_cfg_t CORE_CFG_RESET = '{
+    slice:        SLICE_CFG_RESET,
+    extent_limit: 7'd32,
+    clear:        1'b0
+  };
+
 endpackage
