@@ -1,0 +1,29 @@
+// ==========================================================================
+// pmap_reset_sync.sv  Reset synchronizer with scan bypass
+// ==========================================================================
+
+module pmap_reset_sync (
+  input  logic clock,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Reset port in test mode
+  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+
+endmodule
