@@ -111,6 +111,20 @@ module pmap_plot_former
     end
   end
 
+  // Products of the four cells, formed as the beat is taken so that the
+  // multipliers stay off the cell select
+  logic [3:0][13:0] held_range_product;
+  logic [3:0][13:0] held_azimuth_product;
+
+  always_ff @(posedge core_clk) begin
+    if (beat_valid && beat_ready) begin
+      for (int j = 0; j < 4; j++) begin
+        held_range_product[j]   <= beat_score[6*j +: 6] * {beat_word, 2'(j)};
+        held_azimuth_product[j] <= beat_score[6*j +: 6] * beat_azimuth;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (beat_valid && beat_ready) begin
       held_token    <= beat_token;
@@ -434,8 +448,8 @@ module pmap_plot_former
       op_from            <= merge_from;
       op_score           <= cell_score;
       op_range           <= cell_range;
-      op_range_product   <= cell_score * cell_range;
-      op_azimuth_product <= cell_score * column;
+      op_range_product   <= held_range_product[cell_index];
+      op_azimuth_product <= held_azimuth_product[cell_index];
       op_low             <= !column[7];
     end
   end
