@@ -126,4 +126,35 @@ package pmap_pkg;
     clear:        1'b0
   };
 
+  // Slice operations
+  localparam int BANK_W         = $clog2(BANKS);
+  localparam int ADDRESS_W      = $clog2(BANK_WORDS);
+  localparam int WORD_ID_W      = BANK_W + ADDRESS_W;
+  localparam int RECORDS        = WORD_W / RECORD_W;
+  localparam int MAINT_PRIORITY_WAIT = 8;
+
+  typedef enum logic [1:0] {
+    OP_DETECT = 2'd0,
+    OP_SWEEP  = 2'd1,
+    OP_CLEAR  = 2'd2
+  } op_kind_t;
+
+  // Link FIFO entry, decoded when written
+  typedef struct packed {
+    logic                       marker;
+    logic                       blank;
+    logic [7:0]                 azimuth;
+    logic [2:0]                 word;
+    logic [RECORDS-1:0][1:0]    weight;
+  } link_entry_t;
+
+  // Operation in the issue register of a lane
+  typedef struct packed {
+    op_kind_t                   kind;
+    logic [BANK_W-1:0]          bank;
+    logic [ADDRESS_W-1:0]       address;
+    logic [RECORDS-1:0][3:0]    weight;
+    logic                       loop;
+  } lane_op_t;
+
 endpackage
