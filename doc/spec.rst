@@ -515,10 +515,11 @@ it was merged into, and every redirect is kept to one level.
 For each declared cell at range r of column a (azimuth unwrapped from the
 plot's first column):
 
-1. If the cell starts a run (cell r - 1 of this column is not declared,
-   or r = 0): take the lowest free slot as the run's new plot. If none is
-   free, the run is LOST: the overflow count is incremented and the
-   interrupt status set.
+1. If the cell starts a run (r = 0, or cell r - 1 of this column is not
+   declared) and the resolved ``prev[r]`` is an open slot, the run joins
+   that plot. If it starts a run and meets no open plot, it takes the lowest
+   free slot as its new plot. If none is free, the run is LOST: the
+   overflow count is incremented and the interrupt status set.
 2. Let p be the resolved ``prev[r]``. If p is an open slot and differs from
    the run's plot q: if q is new (it has met no earlier plot), q is merged
    into p and p becomes the run's plot; otherwise p is merged into q. If
@@ -532,20 +533,28 @@ plot's first column):
 Merging slot x into slot y adds x's sums and count to y, takes the union of
 the extents and flags, redirects x and every slot pointing to x to y, and
 marks x retiring. A retiring slot becomes free at the end of the next
-column.
+column, and a label that resolves to it counts as NONE.
 
 At the end of each column:
 
-1. every open plot that got no cell in this column is closed;
+1. every open plot that got no cell in this column is closed and its slot
+   becomes free;
 2. every open plot whose azimuth extent (last minus first column plus 1)
-   has reached ``EXTENT_LIMIT`` is closed with the extent flag;
-3. closed slots become free; ``prev`` takes ``cur``, and ``cur`` is cleared
-   to NONE.
+   has reached ``EXTENT_LIMIT`` is closed with the extent flag, and its slot
+   is retiring, so that cells of this column do not join a later plot that
+   reuses it;
+3. ``prev`` takes ``cur``, and ``cur`` is cleared to NONE.
 
 An empty-column token closes every open plot and clears ``prev`` to NONE.
 Closed plots are queued in the plot FIFO (16 beats). Plots leave in the
 order of the column at which they closed; among plots closed at one column
-the order is free. The plot former stalls when the FIFO is full.
+the order is free. The plot former takes one cell a cycle and then scans
+its slots at each column end, about 18 cycles. It stalls when the FIFO is
+full.
+
+A map clear discards the open plots without sending them. Collect drops
+the sweep beats that arrive until every slice has finished its clear, and
+returns no column credits for them. The plot FIFO keeps what it holds.
 
 9.3 Azimuth Unwrapping
 ----------------------
