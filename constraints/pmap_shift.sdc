@@ -1,0 +1,103 @@
+# ==========================================================================
+# pmap_shift.sdc  Top constraints, scan shift mode
+# ==========================================================================
+
+# Times in ps, capacitance in fF, as in the ASAP7 libraries.
+
+# --------------------------------------------------------------------------
+# core_clk and fabric_clk
+# --------------------------------------------------------------------------
+
+# Both clock ports carry the shift clock and keep their names.
+set period 10000
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period $period [get_ports fabric_clk]
+set_clock_uncertainty -setup 25 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Shift: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift: the registers take the reset ports in place of the synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# --------------------------------------------------------------------------
+# Crossings between the clocks
+# --------------------------------------------------------------------------
+
+# No chain crosses a domain, so the only paths between the clocks are the
+# functional handshakes. They keep their functional bound of one core period.
+set crossing_bound 833
+
+# Fabric to core: configuration data, request and clear toggle
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Hold across the crossing is meaningless, because the clocks are taken as unrelated.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Core to fabric: acknowledge, status data and request
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Hold across the crossing is meaningless, because the clocks are taken as unrelated.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# --------------------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------------------
+# Port drivers and loads
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Every port gets a quarter of the shift period on the clock of its interface.
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+set port_budget [expr {0.25 * $period}]
+
+# Detection lanes, plot stream and core chains
+set core_inputs [get_ports {det_valid[*] det_data[*] plot_tready scan_in[0] scan_in[1]
+                            scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                            scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {det_ready[*] plot_tvalid plot_tdata[*] plot_tlast scan_out[0]
+                             scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                             scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_outside -max $port_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $port_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# AHB-Lite, interrupt, fabric reset and fabric chain
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+                              ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[9]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq scan_out[9]}]
+set_input_delay {*}$fabric_outside -max $port_budget $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
+set_output_delay {*}$fabric_outside -max $port_budget $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# Core reset
+# The port has no relation to either clock, and in this mode it drives the
+# synchronous resets directly, so every path from it is bounded instead.
+set reset_bound 833
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports core_rst_n]
