@@ -415,6 +415,10 @@ operation writes zero to all four records.
 mask and enable), and for each lane the read data of the bank its D stage
 names.
 
+The macro's ``ren_in``, ``wen_in`` and ``wmask_in`` are active high (a mask
+bit of 1 writes its data bit), and both ``rclk`` and ``wclk`` take the
+slice's core clock.
+
 The bank clock pins are planned 60 ps ahead of the lane registers. Lane to
 bank (address and write) paths are budgeted at 0.833 - 0.060 - 0.025 =
 0.748 ns, and bank to lane (read data) at 0.833 + 0.060 - 0.025 = 0.868 ns
@@ -426,9 +430,17 @@ latency from the first run.
 
 A map clear writes zero to every word of all 16 banks in parallel, one
 address per cycle, in 128 cycles, through the banks' write ports. It starts
-after a core reset and on ``link_clear``. On ``link_clear`` the slice first
-waits until its FIFOs are empty and its lanes drained. A clear also empties
-the blank map and the sweep state (section 8). ``busy`` is high throughout.
+after a core reset and on ``link_clear``. On ``link_clear`` the slice starts
+no further column: the columns scheduled but not started are abandoned. It
+then waits until its FIFOs are empty, its lanes are drained, no marker is
+being acted on and the column in progress (if any) has issued its last
+operation. A clear empties the blank map, makes the sweep end and pointer
+invalid and sets the sweep credits back to 2. ``busy`` is high from the
+cycle after ``link_clear`` reaches the port register until the clear ends.
+
+The top sends ``link_clear`` only after the ingress has stopped and
+drained, and from then until every slice reports the clear done, collect
+drops every sweep beat and returns no column credit (section 9.2).
 
 8. Sweep
 ========

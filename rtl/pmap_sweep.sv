@@ -203,8 +203,12 @@ module pmap_sweep
   // ------------------------------------------------------------------------
 
   logic       column_ready;
+  logic       clear_pending;
 
-  assign column_ready = column_pending & ~job_active & (marker_state == MARKER_IDLE) & (credits != '0) & ~clear_active;
+  // A requested clear abandons the columns not yet started. Collect drops
+  // every beat from the request on and returns no credit for it.
+  assign column_ready = column_pending & ~job_active & (marker_state == MARKER_IDLE) & (credits != '0)
+                      & ~clear_active & ~clear_pending;
   assign token_start = column_ready & blank[next_column] & ~sweep_in_flight;
   assign job_start = column_ready & ~blank[next_column];
   assign column_done = job_active & maint_issued & (job_word == 3'd7) & (job_kind == OP_SWEEP);
@@ -248,7 +252,11 @@ module pmap_sweep
       credits <= CREDIT_W'(SWEEP_CREDITS);
     end else begin
       credit_port <= sweep_credit;
-      credits <= credits + CREDIT_W'(credit_port) - CREDIT_W'(token_start | job_start);
+      if (clear_start) begin
+        credits <= CREDIT_W'(SWEEP_CREDITS);
+      end else begin
+        credits <= credits + CREDIT_W'(credit_port) - CREDIT_W'(token_start | job_start);
+      end
     end
   end
 
@@ -290,9 +298,7 @@ module pmap_sweep
   // Map clear
   // ------------------------------------------------------------------------
 
-  logic clear_pending;
-
-  assign clear_start = clear_pending & drained & ~clear_active & ~job_active & ~column_pending
+  assign clear_start = clear_pending & drained & ~clear_active & ~job_active
                      & ~sweep_in_flight & (marker_state == MARKER_IDLE);
 
   always_ff @(posedge clk) begin
