@@ -94,7 +94,8 @@ The following rules hold during and after a reset.
   is asserted. Each is gated by the asynchronously asserted output of the
   core reset synchronizer.
 * ``det_ready`` stays low after release until every slice has finished its
-  map clear (128 cycles plus the pipeline, at most 160 core cycles).
+  map clear (128 cycles plus the pipeline, at most 160 core cycles) and the
+  core has taken its first configuration transfer.
 * The AHB-Lite port follows the bus reset rules of AHB-Lite, with
   ``fabric_rst_n`` as HRESETn. ``ahb_hreadyout`` is high and ``ahb_hresp``
   OKAY while ``fabric_rst_n`` is low. The address-phase registers take
@@ -645,13 +646,20 @@ EXTENT_LIMIT of 0 as 1. The core uses exactly the values that read back.
 ----------------------------
 
 The configuration (thresholds, masks, sweep and plot settings, and a clear
-request toggle) crosses to the core as a four-phase handshake with held
-data, repeated continuously, so the core takes any change within two
-handshakes (at most 20 fabric plus 10 core cycles) and takes the whole set
-again after either reset. Status (CLEAR_BUSY, the overflow count) crosses
-back the same way. STATUS.CFG_PENDING is 1 from a write until the core has
-taken it. IRQ_STATUS.PLOT_OVERFLOW is set when the transferred overflow
-count changes.
+request) crosses to the core as a four-phase handshake with held data,
+repeated continuously, so the core takes any change within two handshakes
+(at most 20 fabric plus 10 core cycles) and takes the whole set again
+after either reset. The core's copy starts at the register reset values
+after a core reset. The clear request is a bit that is set in exactly one
+transfer after a write of COMMAND.CLEAR, so no reset of either domain
+starts a clear of its own.
+
+Status (CLEAR_BUSY and the overflow count) crosses back the same way.
+STATUS.CFG_PENDING is 1 from a write until the core has taken it.
+CLEAR_BUSY is 1 from the write of COMMAND.CLEAR until a status word taken
+after the clear has ended. IRQ_STATUS.PLOT_OVERFLOW is set when a
+transferred overflow count differs from the previous one and is not zero.
+The first status word after a fabric reset only loads the count.
 
 A register write and a column in progress meet as follows: the slices take
 G at each marker, and the other sweep settings at each sweep operation, so a
