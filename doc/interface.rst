@@ -106,7 +106,8 @@ A core reset has the following effects at the ports.
   asserted, without waiting for a clock edge, so no detection is accepted
   and no plot beat completes while the reset is asserted.
 * After release ``det_ready`` stays low until the map clear is done, at
-  most 160 core cycles.
+  most 160 core cycles, and the core has taken its first configuration
+  transfer (section 7.4).
 * The first marker after the reset only sets the sweep position
   (section 5.2).
 
