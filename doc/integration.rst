@@ -62,9 +62,12 @@ and hold is also met at FF. The clock uncertainty is 25 ps for setup and
 10 ps for hold. The core clock is gated near its root inside the block, ahead
 of each slice's tree, so its load at the port is the block's own trunk.
 
-``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each is asserted
-asynchronously and released through a synchronizer inside the block, so
-the chip needs no reset synchronizer of its own. The minimum lengths are 16
+``core_rst_n`` is fully asynchronous. It is asserted asynchronously and
+released through a synchronizer inside the block, so the chip needs no
+reset synchronizer for it. ``fabric_rst_n`` is the bus's HRESETn. It may be
+asserted at any time, but must be released on a fabric clock edge, as
+AHB-Lite requires, because the address phase takes it directly. It is timed
+as a fabric input with 25% of the fabric period outside the block. The minimum lengths are 16
 core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 

@@ -84,7 +84,8 @@ domain in place of the reset synchronizer.
 ----------
 
 Each domain has its own active-low reset, which may be asserted at any
-time and is released synchronously inside the block. The following table
+time. ``core_rst_n`` may also be released at any time. ``fabric_rst_n`` is
+the bus reset and must be released on a rising edge of ``fabric_clk``. The following table
 gives the minimum length of each reset and what it does on its own.
 
 ================ ============== ===================================================

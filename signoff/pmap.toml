@@ -51,19 +51,11 @@ reason = "scan flops are swapped and the top's chains stitched after the floorpl
 # Crossings
 # --------------------------------------------------------------------------
 
-# The AHB-Lite address phase takes the bus reset directly, so that a
-# transfer in the first cycle after release is captured. HRESETn is released
-# synchronously to fabric_clk by the bus, as AHB-Lite requires.
-[[crossing]]
-scheme = "other"
-from   = ["fabric_rst_n"]
-to     = ["u_regs.*"]
-modes  = ["func"]
-reason = "bus reset, released synchronously to fabric_clk by the AHB-Lite system"
-
+# fabric_rst_n is the bus's HRESETn, released on a fabric clock edge, and is
+# timed as a fabric input, so only the core reset is asynchronous.
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "fabric_rst_n"]
+from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizer"
 
@@ -71,9 +63,9 @@ reason = "asynchronous assertion, release through the reset synchronizer"
 # synchronizers, and the tester holds them.
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
+from   = ["core_rst_n"]
 modes  = ["shift"]
-reason = "reset ports bypass the synchronizers in test mode and are static while shifting"
+reason = "the reset port bypasses the synchronizer in test mode and is static while shifting"
 
 [[crossing]]
 scheme = "synchroniser"
