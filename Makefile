@@ -1,0 +1,192 @@
+# ==========================================================================
+# Makefile  PMAP implementation flow
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD   := build
+THREADS := 8
+
+include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/pmap/pmap.mk
+
+# --------------------------------------------------------------------------
+# Platform
+# --------------------------------------------------------------------------
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Liberty of one corner (SS, TT or FF) in LVT, RVT and SLVT, the register
+# file's typical view last.
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeregfile_128x64.lib
+
+export SLOW_LIBS := $(call corner_libs,SS)
+
+export FLOW_DIR := flow
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+RTL := rtl/pmap_pkg.sv $(filter-out rtl/pmap_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its stamp holds their checksums and settings and is rewritten only when
+# these differ, so make sees a new date only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# $(1) level, $(2) constraints, $(3) cells not to use, $(4) black boxes,
+# $(5) sources
+define synthesize
+	@mkdir -p $(@D)
+	@echo "synthesis of $(1) into $@"
+	@SYNTH_TOP=$(1) SYNTH_FILES='$(5)' SYNTH_SDC=$(2) SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_DONT_USE='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth_stages \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+endef
+
+# Cell counts of a netlist: all cells, registers, macros and the SLVT share
+%/synth.counts: %/synth.v
+	@awk '$$1 ~ /_ASAP7_75t_|^fakeregfile|^pmap_slice$$/ && $$2 != "" { cells++ } \
+	     $$1 ~ /^(DFF|SDF)/ { registers++ } \
+	     $$1 ~ /_ASAP7_75t_SL$$/ { slvt++ } \
+	     $$1 ~ /^fakeregfile/ { macros++ } \
+	     $$1 == "pmap_slice" { slices++ } \
+	     END { printf "cells %d\nregisters %d\nmacros %d\nslices %d\nslvt_pct %.1f\n", \
+	           cells, registers, macros, slices, 100 * slvt / cells }' $< > $@
+
+# --------------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------------
+
+# Each stage reads the previous stage's database from build/LEVEL and saves
+# its own, with a DEF for the open tools and sign-off.
+# $(1) level, $(2) stage, $(3) previous stage's file, $(4) constraints
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(3) FORCE
+	$$(call stamp,$(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) tools/tools.mk)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "$(2) of $(1)"
+	@RESULTS=$(BUILD)/$(1) FUNC_SDC=$(word 1,$(4)) SHIFT_SDC=$(word 2,$(4)) \
+	$$(LAYOUT) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
+endef
+
+# --------------------------------------------------------------------------
+# Slice: pmap_slice
+# --------------------------------------------------------------------------
+
+SLICE     := $(BUILD)/pmap_slice
+SLICE_SDC := constraints/pmap_slice_func.sdc constraints/pmap_slice_shift.sdc
+
+$(SLICE)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(word 1,$(SLICE_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_SLICE))
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(call synthesize,pmap_slice,$(word 1,$(SLICE_SDC)),$(SYNTHESIS_DONT_USE_SLICE),,$(RTL))
+
+$(eval $(call layout_stage,pmap_slice,floorplan,$(SLICE)/synth.v,$(SLICE_SDC)))
+$(eval $(call layout_stage,pmap_slice,scan_swap,$(SLICE)/floorplan.def,$(SLICE_SDC)))
+$(eval $(call layout_stage,pmap_slice,pdn,$(SLICE)/scan_swap.def,$(SLICE_SDC)))
+$(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
+
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice
+synth-slice: $(SLICE)/synth.counts
+floorplan-slice: $(SLICE)/floorplan.odb
+scan-slice: $(SLICE)/scan_swap.odb
+pdn-slice: $(SLICE)/pdn.odb
+place-slice: $(SLICE)/place.odb
+
+# --------------------------------------------------------------------------
+# Top: pmap
+# --------------------------------------------------------------------------
+
+TOP     := $(BUILD)/pmap
+TOP_SDC := constraints/pmap_func.sdc constraints/pmap_shift.sdc
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP))
+
+# The slices are black boxes here; their views come from the slice build.
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(RTL))
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.counts
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+%.png: %.def $(FLOW_DIR)/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $*.png.log 2>&1
+
+# --------------------------------------------------------------------------
+# Update-lane trial
+# --------------------------------------------------------------------------
+
+# The slice is synthesized from a copy of the RTL for each value of
+# UPDATE_LANES, beside the top with the slices as black boxes. The copies
+# stay in build and are never committed.
+LANE_TRIALS := 2 3 4
+
+$(BUILD)/lanes/%/rtl/pmap_pkg.sv: $(RTL)
+	@mkdir -p $(@D)
+	@cp $(RTL) $(@D)/
+	@sed -i 's/\(localparam int UPDATE_LANES *= *\)[0-9]*;/\1$*;/' $@
+	@grep -q 'UPDATE_LANES *= *$*;' $@
+
+$(BUILD)/lanes/%/synth.v: $(BUILD)/lanes/%/rtl/pmap_pkg.sv $(word 1,$(SLICE_SDC)) $(SYNTHESIS_SCRIPT)
+	$(call synthesize,pmap_slice,$(word 1,$(SLICE_SDC)),$(SYNTHESIS_DONT_USE_SLICE),,$(addprefix $(BUILD)/lanes/$*/,$(RTL)))
+
+.PHONY: synth-lanes
+synth-lanes: $(foreach n,$(LANE_TRIALS),$(BUILD)/lanes/$(n)/synth.counts) $(TOP)/synth.counts
+	@for n in $(LANE_TRIALS); do \
+	    echo "UPDATE_LANES $$n"; cat $(BUILD)/lanes/$$n/synth.counts; done
+	@echo "top"; cat $(TOP)/synth.counts
+
+# --------------------------------------------------------------------------
+# Housekeeping
+# --------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/pmap_slice $(BUILD)/pmap $(BUILD)/lanes $(BUILD)/signoff

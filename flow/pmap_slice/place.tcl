@@ -1,0 +1,79 @@
+# ==========================================================================
+# place.tcl  Timing-driven placement, scan stitching and repair
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan_chains.tcl
+read_db $::env(RESULTS)/pdn.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* ICG* DHL* DLL*}
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that the top sees one
+# small load and the slice one strong driver at each pin.
+buffer_ports -inputs -outputs
+
+# --------------------------------------------------------------------------
+# Global placement and scan stitching
+# --------------------------------------------------------------------------
+
+# A first placement without timing gives the flop locations for the chains.
+global_placement -density 0.62 -skip_io
+
+set flops [lmap inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue
+}]
+stitch_scan_chains $flops {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+    {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+global_placement -density 0.62 -skip_io -timing_driven -routability_driven -incremental
+
+# --------------------------------------------------------------------------
+# Repair and legal placement
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# --------------------------------------------------------------------------
+# Save
+# --------------------------------------------------------------------------
+
+write_db $::env(RESULTS)/place.odb
+write_def $::env(RESULTS)/place.def
