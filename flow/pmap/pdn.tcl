@@ -1,0 +1,53 @@
+# ==========================================================================
+# pdn.tcl  Top power grid, M1 to M7
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(RESULTS)/scan_swap.odb
+read_sdc $::env(FUNC_SDC)
+
+# --------------------------------------------------------------------------
+# Nets
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Spine and channels
+# --------------------------------------------------------------------------
+
+# The M7 straps cross the whole block and are its supply pins. The chip
+# feeds them from M8 straps at a 25 um pitch. M5 and M6 stay off the slices,
+# which keep M1 to M6 for themselves.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -snap_to_grid
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Vias between M6 and M7 at the default pitch break the V6 spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# --------------------------------------------------------------------------
+# Slices
+# --------------------------------------------------------------------------
+
+# Each slice has its supply pins on M6, which the M7 straps cross.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells pmap_slice -halo 0.54
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# --------------------------------------------------------------------------
+# Save
+# --------------------------------------------------------------------------
+
+write_db $::env(RESULTS)/pdn.odb
+write_def $::env(RESULTS)/pdn.def

@@ -1,0 +1,135 @@
+# ==========================================================================
+# place.tcl  Top placement, timing driven
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan_chains.tcl
+read_db $::env(RESULTS)/pdn.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
+
+# --------------------------------------------------------------------------
+# Global placement and scan stitching
+# --------------------------------------------------------------------------
+
+# A first placement without timing gives the flop locations for the chains.
+# The slices hold chains 0 to 7. Chain 8 takes the top's core flops and
+# chain 9 its fabric flops, so that no chain crosses a domain.
+global_placement -density 0.60 -skip_io
+
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    switch $clock {
+        core_clk   { lappend core_flops $inst }
+        fabric_clk { lappend fabric_flops $inst }
+        default    { error "flop [$inst getName] is clocked by $clock" }
+    }
+}
+stitch_scan_chains $core_flops {scan_in[8]} {scan_out[8]}
+stitch_scan_chains $fabric_flops {scan_in[9]} {scan_out[9]}
+
+# A chain must not end on the first stage of a synchronizer.
+foreach port {scan_out[8] scan_out[9]} {
+    set last [[[$block findBTerm $port] getNet] getFirstOutput]
+    if {[string match *first_stage* [[$last getInst] getName]]} {
+        error "$port ends on the synchronizer stage [[$last getInst] getName]"
+    }
+}
+
+# Port buffers go in after stitching, so that the chain outputs get theirs.
+buffer_ports -inputs -outputs
+
+global_placement -density 0.60 -skip_io -timing_driven -incremental
+
+# --------------------------------------------------------------------------
+# Root clock gates
+# --------------------------------------------------------------------------
+
+# Each root gate and the register that drives its enable go beside the
+# clock pin of their slice, on the spine side, so the gating check is not
+# spread over a long branch.
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set row_height [$site getHeight]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slice_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set slice_pin $iterm
+        }
+    }
+    if {$slice_pin eq ""} continue
+    set pin_box [$slice_pin getBBox]
+    set slice_box [[$slice_pin getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] > [$slice_box yMin] + [$slice_box dy] / 2} {
+        set y [expr {[$slice_box yMax] + 2 * $row_height}]
+    } else {
+        set y [expr {[$slice_box yMin] - 3 * $row_height}]
+    }
+    $inst setLocation $x $y
+
+    # The enable register has only an inverted output, so an inverter or
+    # buffer may stand between it and the gate. Both move with the gate.
+    set pin [$inst findITerm ENA]
+    set step 0
+    while {$step < 3} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        incr step
+        set driver_inst [$driver getInst]
+        set x [expr {$x - [[$driver_inst getMaster] getWidth]}]
+        $driver_inst setLocation $x $y
+        if {[[$driver_inst getMaster] isSequential]} break
+        set pin [lindex [lmap term [$driver_inst getITerms] {
+            if {[$term isInputSignal]} { set term } else continue
+        }] 0]
+    }
+}
+
+# --------------------------------------------------------------------------
+# Repair and legalization
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+file mkdir $::env(REPORTS)
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS)/place_hold.rpt
+report_worst_slack -max -digits 1 > $::env(REPORTS)/place_summary.rpt
+report_tns -digits 1 >> $::env(REPORTS)/place_summary.rpt
+report_design_area >> $::env(REPORTS)/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $::env(REPORTS)/place_summary.rpt
+
+# --------------------------------------------------------------------------
+# Save
+# --------------------------------------------------------------------------
+
+write_db $::env(RESULTS)/place.odb
+write_def $::env(RESULTS)/place.def

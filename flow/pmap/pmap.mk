@@ -1,0 +1,72 @@
+# ==========================================================================
+# pmap.mk  Top level layout stages
+# ==========================================================================
+
+# Included by the Makefile ahead of its own rules, so every path used in a
+# target or prerequisite is defined here.
+PMAP_BUILD     := $(BUILD)/pmap
+PMAP_SDC       := constraints/pmap_func.sdc constraints/pmap_shift.sdc
+PMAP_SLICE_LEF ?= $(BUILD)/pmap_slice/views/pmap_slice.lef
+PMAP_SLICE_LIB ?= $(BUILD)/pmap_slice/views/pmap_slice_SS.lib
+
+# The slices enter the top as their abstract and slow-corner view. The
+# settings are private, so that the slice build that they may start keeps
+# its own.
+define pmap_views
+$(1): private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(1): private export SLOW_LIBS = $$(call corner_libs,SS) $(PMAP_SLICE_LIB)
+endef
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+# $(1) stage, $(2) file of the previous stage
+define pmap_stage
+$(PMAP_BUILD)/$(1).stamp: $(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) FORCE
+	$$(call stamp,$(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) flow/pmap/$(1).tcl $$(FLOW_COMMON) $(PMAP_SDC) tools/tools.mk)
+
+$(call pmap_views,$(PMAP_BUILD)/$(1).odb)
+$(PMAP_BUILD)/$(1).odb: $(PMAP_BUILD)/$(1).stamp
+	@echo "$(1) of pmap"
+	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports \
+	FUNC_SDC=$(word 1,$(PMAP_SDC)) SHIFT_SDC=$(word 2,$(PMAP_SDC)) \
+	$$(LAYOUT) flow/pmap/$(1).tcl > $(PMAP_BUILD)/$(1).log 2>&1 || { tail -30 $(PMAP_BUILD)/$(1).log; exit 1; }
+
+$(PMAP_BUILD)/$(1).def: $(PMAP_BUILD)/$(1).odb
+endef
+
+$(eval $(call pmap_stage,floorplan,$(PMAP_BUILD)/synth.v))
+$(eval $(call pmap_stage,scan_swap,$(PMAP_BUILD)/floorplan.def))
+$(eval $(call pmap_stage,pdn,$(PMAP_BUILD)/scan_swap.def))
+$(eval $(call pmap_stage,place,$(PMAP_BUILD)/pdn.def))
+
+.PHONY: floorplan-top scan-top pdn-top place-top
+floorplan-top: $(PMAP_BUILD)/floorplan.odb
+scan-top: $(PMAP_BUILD)/scan_swap.odb
+pdn-top: $(PMAP_BUILD)/pdn.odb
+place-top: $(PMAP_BUILD)/place.odb
+
+# --------------------------------------------------------------------------
+# Power sources
+# --------------------------------------------------------------------------
+
+# The feed points of the top's grid, for the sign-off configuration. The
+# file is committed, so it is rewritten only on request.
+.PHONY: power-sources-top
+$(eval $(call pmap_views,power-sources-top))
+power-sources-top: $(PMAP_BUILD)/pdn.odb
+	RESULTS=$(PMAP_BUILD) POWER_SOURCES=flow/pmap/power_sources.toml \
+	$(LAYOUT) flow/pmap/power_sources.tcl > $(PMAP_BUILD)/power_sources.log 2>&1
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+# About 800 pixels across the outline
+$(eval $(call pmap_views,doc/images/pmap_layout.png))
+doc/images/pmap_layout.png: $(PMAP_BUILD)/place.def $(FLOW_DIR)/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit / 800 }' $<) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(PMAP_BUILD)/picture.log 2>&1
