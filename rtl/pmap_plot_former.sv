@@ -41,6 +41,7 @@ module pmap_plot_former
   typedef enum logic [1:0] {
     FORM_CELLS,
     FORM_DRAIN,
+    FORM_SETTLE,
     FORM_SCAN
   } form_state_t;
 
@@ -321,7 +322,11 @@ module pmap_plot_former
             token_column <= 1'b0;
           end
         end
+        // The last cell's sums take two more cycles to reach the table
         FORM_DRAIN: begin
+          form_state <= FORM_SETTLE;
+        end
+        FORM_SETTLE: begin
           form_state <= FORM_SCAN;
           scan_slot  <= '0;
         end
@@ -418,7 +423,7 @@ module pmap_plot_former
   end
 
   // ------------------------------------------------------------------------
-  // Sum table, one cycle behind the cell step
+  // Sum table operation, one cycle behind the cell step
   // ------------------------------------------------------------------------
 
   logic              op_valid;
@@ -454,68 +459,130 @@ module pmap_plot_former
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Table read, two cycles behind the cell step
+  // ------------------------------------------------------------------------
+
   // Azimuth sums are kept without unwrapping, with the score of the cells in
   // columns 0 to 127 beside them. A plot spans at most 127 columns, so when
   // it wraps past 255 exactly those cells need 256 more each.
   sums_t [PLOT_SLOTS-1:0] sums;
-  sums_t                  sums_base;
-  sums_t                  sums_from;
-  sums_t                  sums_next;
 
-  always_comb begin
-    sums_base = sums[op_target];
-    if (op_init) begin
-      sums_base = '0;
-      sums_base.range_first = 8'hFF;
-    end
-    sums_from = sums[op_from];
-    if (!op_merge) begin
-      sums_from = '0;
-      sums_from.range_first = 8'hFF;
-    end
-  end
+  // The slot written by the add stage in this cycle is read here before the
+  // write lands, so the add stage takes that slot from its own result.
+  logic              add_valid;
+  logic [SLOT_W-1:0] add_target;
+  logic              add_init;
+  logic              add_merge;
+  logic              add_forward_base;
+  logic              add_forward_from;
+  sums_t             add_base;
+  sums_t             add_from;
+  logic [7:0]        add_base_first;
+  logic [7:0]        add_from_first;
+  logic [5:0]        add_score;
+  logic [7:0]        add_range;
+  logic [13:0]       add_range_product;
+  logic [13:0]       add_azimuth_product;
+  logic              add_low;
 
-  always_comb begin
-    sums_next.count       = sums_base.count + sums_from.count + 1'b1;
-    sums_next.score_sum   = sums_base.score_sum + sums_from.score_sum + PLT_SSUM_W'(op_score);
-    sums_next.range_sum   = sums_base.range_sum + sums_from.range_sum + PLT_RSUM_W'(op_range_product);
-    sums_next.azimuth_sum = sums_base.azimuth_sum + sums_from.azimuth_sum + PLT_ASUM_W'(op_azimuth_product);
-    sums_next.low_sum     = sums_base.low_sum + sums_from.low_sum + (op_low ? PLT_SSUM_W'(op_score) : '0);
-    sums_next.range_first = sums_base.range_first;
-    sums_next.range_last  = sums_base.range_last;
-    if (sums_from.range_first < sums_next.range_first) begin
-      sums_next.range_first = sums_from.range_first;
-    end
-    if (op_range < sums_next.range_first) begin
-      sums_next.range_first = op_range;
-    end
-    if (sums_from.range_last > sums_next.range_last) begin
-      sums_next.range_last = sums_from.range_last;
-    end
-    if (op_range > sums_next.range_last) begin
-      sums_next.range_last = op_range;
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= op_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (op_valid) begin
-      sums[op_target] <= sums_next;
+      add_target          <= op_target;
+      add_init            <= op_init;
+      add_merge           <= op_merge;
+      add_forward_base    <= add_valid && add_target == op_target && !op_init;
+      add_forward_from    <= add_valid && add_target == op_from && op_merge;
+      add_base            <= sums[op_target];
+      add_from            <= sums[op_from];
+      add_base_first      <= slot_first[op_target];
+      add_from_first      <= slot_first[op_from];
+      add_score           <= op_score;
+      add_range           <= op_range;
+      add_range_product   <= op_range_product;
+      add_azimuth_product <= op_azimuth_product;
+      add_low             <= op_low;
+      if (op_init) begin
+        add_base             <= '0;
+        add_base.range_first <= 8'hFF;
+      end
+      if (!op_merge) begin
+        add_from             <= '0;
+        add_from.range_first <= 8'hFF;
+      end
     end
   end
 
-  // First column, kept here rather than in the cell step to keep the age
-  // compare of a merge out of that loop
-  logic [7:0] from_age;
-  logic [7:0] target_age;
+  // ------------------------------------------------------------------------
+  // Add and table write, three cycles behind the cell step
+  // ------------------------------------------------------------------------
 
-  assign from_age   = column - slot_first[op_from];
-  assign target_age = column - slot_first[op_target];
+  sums_t      last_sums;
+  logic [7:0] last_first;
+  sums_t      sums_base;
+  sums_t      sums_from;
+  sums_t      sums_next;
+  logic [7:0] base_first;
+  logic [7:0] from_first;
+  logic [7:0] first_next;
+  logic       first_write;
+
+  assign sums_base  = add_forward_base ? last_sums : add_base;
+  assign sums_from  = add_forward_from ? last_sums : add_from;
+  assign base_first = add_forward_base ? last_first : add_base_first;
+  assign from_first = add_forward_from ? last_first : add_from_first;
+
+  always_comb begin
+    sums_next.count       = sums_base.count + sums_from.count + 1'b1;
+    sums_next.score_sum   = sums_base.score_sum + sums_from.score_sum + PLT_SSUM_W'(add_score);
+    sums_next.range_sum   = sums_base.range_sum + sums_from.range_sum + PLT_RSUM_W'(add_range_product);
+    sums_next.azimuth_sum = sums_base.azimuth_sum + sums_from.azimuth_sum + PLT_ASUM_W'(add_azimuth_product);
+    sums_next.low_sum     = sums_base.low_sum + sums_from.low_sum + (add_low ? PLT_SSUM_W'(add_score) : '0);
+    sums_next.range_first = sums_base.range_first;
+    sums_next.range_last  = sums_base.range_last;
+    if (sums_from.range_first < sums_next.range_first) begin
+      sums_next.range_first = sums_from.range_first;
+    end
+    if (add_range < sums_next.range_first) begin
+      sums_next.range_first = add_range;
+    end
+    if (sums_from.range_last > sums_next.range_last) begin
+      sums_next.range_last = sums_from.range_last;
+    end
+    if (add_range > sums_next.range_last) begin
+      sums_next.range_last = add_range;
+    end
+  end
+
+  // First column of a merge, the older of the two
+  always_comb begin
+    first_write = 1'b0;
+    first_next  = base_first;
+    if (add_init) begin
+      first_write = 1'b1;
+      first_next  = column;
+    end else if (add_merge && 8'(column - from_first) > 8'(column - base_first)) begin
+      first_write = 1'b1;
+      first_next  = from_first;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (op_valid && op_init) begin
-      slot_first[op_target] <= column;
-    end else if (op_valid && op_merge && from_age > target_age) begin
-      slot_first[op_target] <= slot_first[op_from];
+    if (add_valid) begin
+      sums[add_target] <= sums_next;
+      last_sums        <= sums_next;
+      last_first       <= first_next;
+      if (first_write) begin
+        slot_first[add_target] <= first_next;
+      end
     end
   end
 
