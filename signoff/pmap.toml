@@ -6,9 +6,9 @@ include = "signoff/pmap.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/pmap/synth/pmap.v"
-def   = "build/pmap/final/pmap.def"
-gds   = "build/pmap/final/pmap.gds"
+synth = "build/pmap/synth.v"
+def   = "build/pmap/final.def"
+gds   = "build/pmap/final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
@@ -22,7 +22,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "pmap_slice"
 lef  = "build/pmap_slice/views/pmap_slice.lef"
-gds  = "build/pmap_slice/final/pmap_slice.gds"
+gds  = "build/pmap_slice/final.gds"
 lib  = { slow = "build/pmap_slice/views/pmap_slice_SS.lib", typical = "build/pmap_slice/views/pmap_slice_TT.lib", fast = "build/pmap_slice/views/pmap_slice_FF.lib" }
 
 # --------------------------------------------------------------------------

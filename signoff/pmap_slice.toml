@@ -6,9 +6,9 @@ include = "signoff/pmap_slice.limits.toml"
 design = "designs/pmap_slice.json"
 
 [files]
-synth = "build/pmap_slice/synth/pmap_slice.v"
-def   = "build/pmap_slice/final/pmap_slice.def"
-gds   = "build/pmap_slice/final/pmap_slice.gds"
+synth = "build/pmap_slice/synth.v"
+def   = "build/pmap_slice/final.def"
+gds   = "build/pmap_slice/final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
