@@ -729,7 +729,21 @@ these rates.
 
 ``UPDATE_LANES`` in ``pmap_pkg`` sets the number of update lanes in each
 slice, from 2 to 4. It is set from the first synthesis to the value whose
-total cell count comes nearest 310,000 cells.
+total cell count comes nearest 310,000 cells. The first synthesis gave the
+following counts (the record of that run is kept with the runs).
+
+============= =========== ============ =============
+UPDATE_LANES  Slice cells Top cells    Block total
+============= =========== ============ =============
+2             15,409      53,898       177,170
+3             17,702      53,898       195,514
+4             21,619      53,898       226,850
+============= =========== ============ =============
+
+``UPDATE_LANES`` is therefore 4. No value in the range reaches 310,000
+cells, and no logic is added to reach a size. The slice is smaller than its
+estimate because its FIFOs hold the decoded fields of a report, and the top
+is larger because of the collect FIFOs and the plot slot table.
 
 15. Floorplan
 =============
