@@ -41,7 +41,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/pmap_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "pmap_slice"],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
