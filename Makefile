@@ -96,17 +96,56 @@ endef
 
 # Each stage reads the previous stage's database from build/LEVEL and saves
 # its own, with a DEF for the open tools and sign-off.
-# $(1) level, $(2) stage, $(3) previous stage's file, $(4) constraints
+# $(1) level, $(2) stage, $(3) previous stage's file, $(4) constraints,
+# $(5) further inputs, $(6) further environment
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) tools/tools.mk)
+$(BUILD)/$(1)/$(2).stamp: $(3) $(5) FORCE
+	$$(call stamp,$(3) $(5) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) tools/tools.mk)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(2) of $(1)"
-	@RESULTS=$(BUILD)/$(1) FUNC_SDC=$(word 1,$(4)) SHIFT_SDC=$(word 2,$(4)) \
+	@RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports \
+	FUNC_SDC=$(word 1,$(4)) SHIFT_SDC=$(word 2,$(4)) $(6) \
 	$$(LAYOUT) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
+endef
+
+# Placed design against the floorplan and scan targets
+# $(1) level
+define layout_check
+$(BUILD)/$(1)/check.log: $(BUILD)/$(1)/place.odb flow/$(1)/check.tcl
+	@echo "check of $(1)"
+	@RESULTS=$(BUILD)/$(1) CHECK_STAGE=place $$(LAYOUT) flow/$(1)/check.tcl > $$@.new 2>&1 \
+	    || { grep -E '^(PASS|FAIL)' $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep -E '^(PASS|FAIL)' $$@
+endef
+
+# Placed slack against signoff/pending: negative slack fails unless the
+# level's slack stands there.
+# $(1) level
+define slack_check
+$(BUILD)/$(1)/slack.ok: $(BUILD)/$(1)/place.odb
+	@for figure in setup_wns_ps hold_wns_ps; do \
+	    value=$$$$(awk -v f=$$$$figure '$$$$1 == f { print $$$$2 }' $(BUILD)/$(1)/place.figures); \
+	    echo "$(1) $$$$figure $$$$value"; \
+	    if awk -v v=$$$$value 'BEGIN { exit !(v < 0) }' \
+	        && ! grep -qs '^$(1):slack' signoff/pending; then \
+	        echo "FAIL $(1): negative slack not listed in signoff/pending"; exit 1; fi; \
+	done
+	@touch $$@
+endef
+
+# Early sign-off of the placed DEF: constraints, exceptions and taps
+# $(1) level
+define early_signoff
+$(BUILD)/$(1)/early.ok: $(BUILD)/$(1)/place.def signoff/$(1).toml $(wildcard constraints/$(1)_*.sdc)
+	@echo "early sign-off of $(1)"
+	@signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/early.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/early.log; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD)/$(1)/early.log
+	@touch $$@
 endef
 
 # --------------------------------------------------------------------------
@@ -126,13 +165,38 @@ $(eval $(call layout_stage,pmap_slice,floorplan,$(SLICE)/synth.v,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,scan_swap,$(SLICE)/floorplan.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,pdn,$(SLICE)/scan_swap.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
+$(eval $(call layout_check,pmap_slice))
+$(eval $(call slack_check,pmap_slice))
+$(eval $(call early_signoff,pmap_slice))
 
-.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice check-slice early-slice
 synth-slice: $(SLICE)/synth.counts
 floorplan-slice: $(SLICE)/floorplan.odb
 scan-slice: $(SLICE)/scan_swap.odb
 pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb
+check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
+early-slice: $(SLICE)/early.ok
+
+# Views of the slice from its latest database, one session a corner, from
+# the functional SDC without its driving cells
+SLICE_VIEW_DB := $(SLICE)/place.odb
+VIEW_CORNERS  := SS TT FF
+
+$(SLICE)/views/view.sdc: $(word 1,$(SLICE_SDC))
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(SLICE)/views/pmap_slice_%.lib: $(SLICE_VIEW_DB) $(SLICE)/views/view.sdc flow/common/views.tcl
+	@echo "views of pmap_slice at $*"
+	@VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE)/views/view.sdc VIEW_CORNER=$* \
+	VIEW_LIBS='$(call corner_libs,$*)' VIEW_DIR=$(@D) \
+	$(LAYOUT) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(SLICE)/views/pmap_slice.lef: $(SLICE)/views/pmap_slice_SS.lib
+
+.PHONY: views-slice
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE)/views/pmap_slice_$(corner).lib) $(SLICE)/views/pmap_slice.lef
 
 # --------------------------------------------------------------------------
 # Top: pmap
@@ -148,8 +212,31 @@ $(TOP)/synth.stamp: FORCE
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(RTL))
 
-.PHONY: synth-top
+# The top's layout stages stand in flow/pmap/pmap.mk.
+$(eval $(call slack_check,pmap))
+$(eval $(call early_signoff,pmap))
+
+.PHONY: synth-top early-top
 synth-top: $(TOP)/synth.counts
+early-top: $(TOP)/early.ok
+
+# --------------------------------------------------------------------------
+# Both levels and CI
+# --------------------------------------------------------------------------
+
+# A level takes part once its stage scripts exist.
+LEVELS := pmap_slice $(if $(wildcard flow/pmap/place.tcl),pmap)
+
+.PHONY: place ci
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+
+# The flow at full size through placement at every level, the placed
+# design against its targets, negative slack against signoff/pending, and
+# the early sign-off of each placed DEF.
+ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
+    $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
+
+$(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 
 # --------------------------------------------------------------------------
 # Pictures

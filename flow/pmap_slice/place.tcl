@@ -65,6 +65,9 @@ report_checks -path_delay min -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -77,3 +80,48 @@ check_power_grid -net VSS
 
 write_db $::env(RESULTS)/place.odb
 write_def $::env(RESULTS)/place.def
+
+# --------------------------------------------------------------------------
+# Congestion estimate
+# --------------------------------------------------------------------------
+
+# A global route after saving, only to read the crowding that detailed
+# routing will meet. The stock 0.25 of each layer is kept back for it.
+set_global_routing_layer_adjustment M2-M6 0.25
+set congestion_report $::env(RESULTS)/place.congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_report
+
+set overflow 0
+set channel [open $congestion_report]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+        incr overflow $tracks
+    }
+}
+close $channel
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set figures [open $::env(RESULTS)/place.figures w]
+puts $figures [format "setup_wns_ps %.1f" $setup_wns]
+puts $figures [format "setup_tns_ps %.1f" $setup_tns]
+puts $figures [format "hold_wns_ps %.1f" $hold_wns]
+puts $figures [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
+puts $figures "cells $cells"
+puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $figures "overflow_tracks $overflow"
+close $figures
