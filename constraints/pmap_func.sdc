@@ -30,6 +30,10 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 # test mode input is static in this mode, and left free it would time the
 # reset bypass muxes as if they switched at speed.
 set_case_analysis 0 [get_ports scan_mode]
+# Functional: every flop takes its data input. The scan enable switches only
+# around shifting, and left free it would be timed at the core clock into
+# every top flop and every slice.
+set_case_analysis 0 [get_ports scan_en]
 
 # --------------------------------------------------------------------------
 # Crossings between the clocks
@@ -133,8 +137,3 @@ set_input_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[9]}]
-
-# The scan enable is timed on the core clock, whose domain holds nearly all
-# of its loads. Its few paths into the fabric domain take the crossing bound.
-set_input_delay {*}$core_outside -max $core_quarter [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

@@ -44,11 +44,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Four columns of slices and three channels make the width. The channel is
-# the widest whole number of sites within the 12 um limit.
+# Four columns of slices and three channels make the width. Columns stand
+# on a 0.432 um grid, where the sites (54 nm) and the M5 tracks of the slice
+# pins (48 nm) meet, and the channel is the widest that grid allows within
+# the 12 um limit.
 set channel_limit 12.0
-set channel_width [expr {floor($channel_limit / $site_width) * $site_width}]
-set die_width [expr {4 * $slice_width + 3 * $channel_width}]
+set column_grid 0.432
+set column_pitch [expr {floor(($slice_width + $channel_limit) / $column_grid) * $column_grid}]
+set channel_width [expr {$column_pitch - $slice_width}]
+set die_width [expr {3 * $column_pitch + $slice_width}]
 
 # The aspect ratio sets the height, and with it the spine between the rows.
 # The spine and channels must hold the top logic at no more than 50%
@@ -96,18 +100,16 @@ foreach inst $slices {
     if {![regexp {(\d+)} [$inst getName] -> number]} {
         error "no slice number in [$inst getName]"
     }
-    set column [expr {$number / 2}]
-    set x [expr {$column * ($slice_width + $channel_width)}]
+    set x [expr {($number / 2) * $column_pitch}]
     if {$number % 2 == 0} {
-        place_macro -macro_name [$inst getName] -location [list $x $spine_north] -orientation MX
+        place_macro -macro_name [$inst getName] -location [list $x $spine_north] -orientation MX -exact
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
     }
     $inst setPlacementStatus FIRM
 }
 
-# The macro placer snaps each slice to its pin tracks, so the channels are
-# measured again against the limit.
+# Channels as placed
 set columns [lsort -integer -unique [lmap inst $slices { [$inst getBBox] xMin }]]
 set edges [lsort -integer -unique [lmap inst $slices { [$inst getBBox] xMax }]]
 foreach east_edge [lrange $edges 0 end-1] west_edge [lrange $columns 1 end] {

@@ -103,8 +103,10 @@ foreach inst [$block getInsts] {
 # Repair and legalization
 # --------------------------------------------------------------------------
 
+# The scan enable and test mode are constant in this mode, and their nets
+# need buffer trees all the same.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
