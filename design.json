@@ -34,10 +34,23 @@
   "bench": {
     "top": "pmap_tb",
     "files": ["tb/pmap_model.sv", "tb/pmap_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers,map_clear,fabric_first_write",
+      "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word",
+      "+test=bursts,spread,marker_barrier",
+      "+test=guard_change,guard_raise,first_marker",
+      "+test=blank_sector,m_of_n",
+      "+test=clutter_ring,wrap_slices,plot_widths,overflow",
+      "+test=reset_core,reset_fabric,reset_both,reset_idle,reset_in_traffic",
+      "+test=reset_sweep_core,reset_sweep_fabric",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/pmap_model.sv",

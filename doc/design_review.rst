@@ -13,8 +13,7 @@ The plan was reviewed before design work began by readers who had no part
 in it and were given only the requirements and the plan. Each finding
 below was shown with a failing case. Every fix is now part of the Block
 Specification, and the last column names the testbench test (by its
-``+test`` name) or the run that shows it. A test marked *planned* is not in
-the testbench yet.
+``+test`` name) or the run that shows it.
 
 2. First Review
 ===============
@@ -40,7 +39,8 @@ first review's findings.
      - Issue merges the detections of one cycle that share a word into one
        operation with a saturated weight per record (Block Specification,
        section 7.3).
-     - ``workload`` (one-word burst phase); ``fold``
+     - ``workload`` (one-word burst phase); ``fold``; ``beams_per_cycle``;
+       ``same_cycle_word``
    * - DR-2
      - Pinning every word in flight to its lane let two heads wait on one
        lane while their banks were free, about 786 per lane per 1000
@@ -49,28 +49,28 @@ first review's findings.
      - Only an operation on the word issued in the previous cycle keeps
        its lane. Older results are forwarded from any lane in the
        read-data stage (section 7.4).
-     - ``workload`` (distinct-bank burst phase); ``forward``
+     - ``workload`` (distinct-bank burst phase); ``lane_revisit``
    * - DR-3
      - The blanking flag of marker a cancelled the sweep of column a - G,
        so columns on both sides of a blanked sector were mishandled.
      - High
      - The flag is stored at its own azimuth in a blank map. A blanked
        column is skipped with an empty-column token (section 8.3).
-     - ``blanking``
+     - ``blank_sector``
    * - DR-4
      - A sweep started a fixed time after its marker could overtake
        detections still queued behind contention.
      - High
      - The marker is a barrier in all four FIFOs of every slice and acts
        only at the head of all of them (section 8.1).
-     - ``barrier``
+     - ``marker_barrier``
    * - DR-5
      - Declaration on the shifted window saw seven scans, so 8-of-8 never
        declared, and the declared flag was never stored.
      - High
      - m-of-n and the score threshold are evaluated before the shift, and
        all fields are written in one operation (section 7.5).
-     - ``declare``
+     - ``m_of_n``
    * - DR-6
      - Root clock gates stayed shut through a core reset after idle, so the
        slices never saw a clock edge and never cleared.
@@ -85,14 +85,14 @@ first review's findings.
      - High
      - Both are gated by the asynchronously asserted reset synchronizer
        output (section 2.2).
-     - ``reset_core``
+     - ``reset_in_traffic``; ``reset_core``
    * - DR-8
      - Changing G between markers skipped or repeated columns, and a
        repeated marker swept a column twice.
      - High
      - A sweep end and a sweep pointer, G of at least 2, and a repeated
        azimuth ignored (section 8.2).
-     - ``guard``
+     - ``guard_change``
    * - DR-9
      - A ring of clutter never met an empty column, so its plot never
        closed and its sums overflowed.
@@ -112,20 +112,21 @@ first review's findings.
      - One credit counter per slice could not cover four lane FIFOs.
      - Low
      - One counter for each slice and lane, 32 in all (section 6.1).
-     - ``workload`` (spread phase); ``credits``
+     - ``workload`` (spread phase); ``spread``
    * - DR-12
      - A clear started from a register collided with writes in flight.
      - Low
      - The ingress stops and the lanes drain before the clear (section
        7.7).
-     - ``clear``
+     - ``map_clear``
    * - DR-13
      - After a reset of one domain the core and the registers could
        disagree on the configuration.
      - Low
      - The whole register set is transferred again when either reset ends
        (section 10.3).
-     - ``reset_fabric``; ``reset_core``
+     - ``reset_core``; ``reset_fabric``; ``reset_sweep_core``;
+       ``reset_sweep_fabric``
    * - DR-14
      - A plot cut by table overflow was sent as valid.
      - Low
@@ -136,8 +137,8 @@ first review's findings.
      - Low
      - About 510 by 320 um, with macros using at most 92% of the slice
        height so that the strip revision fits (section 15).
-     - Floorplan check in CI (planned); strip revision sign-off (not run
-       yet)
+     - Placed-design check of the slice in ``make ci``; strip revision
+       sign-off (not run yet)
    * - DR-16
      - A supply mesh above M7 broke the top's layer limit, and bump point
        sources overstated the drop.
@@ -191,7 +192,7 @@ cases are given in the following table.
      - A marker moves the sweep end only when (a - G - E) mod 256 lies in
        1 to 127, G is at most 127, and the first marker after a reset or
        clear loads E and P and sweeps nothing (section 8.2).
-     - ``guard``
+     - ``guard_raise``; ``first_marker``
    * - SR-2
      - The first sweep after blanking erased the detections of the new
        scan.
@@ -199,7 +200,7 @@ cases are given in the following table.
      - An unblanked marker that finds its column's stored blank bit set
        clears that column before any detection behind the barrier. The
        column is then swept normally (section 8.1).
-     - ``blanking``
+     - ``blank_sector``
    * - SR-3
      - The early bank clock takes 60 ps from the address and write stages,
        not from the read-data stage.
@@ -212,7 +213,7 @@ cases are given in the following table.
      - High
      - The extent limit is at most 127 columns, and the field widths are
        derived from it (section 9.4).
-     - ``plot_fields``; ``clutter_ring``
+     - ``plot_widths``; ``clutter_ring``
    * - SR-5
      - A register write just after a fabric reset was acknowledged but
        lost.
@@ -220,4 +221,4 @@ cases are given in the following table.
      - The address phase is reset directly by ``fabric_rst_n``, and
        ``ahb_hreadyout`` is held low while the internal reset is asserted
        (section 2.2).
-     - ``reset_fabric``
+     - ``fabric_first_write``
