@@ -121,13 +121,22 @@ check_placement
 
 estimate_parasitics -placement
 file mkdir $::env(REPORTS)
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS)/place_hold.rpt
-report_worst_slack -max -digits 1 > $::env(REPORTS)/place_summary.rpt
-report_tns -digits 1 >> $::env(REPORTS)/place_summary.rpt
-report_design_area >> $::env(REPORTS)/place_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout >> $::env(REPORTS)/place_summary.rpt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $::env(REPORTS)/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
+    -digits 1 > $::env(REPORTS)/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $::env(REPORTS)/place_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # --------------------------------------------------------------------------
 # Save
@@ -135,3 +144,52 @@ report_check_types -max_slew -max_capacitance -max_fanout >> $::env(REPORTS)/pla
 
 write_db $::env(RESULTS)/place.odb
 write_def $::env(RESULTS)/place.def
+
+# --------------------------------------------------------------------------
+# Congestion estimate
+# --------------------------------------------------------------------------
+
+# A global route after saving, only to read the crowding that detailed
+# routing will meet, with a quarter of each layer kept back for it.
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion_report $::env(RESULTS)/place.congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_report
+
+set overflow 0
+set channel [open $congestion_report]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+        incr overflow $tracks
+    }
+}
+close $channel
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set figures [open $::env(RESULTS)/place.figures w]
+puts $figures [format "setup_wns_ps %.1f" $setup_wns]
+puts $figures [format "setup_tns_ps %.1f" $setup_tns]
+puts $figures [format "hold_wns_ps %.1f" $hold_wns]
+puts $figures [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
+puts $figures "cells $cells"
+puts $figures [format "cell_area_um2 %.1f" $cell_area]
+puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $figures "overflow_tracks $overflow"
+close $figures

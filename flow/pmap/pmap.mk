@@ -63,10 +63,11 @@ power-sources-top: $(PMAP_BUILD)/pdn.odb
 # Picture
 # --------------------------------------------------------------------------
 
-# About 800 pixels across the outline
+# Cells are drawn only where they span a few pixels, so the picture is taken
+# at 0.18 um a pixel and scaled down to 800 pixels across.
 $(eval $(call pmap_views,doc/images/pmap_layout.png))
-doc/images/pmap_layout.png: $(PMAP_BUILD)/place.def $(FLOW_DIR)/common/picture.tcl
+doc/images/pmap_layout.png: $(PMAP_BUILD)/place.def flow/pmap/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ \
-	PICTURE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit / 800 }' $<) \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(PMAP_BUILD)/picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_PNG=$(PMAP_BUILD)/place_full.png PICTURE_RESOLUTION=0.18 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pmap/picture.tcl > $(PMAP_BUILD)/picture.log 2>&1
+	convert $(PMAP_BUILD)/place_full.png -resize 800x $@
