@@ -1,0 +1,1858 @@
+// ==========================================================================
+// pmap_tb.sv  PMAP self-checking top-level testbench
+// ==========================================================================
+
+module pmap_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pmap_pkg::*;
+  import pmap_model_pkg::*;
+
+  // ========================================================================
+  // Clocks and resets
+  // ========================================================================
+
+  real  core_period   = 0.833;
+  real  fabric_period = 2.5;
+  logic core_clk      = 1'b0;
+  logic fabric_clk    = 1'b0;
+  logic core_rst_n    = 1'b1;
+  logic fabric_rst_n  = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(fabric_period / 4.0);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // ========================================================================
+  // Design
+  // ========================================================================
+
+  logic [3:0]   det_valid = '0;
+  logic [3:0]   det_ready;
+  logic [255:0] det_data = '0;
+  logic         plot_tvalid;
+  logic         plot_tready = 1'b0;
+  logic [127:0] plot_tdata;
+  logic         plot_tlast;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         irq;
+  logic [9:0]   scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  pmap dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .det_valid     (det_valid),
+    .det_ready     (det_ready),
+    .det_data      (det_data),
+    .plot_tvalid   (plot_tvalid),
+    .plot_tready   (plot_tready),
+    .plot_tdata    (plot_tdata),
+    .plot_tlast    (plot_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (10'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ========================================================================
+  // Bookkeeping
+  // ========================================================================
+
+  pmap_model   model = new();
+  int unsigned errors;
+  string       test_name = "none";
+  bit          armed;
+  bit          core_in_reset;
+  bit          fabric_in_reset;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("MISMATCH %0.1f ns [%s] %s", $realtime, test_name, message);
+  endfunction
+
+  // ========================================================================
+  // Detection lanes
+  // ========================================================================
+
+  typedef struct {
+    logic [3:0]   valid;
+    logic [255:0] data;
+  } beat_t;
+
+  beat_t       beat_queue[$];
+  longint      core_cycle;
+  longint      detections_accepted;
+  longint      markers_accepted;
+  longint      ready_low_cycles;
+
+  always @(posedge core_clk) begin
+    logic [3:0] taken;
+    logic [3:0] remaining;
+    beat_t      beat;
+
+    core_cycle++;
+    taken = '0;
+    if (armed && core_rst_n && !core_in_reset) begin
+      if (det_ready !== 4'b0000 && det_ready !== 4'b1111)
+        fail($sformatf("det_ready bits differ: %b", det_ready));
+      taken = det_valid & det_ready;
+      if (det_ready !== 4'b1111)
+        ready_low_cycles++;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      if (taken[lane]) begin
+        if (det_data[64 * lane + 63])
+          markers_accepted++;
+        else
+          detections_accepted++;
+        model.accept(lane, det_data[64 * lane +: 64]);
+      end
+    end
+
+    remaining = det_valid & ~taken;
+    if (remaining == '0) begin
+      if (beat_queue.size() > 0) begin
+        beat = beat_queue.pop_front();
+        det_valid <= beat.valid;
+        det_data  <= beat.data;
+      end else begin
+        det_valid <= '0;
+      end
+    end else begin
+      det_valid <= remaining;
+    end
+  end
+
+  // ========================================================================
+  // Plot stream sink
+  // ========================================================================
+
+  typedef enum int {SINK_READY, SINK_RANDOM, SINK_PATTERN, SINK_STOP} sink_mode_t;
+
+  sink_mode_t  sink_mode = SINK_READY;
+  int unsigned sink_ready_percent = 70;
+  longint      plots_received;
+  bit          plot_held;
+  logic [127:0] plot_held_data;
+
+  always @(posedge core_clk) begin
+    if (armed && core_rst_n && !core_in_reset) begin
+      if (plot_held && (plot_tvalid !== 1'b1 || plot_tdata !== plot_held_data))
+        fail("plot beat changed while stalled");
+      if (plot_tvalid === 1'b1 && plot_tlast !== 1'b1)
+        fail("plot_tlast low on a valid beat");
+      if (plot_tvalid === 1'b1 && plot_tready) begin
+        plots_received++;
+        case (model.check_plot(plot_tdata))
+          0: ;
+          1: fail($sformatf("plot out of closing order: %s, first due: %s", plot_text(plot_tdata),
+                            plot_text(model.expected[0].beat)));
+          default: fail($sformatf("unexpected plot: %s", plot_text(plot_tdata)));
+        endcase
+      end
+      plot_held      = plot_tvalid === 1'b1 && !plot_tready;
+      plot_held_data = plot_tdata;
+    end else begin
+      plot_held = 1'b0;
+    end
+
+    case (sink_mode)
+      SINK_READY:   plot_tready <= 1'b1;
+      SINK_RANDOM:  plot_tready <= ($urandom_range(99) < sink_ready_percent);
+      SINK_PATTERN: plot_tready <= (core_cycle % 3 == 0);
+      default:      plot_tready <= 1'b0;
+    endcase
+  end
+
+  function automatic string plot_text(logic [127:0] beat);
+    return $sformatf("trunc %0d ext %0d az %0d..%0d range %0d..%0d count %0d ssum %0d rsum %0d asum %0d",
+                     beat[PLT_TRUNC_BIT], beat[PLT_EXTENT_BIT], beat[PLT_AZF_LSB +: 8],
+                     beat[PLT_AZL_LSB +: 8], beat[PLT_RGF_LSB +: 8], beat[PLT_RGL_LSB +: 8],
+                     beat[PLT_COUNT_LSB +: PLT_COUNT_W], beat[PLT_SSUM_LSB +: PLT_SSUM_W],
+                     beat[PLT_RSUM_LSB +: PLT_RSUM_W], beat[PLT_ASUM_LSB +: PLT_ASUM_W]);
+  endfunction
+
+  // ========================================================================
+  // Reset rules
+  // ========================================================================
+
+  // Sample just after each assertion edge, because the outputs must fall at once.
+  always @(negedge core_rst_n) begin
+    if (armed) begin
+      #0.005;
+      if (det_ready !== 4'b0000 || plot_tvalid !== 1'b0)
+        fail("det_ready or plot_tvalid high at core reset assertion");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (armed && !core_rst_n && (det_ready !== 4'b0000 || plot_tvalid !== 1'b0))
+      fail("det_ready or plot_tvalid high during core reset");
+  end
+
+  always @(posedge fabric_clk) begin
+    if (armed && !fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail("AHB response not OKAY during fabric reset");
+  end
+
+  // ========================================================================
+  // AHB-Lite master
+  // ========================================================================
+
+  typedef struct {
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [11:0] address;
+    bit [2:0]  size;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit        error;
+    bit        error_first;
+    int        waits;
+  } ahb_op_t;
+
+  localparam bit [1:0] HTRANS_IDLE   = 2'b00;
+  localparam bit [1:0] HTRANS_BUSY   = 2'b01;
+  localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
+
+  ahb_op_t ahb_ops[$];
+
+  function automatic ahb_op_t ahb_op(bit write, bit [11:0] address, bit [31:0] wdata = '0,
+                                     bit [2:0] size = 3'd2, bit [1:0] trans = HTRANS_NONSEQ,
+                                     bit select = 1'b1);
+    ahb_op_t op;
+    op.select  = select;
+    op.trans   = trans;
+    op.write   = write;
+    op.address = address;
+    op.size    = size;
+    op.wdata   = wdata;
+    op.rdata   = '0;
+    op.error   = 1'b0;
+    op.error_first = 1'b0;
+    op.waits   = 0;
+    return op;
+  endfunction
+
+  // Bus inputs change a tenth of a period after the edge, away from the
+  // edge at which the outputs are sampled.
+  task automatic ahb_address(int index);
+    if (index < ahb_ops.size()) begin
+      ahb_hsel   = ahb_ops[index].select;
+      ahb_htrans = ahb_ops[index].trans;
+      ahb_hwrite = ahb_ops[index].write;
+      ahb_haddr  = ahb_ops[index].address;
+      ahb_hsize  = ahb_ops[index].size;
+    end else begin
+      ahb_hsel   = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwrite = 1'b0;
+    end
+  endtask
+
+  // Runs the queued transfers back to back, each address phase in the data
+  // phase of the one before.
+  task automatic ahb_execute(bit immediate = 1'b0);
+    int address_index;
+    int data_index;
+    int stall;
+
+    address_index = 0;
+    data_index    = -1;
+    stall         = 0;
+    if (!immediate) begin
+      @(posedge fabric_clk);
+      #(fabric_period * 0.1);
+    end
+    ahb_address(0);
+    forever begin
+      @(posedge fabric_clk);
+      if (ahb_hreadyout === 1'b1) begin
+        stall = 0;
+        if (data_index >= 0) begin
+          ahb_ops[data_index].rdata = ahb_hrdata;
+          ahb_ops[data_index].error = ahb_hresp === 1'b1;
+        end
+        if (address_index < ahb_ops.size()) begin
+          data_index = address_index;
+          address_index++;
+        end else begin
+          data_index = -1;
+        end
+        #(fabric_period * 0.1);
+        ahb_address(address_index);
+        if (data_index < 0)
+          break;
+        ahb_hwdata = ahb_ops[data_index].wdata;
+      end else begin
+        if (data_index >= 0) begin
+          ahb_ops[data_index].waits++;
+          if (ahb_hresp === 1'b1 && ahb_ops[data_index].waits == 1)
+            ahb_ops[data_index].error_first = 1'b1;
+        end
+        stall++;
+        if (stall > 200) begin
+          fail("AHB transfer stalled");
+          #(fabric_period * 0.1);
+          ahb_address(ahb_ops.size());
+          break;
+        end
+      end
+    end
+  endtask
+
+  // ========================================================================
+  // Registers
+  // ========================================================================
+
+  bit [31:0] shadow [bit [11:0]];
+
+  function automatic void shadow_reset();
+    shadow.delete();
+    shadow[REG_ID]             = ID_VALUE;
+    shadow[REG_COMMAND]        = 32'h0;
+    shadow[REG_IRQ_ENABLE]     = 32'h0;
+    shadow[REG_AMP_THR01]      = 32'h0400_0100;
+    shadow[REG_AMP_THR2]       = 32'h0000_1000;
+    shadow[REG_DOPPLER_MASK]   = 32'hFFFF_FFFF;
+    shadow[REG_BEAM_MASK]      = 32'h0000_FFFF;
+    shadow[REG_SWEEP_CFG]      = 32'h0108_4302;
+    shadow[REG_PLOT_CFG]       = 32'h0000_0020;
+  endfunction
+
+  function automatic bit register_mapped(bit [11:0] address);
+    return address inside {REG_ID, REG_COMMAND, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
+                           REG_OVERFLOW_COUNT, REG_AMP_THR01, REG_AMP_THR2, REG_DOPPLER_MASK,
+                           REG_BEAM_MASK, REG_SWEEP_CFG, REG_PLOT_CFG};
+  endfunction
+
+  function automatic bit register_read_only(bit [11:0] address);
+    return address inside {REG_ID, REG_STATUS, REG_OVERFLOW_COUNT};
+  endfunction
+
+  function automatic bit [3:0] clamp_count(bit [3:0] value);
+    if (value == 0)
+      return 4'd1;
+    if (value > 8)
+      return 4'd8;
+    return value;
+  endfunction
+
+  function automatic bit [31:0] stored_value(bit [11:0] address, bit [31:0] data);
+    bit [31:0] value;
+    value = '0;
+    case (address)
+      REG_IRQ_ENABLE:   value = data & 32'h1;
+      REG_AMP_THR01:    value = data;
+      REG_AMP_THR2:     value = data & 32'hFFFF;
+      REG_DOPPLER_MASK: value = data;
+      REG_BEAM_MASK:    value = data & 32'hFFFF;
+      REG_SWEEP_CFG: begin
+        value[6:0]   = (data[6:0] < 2) ? 7'd2 : data[6:0];
+        value[11:8]  = clamp_count(data[11:8]);
+        value[15:12] = clamp_count(data[15:12]);
+        value[21:16] = data[21:16];
+        value[29:24] = data[29:24];
+      end
+      REG_PLOT_CFG:     value = (data[6:0] == 0) ? 32'd1 : {25'd0, data[6:0]};
+      default:          value = '0;
+    endcase
+    return value;
+  endfunction
+
+  function automatic model_config_t shadow_config();
+    model_config_t value;
+    value.thr1         = shadow[REG_AMP_THR01][15:0];
+    value.thr2         = shadow[REG_AMP_THR01][31:16];
+    value.thr3         = shadow[REG_AMP_THR2][15:0];
+    value.doppler_mask = shadow[REG_DOPPLER_MASK];
+    value.beam_mask    = shadow[REG_BEAM_MASK][15:0];
+    value.guard        = shadow[REG_SWEEP_CFG][6:0];
+    value.m            = shadow[REG_SWEEP_CFG][11:8];
+    value.n            = shadow[REG_SWEEP_CFG][15:12];
+    value.score_thr    = shadow[REG_SWEEP_CFG][21:16];
+    value.decay        = shadow[REG_SWEEP_CFG][29:24];
+    value.extent_limit = shadow[REG_PLOT_CFG][6:0];
+    return value;
+  endfunction
+
+  task automatic register_write(bit [11:0] address, bit [31:0] data);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, address, data));
+    ahb_execute();
+    if (ahb_ops[0].error)
+      fail($sformatf("write to 0x%03h got ERROR", address));
+    if (shadow.exists(address) && address != REG_COMMAND)
+      shadow[address] = stored_value(address, data);
+  endtask
+
+  task automatic register_read(bit [11:0] address, output bit [31:0] data);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b0, address));
+    ahb_execute();
+    if (ahb_ops[0].error)
+      fail($sformatf("read of 0x%03h got ERROR", address));
+    data = ahb_ops[0].rdata;
+  endtask
+
+  task automatic register_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic wait_config_taken();
+    bit [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      register_read(REG_STATUS, status);
+      if (!status[1]) begin
+        model.cfg = shadow_config();
+        return;
+      end
+    end
+    fail("STATUS.CFG_PENDING stayed set");
+  endtask
+
+  task automatic configure(bit [11:0] address, bit [31:0] data);
+    register_write(address, data);
+    wait_config_taken();
+  endtask
+
+  function automatic bit [31:0] sweep_word(int guard, int m, int n, int score_thr, int decay);
+    return {2'b00, 6'(decay), 2'b00, 6'(score_thr), 4'(n), 4'(m), 1'b0, 7'(guard)};
+  endfunction
+
+  // ========================================================================
+  // Report words and traffic
+  // ========================================================================
+
+  function automatic logic [63:0] detection(int range, int azimuth, int beam = 0, int doppler = 0,
+                                            int amplitude = 16'h0200);
+    logic [63:0] word;
+    word = '0;
+    word[DET_RANGE_LSB +: 8] = 8'(range);
+    word[DET_AZ_LSB +: 8]    = 8'(azimuth);
+    word[DET_BEAM_LSB +: 4]  = 4'(beam);
+    word[DET_DOP_LSB +: 5]   = 5'(doppler);
+    word[DET_AMP_LSB +: 16]  = 16'(amplitude);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] marker(int azimuth, bit blank_flag = 1'b0);
+    logic [63:0] word;
+    word = '0;
+    word[KIND_BIT]           = 1'b1;
+    word[MRK_AZ_LSB +: 8]    = 8'(azimuth);
+    word[MRK_BLANK_BIT]      = blank_flag;
+    return word;
+  endfunction
+
+  // Amplitude for a weight of 1, 2 or 3 under the reset thresholds
+  function automatic int amplitude_for(int weight);
+    case (weight)
+      1:       return 16'h0100 + $urandom_range(16'h02FF);
+      2:       return 16'h0400 + $urandom_range(16'h0BFF);
+      default: return 16'h1000 + $urandom_range(16'hEFFF);
+    endcase
+  endfunction
+
+  function automatic void push_beat(logic [3:0] valid, logic [63:0] lane0 = '0, logic [63:0] lane1 = '0,
+                                    logic [63:0] lane2 = '0, logic [63:0] lane3 = '0);
+    beat_t beat;
+    beat.valid = valid;
+    beat.data  = {lane3, lane2, lane1, lane0};
+    beat_queue.push_back(beat);
+  endfunction
+
+  function automatic void push_detection(logic [63:0] word, int lane = 0);
+    beat_t beat;
+    beat.valid = 4'b0001 << lane;
+    beat.data  = '0;
+    beat.data[64 * lane +: 64] = word;
+    beat_queue.push_back(beat);
+  endfunction
+
+  // Bench-side copy of the sweep end, for planning markers
+  bit          plan_valid;
+  int          plan_end;
+  int          plan_last;
+  bit [255:0]  blank_plan;
+  logic [63:0] column_detections [256][$];
+
+  function automatic void plan_reset();
+    plan_valid = 1'b0;
+    plan_end   = 0;
+    plan_last  = -1;
+  endfunction
+
+  function automatic void push_marker(int azimuth, int lane = 0);
+    int target;
+    int distance;
+    azimuth = azimuth & 255;
+    push_detection(marker(azimuth, blank_plan[azimuth]), lane);
+    if (lane != 0 || azimuth == plan_last)
+      return;
+    plan_last = azimuth;
+    target = (azimuth - int'(shadow[REG_SWEEP_CFG][6:0])) & 255;
+    if (!plan_valid) begin
+      plan_valid = 1'b1;
+      plan_end   = target;
+    end else begin
+      distance = (target - plan_end) & 255;
+      if (distance >= 1 && distance <= 127)
+        plan_end = target;
+    end
+  endfunction
+
+  // Moves the sweep end to a column in steps of at most 127 columns.
+  function automatic void sweep_to(int column);
+    int guard;
+    int step;
+    guard = shadow[REG_SWEEP_CFG][6:0];
+    while (((column - plan_end) & 255) != 0) begin
+      step = (column - plan_end) & 255;
+      if (step > 127)
+        step = 127;
+      push_marker(plan_end + step + guard);
+    end
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_inputs();
+    int guard_cycles;
+    guard_cycles = 0;
+    while (beat_queue.size() > 0 || det_valid != '0) begin
+      @(posedge core_clk);
+      guard_cycles++;
+      if (guard_cycles > 200000) begin
+        fail("detection lanes stalled");
+        beat_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // The sweep trails the markers at its own pace, and a detection to a column
+  // whose last sweep is still pending would join that sweep. Wait out the
+  // columns scheduled since the last call, at a generous cost per column.
+  int unsigned settled_columns;
+  int unsigned settled_tokens;
+
+  task automatic settle();
+    wait_inputs();
+    wait_core(400 * (model.columns_swept - settled_columns) + 40 * (model.tokens_swept - settled_tokens) + 100);
+    settled_columns = model.columns_swept;
+    settled_tokens  = model.tokens_swept;
+  endtask
+
+  // Waits for every expected plot, then for a quiet period.
+  task automatic drain(int quiet_cycles = 600);
+    longint last_count;
+    int     idle;
+    wait_inputs();
+    idle = 0;
+    last_count = plots_received;
+    while (model.expected.size() > 0) begin
+      @(posedge core_clk);
+      if (plots_received != last_count) begin
+        last_count = plots_received;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (idle > 20000) begin
+        fail($sformatf("%0d expected plots never arrived", model.expected.size()));
+        foreach (model.expected[i])
+          $display("  missing: %s", plot_text(model.expected[i].beat));
+        model.expected.delete();
+      end
+    end
+    wait_core(quiet_cycles);
+    settled_columns = model.columns_swept;
+    settled_tokens  = model.tokens_swept;
+  endtask
+
+  // ========================================================================
+  // Reset sequences
+  // ========================================================================
+
+  task automatic wait_ready(int limit = 400);
+    int cycles;
+    cycles = 0;
+    while (det_ready !== 4'b1111) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail("det_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Asserts the core reset at a random point of the cycle for a number of cycles.
+  task automatic core_reset(int cycles = 16, bit wait_clear = 1'b1);
+    int low_cycles;
+    #(core_period * $urandom_range(90) / 100.0);
+    core_rst_n    = 1'b0;
+    core_in_reset = 1'b1;
+    model.reset_core();
+    plan_reset();
+    beat_queue.delete();
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    if (!wait_clear) begin
+      core_in_reset = 1'b0;
+      return;
+    end
+    low_cycles = 0;
+    while (det_ready !== 4'b1111 && low_cycles <= 400) begin
+      @(posedge core_clk);
+      low_cycles++;
+      if (low_cycles == 1)
+        core_in_reset = 1'b0;
+    end
+    core_in_reset = 1'b0;
+    if (low_cycles < 128)
+      fail($sformatf("det_ready rose %0d cycles after core reset, before the map clear", low_cycles));
+    if (low_cycles > 170)
+      fail($sformatf("det_ready rose %0d cycles after core reset", low_cycles));
+  endtask
+
+  task automatic fabric_reset(int cycles = 8);
+    #(fabric_period * $urandom_range(90) / 100.0);
+    fabric_rst_n    = 1'b0;
+    fabric_in_reset = 1'b1;
+    shadow_reset();
+    repeat (cycles) @(posedge fabric_clk);
+    #(fabric_period * 0.2);
+    fabric_rst_n    = 1'b1;
+    fabric_in_reset = 1'b0;
+  endtask
+
+  // Both resets asserted together, then released, registers settled.
+  task automatic reset_all();
+    fork
+      core_reset(16, 1'b0);
+      fabric_reset(8);
+    join
+    wait_ready();
+    wait_fabric(60);
+    model.cfg = reset_config();
+  endtask
+
+  // ========================================================================
+  // Test frame
+  // ========================================================================
+
+  task automatic begin_test(string name);
+    test_name = name;
+    $display("TEST %s start at %0.1f ns", name, $realtime);
+    sink_mode = SINK_READY;
+    beat_queue.delete();
+    foreach (column_detections[i])
+      column_detections[i].delete();
+    blank_plan = '0;
+    reset_all();
+    settled_columns = model.columns_swept;
+    settled_tokens  = model.tokens_swept;
+  endtask
+
+  task automatic end_test();
+    drain();
+    $display("TEST %s done at %0.1f ns, %0d plots, %0d columns, %0d tokens, errors %0d",
+             test_name, $realtime, plots_received, model.columns_swept, model.tokens_swept, errors);
+  endtask
+
+  // Configuration for single-scan declaration: any hit with a score of 1.
+  task automatic configure_single(int guard = 2, int extent = 32);
+    configure(REG_SWEEP_CFG, sweep_word(guard, 1, 1, 1, 0));
+    configure(REG_PLOT_CFG, extent);
+  endtask
+
+  // ========================================================================
+  // Scenario helpers
+  // ========================================================================
+
+  // Sweeps through a column and then a blanked column, whose token closes
+  // every open plot.
+  function automatic void close_with_token(int last);
+    blank_plan[(last + 1) & 255] = 1'b1;
+    push_marker(last + 1);
+    sweep_to(last + 1);
+  endfunction
+
+  // Starts the sweep with its end just before a column.
+  function automatic void start_before(int column);
+    push_marker(column - 1 + int'(shadow[REG_SWEEP_CFG][6:0]));
+  endfunction
+
+  function automatic int random_weight();
+    int pick;
+    pick = $urandom_range(9);
+    return (pick < 6) ? 1 : (pick < 9) ? 2 : 3;
+  endfunction
+
+  // Detections to the cells of a few columns, probing qualification and weight.
+  task automatic probe(int column = 150);
+    if (!plan_valid)
+      start_before(column);
+    else
+      sweep_to(column - 1);
+    push_detection(detection(70, column, 0, 0, 16'h00FF));
+    push_detection(detection(72, column, 0, 0, 16'h0100));
+    push_detection(detection(74, column, 0, 0, 16'h03FF));
+    push_detection(detection(76, column, 0, 0, 16'h0400), 1);
+    push_detection(detection(78, column, 15, 31, 16'h1000), 2);
+    push_detection(detection(80, column, 7, 3, 16'hFFFF), 3);
+    push_detection(detection(82, column, 0, 0, 16'h0800), 1);
+    close_with_token(column);
+    drain(200);
+  endtask
+
+  // A full lap of markers, one for each azimuth, with detections behind
+  // the marker of their column as an antenna would send them. The markers
+  // are paced so that the sweep never falls far behind.
+  task automatic antenna_lap(int first_azimuth, int count);
+    int azimuth;
+    for (int i = 0; i < count; i++) begin
+      azimuth = (first_azimuth + i) & 255;
+      push_marker(azimuth);
+      for (int k = 0; k < column_detections[azimuth].size(); k++)
+        push_detection(column_detections[azimuth][k], k % 4);
+      column_detections[azimuth].delete();
+      if (i % 16 == 15)
+        settle();
+    end
+    settle();
+  endtask
+
+  // ========================================================================
+  // Update path
+  // ========================================================================
+
+  // Sixteen beams of one cell back to back on one lane
+  task automatic test_fold();
+    int column;
+    begin_test("fold");
+    configure_single();
+    column = 100;
+    start_before(column);
+    for (int beam = 0; beam < 16; beam++)
+      push_detection(detection(37, column, beam, 0, amplitude_for(3)));
+    for (int beam = 0; beam < 16; beam++)
+      push_detection(detection(44, column, beam, 5, amplitude_for(beam % 3 + 1)), 2);
+    for (int i = 0; i < 24; i++)
+      push_detection(detection(201, column, i % 16, 0, amplitude_for(3)), 3);
+    close_with_token(column);
+    end_test();
+  endtask
+
+  // One word a cycle: four adjacent cells, then four beams of one cell
+  task automatic test_beams_per_cycle();
+    int column;
+    begin_test("beams_per_cycle");
+    configure_single();
+    column = 7;
+    start_before(column);
+    for (int cycle = 0; cycle < 8; cycle++)
+      push_beat(4'b1111, detection(40, column, cycle, 0, amplitude_for(random_weight())),
+                detection(41, column, cycle, 0, amplitude_for(random_weight())),
+                detection(42, column, cycle, 0, amplitude_for(random_weight())),
+                detection(43, column, cycle, 0, amplitude_for(random_weight())));
+    for (int cycle = 0; cycle < 4; cycle++)
+      push_beat(4'b1111, detection(150, column, 4 * cycle, 0, amplitude_for(3)),
+                detection(150, column, 4 * cycle + 1, 0, amplitude_for(3)),
+                detection(150, column, 4 * cycle + 2, 0, amplitude_for(3)),
+                detection(150, column, 4 * cycle + 3, 0, amplitude_for(3)));
+    for (int cycle = 0; cycle < 6; cycle++)
+      push_beat(4'b1111, detection(160, column, cycle, 0, amplitude_for(3)),
+                detection(160, column, cycle + 1, 0, amplitude_for(3)),
+                detection(160, column, cycle + 2, 0, amplitude_for(3)),
+                detection(160, column, cycle + 3, 0, amplitude_for(3)));
+    close_with_token(column);
+    end_test();
+  endtask
+
+  // Random traffic to a few words of one slice, with gaps, so that a word
+  // comes back one to four cycles later on any lane.
+  task automatic revisit_traffic(int slice, int column, int cycles, int gap_percent);
+    logic [63:0] words [4];
+    logic [3:0]  valid;
+    int          range;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      valid = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        range = 32 * slice + 4 * $urandom_range(2) + $urandom_range(3);
+        words[lane] = detection(range, column + $urandom_range(1), $urandom_range(15),
+                                $urandom_range(31), amplitude_for(1));
+        valid[lane] = $urandom_range(99) >= gap_percent;
+      end
+      push_beat(valid, words[0], words[1], words[2], words[3]);
+    end
+  endtask
+
+  task automatic test_lane_revisit();
+    begin_test("lane_revisit");
+    configure_single();
+    start_before(30);
+    revisit_traffic(3, 30, 120, 40);
+    revisit_traffic(5, 30, 60, 75);
+    close_with_token(31);
+    end_test();
+  endtask
+
+  // One word again three and four cycles later, so that its read meets the
+  // write of the operation before it on one edge.
+  task automatic test_same_cycle_word();
+    int column;
+    logic [63:0] word_a;
+    begin_test("same_cycle_word");
+    configure_single();
+    column = 211;
+    start_before(column);
+    for (int round = 0; round < 6; round++) begin
+      word_a = detection(66 + round % 2, column, round, 0, amplitude_for(1));
+      push_detection(word_a);
+      for (int gap = 0; gap < 2 + round % 3; gap++)
+        push_beat(4'b0000);
+      push_detection(detection(67, column, 0, 0, amplitude_for(1)), 1);
+      push_beat(4'b0011, detection(64, column, 0, 0, amplitude_for(1)),
+                detection(98, column + 1, 0, 0, amplitude_for(1)));
+      push_beat(4'b0000);
+    end
+    close_with_token(column + 1);
+    end_test();
+  endtask
+
+  // Bursts into one slice: one word a cycle, then distinct banks
+  task automatic test_bursts();
+    int column;
+    int words [4];
+    begin_test("bursts");
+    configure_single();
+    column = 120;
+    start_before(column);
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      if (cycle % 2 == 0)
+        push_beat(4'b1111, detection(200, column, 0, 0, amplitude_for(1)),
+                  detection(201, column, 1, 0, amplitude_for(1)),
+                  detection(202, column, 2, 0, amplitude_for(1)),
+                  detection(203, column, 3, 0, amplitude_for(1)));
+      else
+        push_beat(4'b1111, detection(209, column + 1, 0, 0, amplitude_for(1)),
+                  detection(209, column + 1, 1, 0, amplitude_for(1)),
+                  detection(209, column + 1, 2, 0, amplitude_for(1)),
+                  detection(209, column + 1, 3, 0, amplitude_for(1)));
+    end
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      words[0] = $urandom_range(7);
+      for (int lane = 1; lane < 4; lane++)
+        words[lane] = (words[lane - 1] + 1 + $urandom_range(1)) % 8;
+      push_beat(4'b1111,
+                detection(224 + 4 * words[0] + $urandom_range(3), column + (cycle % 2), 0, 0, amplitude_for(1)),
+                detection(224 + 4 * words[1] + $urandom_range(3), column + (cycle % 2), 0, 0, amplitude_for(1)),
+                detection(224 + 4 * words[2] + $urandom_range(3), column + (cycle % 2), 0, 0, amplitude_for(1)),
+                detection(224 + 4 * words[3] + $urandom_range(3), column + (cycle % 2), 0, 0, amplitude_for(1)));
+    end
+    close_with_token(column + 1);
+    end_test();
+  endtask
+
+  // Four lanes to four slices, with masks and thresholds away from reset
+  task automatic test_spread();
+    int column;
+    int slices [4];
+    logic [63:0] words [4];
+    begin_test("spread");
+    configure_single();
+    configure(REG_DOPPLER_MASK, 32'hFFFF_0FF7);
+    configure(REG_BEAM_MASK, 32'h0000_7FFE);
+    configure(REG_AMP_THR01, 32'h0300_0180);
+    configure(REG_AMP_THR2, 32'h0000_0900);
+    column = 3;
+    start_before(column);
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      slices[0] = $urandom_range(7);
+      for (int lane = 1; lane < 4; lane++)
+        slices[lane] = (slices[0] + 2 * lane) % 8;
+      for (int lane = 0; lane < 4; lane++)
+        words[lane] = detection(32 * slices[lane] + $urandom_range(31), column + $urandom_range(1),
+                                $urandom_range(15), $urandom_range(31), $urandom_range(16'h0FFF));
+      push_beat(4'b1111, words[0], words[1], words[2], words[3]);
+    end
+    close_with_token(column + 1);
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Sweep
+  // ========================================================================
+
+  // A single-word burst held back by bank conflicts, then a marker at once
+  task automatic test_marker_barrier();
+    int column;
+    begin_test("marker_barrier");
+    configure_single();
+    column = 60;
+    start_before(column);
+    for (int cycle = 0; cycle < 24; cycle++)
+      push_beat(4'b1111, detection(64 + cycle % 4, column, 0, 0, amplitude_for(1)),
+                detection(65, column, 1, 0, amplitude_for(1)),
+                detection(64 + cycle % 4, column + 2, 2, 0, amplitude_for(1)),
+                detection(67, column + 2, 3, 0, amplitude_for(1)));
+    push_beat(4'b1111, marker(column + 2), detection(66, column, 0, 0, amplitude_for(3)),
+              detection(66, column + 2, 0, 0, amplitude_for(3)), detection(67, column, 0, 0, amplitude_for(3)));
+    plan_last = column + 2;
+    plan_end  = column;
+    for (int cycle = 0; cycle < 8; cycle++)
+      push_beat(4'b1111, detection(64, column, 0, 0, amplitude_for(2)),
+                detection(64, column + 1, 0, 0, amplitude_for(2)),
+                detection(65, column + 2, 0, 0, amplitude_for(2)),
+                detection(66, column + 2, 0, 0, amplitude_for(2)));
+    close_with_token(column + 2);
+    end_test();
+  endtask
+
+  // Guard changed both ways, repeated, backward and misplaced markers
+  task automatic test_guard_change();
+    logic [63:0] reserved_marker;
+    begin_test("guard_change");
+    configure(REG_SWEEP_CFG, sweep_word(4, 1, 2, 1, 0));
+    configure(REG_PLOT_CFG, 32);
+    for (int column = 40; column < 70; column++)
+      column_detections[column].push_back(detection((column * 37) % 256, column, 0, 0, amplitude_for(2)));
+
+    antenna_lap(42, 8);
+    push_marker(49);
+    push_marker(49);
+    wait_inputs();
+    wait_core(60);
+    configure(REG_SWEEP_CFG, sweep_word(2, 1, 2, 1, 0));
+    antenna_lap(50, 3);
+    push_marker(47);
+    push_marker(52);
+    push_marker(200, 1);
+    push_marker(201, 2);
+    reserved_marker = marker(150);
+    reserved_marker[3] = 1'b1;
+    push_detection(reserved_marker);
+    wait_inputs();
+    wait_core(60);
+    configure(REG_SWEEP_CFG, sweep_word(5, 1, 2, 1, 0));
+    antenna_lap(53, 8);
+    antenna_lap(61, 1);
+    push_marker(61);
+    close_with_token(58);
+    end_test();
+  endtask
+
+  // Raising the guard from 2 to 10 in mid-scan must not sweep round the map.
+  task automatic test_guard_raise();
+    begin_test("guard_raise");
+    configure(REG_SWEEP_CFG, sweep_word(2, 1, 2, 1, 0));
+    for (int column = 78; column < 96; column++)
+      column_detections[column].push_back(detection((column * 11) % 256, column, 0, 0, amplitude_for(1)));
+    antenna_lap(78, 8);
+    wait_inputs();
+    wait_core(60);
+    configure(REG_SWEEP_CFG, sweep_word(10, 1, 2, 1, 0));
+    antenna_lap(86, 12);
+    close_with_token(88);
+    end_test();
+  endtask
+
+  // The first marker after reset loads the sweep end and sweeps nothing.
+  task automatic test_first_marker();
+    begin_test("first_marker");
+    configure_single();
+    for (int column = 0; column < 4; column++)
+      push_detection(detection(10 + 3 * column, column, 0, 0, amplitude_for(2)), column);
+    push_detection(detection(90, 101, 0, 0, amplitude_for(2)));
+    push_marker(102);
+    push_detection(detection(95, 101, 0, 0, amplitude_for(3)));
+    close_with_token(101);
+    end_test();
+  endtask
+
+  // Blanked sector with detections on both sides, then the first unblanked
+  // scan, whose detections stand behind the clears.
+  task automatic test_blank_sector();
+    begin_test("blank_sector");
+    configure_single();
+    blank_plan = '1;
+    for (int column = 30; column < 38; column++)
+      blank_plan[column] = !(column < 32 || column > 35);
+
+    push_marker(40);
+    antenna_lap(41, 159);
+    for (int column = 30; column < 38; column++)
+      for (int k = 0; k < 3; k++)
+        column_detections[column].push_back(detection(100 + 2 * k + (column % 2), column, 0, 0, amplitude_for(k + 1)));
+    antenna_lap(200, 96);
+    for (int column = 30; column < 38; column++)
+      blank_plan[column] = 1'b0;
+    antenna_lap(40, 160);
+    for (int column = 30; column < 38; column++)
+      if (column != 34)
+        column_detections[column].push_back(detection(140 + (column % 3), column, 0, 0, amplitude_for(2)));
+    antenna_lap(200, 96);
+    antenna_lap(40, 1);
+    end_test();
+  endtask
+
+  // Eight-of-eight and six-of-eight histories over nine scans of one column
+  task automatic m_of_n_scan(int column, int scan, bit [3:0] hits);
+    sweep_to(column + 128);
+    for (int target = 0; target < 4; target++)
+      if (hits[target])
+        push_detection(detection(10 + 40 * target, column, 0, 0, amplitude_for(1)), target);
+    sweep_to(column - 1);
+    sweep_to(column);
+    sweep_to(column + 1);
+    settle();
+  endtask
+
+  task automatic test_m_of_n();
+    int column;
+    bit [3:0] pattern [10];
+    begin_test("m_of_n");
+    configure(REG_SWEEP_CFG, sweep_word(2, 8, 8, 1, 0));
+    column = 20;
+    blank_plan = '1;
+    blank_plan[column] = 1'b0;
+
+    antenna_lap(column + 4, 256);
+    pattern = '{4'b0000, 4'b0011, 4'b0111, 4'b0101, 4'b1111, 4'b1111, 4'b0111, 4'b1111, 4'b0101, 4'b0111};
+    for (int scan = 1; scan <= 8; scan++)
+      m_of_n_scan(column, scan, pattern[scan]);
+    drain(100);
+    configure(REG_SWEEP_CFG, sweep_word(2, 6, 8, 1, 0));
+    m_of_n_scan(column, 9, pattern[9]);
+    end_test();
+  endtask
+
+  // Settings written while every slice clock is stopped, then used by the
+  // first operations after the clocks start again
+  task automatic test_config_idle();
+    begin_test("config_idle");
+    configure(REG_SWEEP_CFG, sweep_word(2, 2, 2, 1, 0));
+    start_before(40);
+    push_detection(detection(50, 40, 0, 0, amplitude_for(2)));
+    push_detection(detection(60, 41, 0, 0, amplitude_for(1)));
+    wait_inputs();
+    wait_core(400);
+    configure(REG_AMP_THR01, 32'h0400_0080);
+    push_detection(detection(70, 41, 0, 0, 16'h0090));
+    configure(REG_SWEEP_CFG, sweep_word(2, 1, 2, 1, 0));
+    close_with_token(41);
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Plot former
+  // ========================================================================
+
+  // A ring of clutter across the wrap, held to the extent limit, with a
+  // target crossing it and one beside it
+  task automatic test_clutter_ring();
+    int column;
+    begin_test("clutter_ring");
+    configure_single();
+    configure(REG_PLOT_CFG, 6);
+    start_before(250);
+    for (int i = 0; i < 16; i++) begin
+      column = (250 + i) & 255;
+      push_beat(4'b0011, detection(140, column, 0, 0, amplitude_for(1)),
+                detection(141, column, 1, 0, amplitude_for(2)));
+    end
+    for (int range = 136; range <= 144; range++) begin
+      push_detection(detection(range, 252, 0, 0, amplitude_for(3)), 2);
+      push_detection(detection(range, 253, 0, 0, amplitude_for(3)), 3);
+    end
+    push_detection(detection(200, 251, 0, 0, amplitude_for(2)));
+    push_detection(detection(200, 252, 0, 0, amplitude_for(2)));
+    close_with_token(9);
+    end_test();
+  endtask
+
+  // Plots across slice boundaries and across the wrap, merged both ways
+  task automatic test_wrap_slices();
+    begin_test("wrap_slices");
+    configure_single();
+    start_before(253);
+    for (int column = 253; column < 256 + 4; column++) begin
+      push_beat(4'b1111, detection(30, column & 255, 0, 0, amplitude_for(1)),
+                detection(31, column & 255, 0, 0, amplitude_for(2)),
+                detection(32, column & 255, 0, 0, amplitude_for(3)),
+                detection(33, column & 255, 0, 0, amplitude_for(1)));
+      push_beat(4'b0011, detection(127, column & 255, 0, 0, amplitude_for(1)),
+                detection(128, column & 255, 0, 0, amplitude_for(1)));
+    end
+    for (int column = 254; column < 256 + 2; column++)
+      push_beat(4'b0011, detection(100, column & 255, 0, 0, amplitude_for(1)),
+                detection(101, column & 255, 0, 0, amplitude_for(2)));
+    for (int column = 1; column < 3; column++)
+      push_beat(4'b0011, detection(104, column, 0, 0, amplitude_for(3)),
+                detection(105, column, 0, 0, amplitude_for(1)));
+    for (int range = 100; range <= 105; range++)
+      push_detection(detection(range, 2, 0, 0, amplitude_for(1)), range % 4);
+    for (int column = 254; column < 256 + 2; column++)
+      push_detection(detection(180, column & 255, 0, 0, amplitude_for(2)), 1);
+    for (int column = 1; column < 3; column++)
+      push_detection(detection(176, column, 0, 0, amplitude_for(3)), 2);
+    for (int range = 176; range <= 180; range++)
+      push_detection(detection(range, 2, 0, 0, amplitude_for(1)), range % 4);
+    close_with_token(3);
+    end_test();
+  endtask
+
+  // Saturated scores over a full slice of range across the wrap
+  task automatic test_plot_widths();
+    int column;
+    begin_test("plot_widths");
+    configure(REG_SWEEP_CFG, sweep_word(2, 1, 1, 63, 0));
+    configure(REG_PLOT_CFG, 8);
+    start_before(252);
+    for (int i = 0; i < 8; i++) begin
+      column = (252 + i) & 255;
+      for (int word = 0; word < 8; word++)
+        for (int k = 0; k < 21; k++)
+          push_beat(4'b1111, detection(224 + 4 * word, column, k % 16, 0, amplitude_for(3)),
+                    detection(225 + 4 * word, column, k % 16, 0, amplitude_for(3)),
+                    detection(226 + 4 * word, column, k % 16, 0, amplitude_for(3)),
+                    detection(227 + 4 * word, column, k % 16, 0, amplitude_for(3)));
+    end
+    close_with_token(4);
+    end_test();
+  endtask
+
+  // More runs than plot slots: lost runs, truncation, count and interrupt
+  task automatic test_overflow();
+    int column;
+    bit [31:0] value;
+    begin_test("overflow");
+    configure_single();
+    sink_mode = SINK_PATTERN;
+    column = 180;
+    start_before(column);
+    for (int range = 0; range < 40; range += 2)
+      push_detection(detection(range, column, 0, 0, amplitude_for(1)), range % 4 / 2);
+    for (int range = 0; range < 28; range += 2)
+      push_detection(detection(range, column + 1, 0, 0, amplitude_for(2)), 2);
+    for (int range = 28; range <= 34; range++)
+      push_detection(detection(range, column + 1, 0, 0, amplitude_for(1)), 3);
+    for (int range = 36; range < 44; range += 2)
+      push_detection(detection(range, column + 1, 0, 0, amplitude_for(1)), 1);
+    for (int range = 0; range < 60; range += 3)
+      push_detection(detection(range, column + 2, 0, 0, amplitude_for(1)), 0);
+    close_with_token(column + 2);
+    drain();
+    wait_fabric(40);
+
+    register_expect(REG_OVERFLOW_COUNT, model.overflow_count);
+    register_expect(REG_IRQ_STATUS, 32'h1);
+    if (irq !== 1'b0)
+      fail("irq high while disabled");
+    register_write(REG_IRQ_ENABLE, 32'h1);
+    wait_fabric(3);
+    if (irq !== 1'b1)
+      fail("irq low with status and enable set");
+    register_write(REG_IRQ_STATUS, 32'h0);
+    register_expect(REG_IRQ_STATUS, 32'h1);
+    register_write(REG_IRQ_STATUS, 32'h1);
+    register_expect(REG_IRQ_STATUS, 32'h0);
+    wait_fabric(3);
+    if (irq !== 1'b0)
+      fail("irq high after its status was cleared");
+
+    // A second overflow raises it again
+    sink_mode = SINK_RANDOM;
+    for (int range = 100; range < 140; range += 2)
+      push_detection(detection(range, column + 4, 0, 0, amplitude_for(1)), 1);
+    close_with_token(column + 4);
+    drain();
+    wait_fabric(40);
+    register_expect(REG_OVERFLOW_COUNT, model.overflow_count);
+    register_expect(REG_IRQ_STATUS, 32'h1);
+    wait_fabric(3);
+    if (irq !== 1'b1)
+      fail("irq low after a second overflow");
+    register_write(REG_IRQ_STATUS, 32'h1);
+    register_write(REG_IRQ_ENABLE, 32'h0);
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Registers
+  // ========================================================================
+
+  task automatic test_registers();
+    bit [11:0] addresses [12];
+    bit [11:0] unmapped [6];
+    bit [31:0] value;
+    bit [31:0] data;
+    begin_test("registers");
+    addresses = '{REG_ID, REG_COMMAND, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_OVERFLOW_COUNT,
+                  REG_AMP_THR01, REG_AMP_THR2, REG_DOPPLER_MASK, REG_BEAM_MASK, REG_SWEEP_CFG, REG_PLOT_CFG};
+    unmapped  = '{12'h018, 12'h01C, 12'h038, 12'h040, 12'h800, 12'hFFC};
+
+    // Reset values
+    foreach (addresses[i])
+      if (shadow.exists(addresses[i]))
+        register_expect(addresses[i], shadow[addresses[i]]);
+    register_expect(REG_STATUS, 32'h0);
+    register_expect(REG_IRQ_STATUS, 32'h0);
+    register_expect(REG_OVERFLOW_COUNT, 32'h0);
+
+    // Read and write, with the unlisted bits and clamps
+    for (int round = 0; round < 6; round++) begin
+      foreach (addresses[i]) begin
+        if (register_read_only(addresses[i]) || addresses[i] inside {REG_COMMAND, REG_IRQ_STATUS})
+          continue;
+        value = $urandom();
+        if (round == 1)
+          value = '0;
+        if (round == 2)
+          value = '1;
+        if (round == 3 && addresses[i] == REG_SWEEP_CFG)
+          value = 32'hFFFF_9F01;
+        register_write(addresses[i], value);
+        register_expect(addresses[i], shadow[addresses[i]]);
+      end
+      wait_config_taken();
+    end
+    for (int guard = 0; guard < 4; guard++) begin
+      register_write(REG_SWEEP_CFG, {16'h0000, 4'(guard * 3), 4'(9 - guard), 1'b0, 7'(guard)});
+      register_expect(REG_SWEEP_CFG, shadow[REG_SWEEP_CFG]);
+    end
+
+    // Write, then read in the address phase after its data phase
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_AMP_THR2, 32'h0000_1234));
+    ahb_ops.push_back(ahb_op(1'b0, REG_AMP_THR2, 32'h0, 3'd2, HTRANS_IDLE));
+    ahb_ops.push_back(ahb_op(1'b0, REG_AMP_THR2));
+    ahb_ops.push_back(ahb_op(1'b1, REG_BEAM_MASK, 32'h0000_00A5));
+    ahb_ops.push_back(ahb_op(1'b0, REG_BEAM_MASK, 32'h0, 3'd2, HTRANS_IDLE));
+    ahb_ops.push_back(ahb_op(1'b0, REG_BEAM_MASK));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS));
+    ahb_execute();
+    shadow[REG_AMP_THR2]  = 32'h1234;
+    shadow[REG_BEAM_MASK] = 32'h00A5;
+    if (ahb_ops[2].rdata !== 32'h1234 || ahb_ops[5].rdata !== 32'h00A5)
+      fail($sformatf("read after write returned 0x%08h and 0x%08h", ahb_ops[2].rdata, ahb_ops[5].rdata));
+    if (ahb_ops[6].rdata[1] !== 1'b1)
+      fail("STATUS.CFG_PENDING clear just after a write");
+    foreach (ahb_ops[i])
+      if (ahb_ops[i].error || ahb_ops[i].waits != 0)
+        fail($sformatf("transfer %0d of a back-to-back sequence: error %0d, %0d waits", i,
+                       ahb_ops[i].error, ahb_ops[i].waits));
+    wait_config_taken();
+
+    // Errors: unmapped, size, alignment, read-only
+    ahb_ops.delete();
+    foreach (unmapped[i]) begin
+      ahb_ops.push_back(ahb_op(1'b0, unmapped[i]));
+      ahb_ops.push_back(ahb_op(1'b1, unmapped[i], 32'hDEAD_BEEF));
+    end
+    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_AMP_THR2, 32'h77, 3'd1));
+    ahb_ops.push_back(ahb_op(1'b0, REG_AMP_THR2, 32'h0, 3'd3));
+    ahb_ops.push_back(ahb_op(1'b1, REG_BEAM_MASK + 12'h2, 32'h5, 3'd2));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID + 12'h1, 32'h0, 3'd2));
+    ahb_ops.push_back(ahb_op(1'b1, REG_ID, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_STATUS, 32'h3));
+    ahb_ops.push_back(ahb_op(1'b1, REG_OVERFLOW_COUNT, 32'h55));
+    ahb_execute();
+    foreach (ahb_ops[i])
+      if (!ahb_ops[i].error || !ahb_ops[i].error_first || ahb_ops[i].waits != 1)
+        fail($sformatf("transfer to 0x%03h size %0d write %0d: error %0d, first cycle %0d, %0d waits",
+                       ahb_ops[i].address, ahb_ops[i].size, ahb_ops[i].write, ahb_ops[i].error,
+                       ahb_ops[i].error_first, ahb_ops[i].waits));
+    foreach (addresses[i])
+      if (shadow.exists(addresses[i]))
+        register_expect(addresses[i], shadow[addresses[i]]);
+    register_expect(REG_OVERFLOW_COUNT, 32'h0);
+    foreach (addresses[i]) begin
+      if (!register_read_only(addresses[i]))
+        continue;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1'b1, addresses[i], 32'h0000_FFFF));
+      ahb_execute();
+      if (!ahb_ops[0].error)
+        fail($sformatf("single write to read-only 0x%03h got OKAY", addresses[i]));
+    end
+
+    // IDLE and BUSY, and a transfer not selected
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd2, HTRANS_IDLE));
+    ahb_ops.push_back(ahb_op(1'b1, REG_AMP_THR2, 32'h99, 3'd2, HTRANS_BUSY));
+    ahb_ops.push_back(ahb_op(1'b1, REG_AMP_THR2, 32'h98, 3'd2, HTRANS_NONSEQ, 1'b0));
+    ahb_ops.push_back(ahb_op(1'b0, 12'h018, 32'h0, 3'd2, HTRANS_IDLE));
+    ahb_ops.push_back(ahb_op(1'b0, 12'h018, 32'h0, 3'd2, HTRANS_NONSEQ, 1'b0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_AMP_THR2));
+    ahb_execute();
+    foreach (ahb_ops[i])
+      if (ahb_ops[i].error || ahb_ops[i].waits != 0)
+        fail($sformatf("idle transfer %0d: error %0d, %0d waits", i, ahb_ops[i].error, ahb_ops[i].waits));
+    if (ahb_ops[5].rdata !== shadow[REG_AMP_THR2])
+      fail("an idle, busy or unselected write changed AMP_THR2");
+    register_expect(REG_IRQ_ENABLE, shadow[REG_IRQ_ENABLE]);
+
+    // COMMAND reads zero, interrupt status stays clear
+    register_expect(REG_COMMAND, 32'h0);
+    register_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    register_expect(REG_IRQ_STATUS, 32'h0);
+    register_expect(REG_ID, ID_VALUE);
+    if (irq !== 1'b0)
+      fail("irq high with no overflow");
+    end_test();
+  endtask
+
+  // Map clear from COMMAND: records, blank map and sweep state
+  task automatic test_map_clear();
+    bit [31:0] status;
+    bit        seen_busy;
+    bit        seen_low;
+    begin_test("map_clear");
+    configure_single();
+    blank_plan[81] = 1'b1;
+    start_before(80);
+    push_detection(detection(100, 81, 0, 0, amplitude_for(2)));
+    for (int range = 0; range < 256; range += 37)
+      push_detection(detection(range, 85, 0, 0, amplitude_for(2)), range % 4);
+    wait_inputs();
+    wait_core(100);
+
+    register_write(REG_COMMAND, 32'h1);
+    seen_busy = 1'b0;
+    seen_low  = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      register_read(REG_STATUS, status);
+      if (det_ready !== 4'b1111)
+        seen_low = 1'b1;
+      if (status[0])
+        seen_busy = 1'b1;
+      if (seen_busy && !status[0])
+        break;
+    end
+    if (!seen_busy)
+      fail("STATUS.CLEAR_BUSY never set after COMMAND.CLEAR");
+    if (!seen_low)
+      fail("det_ready stayed high through a map clear");
+    if (status[0])
+      fail("STATUS.CLEAR_BUSY stayed set");
+    wait_ready();
+    model.clear_map();
+    plan_reset();
+
+    // The old sweep end and blank bits are gone, and the old detections too.
+    blank_plan[81] = 1'b0;
+    start_before(78);
+    push_detection(detection(60, 81, 0, 0, amplitude_for(1)));
+    close_with_token(81);
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Resets
+  // ========================================================================
+
+  function automatic void random_traffic(int cycles, int first_column, int columns);
+    logic [63:0] words [4];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int lane = 0; lane < 4; lane++)
+        words[lane] = detection($urandom_range(255), first_column + $urandom_range(columns - 1),
+                                $urandom_range(15), $urandom_range(31), amplitude_for(random_weight()));
+      push_beat(4'($urandom_range(15)), words[0], words[1], words[2], words[3]);
+    end
+  endfunction
+
+  task automatic configure_probe_thresholds();
+    configure(REG_AMP_THR01, 32'h0300_0080);
+    configure(REG_AMP_THR2, 32'h0000_0400);
+    configure(REG_DOPPLER_MASK, 32'h7FFF_FFFF);
+    configure(REG_BEAM_MASK, 32'h0000_7FFF);
+  endtask
+
+  // Core reset alone, in traffic, with the register values kept
+  task automatic test_reset_core();
+    begin_test("reset_core");
+    configure_single();
+    configure_probe_thresholds();
+    start_before(20);
+    random_traffic(300, 20, 4);
+    sweep_to(22);
+    wait_core(200 + $urandom_range(300));
+    core_reset(16);
+    register_expect(REG_AMP_THR01, 32'h0300_0080);
+    register_expect(REG_SWEEP_CFG, shadow[REG_SWEEP_CFG]);
+    probe(150);
+    end_test();
+  endtask
+
+  // Fabric reset alone: the core runs on, then takes the reset values.
+  task automatic test_reset_fabric();
+    longint accepted_before;
+    begin_test("reset_fabric");
+    configure_single();
+    configure_probe_thresholds();
+    random_traffic(400, 100, 20);
+    wait_core(100);
+    accepted_before = detections_accepted;
+    fabric_reset(8);
+    register_expect(REG_AMP_THR01, 32'h0400_0100);
+    register_expect(REG_SWEEP_CFG, 32'h0108_4302);
+    wait_core(60);
+    if (detections_accepted == accepted_before)
+      fail("no detection accepted during and after a fabric reset");
+    wait_inputs();
+    wait_fabric(60);
+    model.cfg = reset_config();
+    configure_single();
+    probe(230);
+    end_test();
+  endtask
+
+  // Both resets together at their minimum lengths, in traffic and with
+  // plots stalled at the port
+  task automatic test_reset_both();
+    begin_test("reset_both");
+    configure_single();
+    sink_mode = SINK_STOP;
+    start_before(10);
+    for (int column = 10; column < 14; column++)
+      for (int range = 0; range < 200; range += 9)
+        push_detection(detection(range, column, 0, 0, amplitude_for(1)), range % 4);
+    close_with_token(13);
+    random_traffic(100, 200, 20);
+    wait_inputs();
+    wait_core(1500);
+    if (plot_tvalid !== 1'b1)
+      fail("no plot waiting at a stopped port");
+    fork
+      core_reset(16, 1'b0);
+      fabric_reset(8);
+    join
+    sink_mode = SINK_READY;
+    wait_ready();
+    wait_fabric(60);
+    model.cfg = reset_config();
+    register_expect(REG_SWEEP_CFG, 32'h0108_4302);
+    configure_single();
+    probe(40);
+    end_test();
+  endtask
+
+  // Core reset after a long idle, with every slice clock stopped
+  task automatic test_reset_idle();
+    begin_test("reset_idle");
+    configure_single();
+    wait_core(3000);
+    core_reset(16);
+    probe(60);
+    wait_core(2000);
+    fabric_reset(8);
+    wait_fabric(60);
+    model.cfg = reset_config();
+    configure_single();
+    probe(61);
+    end_test();
+  endtask
+
+  // Core reset in full traffic: nothing transfers while it is asserted.
+  task automatic test_reset_in_traffic();
+    begin_test("reset_in_traffic");
+    configure_single();
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 30;
+    start_before(200);
+    for (int column = 200; column < 204; column++)
+      for (int range = 0; range < 256; range += 5)
+        push_detection(detection(range, column, 0, 0, amplitude_for(1)), range % 4);
+    close_with_token(203);
+    random_traffic(400, 120, 40);
+    wait_core(600 + $urandom_range(200));
+    core_reset(16);
+    beat_queue.delete();
+    sink_mode = SINK_READY;
+    probe(90);
+    end_test();
+  endtask
+
+  // A write in the first fabric cycle after reset is captured and kept.
+  task automatic test_fabric_first_write();
+    begin_test("fabric_first_write");
+    for (int round = 0; round < 4; round++) begin
+      wait_fabric($urandom_range(5));
+      @(posedge fabric_clk);
+      #(fabric_period * 0.1);
+      fabric_rst_n    = 1'b0;
+      fabric_in_reset = 1'b1;
+      shadow_reset();
+      repeat (8) @(posedge fabric_clk);
+      #(fabric_period * 0.2);
+      fabric_rst_n    = 1'b1;
+      fabric_in_reset = 1'b0;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1'b1, (round % 2) ? REG_AMP_THR2 : REG_IRQ_ENABLE, 32'h0000_0A0B | round));
+      ahb_ops.push_back(ahb_op(1'b0, REG_ID));
+      ahb_execute(1'b1);
+      if (ahb_ops[0].error || ahb_ops[1].error)
+        fail("transfer in the first cycle after fabric reset got ERROR");
+      $display("  first write after fabric reset: %0d wait cycles", ahb_ops[0].waits);
+      if (ahb_ops[1].rdata !== ID_VALUE)
+        fail($sformatf("ID read 0x%08h after fabric reset", ahb_ops[1].rdata));
+      shadow[ahb_ops[0].address] = stored_value(ahb_ops[0].address, ahb_ops[0].wdata);
+      register_expect(ahb_ops[0].address, shadow[ahb_ops[0].address]);
+    end
+    wait_config_taken();
+    end_test();
+  endtask
+
+  // Reset started in each cycle of a configuration transfer
+  task automatic test_reset_sweep_core();
+    int steps;
+    steps = 12;
+    void'($value$plusargs("reset_steps=%d", steps));
+    begin_test("reset_sweep_core");
+    configure_single();
+    for (int offset = 0; offset < steps; offset++) begin
+      register_write(REG_AMP_THR01, (offset % 2) ? 32'h0300_0080 : 32'h0400_0100);
+      register_write(REG_DOPPLER_MASK, (offset % 2) ? 32'h7FFF_FFFF : 32'hFFFF_FFFF);
+      wait_core(3 * offset + $urandom_range(2));
+      core_reset(16);
+      wait_config_taken();
+      probe(150 + offset);
+    end
+    end_test();
+  endtask
+
+  task automatic test_reset_sweep_fabric();
+    int steps;
+    steps = 12;
+    void'($value$plusargs("reset_steps=%d", steps));
+    begin_test("reset_sweep_fabric");
+    for (int offset = 0; offset < steps; offset++) begin
+      configure_single();
+      register_write(REG_AMP_THR01, 32'h0300_0080);
+      wait_fabric(offset);
+      wait_core($urandom_range(2));
+      fabric_reset(8);
+      wait_fabric(60);
+      model.cfg = reset_config();
+      configure_single();
+      probe(30 + 2 * offset);
+    end
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Workload
+  // ========================================================================
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_count;
+    longint spread_cycles;
+    longint spread_count;
+    longint burst_cycles;
+    longint burst_count;
+    int     slices [4];
+    int     words [4];
+    int     column;
+    logic [63:0] lanes [4];
+    real    full_start;
+    real    full_end;
+    real    idle_start;
+
+    begin_test("workload");
+
+    // Spread: four lanes to four slices every cycle
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      slices[0] = $urandom_range(7);
+      slices[1] = (slices[0] + 1 + $urandom_range(1)) % 8;
+      slices[2] = (slices[1] + 1 + $urandom_range(1)) % 8;
+      slices[3] = (slices[2] + 1 + $urandom_range(1)) % 8;
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = detection(32 * slices[lane] + $urandom_range(31), $urandom_range(255),
+                                $urandom_range(15), $urandom_range(31), amplitude_for(random_weight()));
+      push_beat(4'b1111, lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    while (det_valid == '0)
+      @(posedge core_clk);
+    full_start  = $realtime;
+    start_cycle = core_cycle;
+    start_count = detections_accepted;
+    wait_inputs();
+    spread_cycles = core_cycle - start_cycle;
+    spread_count  = detections_accepted - start_count;
+
+    // Burst into one slice: one word a cycle, then distinct banks
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      column = (cycle / 8) & 255;
+      if (cycle < 2000) begin
+        words[0] = (cycle / 3) % 8;
+        if (cycle % 2 == 0)
+          for (int lane = 0; lane < 4; lane++)
+            lanes[lane] = detection(96 + 4 * words[0] + lane, column, cycle % 16, 0, amplitude_for(1));
+        else
+          for (int lane = 0; lane < 4; lane++)
+            lanes[lane] = detection(96 + 4 * words[0] + 1, column, lane * 4 + cycle % 4, 0, amplitude_for(1));
+      end else begin
+        words[0] = $urandom_range(7);
+        for (int lane = 1; lane < 4; lane++)
+          words[lane] = (words[0] + 2 * lane + (cycle % 2)) % 8;
+        for (int lane = 0; lane < 4; lane++)
+          lanes[lane] = detection(96 + 4 * words[lane] + $urandom_range(3),
+                                  (column + lane % 2) & 255, 0, 0, amplitude_for(1));
+      end
+      push_beat(4'b1111, lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    start_cycle = core_cycle;
+    start_count = detections_accepted;
+    wait_inputs();
+    burst_cycles = core_cycle - start_cycle;
+    burst_count  = detections_accepted - start_count;
+    full_end = $realtime;
+
+    // Idle: no detections and no markers
+    wait_core(200);
+    idle_start = $realtime;
+    wait_core(2000);
+
+    $display("FIGURE spread_detections_per_kcycle %0d", spread_count * 1000 / spread_cycles);
+    $display("FIGURE burst_detections_per_lane_kcycle %0d", burst_count * 1000 / (burst_cycles * UPDATE_LANES));
+    $display("FIGURE full_start_ns %0.1f", full_start);
+    $display("FIGURE full_end_ns %0.1f", full_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (spread_count * 1000 < 3960 * spread_cycles)
+      fail($sformatf("spread traffic: %0d detections in %0d cycles", spread_count, spread_cycles));
+    if (burst_count * 1000 < 990 * burst_cycles * UPDATE_LANES)
+      fail($sformatf("burst traffic: %0d detections in %0d cycles", burst_count, burst_cycles));
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Random scans
+  // ========================================================================
+
+  // Blobs of detections in a sector of the map, scanned several times with
+  // random settings, a blanked part and a stalling plot port
+  int blob_range [8];
+  int blob_column [8];
+  int blob_range_span [8];
+  int blob_column_span [8];
+
+  function automatic void place_blobs(int first_column, int columns);
+    foreach (blob_range[blob]) begin
+      blob_range[blob]       = $urandom_range(255);
+      blob_column[blob]      = first_column + $urandom_range(columns - 1);
+      blob_range_span[blob]  = $urandom_range(6);
+      blob_column_span[blob] = $urandom_range(4);
+    end
+  endfunction
+
+  function automatic void random_blobs(int first_column, int columns);
+    int column;
+    int range;
+    foreach (blob_range[blob]) begin
+      for (int dc = 0; dc <= blob_column_span[blob]; dc++) begin
+        column = blob_column[blob] + dc;
+        if (column >= first_column + columns)
+          break;
+        for (int dr = 0; dr <= blob_range_span[blob]; dr++) begin
+          range = blob_range[blob] + dr + $urandom_range(1);
+          if (range < 256 && $urandom_range(99) < 85)
+            column_detections[column & 255].push_back(
+                detection(range, column & 255, $urandom_range(15), $urandom_range(31),
+                          amplitude_for(random_weight())));
+        end
+      end
+    end
+    for (int noise = 0; noise < 30; noise++) begin
+      column = first_column + $urandom_range(columns - 1);
+      column_detections[column & 255].push_back(detection($urandom_range(255), column & 255, 0, 0,
+                                                          amplitude_for(random_weight())));
+    end
+  endfunction
+
+  task automatic test_random();
+    int first_column;
+    int columns;
+    begin_test("random");
+    sink_mode          = SINK_RANDOM;
+    sink_ready_percent = 40 + $urandom_range(50);
+    first_column       = $urandom_range(255);
+    columns            = 24 + $urandom_range(24);
+    configure(REG_SWEEP_CFG, sweep_word(2 + $urandom_range(4), 1 + $urandom_range(1), 1 + $urandom_range(2),
+                                        1 + $urandom_range(2), $urandom_range(1)));
+    configure(REG_PLOT_CFG, 3 + $urandom_range(30));
+    $display("  sector %0d to %0d, SWEEP_CFG 0x%08h, PLOT_CFG %0d", first_column, first_column + columns - 1,
+             shadow[REG_SWEEP_CFG], shadow[REG_PLOT_CFG]);
+    blank_plan = '1;
+    for (int i = 0; i < columns; i++)
+      blank_plan[(first_column + i) & 255] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      blank_plan[(first_column + columns / 2 + i) & 255] = 1'b1;
+
+    antenna_lap(first_column + columns, 256);
+    place_blobs(first_column, columns);
+    for (int lap = 0; lap < 3; lap++) begin
+      random_blobs(first_column, columns);
+      if (lap == 1)
+        for (int i = 0; i < 3; i++)
+          blank_plan[(first_column + columns / 2 + i) & 255] = 1'b0;
+      antenna_lap(first_column + columns, 256);
+      drain(100);
+      configure(REG_SWEEP_CFG, sweep_word(2 + $urandom_range(4), 1 + $urandom_range(1), 1 + $urandom_range(2),
+                                          1 + $urandom_range(2), $urandom_range(1)));
+      $display("  lap %0d done, SWEEP_CFG 0x%08h", lap, shadow[REG_SWEEP_CFG]);
+    end
+    end_test();
+  endtask
+
+  // ========================================================================
+  // Dispatch
+  // ========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "fold":               test_fold();
+      "beams_per_cycle":    test_beams_per_cycle();
+      "lane_revisit":       test_lane_revisit();
+      "same_cycle_word":    test_same_cycle_word();
+      "bursts":             test_bursts();
+      "spread":             test_spread();
+      "marker_barrier":     test_marker_barrier();
+      "guard_change":       test_guard_change();
+      "guard_raise":        test_guard_raise();
+      "config_idle":        test_config_idle();
+      "first_marker":       test_first_marker();
+      "blank_sector":       test_blank_sector();
+      "m_of_n":             test_m_of_n();
+      "clutter_ring":       test_clutter_ring();
+      "wrap_slices":        test_wrap_slices();
+      "plot_widths":        test_plot_widths();
+      "overflow":           test_overflow();
+      "registers":          test_registers();
+      "map_clear":          test_map_clear();
+      "reset_core":         test_reset_core();
+      "reset_fabric":       test_reset_fabric();
+      "reset_both":         test_reset_both();
+      "reset_idle":         test_reset_idle();
+      "reset_in_traffic":   test_reset_in_traffic();
+      "fabric_first_write": test_fabric_first_write();
+      "reset_sweep_core":   test_reset_sweep_core();
+      "reset_sweep_fabric": test_reset_sweep_fabric();
+      "workload":           test_workload();
+      "random":             test_random();
+      default:              fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ========================================================================
+  // Run
+  // ========================================================================
+
+  initial begin
+    string tests;
+    string names[$];
+    int    seed;
+    int    start;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", tests))
+      tests = "registers";
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    // First reset of both domains, from an unknown state
+    shadow_reset();
+    plan_reset();
+    #1;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    wait_core(40);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    wait_ready();
+    core_in_reset = 1'b0;
+    armed = 1'b1;
+
+    foreach (names[i])
+      run_test(names[i]);
+
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 1000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("MISMATCH watchdog expired in test %s", test_name);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
