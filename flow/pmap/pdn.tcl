@@ -45,6 +45,27 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Rails and straps that reach the die edge come out as pin shapes too. The
+# pins are made again from the M7 straps alone, which are the block's
+# supply pins.
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    set straps {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M7"} {
+                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    foreach strap $straps {
+        odb::dbBox_create $pin {*}$strap
+    }
+    $pin setPlacementStatus FIRM
+}
+
 # --------------------------------------------------------------------------
 # Save
 # --------------------------------------------------------------------------
