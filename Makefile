@@ -122,18 +122,17 @@ $(BUILD)/$(1)/check.log: $(BUILD)/$(1)/place.odb flow/$(1)/check.tcl
 	@grep -E '^(PASS|FAIL)' $$@
 endef
 
-# Placed slack against signoff/pending: negative slack fails unless the
-# level's slack stands there.
+# Placed setup slack against signoff/pending: negative slack fails unless
+# the level's slack stands there. Hold is judged once the clock tree exists,
+# because ideal clocks leave it meaningless.
 # $(1) level
 define slack_check
 $(BUILD)/$(1)/slack.ok: $(BUILD)/$(1)/place.odb
-	@for figure in setup_wns_ps hold_wns_ps; do \
-	    value=$$$$(awk -v f=$$$$figure '$$$$1 == f { print $$$$2 }' $(BUILD)/$(1)/place.figures); \
-	    echo "$(1) $$$$figure $$$$value"; \
-	    if awk -v v=$$$$value 'BEGIN { exit !(v < 0) }' \
-	        && ! grep -qs '^$(1):slack' signoff/pending; then \
-	        echo "FAIL $(1): negative slack not listed in signoff/pending"; exit 1; fi; \
-	done
+	@value=$$$$(awk '$$$$1 == "setup_wns_ps" { print $$$$2 }' $(BUILD)/$(1)/place.figures); \
+	echo "$(1) setup_wns_ps $$$$value"; \
+	if [ -z "$$$$value" ]; then echo "FAIL $(1): no placed slack"; exit 1; fi; \
+	if awk -v v=$$$$value 'BEGIN { exit !(v < 0) }' && ! grep -qs '^$(1):slack' signoff/pending; then \
+	    echo "FAIL $(1): negative slack not listed in signoff/pending"; exit 1; fi
 	@touch $$@
 endef
 

@@ -17,8 +17,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # Core size
 # --------------------------------------------------------------------------
 
-# Cells are counted at the size they will have after the scan swap, and
-# taps at one per 12.5 um of row, so that utilization holds at placement.
+# Cells are counted at the size they will have after the scan swap, with
+# the 7% that port buffers and repair added in placement, and taps at one
+# per 12.5 um of row, so that utilization holds at placement.
 set cell_area 0.0
 set macro_area 0.0
 set banks {}
@@ -38,20 +39,24 @@ foreach inst [$block getInsts] {
 }
 
 set utilization 0.60
+set placement_growth 1.07
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
 set taps_per_um2 [expr {1.0 / (12.5 * $row_height)}]
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_area * $taps_per_um2)}]
+set core_area [expr {($placement_growth * $cell_area + $macro_area) / ($utilization - $tap_area * $taps_per_um2)}]
 
 # Four mirrored pairs of banks side by side in each row, backs abutted,
-# with a vertical channel between the pin edges of each pair. Each pin edge
-# is put on a 0.144 um grid, where M3 and M5 tracks both cross the short M4
-# pins.
+# with a vertical channel between the pin edges of each pair. The 412 pins
+# of a pair leave on M4, and a 10.8 um channel has 525 M3 and M5 tracks to
+# take them north or south. Wider channels make a wider, lower slice, which
+# starves the band between the rows of horizontal tracks. Each pin edge is
+# put on a 0.144 um grid, where M3 and M5 tracks both cross the short pins.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pin_depth 0.024
-set channel_width 16.2
+set channel_width 10.8
+
 # A margin is kept between core and die so that the rails end inside the
 # die and only the M6 straps become pins.
 set margin_x 1.296
@@ -70,11 +75,13 @@ set core_width [expr {ceil(($x - $margin_x) / $site_width - 1e-6) * $site_width}
 set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 
 # Two bank rows near the south edge, the crossbar band between them and the
-# link band along the north edge. A strip of rows stays under the south row,
-# so that the banks' own straps end inside the slice and make no pins.
-# The south row stands 1.08 um above the core edge, on the 2.16 um grid. The strip revision takes about 7% of the
-# height from the north band, so the banks and band must stay under 92%.
-set band_height [expr {round(($core_height - 2 * $bank_height) / 2 / 2.16) * 2.16}]
+# link band along the north edge. The band takes the height up to 86% of
+# the core, which leaves the link band room when the strip revision takes
+# about 7% of the height, within the limit of 92%. A strip of rows stays
+# under the south row, so that the banks' own straps end inside the slice
+# and make no pins. The south row stands 1.08 um above the core edge, on
+# the 2.16 um grid.
+set band_height [expr {floor((0.86 * $core_height - 2 * $bank_height) / 2.16) * 2.16}]
 set south_row_y [expr {$margin_y + 1.08}]
 set north_row_y [expr {ceil(($south_row_y + $bank_height + $band_height) / 2.16) * 2.16}]
 set arrangement_height [expr {$north_row_y + $bank_height - $south_row_y}]
