@@ -11,7 +11,8 @@ PMAP Persistence Map: Integration Notes
 
 PMAP is a hard block in ASAP7 that runs at 1.2 GHz. It holds one top level
 (``pmap``) and eight copies of one hardened slice (``pmap_slice``). The
-outline is a rectangle of about 1.6 by 1, first estimated at 510 by 320 um.
+outline is a rectangle of 1.6 by 1, 573.858 by 358.560 um in the first
+floorplan.
 The slices sit in two rows of four on either side of a horizontal spine
 that carries the top logic. The logical behaviour at the ports is given in
 the Interface document, and the floorplan in the Block Specification,
@@ -115,22 +116,22 @@ pitch than 25 um, or with fewer vias to the M7 straps, voids that split.
 6. Strip Revision
 =================
 
-The strip revision removes 6% of the block's height, about 19 um, along the
+The strip revision removes 6% of the block's height, 21.5 um, along the
 north edge. The RTL is the same in both revisions. West, south and east
 pins stay exactly in place. North pins move with the edge and keep their
-order. Every slice loses the same height, to about 93% of the base, and the
-spine moves south by the same amount. The change awaits approval, so both
+order. The west and east pins stand in the band that is spine in both
+revisions, from y = 103.680 to 244.123 um. The change awaits approval, so both
 revisions are delivered and kept in step.
 
 7. Not Yet Delivered
 ====================
 
-No revision has been placed and routed yet, so none of the views in
-section 2 exists. The following items are open.
+Both levels of the base revision are synthesized and placed, and neither
+is routed, so no view of section 2 is delivered yet. The slice's LEF and
+Liberty views exist for the top's own flow only. The following items are
+open.
 
-* Synthesis and placement of the slice are in progress. The top level has
-  not been synthesized.
-* No GDS, LEF, Liberty, netlist, SPEF or pin placement has been written.
-* The power sources of the top level wait for the top's strap positions.
-* The strip revision has not been started.
+* Clock trees, routing and extraction of both levels.
+* The GDS, LEF, Liberty, netlist, SPEF and pin placement of the block.
+* The strip revision.
 * The block is not signed off.
