@@ -58,6 +58,27 @@ top cells fill a third of the spine and channels. The outline is then
 110 um, for example with bank channels of about 10.8 um in place of 16.2 um,
 and a bank arrangement of at most 117 um (92% of 127 um).
 
+A trial confirmed this. The slice abstract was redrawn at 109.620 by
+127.440 um with the same pins, centred on the north edge, and M6 supply
+straps at the same pitch, and the top was placed against it with the same
+timing view. The following table compares it with the present slice.
+
+============================== ==================== ====================
+Figure                         Slice 134.5 x 103.7  Slice 109.6 x 127.4
+============================== ==================== ====================
+Outline (um)                   573.858 x 358.560    473.796 x 296.190
+Spine (um)                     151.200              41.310
+Channel (um)                   11.934               11.772
+Top cells / room               10%                  33%
+Setup WNS at placement (ps)    +23.1                +45.4
+Hold WNS at placement (ps)     +19.2                +15.8
+Placed cells, taps left out    66,325               63,153
+Global route overflow (tracks) 1                    17
+============================== ==================== ====================
+
+The narrower slice shortens the spine's wires, so the top places with more
+slack and fewer repair buffers, and global routing stays clear.
+
 3. Strip Revision
 =================
 
