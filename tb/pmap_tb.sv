@@ -923,6 +923,11 @@ module pmap_tb;
                                 $urandom_range(15), $urandom_range(31), $urandom_range(16'h0FFF));
       push_beat(4'b1111, words[0], words[1], words[2], words[3]);
     end
+    for (int i = 0; i < 16; i++) begin
+      words[0] = detection($urandom_range(255), column + $urandom_range(1), 0, 0, amplitude_for(3));
+      words[0][$urandom_range(DET_RSVD_MSB)] = 1'b1;
+      push_detection(words[0], i % 4);
+    end
     close_with_token(column + 1);
     end_test();
   endtask
@@ -1115,6 +1120,13 @@ module pmap_tb;
     push_detection(detection(200, 251, 0, 0, amplitude_for(2)));
     push_detection(detection(200, 252, 0, 0, amplitude_for(2)));
     close_with_token(9);
+    drain(100);
+
+    // An extent limit of 0 is stored as 1, so every column closes its plots.
+    configure(REG_PLOT_CFG, 0);
+    for (int column = 12; column < 15; column++)
+      push_beat(4'b0011, detection(30, column, 0, 0, amplitude_for(1)), detection(31, column, 0, 0, amplitude_for(2)));
+    close_with_token(14);
     end_test();
   endtask
 
