@@ -1,0 +1,39 @@
+.. ==========================================================================
+.. README.rst  Table of implementation runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+1. Table
+========
+
+Each run that decided something has a record beside this file. The
+following table gives the figures of each run at the slow corner. Slack
+before the clock tree rests on ideal clocks, and overflow is that of a
+global route with a quarter of each layer kept back. DRC counts come from
+detailed routing, which has not been run yet.
+
+=================== ========== ========== ====== ======== ========= ===== ========================== ========
+Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
+=================== ========== ========== ====== ======== ========= ===== ========================== ========
+Lane trial, 2 lanes synthesis  --         --     --       --        --    15,409 cells               a15e7e0
+Lane trial, 3 lanes synthesis  --         --     --       --        --    17,702 cells               a15e7e0
+Lane trial, 4 lanes synthesis  --         --     --       --        --    21,619 cells               a15e7e0
+Slice, first plan   placement  +52.6 ps   0      +13.7 ps 2,813     --    60.3% of 131.9 x 101.5 um  a15e7e0
+Slice               placement  +50.4 ps   0      +4.7 ps  534       --    59.4% of 110.6 x 123.1 um  3cce1cb
+=================== ========== ========== ====== ======== ========= ===== ========================== ========
+
+2. Records
+==========
+
+The following records belong to the runs above.
+
+=========================== ====================================================
+Record                      Subject
+=========================== ====================================================
+``synthesis_counts.rst``    Cell counts for UPDATE_LANES of 2, 3 and 4
+``slice_floorplan.rst``     Slice size, bank channels and band height
+``slice_placement.rst``     Placed slice timing and its worst paths
+=========================== ====================================================
