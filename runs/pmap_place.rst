@@ -10,11 +10,13 @@ Top Placement Timing
 ======
 
 The top was placed by ``make place-top`` with the slice abstract and SS view
-of ``make views-slice`` (slice at four update lanes, from the slice's first
-placed database). Timing is read at SS with 5% derates on cells and nets,
-25 ps setup and 10 ps hold uncertainty, ideal clocks and wires estimated
-from the placement. The synthesized top, from the RTL of
-commit d442ff8, has 53,898 cells and 14,680 registers. The outline is that of ``runs/pmap_floorplan.rst``.
+of ``make views-slice`` (slice at four update lanes). Timing is read at SS
+with 5% derates on cells and nets, 25 ps setup and 10 ps hold uncertainty,
+ideal clocks and wires estimated from the placement. The synthesized top,
+from the RTL of commit d442ff8, has 53,898 cells and 14,680 registers. The
+outline is that of ``runs/pmap_floorplan.rst``. The first two runs below
+used the first slice abstract (134.5 by 103.7 um), the last the present one
+(113.2 by 125.3 um).
 
 2. Scan Enable at the Core Clock
 ================================
@@ -47,44 +49,46 @@ buffer tree for the shift mode.
 3. Results
 ==========
 
-The following table compares the two placements.
+The following table compares the placements.
 
-============================== =============== ===============
-Figure                         scan_en free    scan_en held
-============================== =============== ===============
-Setup WNS (ps)                 -314.7          +23.1
-Setup TNS (ps)                 -2,464          0
-Hold WNS (ps)                  --              +19.2
-Cells, taps left out           66,325          66,325
-Top cell area (um2)            --              10,468
-SLVT share                     7.5%            7.5%
-Global route overflow (tracks) --              1
-============================== =============== ===============
+============================== =============== =============== ===============
+Figure                         scan_en free    scan_en held    Present slice
+============================== =============== =============== ===============
+Setup WNS (ps)                 -314.7          +23.1           +44.7
+Setup TNS (ps)                 -2,464          0               0
+Hold WNS (ps)                  --              +19.2           +23.0
+Cells, taps left out           66,325          66,325          63,219
+Top cell area (um2)            --              10,468          10,119
+SLVT share                     7.5%            7.5%            3.9%
+Global route overflow (tracks) --              1               1
+============================== =============== =============== ===============
 
-The goal of a WNS no worse than -42 ps is met with 23 ps to spare.
+The goal of a WNS no worse than -42 ps is met with 45 ps to spare.
 
 4. Worst Paths
 ==============
 
-The following table gives the worst path of each kind after the fix.
+The following table gives the worst path of each kind in the present run.
 
 ============================================ ============================================== =======
 Start                                        End                                            Slack
 ============================================ ============================================== =======
-``det_valid[0]`` (330 ps outside)            ``u_ingress.ready``                            +23.1
-``det_valid[0]``                             ``u_ingress.skid[0][14]``                      +31.0
-``u_collect.beat_score[21]``                 ``u_plot_former.held_range_product[54]``       +46.3
-``core_rst_n`` (bound of one core period)    ``plot_tvalid`` (420 ps outside)               +48.0
-``scan_in[0]`` (208 ps outside)              ``g_slice[0].u_slice/scan_in[0]``              +74.1
-``g_slice[6].u_slice/scan_out[3]``           ``scan_out[6]`` (208 ps outside)               +79.2
+``u_plot_former.slot_redirect[43]``          ``u_plot_former.slot_truncated[13]``           +44.7
+``u_plot_former.scan_slot[2]``               ``u_plot_former.close_sums[81]``               +56.6
+``core_rst_n`` (bound of one core period)    ``plot_tvalid`` (420 ps outside)               +66.2
+``det_valid[0]`` (330 ps outside)            ``u_ingress.skid_count[1]``                    +74.1
+``det_valid[0]``                             ``u_ingress.ready``                            +78.5
+``scan_in[1]`` (208 ps outside)              ``g_slice[1].u_slice/scan_in[0]``              +83.7
+``u_link_pipe.link_clear``                   ``g_slice[7].u_slice/link_clear``              +110.3
+``g_slice[6].u_slice/scan_out[3]``           ``scan_out[6]`` (208 ps outside)               +148.7
 ============================================ ============================================== =======
 
-The detection valids pass seven levels of skid-buffer control before the
-first register, after 330 ps outside the block, and the plot former's
-range product takes 16 levels, a full adder among them, in one cycle. Both
-are RTL depth and hold at placement. The scan ports of the slices run about
-300 um to the south edge through a string of slew buffers. Paths into the
-link and configuration pins of the slices keep at least 99 ps.
+The plot former's slot redirect resolves a label through 24 cells in one
+cycle (AO, OA and AND gates on the redirect table, then the truncation
+merge), and it sets the clock at placement. The detection valids pass seven
+levels of skid-buffer control before the first register, after 330 ps
+outside the block. Both are RTL depth and meet at placement. The scan ports
+of the slices run to the south edge through strings of slew buffers.
 
 5. Not Checked
 ==============

@@ -40,13 +40,33 @@ foreach inst [$block getInsts] {
 stitch_scan_chains $core_flops {scan_in[8]} {scan_out[8]}
 stitch_scan_chains $fabric_flops {scan_in[9]} {scan_out[9]}
 
-# A chain must not end on the first stage of a synchronizer.
-foreach port {scan_out[8] scan_out[9]} {
-    set last [[[$block findBTerm $port] getNet] getFirstOutput]
-    if {[string match *first_stage* [[$last getInst] getName]]} {
-        error "$port ends on the synchronizer stage [[$last getInst] getName]"
+# A chain must not end on the first stage of a synchronizer, whose output
+# may still settle when the tester samples it. Such a last flop changes
+# places with the flop before it.
+proc end_chain_off_synchronizer {port} {
+    set port_term [[ord::get_db_block] findBTerm $port]
+    set last [[[$port_term getNet] getFirstOutput] getInst]
+    if {![string match *first_stage* [$last getName]]} {
+        return
     }
+    set before [[[[$last findITerm SI] getNet] getFirstOutput] getInst]
+    if {[string match *first_stage* [$before getName]]} {
+        error "$port ends on two synchronizer stages"
+    }
+    set into_before [[$before findITerm SI] getNet]
+    set out_of_before [[$before findITerm QN] getNet]
+    set out_of_last [[$last findITerm QN] getNet]
+
+    $port_term disconnect
+    [$last findITerm SI] disconnect
+    [$before findITerm SI] disconnect
+    [$last findITerm SI] connect $into_before
+    [$before findITerm SI] connect $out_of_last
+    $port_term connect $out_of_before
+    puts "$port now ends on [$before getName]"
 }
+end_chain_off_synchronizer {scan_out[8]}
+end_chain_off_synchronizer {scan_out[9]}
 
 # Port buffers go in after stitching, so that the chain outputs get theirs.
 buffer_ports -inputs -outputs
