@@ -23,6 +23,11 @@ Lane trial, 3 lanes synthesis  --         --     --       --        --    17,702
 Lane trial, 4 lanes synthesis  --         --     --       --        --    21,619 cells               a15e7e0
 Slice, first plan   placement  +52.6 ps   0      +13.7 ps 2,813     --    60.3% of 131.9 x 101.5 um  a15e7e0
 Slice               placement  +50.4 ps   0      +4.7 ps  534       --    59.4% of 110.6 x 123.1 um  3cce1cb
+Top                 synthesis  --         --     --       --        --    53,898 cells               d442ff8
+Top, scan_en free   placement  -314.7 ps  -2,464 --       --        --    66,325 cells, 574 x 359 um c8f2065
+Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325 cells, 574 x 359 um 3b5690f
+Top, trial slice    placement  +45.4 ps   0      +15.8 ps 17        --    63,153 cells, 474 x 296 um d8e37c2
+Top                 placement  +44.7 ps   0      +23.0 ps 1         --    63,219 cells, 488 x 305 um 9e49d17
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -36,4 +41,6 @@ Record                      Subject
 ``synthesis_counts.rst``    Cell counts for UPDATE_LANES of 2, 3 and 4
 ``slice_floorplan.rst``     Slice size, bank channels and band height
 ``slice_placement.rst``     Placed slice timing and its worst paths
+``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
+``pmap_place.rst``          Placed top timing and its worst paths
 =========================== ====================================================
