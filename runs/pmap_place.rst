@@ -46,51 +46,62 @@ at 10 ns. It is now held low by case analysis in the functional mode, like
 ``scan_mode``, and ``repair_design -case_ports`` still gives both nets a
 buffer tree for the shift mode.
 
-3. Results
+3. Timing-Driven Placement
+==========================
+
+The first placements passed ``-skip_io`` to both global placements, and
+with it the placer drops its timing and routing aims. Dropping the option
+lets the second, incremental placement after scan stitching weigh nets by
+slack as intended. With seed 1 it ends at +13.8 ps and with seed 2 at
++1.4 ps, against +44.7 ps for the wire-length placement of the same
+netlist. Repair then meets the clock either way. The flow keeps the
+timing-driven placement with seed 1.
+
+4. Results
 ==========
 
 The following table compares the placements.
 
-============================== =============== =============== ===============
-Figure                         scan_en free    scan_en held    Present slice
-============================== =============== =============== ===============
-Setup WNS (ps)                 -314.7          +23.1           +44.7
-Setup TNS (ps)                 -2,464          0               0
-Hold WNS (ps)                  --              +19.2           +23.0
-Cells, taps left out           66,325          66,325          63,219
-Top cell area (um2)            --              10,468          10,119
-SLVT share                     7.5%            7.5%            3.9%
-Global route overflow (tracks) --              1               1
-============================== =============== =============== ===============
+============================== =============== =============== =============== ===============
+Figure                         scan_en free    scan_en held    Present slice,  Present slice,
+                                                               wire length     timing driven
+============================== =============== =============== =============== ===============
+Setup WNS (ps)                 -314.7          +23.1           +44.7           +13.8
+Setup TNS (ps)                 -2,464          0               0               0
+Hold WNS (ps)                  --              +19.2           +23.0           +29.6
+Cells, taps left out           66,325          66,325          63,219          64,360
+Top cell area (um2)            --              10,468          10,119          10,190
+SLVT share                     7.5%            7.5%            3.9%            7.2%
+Global route overflow (tracks) --              1               1               8
+============================== =============== =============== =============== ===============
 
-The goal of a WNS no worse than -42 ps is met with 45 ps to spare.
+The goal of a WNS no worse than -42 ps is met with 56 ps to spare.
 
-4. Worst Paths
+5. Worst Paths
 ==============
 
-The following table gives the worst path of each kind in the present run.
+The following table gives the worst path of each kind in the last run.
 
 ============================================ ============================================== =======
 Start                                        End                                            Slack
 ============================================ ============================================== =======
-``u_plot_former.slot_redirect[43]``          ``u_plot_former.slot_truncated[13]``           +44.7
-``u_plot_former.scan_slot[2]``               ``u_plot_former.close_sums[81]``               +56.6
-``core_rst_n`` (bound of one core period)    ``plot_tvalid`` (420 ps outside)               +66.2
-``det_valid[0]`` (330 ps outside)            ``u_ingress.skid_count[1]``                    +74.1
-``det_valid[0]``                             ``u_ingress.ready``                            +78.5
-``scan_in[1]`` (208 ps outside)              ``g_slice[1].u_slice/scan_in[0]``              +83.7
-``u_link_pipe.link_clear``                   ``g_slice[7].u_slice/link_clear``              +110.3
-``g_slice[6].u_slice/scan_out[3]``           ``scan_out[6]`` (208 ps outside)               +148.7
+``u_collect.g_fifo[5].read_pointer[1]``      ``u_collect.beat_score[18]``                   +13.8
+``u_collect.beat_score[11]``                 ``u_plot_former.held_range_product[27]``       +16.0
+``u_plot_former.slot_redirect[13]``          ``u_plot_former.slot_truncated[3]``            +23.0
+``plot_tready`` (420 ps outside)             ``u_plot_out.count[4]``                        +28.6
+``scan_in[1]`` (208 ps outside)              ``g_slice[1].u_slice/scan_in[0]``              +69.6
+``core_rst_n`` (bound of one core period)    ``plot_tvalid`` (420 ps outside)               +72.3
+``core_rst_n``                               ``g_slice[7].u_slice/core_rst_n``              +160.7
 ============================================ ============================================== =======
 
-The plot former's slot redirect resolves a label through 24 cells in one
-cycle (AO, OA and AND gates on the redirect table, then the truncation
-merge), and it sets the clock at placement. The detection valids pass seven
-levels of skid-buffer control before the first register, after 330 ps
-outside the block. Both are RTL depth and meet at placement. The scan ports
-of the slices run to the south edge through strings of slew buffers.
+The collect unit reads one of 128 FIFO entries (eight slices of 16 beats)
+in one cycle. Its read pointer drives eight loads from a single-strength
+flop, and the selection runs through a chain of five-input AND gates, 12
+cells in all. The plot former's range product (16 levels with a full adder)
+and its slot redirect (24 cells) are the next. All three are RTL depth and
+meet at placement, with little to give to the clock tree.
 
-5. Not Checked
+6. Not Checked
 ==============
 
 * The clocks are ideal. The clock tree, the top registers clocked at the

@@ -24,7 +24,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
 # A first placement without timing gives the flop locations for the chains.
 # The slices hold chains 0 to 7. Chain 8 takes the top's core flops and
 # chain 9 its fabric flops, so that no chain crosses a domain.
-global_placement -density 0.60 -skip_io
+global_placement -density 0.60
 
 set core_flops {}
 set fabric_flops {}
@@ -71,7 +71,7 @@ end_chain_off_synchronizer {scan_out[9]}
 # Port buffers go in after stitching, so that the chain outputs get theirs.
 buffer_ports -inputs -outputs
 
-global_placement -density 0.60 -skip_io -timing_driven -incremental
+global_placement -density 0.60 -timing_driven -incremental
 
 # --------------------------------------------------------------------------
 # Root clock gates
