@@ -27,7 +27,8 @@ Top                 synthesis  --         --     --       --        --    53,898
 Top, scan_en free   placement  -314.7 ps  -2,464 --       --        --    66,325 cells, 574 x 359 um c8f2065
 Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325 cells, 574 x 359 um 3b5690f
 Top, trial slice    placement  +45.4 ps   0      +15.8 ps 17        --    63,153 cells, 474 x 296 um d8e37c2
-Top                 placement  +44.7 ps   0      +23.0 ps 1         --    63,219 cells, 488 x 305 um 9e49d17
+Top, wire length    placement  +44.7 ps   0      +23.0 ps 1         --    63,219 cells, 488 x 305 um 9e49d17
+Top                 placement  +13.8 ps   0      +29.6 ps 8         --    64,360 cells, 488 x 305 um 038a26f
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
