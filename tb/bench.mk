@@ -34,7 +34,7 @@ BENCH_BINARY := $(BENCH_DIR)/verilator/Vpmap_tb
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module pmap_tb -Mdir $(BENCH_DIR)/verilator \
-	  -CFLAGS -O1 --output-split 20000 -j $(BENCH_THREADS) $^
+	  --output-split 20000 -j $(BENCH_THREADS) $^
 
 .PHONY: bench-build bench
 

@@ -103,7 +103,13 @@ package pmap_model_pkg;
     int unsigned    detections_dropped;
 
     function new();
-      cfg = reset_config();
+      cfg                = reset_config();
+      plots_expected     = 0;
+      columns_swept      = 0;
+      tokens_swept       = 0;
+      detections_applied = 0;
+      detections_late    = 0;
+      detections_dropped = 0;
       reset_core();
     endfunction
 

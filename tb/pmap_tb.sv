@@ -91,11 +91,11 @@ module pmap_tb;
   // ========================================================================
 
   pmap_model   model = new();
-  int unsigned errors;
+  int unsigned errors = 0;
   string       test_name = "none";
-  bit          armed;
-  bit          core_in_reset;
-  bit          fabric_in_reset;
+  bit          armed = 1'b0;
+  bit          core_in_reset = 1'b0;
+  bit          fabric_in_reset = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -112,10 +112,10 @@ module pmap_tb;
   } beat_t;
 
   beat_t       beat_queue[$];
-  longint      core_cycle;
-  longint      detections_accepted;
-  longint      markers_accepted;
-  longint      ready_low_cycles;
+  longint      core_cycle = 0;
+  longint      detections_accepted = 0;
+  longint      markers_accepted = 0;
+  longint      ready_low_cycles = 0;
 
   always @(posedge core_clk) begin
     logic [3:0] taken;
@@ -164,9 +164,9 @@ module pmap_tb;
 
   sink_mode_t  sink_mode = SINK_READY;
   int unsigned sink_ready_percent = 70;
-  longint      plots_received;
-  bit          plot_held;
-  logic [127:0] plot_held_data;
+  longint      plots_received = 0;
+  bit          plot_held = 1'b0;
+  logic [127:0] plot_held_data = '0;
 
   always @(posedge core_clk) begin
     if (armed && core_rst_n && !core_in_reset) begin
@@ -508,10 +508,10 @@ module pmap_tb;
   endfunction
 
   // Bench-side copy of the sweep end, for planning markers
-  bit          plan_valid;
-  int          plan_end;
-  int          plan_last;
-  bit [255:0]  blank_plan;
+  bit          plan_valid = 1'b0;
+  int          plan_end = 0;
+  int          plan_last = -1;
+  bit [255:0]  blank_plan = '0;
   logic [63:0] column_detections [256][$];
 
   function automatic void plan_reset();
@@ -577,8 +577,8 @@ module pmap_tb;
   // The sweep trails the markers at its own pace, and a detection to a column
   // whose last sweep is still pending would join that sweep. Wait out the
   // columns scheduled since the last call, at a generous cost per column.
-  int unsigned settled_columns;
-  int unsigned settled_tokens;
+  int unsigned settled_columns = 0;
+  int unsigned settled_tokens = 0;
 
   task automatic settle();
     wait_inputs();
