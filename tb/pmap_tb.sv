@@ -1009,10 +1009,18 @@ module pmap_tb;
     end_test();
   endtask
 
-  // The first marker after reset loads the sweep end and sweeps nothing.
+  // The first marker after reset loads the sweep end and sweeps nothing. It
+  // repeats the last marker before the reset, and detections ahead of it
+  // lie behind the sweep end of before the reset.
   task automatic test_first_marker();
     begin_test("first_marker");
     configure_single();
+    start_before(110);
+    push_marker(102);
+    wait_inputs();
+    wait_core(100);
+    core_reset(16);
+
     for (int column = 0; column < 4; column++)
       push_detection(detection(10 + 3 * column, column, 0, 0, amplitude_for(2)), column);
     push_detection(detection(90, 101, 0, 0, amplitude_for(2)));
