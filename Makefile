@@ -38,6 +38,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
     $(LIB_DIR)/fakeregfile_128x64.lib
 
 export SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
 
 export FLOW_DIR := flow
 
@@ -164,22 +165,24 @@ $(eval $(call layout_stage,pmap_slice,floorplan,$(SLICE)/synth.v,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,scan_swap,$(SLICE)/floorplan.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,pdn,$(SLICE)/scan_swap.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
+$(eval $(call layout_stage,pmap_slice,cts,$(SLICE)/place.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_check,pmap_slice))
 $(eval $(call slack_check,pmap_slice))
 $(eval $(call early_signoff,pmap_slice))
 
-.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice check-slice early-slice
 synth-slice: $(SLICE)/synth.counts
 floorplan-slice: $(SLICE)/floorplan.odb
 scan-slice: $(SLICE)/scan_swap.odb
 pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb
+cts-slice: $(SLICE)/cts.odb
 check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
 
 # Views of the slice from its latest database, one session a corner, from
 # the functional SDC without its driving cells
-SLICE_VIEW_DB := $(SLICE)/place.odb
+SLICE_VIEW_DB := $(SLICE)/cts.odb
 VIEW_CORNERS  := SS TT FF
 
 $(SLICE)/views/view.sdc: $(word 1,$(SLICE_SDC))
@@ -188,7 +191,7 @@ $(SLICE)/views/view.sdc: $(word 1,$(SLICE_SDC))
 
 $(SLICE)/views/pmap_slice_%.lib: $(SLICE_VIEW_DB) $(SLICE)/views/view.sdc flow/common/views.tcl
 	@echo "views of pmap_slice at $*"
-	@VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE)/views/view.sdc VIEW_CORNER=$* \
+	@VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE)/views/view.sdc VIEW_CORNER=$* VIEW_TREE_BUILT=1 \
 	VIEW_LIBS='$(call corner_libs,$*)' VIEW_DIR=$(@D) \
 	$(LAYOUT) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 

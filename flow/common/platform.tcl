@@ -1,5 +1,5 @@
 # ==========================================================================
-# platform.tcl  ASAP7 technology, cells, macro and slow-corner views
+# platform.tcl  ASAP7 technology, cells, macro and corner views
 # ==========================================================================
 
 read_lef $::env(TECH_LEF)
@@ -10,6 +10,17 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# The slow corner alone, or slow and fast where a stage repairs hold
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }

@@ -14,8 +14,12 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 
 # The view's SDC has no set_driving_cell, which would add the driver's delay
-# to every arc of the model.
+# to every arc of the model. Behind a clock tree the clocks are propagated.
+set ::clock_tree_built $::env(VIEW_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
