@@ -42,7 +42,9 @@ which is why the lead could not come nearer 60 ps.
 3. Results
 ==========
 
-The following table gives the slice before and after the clock tree.
+The following table gives the slice before and after the clock tree. The
+clock buffers are those of the register tree and of the bank branch (a
+trunk, eight pair drivers and three delay buffers).
 
 =============================== ============== ==============
 Figure                          Placed         With tree
@@ -51,7 +53,7 @@ Setup WNS, slow corner          +50.4 ps       +30.7 ps
 Hold WNS, fast corner           (ideal clocks) +5.1 ps
 Register clock latency          --             316.6 ps
 Bank clock latency              --             242.0 ps
-Clock buffers                   --             120 + 4
+Clock buffers                   --             120 + 12
 Hold buffers, all               --             791
 Hold buffers at bank inputs     --             0
 =============================== ============== ==============
