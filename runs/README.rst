@@ -45,6 +45,7 @@ Record                      Subject
 ``slice_floorplan.rst``     Slice size, bank channels and band height
 ``slice_placement.rst``     Placed slice timing and its worst paths
 ``slice_clock_tree.rst``    Slice clock tree, bank clock lead and hold buffers
+``slice_port_budgets.rst``  Slice port budgets and their use on each side
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 =========================== ====================================================
