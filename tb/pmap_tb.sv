@@ -1575,24 +1575,24 @@ module pmap_tb;
   // Reset started in each cycle of a configuration transfer
   task automatic test_reset_sweep_core();
     int steps;
-    steps = 12;
+    steps = 36;
     void'($value$plusargs("reset_steps=%d", steps));
     begin_test("reset_sweep_core");
     configure_single();
     for (int offset = 0; offset < steps; offset++) begin
       register_write(REG_AMP_THR01, (offset % 2) ? 32'h0300_0080 : 32'h0400_0100);
       register_write(REG_DOPPLER_MASK, (offset % 2) ? 32'h7FFF_FFFF : 32'hFFFF_FFFF);
-      wait_core(3 * offset + $urandom_range(2));
+      wait_core(offset);
       core_reset(16);
       wait_config_taken();
-      probe(150 + offset);
+      probe(100 + 2 * offset);
     end
     end_test();
   endtask
 
   task automatic test_reset_sweep_fabric();
     int steps;
-    steps = 12;
+    steps = 16;
     void'($value$plusargs("reset_steps=%d", steps));
     begin_test("reset_sweep_fabric");
     for (int offset = 0; offset < steps; offset++) begin
