@@ -48,7 +48,6 @@ export FLOW_DIR := flow
 
 RTL := rtl/pmap_pkg.sv $(filter-out rtl/pmap_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
-SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -210,7 +209,7 @@ TOP_SDC := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP))
 
-# The slices are black boxes here; their views come from the slice build.
+# The slices are black boxes here, and the top's layout takes their views.
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(RTL))
 
