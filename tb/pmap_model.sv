@@ -247,7 +247,7 @@ package pmap_model_pkg;
 
       if (blank[column]) begin
         tokens_swept++;
-        former_token(column);
+        former_token();
         return;
       end
 
@@ -373,7 +373,7 @@ package pmap_model_pkg;
       end
     endfunction
 
-    function void former_token(int column);
+    function void former_token();
       column_sequence++;
       foreach (slots[i])
         if (slots[i].state == SLOT_OPEN)

@@ -95,7 +95,6 @@ module pmap_tb;
   string       test_name = "none";
   bit          armed = 1'b0;
   bit          core_in_reset = 1'b0;
-  bit          fabric_in_reset = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -663,13 +662,11 @@ module pmap_tb;
 
   task automatic fabric_reset(int cycles = 8);
     #(fabric_period * $urandom_range(90) / 100.0);
-    fabric_rst_n    = 1'b0;
-    fabric_in_reset = 1'b1;
+    fabric_rst_n = 1'b0;
     shadow_reset();
     repeat (cycles) @(posedge fabric_clk);
     #(fabric_period * 0.2);
-    fabric_rst_n    = 1'b1;
-    fabric_in_reset = 1'b0;
+    fabric_rst_n = 1'b1;
   endtask
 
   // Both resets asserted together, then released, registers settled.
@@ -702,8 +699,12 @@ module pmap_tb;
 
   task automatic end_test();
     drain();
-    $display("TEST %s done at %0.1f ns, %0d plots, %0d columns, %0d tokens, errors %0d",
-             test_name, $realtime, plots_received, model.columns_swept, model.tokens_swept, errors);
+    $display("TEST %s done at %0.1f ns, errors %0d", test_name, $realtime, errors);
+    $display("  totals: %0d detections (%0d applied, %0d late, %0d dropped), %0d markers, %0d plots",
+             detections_accepted, model.detections_applied, model.detections_late, model.detections_dropped,
+             markers_accepted, plots_received);
+    $display("  totals: %0d columns and %0d tokens swept, %0d cycles with det_ready low",
+             model.columns_swept, model.tokens_swept, ready_low_cycles);
   endtask
 
   // Configuration for single-scan declaration: any hit with a score of 1.
@@ -1057,7 +1058,7 @@ module pmap_tb;
   endtask
 
   // Eight-of-eight and six-of-eight histories over nine scans of one column
-  task automatic m_of_n_scan(int column, int scan, bit [3:0] hits);
+  task automatic m_of_n_scan(int column, bit [3:0] hits);
     sweep_to(column + 128);
     for (int target = 0; target < 4; target++)
       if (hits[target])
@@ -1080,10 +1081,10 @@ module pmap_tb;
     antenna_lap(column + 4, 256);
     pattern = '{4'b0000, 4'b0011, 4'b0111, 4'b0101, 4'b1111, 4'b1111, 4'b0111, 4'b1111, 4'b0101, 4'b0111};
     for (int scan = 1; scan <= 8; scan++)
-      m_of_n_scan(column, scan, pattern[scan]);
+      m_of_n_scan(column, pattern[scan]);
     drain(100);
     configure(REG_SWEEP_CFG, sweep_word(2, 6, 8, 1, 0));
-    m_of_n_scan(column, 9, pattern[9]);
+    m_of_n_scan(column, pattern[9]);
     end_test();
   endtask
 
@@ -1192,7 +1193,6 @@ module pmap_tb;
   // More runs than plot slots: lost runs, truncation, count and interrupt
   task automatic test_overflow();
     int column;
-    bit [31:0] value;
     begin_test("overflow");
     configure_single();
     sink_mode = SINK_PATTERN;
@@ -1253,7 +1253,6 @@ module pmap_tb;
     bit [11:0] addresses [12];
     bit [11:0] unmapped [6];
     bit [31:0] value;
-    bit [31:0] data;
     begin_test("registers");
     addresses = '{REG_ID, REG_COMMAND, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_OVERFLOW_COUNT,
                   REG_AMP_THR01, REG_AMP_THR2, REG_DOPPLER_MASK, REG_BEAM_MASK, REG_SWEEP_CFG, REG_PLOT_CFG};
@@ -1549,13 +1548,11 @@ module pmap_tb;
       wait_fabric($urandom_range(5));
       @(posedge fabric_clk);
       #(fabric_period * 0.1);
-      fabric_rst_n    = 1'b0;
-      fabric_in_reset = 1'b1;
+      fabric_rst_n = 1'b0;
       shadow_reset();
       repeat (8) @(posedge fabric_clk);
       #(fabric_period * 0.2);
-      fabric_rst_n    = 1'b1;
-      fabric_in_reset = 1'b0;
+      fabric_rst_n = 1'b1;
       ahb_ops.delete();
       ahb_ops.push_back(ahb_op(1'b1, (round % 2) ? REG_AMP_THR2 : REG_IRQ_ENABLE, 32'h0000_0A0B | round));
       ahb_ops.push_back(ahb_op(1'b0, REG_ID));
