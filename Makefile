@@ -165,17 +165,19 @@ $(eval $(call layout_stage,pmap_slice,scan_swap,$(SLICE)/floorplan.def,$(SLICE_S
 $(eval $(call layout_stage,pmap_slice,pdn,$(SLICE)/scan_swap.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,cts,$(SLICE)/place.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
+$(eval $(call layout_stage,pmap_slice,route,$(SLICE)/cts.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_check,pmap_slice))
 $(eval $(call slack_check,pmap_slice))
 $(eval $(call early_signoff,pmap_slice))
 
-.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice route-slice check-slice early-slice
 synth-slice: $(SLICE)/synth.counts
 floorplan-slice: $(SLICE)/floorplan.odb
 scan-slice: $(SLICE)/scan_swap.odb
 pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb
 cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/route.odb
 check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
 
