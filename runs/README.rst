@@ -13,8 +13,7 @@ Each run that decided something has a record beside this file. The
 following table gives the figures of each run: setup at the slow corner,
 hold at the fast corner once the clock tree exists. Slack before the clock
 tree rests on ideal clocks, and overflow is that of a global route with a
-quarter of each layer kept back. DRC counts come from
-detailed routing, which has not been run yet.
+quarter of each layer kept back. DRC counts are the router's own.
 
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
@@ -25,6 +24,7 @@ Lane trial, 4 lanes synthesis  --         --     --       --        --    21,619
 Slice, first plan   placement  +52.6 ps   0      +13.7 ps 2,813     --    60.3% of 131.9 x 101.5 um  a15e7e0
 Slice               placement  +50.4 ps   0      +4.7 ps  534       --    59.4% of 110.6 x 123.1 um  3cce1cb
 Slice               clock tree +30.7 ps   0      +5.1 ps  --        --    110.6 x 123.1 um           5be952e
+Slice, first route  route      +9.4 ps    0      +8.9 ps  653       5,762 110.6 x 123.1 um           5138e20
 Top                 synthesis  --         --     --       --        --    53,898 cells               d442ff8
 Top, scan_en free   placement  -314.7 ps  -2,464 --       --        --    66,325 cells, 574 x 359 um c8f2065
 Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325 cells, 574 x 359 um 3b5690f
@@ -46,6 +46,7 @@ Record                      Subject
 ``slice_placement.rst``     Placed slice timing and its worst paths
 ``slice_clock_tree.rst``    Slice clock tree, bank clock lead and hold buffers
 ``slice_port_budgets.rst``  Slice port budgets and their use on each side
+``slice_route_trial.rst``   First routing of the slice and its violations
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 =========================== ====================================================
