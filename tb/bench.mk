@@ -48,8 +48,8 @@ bench: $(BENCH_BINARY)
 	  arguments=$$(echo "+$$run" | sed 's/:/ +/g'); \
 	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr ':,=' '__-').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E '%Error|MISMATCH' $$log; then \
 	    passed=$$((passed + 1)); result=PASS; \
@@ -58,7 +58,7 @@ bench: $(BENCH_BINARY)
 	  fi; \
 	  printf '%-70s %s %6.2f s\n' "$$arguments" $$result $$seconds; \
 	done; \
-	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	printf 'all runs %.2f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
