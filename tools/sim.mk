@@ -18,9 +18,9 @@ bench-fourstate: $(BENCH_FOURSTATE_DIR)/files.f
 	  arguments=$$(echo "+$$run" | sed 's/:/ +/g'); \
 	  log=$(BENCH_FOURSTATE_DIR)/$$(echo $$run | tr ':,=' '__-').log; \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $< --top pmap_tb --seed 1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  status=0; \
+	  poppy sim -f $< --top pmap_tb --seed 1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); result=PASS; \
 	  else \
@@ -36,9 +36,10 @@ bench-random-start: $(BENCH_FOURSTATE_DIR)/files.f
 	@passed=0; failed=0; \
 	for seed in $(BENCH_FOURSTATE_SEEDS); do \
 	  log=$(BENCH_FOURSTATE_DIR)/random_start_$$seed.log; \
+	  status=0; \
 	  poppy sim -f $< --top pmap_tb --seed $$seed --two-state=random:$$seed --two-state-module pmap \
-	    +test=reset_both,registers,fold +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    +test=reset_both,registers,fold +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "seed $$seed PASS"; \
 	  else \
 	    failed=$$((failed + 1)); echo "seed $$seed FAIL"; \
