@@ -1242,6 +1242,14 @@ module pmap_tb;
       fail("irq low after a second overflow");
     register_write(REG_IRQ_STATUS, 32'h1);
     register_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Runs lost in one column start new, truncated plots two columns later.
+    for (int range = 0; range < 40; range += 2)
+      push_detection(detection(range, column + 6, 0, 0, amplitude_for(1)), 2);
+    for (int step = 7; step <= 8; step++)
+      for (int range = 32; range < 40; range += 2)
+        push_detection(detection(range, column + step, 0, 0, amplitude_for(2)), 3);
+    close_with_token(column + 8);
     end_test();
   endtask
 
