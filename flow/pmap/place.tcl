@@ -18,6 +18,93 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
 
 # --------------------------------------------------------------------------
+# Root clock gates
+# --------------------------------------------------------------------------
+
+# Each root gate and the register that drives its enable stand beside the
+# clock pin of their slice, on the spine side, so that the gating check is
+# not spread over a long branch. They are placed on free sites and fixed
+# before global placement, because improve_placement moves cells that are
+# only placed, and took some gates 10 to 18 um off their pins.
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set taken [lmap inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { $inst getBBox } else continue
+}]
+
+# Puts a cell on the nearest free sites of the row at y whose west edge is
+# at or west of x, and fixes it there. Returns its west edge.
+proc place_fixed {inst x y} {
+    global block site_width taken
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        error "no row at y [expr {$y / 1000.0}] um for [$inst getName]"
+    }
+    set origin [lindex [$row getOrigin] 0]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+    while {1} {
+        set clash 0
+        foreach box $taken {
+            if {[$box yMin] < $y + [[$inst getMaster] getHeight] && [$box yMax] > $y &&
+                [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set clash 1
+                set x [expr {$origin + (([$box xMin] - $width - $origin) / $site_width) * $site_width}]
+                break
+            }
+        }
+        if {!$clash} break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [$inst getBBox]
+    return $x
+}
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slice_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set slice_pin $iterm
+        }
+    }
+    if {$slice_pin eq ""} continue
+
+    # First free row outside the slice's halo
+    set pin_box [$slice_pin getBBox]
+    set slice_box [[$slice_pin getInst] getBBox]
+    if {[$pin_box yMin] > [$slice_box yMin] + [$slice_box dy] / 2} {
+        set y [expr {[$slice_box yMax] + 2 * $row_height}]
+    } else {
+        set y [expr {[$slice_box yMin] - 3 * $row_height}]
+    }
+    set x [place_fixed $inst [expr {[$pin_box xCenter] - [[$inst getMaster] getWidth] / 2}] $y]
+
+    # The enable register has only an inverted output, so an inverter or
+    # buffer may stand between it and the gate. Each goes west of the last.
+    set pin [$inst findITerm ENA]
+    for {set step 0} {$step < 3} {incr step} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        set x [place_fixed $driver_inst [expr {$x - [[$driver_inst getMaster] getWidth]}] $y]
+        if {[[$driver_inst getMaster] isSequential]} break
+        set pin [lindex [lmap term [$driver_inst getITerms] {
+            if {[$term isInputSignal]} { set term } else continue
+        }] 0]
+    }
+}
+
+# --------------------------------------------------------------------------
 # Global placement and scan stitching
 # --------------------------------------------------------------------------
 
@@ -72,52 +159,6 @@ end_chain_off_synchronizer {scan_out[9]}
 buffer_ports -inputs -outputs
 
 global_placement -density 0.60 -timing_driven -incremental
-
-# --------------------------------------------------------------------------
-# Root clock gates
-# --------------------------------------------------------------------------
-
-# Each root gate and the register that drives its enable go beside the
-# clock pin of their slice, on the spine side, so the gating check is not
-# spread over a long branch.
-set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-set row_height [$site getHeight]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set slice_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set slice_pin $iterm
-        }
-    }
-    if {$slice_pin eq ""} continue
-    set pin_box [$slice_pin getBBox]
-    set slice_box [[$slice_pin getInst] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$pin_box yMin] > [$slice_box yMin] + [$slice_box dy] / 2} {
-        set y [expr {[$slice_box yMax] + 2 * $row_height}]
-    } else {
-        set y [expr {[$slice_box yMin] - 3 * $row_height}]
-    }
-    $inst setLocation $x $y
-
-    # The enable register has only an inverted output, so an inverter or
-    # buffer may stand between it and the gate. Both move with the gate.
-    set pin [$inst findITerm ENA]
-    set step 0
-    while {$step < 3} {
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver eq "NULL"} break
-        incr step
-        set driver_inst [$driver getInst]
-        set x [expr {$x - [[$driver_inst getMaster] getWidth]}]
-        $driver_inst setLocation $x $y
-        if {[[$driver_inst getMaster] isSequential]} break
-        set pin [lindex [lmap term [$driver_inst getITerms] {
-            if {[$term isInputSignal]} { set term } else continue
-        }] 0]
-    }
-}
 
 # --------------------------------------------------------------------------
 # Repair and legalization
