@@ -41,6 +41,10 @@ $(eval $(call pmap_stage,scan_swap,$(PMAP_BUILD)/floorplan.def))
 $(eval $(call pmap_stage,pdn,$(PMAP_BUILD)/scan_swap.def))
 $(eval $(call pmap_stage,place,$(PMAP_BUILD)/pdn.def))
 
+# The early sign-off reads the slice's views at every corner, which the
+# stages before it do not build.
+$(PMAP_BUILD)/early.ok: $(foreach corner,SS TT FF,$(dir $(PMAP_SLICE_LIB))pmap_slice_$(corner).lib)
+
 .PHONY: floorplan-top scan-top pdn-top place-top
 floorplan-top: $(PMAP_BUILD)/floorplan.odb
 scan-top: $(PMAP_BUILD)/scan_swap.odb
