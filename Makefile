@@ -12,6 +12,7 @@ BUILD   := build
 THREADS := 8
 
 include tools/tools.mk
+include tools/equiv.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/pmap/pmap.mk
@@ -224,6 +225,45 @@ synth-top: $(TOP)/synth.counts
 early-top: $(TOP)/early.ok
 
 # --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# Netlist of a layout database, taps and fillers left out
+# $(1) level, $(2) stage
+define layout_netlist
+$(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb scripts/netlist.tcl
+	@NETLIST_DB=$$< NETLIST=$$@ $$(LAYOUT) scripts/netlist.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+
+$(eval $(call layout_netlist,pmap_slice,place))
+$(eval $(call layout_netlist,pmap_slice,route))
+$(eval $(call layout_netlist,pmap,place))
+$(eval $(call pmap_views,$(TOP)/place.v))
+
+# The placed netlist with its first AND2 turned into an OR2, which the
+# check must find unequal
+%/place_fault.v: %/place.v
+	@sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $< > $@
+	@! cmp -s $< $@
+
+# Each netlist is proved against the RTL with the slices as black boxes at
+# the top, and the scan outputs left out.
+$(eval $(call equiv_reference,pmap_slice,))
+$(eval $(call equiv_reference,pmap,pmap_slice))
+
+$(eval $(call equiv_check,pmap_slice,place,$(SLICE)/place.v,core_clk,0))
+$(eval $(call equiv_check,pmap_slice,route,$(SLICE)/route.v,core_clk,0))
+$(eval $(call equiv_check,pmap_slice,fault,$(SLICE)/place_fault.v,core_clk,1))
+$(eval $(call equiv_check,pmap,place,$(TOP)/place.v,core_clk fabric_clk,0))
+$(eval $(call equiv_check,pmap,fault,$(TOP)/place_fault.v,core_clk fabric_clk,1))
+
+.PHONY: equiv-slice equiv-slice-route equiv-top equiv-fault
+equiv-slice: $(SLICE)/equiv/place/equiv.ok
+equiv-slice-route: $(SLICE)/equiv/route/equiv.ok
+equiv-top: $(TOP)/equiv/place/equiv.ok
+equiv-fault: $(SLICE)/equiv/fault/equiv.ok $(TOP)/equiv/fault/equiv.ok
+
+# --------------------------------------------------------------------------
 # Both levels and CI
 # --------------------------------------------------------------------------
 
@@ -234,9 +274,10 @@ LEVELS := pmap_slice $(if $(wildcard flow/pmap/place.tcl),pmap)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 
 # The flow at full size through placement at every level, the placed
-# design against its targets, negative slack against signoff/pending, and
-# the early sign-off of each placed DEF.
+# design against its targets, negative slack against signoff/pending, the
+# early sign-off of each placed DEF and the placed netlist against the RTL.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
+    $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok) \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
