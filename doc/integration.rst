@@ -11,8 +11,9 @@ PMAP Persistence Map: Integration Notes
 
 PMAP is a hard block in ASAP7 that runs at 1.2 GHz. It holds one top level
 (``pmap``) and eight copies of one hardened slice (``pmap_slice``). The
-outline is a rectangle of 1.6 by 1, 573.858 by 358.560 um in the first
-floorplan.
+outline is a rectangle of 1.6 by 1, derived from the slice's size in the
+Top Floorplan and Power Grid record of the runs, at present 487.782 by
+304.830 um.
 The slices sit in two rows of four on either side of a horizontal spine
 that carries the top logic. The logical behaviour at the ports is given in
 the Interface document, and the floorplan in the Block Specification,
@@ -116,11 +117,11 @@ pitch than 25 um, or with fewer vias to the M7 straps, voids that split.
 6. Strip Revision
 =================
 
-The strip revision removes 6% of the block's height, 21.5 um, along the
-north edge. The RTL is the same in both revisions. West, south and east
+The strip revision removes 6% of the block's height along the north
+edge. The RTL is the same in both revisions. West, south and east
 pins stay exactly in place. North pins move with the edge and keep their
 order. The west and east pins stand in the band that is spine in both
-revisions, from y = 103.680 to 244.123 um. The change awaits approval, so both
+revisions, which the same record gives. The change awaits approval, so both
 revisions are delivered and kept in step.
 
 7. Not Yet Delivered
