@@ -209,15 +209,15 @@ With no contention a detection is written to its record 11 core cycles
 after the edge that accepts it. The following table gives the sustained
 rates that the top-level testbench measures over at least 4000 cycles.
 
-=========================================== ================================ ===========
-Traffic                                     Figure                           Bound
-=========================================== ================================ ===========
-Every lane a detection each cycle, the four ``spread_detections_per_kcycle`` At least
-lanes to four different slices                                               3960
-All four lanes to one slice, the            ``burst_detections_per_lane_     At least
-detections of each cycle in one word or     kcycle`` (per update lane)       990
+========================================== ========================================== ========
+Traffic                                    Figure                                     At least
+========================================== ========================================== ========
+Each lane a detection every cycle, the     ``spread_detections_per_kcycle``           3960
+four lanes to four different slices
+All four lanes to one slice, the           ``burst_detections_per_lane_kcycle``       990
+detections of each cycle in one word or    (per update lane)
 in distinct banks
-=========================================== ================================ ===========
+========================================== ========================================== ========
 
 Sixteen detections to one cell back to back on one lane are taken at one
 a cycle, and the record ends at the saturated sum.
