@@ -77,8 +77,8 @@ first review's findings.
      - High
      - A root gate is open while the core reset is asserted, during a
        clear and while a sweep credit is returned (section 11).
-     - ``reset_idle``; gate simulation from random starts; four-state
-       reset check
+     - ``reset_idle``; resets from random start states in the four-state
+       simulator; gate-level simulation (not run yet)
    * - DR-7
      - ``det_ready`` and ``plot_tvalid`` stayed high for one edge after the
        reset was asserted, so transfers completed into reset.
@@ -107,7 +107,8 @@ first review's findings.
      - High
      - The bank clock pins are planned about 60 ps early, paid for by the
        read-data stage (section 7.6).
-     - Slice timing at the fast corner after the clock tree (not run yet)
+     - Slice Clock Tree and Early Bank Clock record: no hold buffer at a
+       bank input, hold +5.1 ps at the fast corner
    * - DR-11
      - One credit counter per slice could not cover four lane FIFOs.
      - Low
