@@ -13,6 +13,7 @@ THREADS := 8
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/xcheck.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/pmap/pmap.mk
@@ -264,6 +265,34 @@ equiv-top: $(TOP)/equiv/place/equiv.ok
 equiv-fault: $(SLICE)/equiv/fault/equiv.ok $(TOP)/equiv/fault/equiv.ok
 
 # --------------------------------------------------------------------------
+# Reset check
+# --------------------------------------------------------------------------
+
+# A short four-state run of the top from unknown registers through both
+# resets, in which no control output may be unknown after release
+RESET_X_SOURCES = $(1) $(sort $(wildcard models/*.sv)) tests/reset_x_tb.sv
+
+# The RTL with the plot FIFO count left without its reset, which leaves
+# plot_tvalid unknown, so the check must fail
+RESET_X_FAULT := $(BUILD)/xcheck/fault_rtl
+
+$(RESET_X_FAULT)/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(RESET_X_FAULT)/pmap_plot_out.sv: rtl/pmap_plot_out.sv
+	@mkdir -p $(@D)
+	@sed "/^ *count *<= '0;/d" $< > $@
+	@! cmp -s $< $@
+
+$(eval $(call reset_x_run,rtl,$(call RESET_X_SOURCES,$(RTL)),PASS))
+$(eval $(call reset_x_run,fault,$(call RESET_X_SOURCES,$(patsubst rtl/%,$(RESET_X_FAULT)/%,$(RTL))),FAIL))
+
+.PHONY: xcheck xcheck-fault
+xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
+xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
+
+# --------------------------------------------------------------------------
 # Both levels and CI
 # --------------------------------------------------------------------------
 
@@ -275,9 +304,11 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 
 # The flow at full size through placement at every level, the placed
 # design against its targets, negative slack against signoff/pending, the
-# early sign-off of each placed DEF and the placed netlist against the RTL.
+# early sign-off of each placed DEF, the placed netlist against the RTL,
+# and the reset check with its faulty copy, which must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok) \
+    $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
