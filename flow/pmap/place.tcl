@@ -79,6 +79,10 @@ foreach inst [$block getInsts] {
     }
     if {$slice_pin eq ""} continue
 
+    # The gate drives the slice's clock pin of 13 fF on its own, which
+    # takes a 200 ps edge from the x1 gate at SS.
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+
     # First free row outside the slice's halo
     set pin_box [$slice_pin getBBox]
     set slice_box [[$slice_pin getInst] getBBox]
