@@ -96,8 +96,10 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # Core reset
 # The port has no relation to either clock, and in this mode it drives the
-# synchronous resets directly, so every path from it is bounded instead.
-set reset_bound 833
+# synchronous resets directly, so every path from it is bounded instead. The
+# bound is one shift period, because the paths that it gates to det_ready and
+# plot_tvalid end at outputs that take a quarter of that period outside.
+set reset_bound $period
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
