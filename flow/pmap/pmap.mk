@@ -9,6 +9,9 @@ PMAP_SDC       := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 PMAP_SLICE_LEF ?= $(BUILD)/pmap_slice/views/pmap_slice.lef
 PMAP_SLICE_LIB ?= $(BUILD)/pmap_slice/views/pmap_slice_SS.lib
 
+# The slice view of one corner (SS, TT or FF)
+pmap_slice_view = $(dir $(PMAP_SLICE_LIB))pmap_slice_$(1).lib
+
 # The slices enter the top as their abstract and slow-corner view. The
 # settings are private, so that the slice build that they may start keeps
 # its own.
@@ -21,10 +24,10 @@ endef
 # Stages
 # --------------------------------------------------------------------------
 
-# $(1) stage, $(2) file of the previous stage
+# $(1) stage, $(2) file of the previous stage, $(3) further inputs
 define pmap_stage
-$(PMAP_BUILD)/$(1).stamp: $(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) FORCE
-	$$(call stamp,$(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) flow/pmap/$(1).tcl $$(FLOW_COMMON) $(PMAP_SDC) tools/tools.mk)
+$(PMAP_BUILD)/$(1).stamp: $(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) $(3) FORCE
+	$$(call stamp,$(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) $(3) flow/pmap/$(1).tcl $$(FLOW_COMMON) $(PMAP_SDC) tools/tools.mk)
 
 $(call pmap_views,$(PMAP_BUILD)/$(1).odb)
 $(PMAP_BUILD)/$(1).odb: $(PMAP_BUILD)/$(1).stamp
@@ -40,16 +43,67 @@ $(eval $(call pmap_stage,floorplan,$(PMAP_BUILD)/synth.v))
 $(eval $(call pmap_stage,scan_swap,$(PMAP_BUILD)/floorplan.def))
 $(eval $(call pmap_stage,pdn,$(PMAP_BUILD)/scan_swap.def))
 $(eval $(call pmap_stage,place,$(PMAP_BUILD)/pdn.def))
+$(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl $(call pmap_slice_view,FF)))
+
+# The clock tree stage repairs hold at the fast corner, so it loads both.
+$(PMAP_BUILD)/cts.odb: private export FAST_LIBS = $(call corner_libs,FF) $(call pmap_slice_view,FF)
 
 # The early sign-off reads the slice's views at every corner, which the
 # stages before it do not build.
 $(PMAP_BUILD)/early.ok: $(foreach corner,SS TT FF,$(dir $(PMAP_SLICE_LIB))pmap_slice_$(corner).lib)
 
-.PHONY: floorplan-top scan-top pdn-top place-top
+.PHONY: floorplan-top scan-top pdn-top place-top cts-top
 floorplan-top: $(PMAP_BUILD)/floorplan.odb
 scan-top: $(PMAP_BUILD)/scan_swap.odb
 pdn-top: $(PMAP_BUILD)/pdn.odb
 place-top: $(PMAP_BUILD)/place.odb
+cts-top: $(PMAP_BUILD)/cts.odb
+
+# --------------------------------------------------------------------------
+# Timing after the clock tree
+# --------------------------------------------------------------------------
+
+# One session for each mode and corner, with that corner's Liberty and slice
+# view as the only ones loaded, and the clock report of each corner.
+PMAP_TIMING_STAGE ?= cts
+PMAP_MODES        := func shift
+PMAP_CORNERS      := SS FF
+
+# $(1) mode, $(2) corner
+define pmap_timing
+$(PMAP_BUILD)/timing_$(1)_$(2).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(PMAP_BUILD)/timing_$(1)_$(2).figures: private export SLOW_LIBS = $$(call corner_libs,$(2)) $(call pmap_slice_view,$(2))
+$(PMAP_BUILD)/timing_$(1)_$(2).figures: $(PMAP_BUILD)/$(PMAP_TIMING_STAGE).odb flow/pmap/timing.tcl \
+        flow/pmap/clock_arrival.tcl constraints/pmap_$(1).sdc $(call pmap_slice_view,$(2))
+	@echo "timing of pmap, $(1) mode at $(2)"
+	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(PMAP_TIMING_STAGE) \
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/pmap_$(1).sdc \
+	$$(LAYOUT) flow/pmap/timing.tcl > $(PMAP_BUILD)/timing_$(1)_$(2).log 2>&1 \
+	    || { tail -30 $(PMAP_BUILD)/timing_$(1)_$(2).log; exit 1; }
+	@cat $$@
+endef
+
+$(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(eval $(call pmap_timing,$(mode),$(corner)))))
+
+# $(1) corner
+define pmap_clock_report
+$(PMAP_BUILD)/clock_$(1).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(PMAP_BUILD)/clock_$(1).figures: private export SLOW_LIBS = $$(call corner_libs,$(1)) $(call pmap_slice_view,$(1))
+$(PMAP_BUILD)/clock_$(1).figures: $(PMAP_BUILD)/$(PMAP_TIMING_STAGE).odb flow/pmap/clock_report.tcl \
+        flow/pmap/clock_arrival.tcl constraints/pmap_func.sdc $(call pmap_slice_view,$(1))
+	@echo "clock report of pmap at $(1)"
+	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(PMAP_TIMING_STAGE) \
+	TIMING_CORNER=$(1) TIMING_SDC=constraints/pmap_func.sdc \
+	$$(LAYOUT) flow/pmap/clock_report.tcl > $(PMAP_BUILD)/clock_$(1).log 2>&1 \
+	    || { tail -30 $(PMAP_BUILD)/clock_$(1).log; exit 1; }
+	@cat $(PMAP_BUILD)/reports/clock_$(1).rpt
+endef
+
+$(foreach corner,$(PMAP_CORNERS),$(eval $(call pmap_clock_report,$(corner))))
+
+.PHONY: timing-top
+timing-top: $(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/timing_$(mode)_$(corner).figures)) \
+            $(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/clock_$(corner).figures)
 
 # --------------------------------------------------------------------------
 # Power sources

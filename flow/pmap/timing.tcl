@@ -1,0 +1,49 @@
+# ==========================================================================
+# timing.tcl  Top timing of one mode at one corner
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(RESULTS)/$::env(TIMING_STAGE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Read once for the clocks and again with the tree built, so that the port
+# delays count from the registers' mean arrival at this corner.
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+file mkdir $::env(REPORTS)
+set name timing_${mode}_$corner
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $::env(REPORTS)/${name}_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} \
+    -digits 1 > $::env(REPORTS)/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $::env(REPORTS)/${name}_hold_ends.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $::env(REPORTS)/${name}_hold.rpt
+report_clock_skew -digits 1 > $::env(REPORTS)/${name}_skew.rpt
+
+set figures [open $::env(RESULTS)/$name.figures w]
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $figures "setup_failing_ends [sta::endpoint_violation_count max]"
+puts $figures "hold_failing_ends [sta::endpoint_violation_count min]"
+close $figures
