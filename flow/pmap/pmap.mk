@@ -45,19 +45,24 @@ $(eval $(call pmap_stage,pdn,$(PMAP_BUILD)/scan_swap.def))
 $(eval $(call pmap_stage,place,$(PMAP_BUILD)/pdn.def))
 $(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl $(call pmap_slice_view,FF)))
 
-# The clock tree stage repairs hold at the fast corner, so it loads both.
-$(PMAP_BUILD)/cts.odb: private export FAST_LIBS = $(call corner_libs,FF) $(call pmap_slice_view,FF)
+$(eval $(call pmap_stage,global_route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
+
+# The clock tree stage repairs hold at the fast corner and the global route
+# reports it, so both load that corner too.
+$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb: private export FAST_LIBS = \
+    $(call corner_libs,FF) $(call pmap_slice_view,FF)
 
 # The early sign-off reads the slice's views at every corner, which the
 # stages before it do not build.
 $(PMAP_BUILD)/early.ok: $(foreach corner,SS TT FF,$(dir $(PMAP_SLICE_LIB))pmap_slice_$(corner).lib)
 
-.PHONY: floorplan-top scan-top pdn-top place-top cts-top
+.PHONY: floorplan-top scan-top pdn-top place-top cts-top global-route-top
 floorplan-top: $(PMAP_BUILD)/floorplan.odb
 scan-top: $(PMAP_BUILD)/scan_swap.odb
 pdn-top: $(PMAP_BUILD)/pdn.odb
 place-top: $(PMAP_BUILD)/place.odb
 cts-top: $(PMAP_BUILD)/cts.odb
+global-route-top: $(PMAP_BUILD)/global_route.odb
 
 # --------------------------------------------------------------------------
 # Timing after the clock tree
