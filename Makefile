@@ -293,6 +293,38 @@ xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
 xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
 
 # --------------------------------------------------------------------------
+# SLVT share
+# --------------------------------------------------------------------------
+
+# SLVT cells against the specification's limit, on a level's database
+# $(1) level, $(2) database, $(3) report
+define slvt_check
+$(3): $(2) scripts/slvt_share.tcl
+	@SLVT_DB=$(2) $$(LAYOUT) scripts/slvt_share.tcl > $(3).new 2>&1 || { grep -E '^(PASS|FAIL)' $(3).new; exit 1; }
+	@mv $(3).new $(3)
+	@grep -E '^(PASS|FAIL)' $(3)
+endef
+
+$(eval $(call slvt_check,pmap_slice,$(SLICE)/place.odb,$(SLICE)/slvt.log))
+$(eval $(call slvt_check,pmap,$(TOP)/place.odb,$(TOP)/slvt.log))
+$(eval $(call pmap_views,$(TOP)/slvt.log))
+
+# The placed slice with every RVT cell made SLVT, which the check must fail
+$(SLICE)/slvt_fault.odb: $(SLICE)/place.odb scripts/slvt_fault.tcl
+	@SLVT_DB=$< SLVT_FAULT_DB=$@ $(LAYOUT) scripts/slvt_fault.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(SLICE)/slvt_fault.ok: $(SLICE)/slvt_fault.odb scripts/slvt_share.tcl
+	@rm -f $@
+	@! SLVT_DB=$< $(LAYOUT) scripts/slvt_share.tcl > $(SLICE)/slvt_fault.log 2>&1
+	@grep '^FAIL slvt_share' $(SLICE)/slvt_fault.log
+	@touch $@
+
+.PHONY: slvt-slice slvt-top slvt-fault
+slvt-slice: $(SLICE)/slvt.log
+slvt-top: $(TOP)/slvt.log
+slvt-fault: $(SLICE)/slvt_fault.ok
+
+# --------------------------------------------------------------------------
 # Both levels and CI
 # --------------------------------------------------------------------------
 
@@ -305,10 +337,11 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # The flow at full size through placement at every level, the placed
 # design against its targets, negative slack against signoff/pending, the
 # early sign-off of each placed DEF, the placed netlist against the RTL,
-# and the reset check with its faulty copy, which must fail.
+# the SLVT share, and the reset check. The faulty copies of the last two
+# must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
-    $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok) \
-    $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok \
+    $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok $(BUILD)/$(level)/slvt.log) \
+    $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
