@@ -285,12 +285,31 @@ $(RESET_X_FAULT)/pmap_plot_out.sv: rtl/pmap_plot_out.sv
 	@sed "/^ *count *<= '0;/d" $< > $@
 	@! cmp -s $< $@
 
-$(eval $(call reset_x_run,rtl,$(call RESET_X_SOURCES,$(RTL)),PASS))
-$(eval $(call reset_x_run,fault,$(call RESET_X_SOURCES,$(patsubst rtl/%,$(RESET_X_FAULT)/%,$(RTL))),FAIL))
+$(eval $(call reset_x_run,rtl,$(call RESET_X_SOURCES,$(RTL)),PASS,rtl))
+$(eval $(call reset_x_run,fault,$(call RESET_X_SOURCES,$(patsubst rtl/%,$(RESET_X_FAULT)/%,$(RTL))),FAIL,rtl))
 
-.PHONY: xcheck xcheck-fault
+# The placed netlists of both levels with the kit's cell models. The kit
+# models RVT alone, so LVT and SLVT copies are made by renaming its cells.
+RESET_X_KIT_CELLS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+RESET_X_CELLS := $(foreach vt,LVT RVT SLVT,$(patsubst $(PLATFORM_DIR)/verilog/stdcell/%,$(BUILD)/xcheck/cells/%,$(subst _RVT_,_$(vt)_,$(RESET_X_KIT_CELLS))))
+
+$(RESET_X_CELLS) &: $(RESET_X_KIT_CELLS)
+	@mkdir -p $(BUILD)/xcheck/cells
+	@for model in $^; do \
+	  for vt in L R SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(BUILD)/xcheck/cells/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+
+RESET_X_NETLIST := $(RESET_X_CELLS) models/fakeregfile_128x64.sv $(SLICE)/place.v $(TOP)/place.v \
+    rtl/pmap_pkg.sv tests/reset_x_tb.sv
+$(eval $(call reset_x_run,netlist,$(RESET_X_NETLIST),PASS,netlist,reset_x_netlist))
+
+.PHONY: xcheck xcheck-fault xcheck-netlist
 xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
 xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
+xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
 
 # --------------------------------------------------------------------------
 # SLVT share
@@ -337,11 +356,12 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # The flow at full size through placement at every level, the placed
 # design against its targets, negative slack against signoff/pending, the
 # early sign-off of each placed DEF, the placed netlist against the RTL,
-# the SLVT share, and the reset check. The faulty copies of the last two
-# must fail.
+# the SLVT share, and the reset check on the RTL and the placed netlists.
+# The faulty copies of the last two must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok $(BUILD)/$(level)/slvt.log) \
     $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
+    $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
