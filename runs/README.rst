@@ -31,6 +31,9 @@ Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325
 Top, trial slice    placement  +45.4 ps   0      +15.8 ps 17        --    63,153 cells, 474 x 296 um d8e37c2
 Top, wire length    placement  +44.7 ps   0      +23.0 ps 1         --    63,219 cells, 488 x 305 um 9e49d17
 Top                 placement  +13.8 ps   0      +29.6 ps 8         --    64,360 cells, 488 x 305 um 038a26f
+Top, gates fixed    placement  +42.7 ps   0      +24.6 ps 4         --    64,294 cells, 488 x 305 um fe5e59f
+Top                 clock tree +4.8 ps    0      +5.3 ps  --        --    64,783 cells, 488 x 305 um 48a2123
+Top, global route   route      -10.8 ps   -67    +0.5 ps  4         --    64,783 cells, 488 x 305 um 2aea6eb
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -49,4 +52,5 @@ Record                      Subject
 ``slice_route_trial.rst``   First routing of the slice and its violations
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
+``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route
 =========================== ====================================================
