@@ -293,7 +293,7 @@ Port                   Dir   Width  Function
 ``link_clear``         in    1      One-cycle pulse: start a map clear
 ``credit_return``      out   4      One-cycle pulse per FIFO entry freed, per lane
 ``sweep_valid``        out   1      Sweep result beat valid
-``sweep_data``         out   40     Sweep result beat (section 8.4)
+``sweep_data``         out   44     Sweep result beat (section 8.4)
 ``sweep_credit``       in    1      One-cycle pulse: one column of space freed at the top
 ``cfg_thr1``           in    16     Amplitude threshold 1
 ``cfg_thr2``           in    16     Amplitude threshold 2
@@ -449,8 +449,12 @@ drops every sweep beat and returns no column credit (section 9.2).
 8.1 Markers
 -----------
 
-A marker acts when it stands at the head of all four FIFOs, so every
-detection accepted before it has been issued first. The slice then:
+A marker acts when it stands at the head of all four FIFOs and the sweep
+has finished every column that earlier markers scheduled (P = E). Every
+detection accepted before the marker has then been issued, and no detection
+behind it can reach a column that is still waiting to be swept. A slow plot
+stream therefore holds markers back, and through the FIFOs and credits
+holds back ``det_ready``. The slice then:
 
 1. ignores the marker, apart from popping it, if its azimuth a equals the
    azimuth of the last marker acted on;
@@ -465,7 +469,8 @@ detection accepted before it has been issued first. The slice then:
 ---------------
 
 The slice keeps the sweep end E (the last column scheduled) and the sweep
-pointer P (the last column swept). Both are invalid after a reset or clear.
+pointer P (the last column swept). Both are invalid after a reset or clear,
+and the azimuth of the last marker is then forgotten.
 With guard G (2 to 127) and marker azimuth a:
 
 * If E is invalid, E and P are set to (a - G) mod 256 and nothing is swept.
@@ -494,9 +499,10 @@ sent in word order 0 to 7.
 ========== ========= =====================================================
 Bits       Field     Meaning
 ========== ========= =====================================================
-39         token     1: empty-column token (other fields but azimuth zero)
-38:31      azimuth   Column
-30:28      word      Word within the column, 0 to 7
+43         token     1: empty-column token (other fields but azimuth zero)
+42:35      azimuth   Column
+34:32      word      Word within the column, 0 to 7
+31:28      cluster   Cluster flag of records 3 to 0, as written
 27:24      declared  Declared flag of records 3 to 0
 23:0       score     Swept score s of records 3 to 0, 6 bits each,
                      record j at bits 6j+5 to 6j
@@ -558,7 +564,15 @@ At the end of each column:
    reuses it;
 3. ``prev`` takes ``cur``, and ``cur`` is cleared to NONE.
 
+A plot is confirmed when at least one of its cells has the cluster flag
+(declared in this sweep and the previous one); merging takes the OR. When
+``PLOT_CFG.CONFIRMED_ONLY`` is 1, a plot that closes unconfirmed is not
+sent: its slot is freed as for a sent plot, and nothing is counted. The
+cluster flag serves only this filter, which lets the tracker take plots of
+targets seen on two scans running.
+
 An empty-column token closes every open plot and clears ``prev`` to NONE.
+It counts as a column, so every retiring slot is free after it.
 Closed plots are queued in the plot FIFO (16 beats). Plots leave in the
 order of the column at which they closed; among plots closed at one column
 the order is free. The plot former takes one cell a cycle and then scans
@@ -634,7 +648,8 @@ Offset  Name              Access Fields (reset value)
 0x02C   BEAM_MASK         RW     [15:0] (0xFFFF)
 0x030   SWEEP_CFG         RW     [6:0] GUARD (2), [11:8] M (3), [15:12] N (4),
                                  [21:16] SCORE_THR (8), [29:24] DECAY (1)
-0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32)
+0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32),
+                                 [8] CONFIRMED_ONLY (0)
 ======= ================= ====== =========================================================
 
 Unlisted bits read 0 and ignore writes. A value written outside its range
