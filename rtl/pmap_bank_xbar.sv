@@ -6,7 +6,7 @@ module pmap_bank_xbar
   import pmap_pkg::*;
 (
   input  logic                                  clk,
-  input  logic                                  reset,
+  input  logic                                  check_enable,
 
   input  logic [UPDATE_LANES-1:0]               lane_read_valid,
   input  logic [UPDATE_LANES-1:0][BANK_W-1:0]   lane_read_bank,
@@ -87,7 +87,7 @@ module pmap_bank_xbar
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       for (int b = 0; b < BANKS; b++) begin
         int readers;
         int writers;

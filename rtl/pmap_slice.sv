@@ -60,6 +60,12 @@ module pmap_slice
 
   assign reset = ~reset_n;
 
+  // Checks wait for the reset port as well, because from a random start the
+  // reset register itself may read inactive before the port has reached it.
+  logic check_enable;
+
+  assign check_enable = reset_n & core_rst_n;
+
   slice_cfg_t cfg;
 
   always_ff @(posedge clk) begin
@@ -91,6 +97,7 @@ module pmap_slice
   pmap_slice_link u_link (
     .clk           (clk),
     .reset         (reset),
+    .check_enable  (check_enable),
     .link_valid    (link_valid),
     .link_data     (link_data),
     .link_clear    (link_clear),
@@ -219,7 +226,7 @@ module pmap_slice
 
   pmap_bank_xbar u_xbar (
     .clk                (clk),
-    .reset              (reset),
+    .check_enable       (check_enable),
     .lane_read_valid    (issue_valid),
     .lane_read_bank     (issue_bank),
     .lane_read_address  (issue_address),

@@ -7,6 +7,7 @@ module pmap_slice_link
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              check_enable,
 
   input  logic [DET_LANES-1:0]              link_valid,
   input  logic [LINK_W-1:0]                 link_data,
@@ -178,7 +179,7 @@ module pmap_slice_link
 
     // Credits bound the fill
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (check_enable) begin
         assert (!(write && !pop && count == COUNT_W'(FIFO_DEPTH)));
         assert (!(pop && count == '0));
       end

@@ -72,6 +72,8 @@ module pmap_sweep
   logic          marker_apply;
   logic          marker_start_clear;
   logic          job_active;
+  logic          column_pending;
+  logic          clear_pending;
 
   always_comb begin
     marker_apply = 1'b0;
@@ -103,7 +105,10 @@ module pmap_sweep
     end else begin
       case (marker_state)
         MARKER_IDLE: begin
-          if (marker_head && !clear_active) begin
+          // A marker waits until the columns of earlier markers are swept,
+          // so that no detection behind it can reach a column still pending.
+          // A requested clear abandons those columns, so it does not wait.
+          if (marker_head && !clear_active && !job_active && (!column_pending || clear_pending)) begin
             marker_state <= MARKER_HELD;
           end
         end
@@ -139,7 +144,6 @@ module pmap_sweep
   logic [7:0] marker_end;
   logic [7:0] advance;
   logic       clear_start;
-  logic       column_pending;
   logic       column_done;
 
   assign marker_end = marker_azimuth - {1'b0, guard};
@@ -203,7 +207,6 @@ module pmap_sweep
   // ------------------------------------------------------------------------
 
   logic       column_ready;
-  logic       clear_pending;
 
   // A requested clear abandons the columns not yet started. Collect drops
   // every beat from the request on and returns no credit for it.
