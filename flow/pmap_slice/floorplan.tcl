@@ -49,8 +49,9 @@ set core_area [expr {($placement_growth * $cell_area + $macro_area) / ($utilizat
 # with a vertical channel between the pin edges of each pair. The 412 pins
 # of a pair leave on M4, and a 10.8 um channel has 525 M3 and M5 tracks to
 # take them north or south. Wider channels make a wider, lower slice, which
-# starves the band between the rows of horizontal tracks. Each pin edge is
-# put on a 0.144 um grid, where M3 and M5 tracks both cross the short pins.
+# starves the band between the rows of horizontal tracks. Each pair first
+# gets a slot with its pin edges on a 0.144 um grid, which sets the core
+# width.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
@@ -114,6 +115,48 @@ set banks [lsort -command {apply {{a b} {
     regexp {(\d+)} [$b getName] -> y
     expr {$x - $y}
 }}} $banks]
+
+# The router enters each pin with a via from the M5 track that crosses it,
+# and the via's M4 pad is 46 nm long. A track through the middle of the
+# 24 nm pin leaves 11 nm of pad inside the bank, within 24 nm of the ends
+# of its M4 supply pins, which breaks spacing and end-of-line rules. Each
+# column therefore moves west, by less than one M5 pitch, until the track
+# lies 23 nm from the inner end of its pins and the pad ends flush with it.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_x [$m5_grid getGridX]
+set m5_offset [lindex $m5_x 0]
+set m5_pitch [expr {[lindex $m5_x 1] - [lindex $m5_x 0]}]
+set via_half_pad 23
+set pin_depth_dbu [expr {round($pin_depth * $dbu)}]
+set width_dbu [$bank_master getWidth]
+set track_x {}
+foreach x $column_x column {0 1 2 3 4 5 6 7} {
+    set x [expr {round($x * $dbu)}]
+    if {$column % 2 == 0} {
+        set track [expr {$x + $width_dbu - $pin_depth_dbu + $via_half_pad}]
+    } else {
+        set track [expr {$x + $pin_depth_dbu - $via_half_pad}]
+    }
+    set shift [expr {($track - $m5_offset) % $m5_pitch}]
+    lappend track_x [expr {double($x - $shift) / $dbu}]
+}
+set column_x $track_x
+
+# The obstructions of banks standing back to back need the 18 nm spacing
+# of M1 to M3.
+for {set column 1} {$column < 8} {incr column} {
+    set gap [expr {[lindex $column_x $column] - [lindex $column_x [expr {$column - 1}]] - $bank_width}]
+    if {$column % 2 == 0 && $gap < 0.018 - 1e-6} {
+        error [format "banks of columns %d and %d stand %.3f um apart" [expr {$column - 1}] $column $gap]
+    }
+    if {$column % 2 == 1 && $gap < $channel_width} {
+        error [format "channel %d is %.3f um wide" [expr {$column / 2}] $gap]
+    }
+}
+if {[lindex $column_x 0] < $margin_x} {
+    error "first bank column lies in the core margin"
+}
+puts "bank columns $column_x"
 
 foreach inst $banks {
     regexp {(\d+)} [$inst getName] -> number
