@@ -168,11 +168,13 @@ $(eval $(call layout_stage,pmap_slice,pdn,$(SLICE)/scan_swap.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,cts,$(SLICE)/place.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,route,$(SLICE)/cts.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
+$(eval $(call layout_stage,pmap_slice,final,$(SLICE)/route.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_check,pmap_slice))
 $(eval $(call slack_check,pmap_slice))
 $(eval $(call early_signoff,pmap_slice))
 
-.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice route-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice route-slice final-slice \
+        gds-slice route-check-slice check-slice early-slice
 synth-slice: $(SLICE)/synth.counts
 floorplan-slice: $(SLICE)/floorplan.odb
 scan-slice: $(SLICE)/scan_swap.odb
@@ -180,8 +182,38 @@ pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+route-check-slice: $(SLICE)/route.ok
 check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
+
+# Routed slice against its targets: no global-route overflow, no router
+# violation, open or antenna violation, setup met at SS and hold at FF
+$(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/final.odb
+	@awk '$$1 == "overflow_after_repair_tracks" && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /^(router_violations|wiring_faults|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
+	     { print FILENAME ": " $$0 } END { exit bad }' $(SLICE)/route.figures $(SLICE)/final.figures \
+	    || { echo "FAIL pmap_slice: routed slice misses its targets"; exit 1; }
+	@touch $@
+
+# GDS of the slice, merged by KLayout from the final DEF and the cells'
+# layouts. The register file has no layout and stays an empty cell.
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# KLayout reads the LEF paths of the technology file relative to the DEF.
+$(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(SLICE)
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
+	@echo "GDS of pmap_slice"
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=pmap_slice -rd in_def=$< \
+	    -rd in_files='$(SLICE_CELL_GDS)' -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Views of the slice from its latest database, one session a corner, from
 # the functional SDC without its driving cells
@@ -238,6 +270,7 @@ endef
 
 $(eval $(call layout_netlist,pmap_slice,place))
 $(eval $(call layout_netlist,pmap_slice,route))
+$(eval $(call layout_netlist,pmap_slice,final))
 $(eval $(call layout_netlist,pmap,place))
 $(eval $(call pmap_views,$(TOP)/place.v))
 

@@ -11,55 +11,166 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# --------------------------------------------------------------------------
+# Bank pins against the tracks
+# --------------------------------------------------------------------------
+
+# Each bank pin must lie on an M4 track, and the M5 track that crosses it
+# must stand 23 nm from its inner end, so that the pad of the via from M5
+# ends flush with the pin (floorplan). A bank off that grid leaves some
+# thousand violations at its pin edge, so the stage stops here instead.
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+
+lassign [track_pattern M4 y] m4_offset m4_pitch
+lassign [track_pattern M5 x] m5_offset m5_pitch
+set via_half_pad 23
+set misplaced_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set track [expr {[$pin xMin] + $via_half_pad}]
+        } else {
+            set track [expr {[$pin xMax] - $via_half_pad}]
+        }
+        set center_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {($track - $m5_offset) % $m5_pitch != 0 || ($center_y - $m4_offset) % $m4_pitch != 0} {
+            incr misplaced_pins
+        }
+    }
+}
+if {$misplaced_pins > 0} {
+    error "$misplaced_pins bank pins are off the M4 and M5 tracks that the router needs"
+}
 
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 
+# M2 keeps 30% back for the cells' pin access. The stock 25% on every
+# layer left some 500 gcell edges over capacity along the bank channels,
+# where the bank pins take M4 and the channel cells M2.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_report_file $::env(RESULTS)/route.congestion.rpt
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-M6 0.05
 
+# The report is written only where gcells overflow.
+proc overflow_tracks {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set tracks 0
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> count]} {
+            incr tracks $count
+        }
+    }
+    close $channel
+    return $tracks
+}
+
+set congestion_report $::env(RESULTS)/route.congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
+set first_overflow [overflow_tracks $congestion_report]
+puts "global route overflow $first_overflow tracks"
+
+# Repair on the global routes
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin 5 -skip_pin_swap
+file delete -force $congestion_report
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+set overflow [overflow_tracks $congestion_report]
+puts "global route overflow after repair $overflow tracks"
+
+estimate_parasitics -global_routing
+set global_setup_wns [sta::worst_slack -max -corner slow]
+set global_hold_wns [sta::worst_slack -min -corner fast]
+puts [format "global route setup %.1f ps, hold %.1f ps" $global_setup_wns $global_hold_wns]
+if {$overflow > 0} {
+    error "global route overflows by $overflow tracks"
+}
 
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
 
-set drc_report $::env(RESULTS)/route.drc.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc_report
+proc violation_count {report} {
+    set count 0
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
 
-filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
-global_connect
-check_placement
+# The router ends a call once its rounds stop gaining, with a few hundred
+# violations in the crowded band above the channel mouths. A second call
+# starts from the wires left and has closed them.
+set drc_report $::env(RESULTS)/route.drc.rpt
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc_report
+    set violations [violation_count $drc_report]
+    puts "detailed route call $call: $violations violations"
+    if {$violations == 0} {
+        break
+    }
+}
 
 # --------------------------------------------------------------------------
-# Save and figures
+# Repair on extracted parasitics
+# --------------------------------------------------------------------------
+
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $extraction_rules]
+detailed_route -check_only -output_drc $drc_report
+set violations [violation_count $drc_report]
+
+# --------------------------------------------------------------------------
+# Save
 # --------------------------------------------------------------------------
 
 write_db $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $channel
-}
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew}
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay min -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 set figures [open $::env(RESULTS)/route.figures w]
-puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
-puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures "overflow_tracks $first_overflow"
+puts $figures "overflow_after_repair_tracks $overflow"
+puts $figures [format "global_setup_wns_ps %.1f" $global_setup_wns]
+puts $figures [format "global_hold_wns_ps %.1f" $global_hold_wns]
 puts $figures "router_violations $violations"
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max -corner slow]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min -corner fast]]
+puts $figures [format "fast_setup_wns_ps %.1f" [sta::worst_slack -max -corner fast]]
+puts $figures [format "slow_hold_wns_ps %.1f" [sta::worst_slack -min -corner slow]]
 close $figures
