@@ -188,7 +188,7 @@ is dropped without effect.
 A marker is taken only on lane 0. A marker on lane 1, 2 or 3, and a marker
 with a reserved bit set, is dropped without effect. A marker that repeats
 the azimuth of the last marker acted on is ignored, its blank flag
-included. The sender should send one marker for each new azimuth cell, in
+included. After a reset or a clear no marker counts as a repeat. The sender should send one marker for each new azimuth cell, in
 antenna order, because the blank flag is stored only at the azimuth that a
 marker names (section 5.3).
 
@@ -246,6 +246,8 @@ when the marker acts, and a is the marker's azimuth.
   (a - G) mod 256. For any other d, E is unchanged.
 
 Every column from P + 1 to E is then swept once, in order, and P follows.
+A marker acts only when every column of the earlier markers has been
+swept (P = E).
 A change of G therefore never skips or repeats a column, and a marker that
 moves backwards sweeps nothing. A detection to column c is late, and is
 dropped without effect, when E is valid and (E - c) mod 256 lies in 0 to
@@ -288,7 +290,9 @@ The plot stream follows AXI4-Stream. A beat completes in a cycle in which
 ``plot_tlast`` hold while ``plot_tvalid`` is high and ``plot_tready`` is
 low. Every beat is one whole plot, and ``plot_tlast`` is always 1. A plot
 that waits for ``plot_tready`` is never dropped. When ``plot_tready`` stays
-low, the plot FIFO of 16 beats fills and the plot former stalls.
+low, the plot FIFO of 16 beats fills and the plot former stalls. The sweep
+then stops, markers wait (section 5.2), and the detection FIFOs and credits
+fill until ``det_ready`` falls. Nothing is lost.
 
 6.2 Plot Beat
 -------------
@@ -337,7 +341,10 @@ same range in consecutive swept columns.
   reached ``PLOT_CFG.EXTENT_LIMIT`` is closed with ``extent`` set.
 * A blanked column closes every open plot.
 
-Plots leave in the order of the column at which they closed. Among plots
+A plot is confirmed when at least one of its cells has the cluster flag,
+and a merged plot is confirmed when either part is. When
+``PLOT_CFG.CONFIRMED_ONLY`` is 1, a plot that closes unconfirmed is not
+sent and is not counted. Plots leave in the order of the column at which they closed. Among plots
 closed at one column the order is free.
 
 7. Registers
@@ -372,7 +379,8 @@ Offset  Name              Access Fields (reset value)
 0x02C   BEAM_MASK         RW     [15:0] (0xFFFF)
 0x030   SWEEP_CFG         RW     [6:0] GUARD (2), [11:8] M (3), [15:12] N (4),
                                  [21:16] SCORE_THR (8), [29:24] DECAY (1)
-0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32)
+0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32),
+                                 [8] CONFIRMED_ONLY (0)
 ======= ================= ====== =========================================================
 
 A value written outside its range is stored clamped, and the core uses
