@@ -22,7 +22,7 @@ package pmap_pkg;
   localparam int LINK_W         = DET_LANES * REPORT_W;
   localparam int WORD_W         = 64;
   localparam int RECORD_W       = 16;
-  localparam int SWEEP_W        = 40;
+  localparam int SWEEP_W        = 44;
   localparam int PLOT_W         = 128;
 
   // Report word fields
@@ -44,9 +44,10 @@ package pmap_pkg;
   localparam int REC_CLUS_BIT   = 0;
 
   // Sweep result beat fields
-  localparam int SWP_TOKEN_BIT  = 39;
-  localparam int SWP_AZ_LSB     = 31;
-  localparam int SWP_WORD_LSB   = 28;
+  localparam int SWP_TOKEN_BIT  = 43;
+  localparam int SWP_AZ_LSB     = 35;
+  localparam int SWP_WORD_LSB   = 32;
+  localparam int SWP_CLUS_LSB   = 28;
   localparam int SWP_DECL_LSB   = 24;
   localparam int SWP_SCORE_LSB  = 0;
 

@@ -274,6 +274,7 @@ module pmap_sweep
     result_beat[SWP_AZ_LSB +: 8] = {result_address, result_bank[3]};
     result_beat[SWP_WORD_LSB +: 3] = result_bank[2:0];
     for (int j = 0; j < RECORDS; j++) begin
+      result_beat[SWP_CLUS_LSB + j] = result_data[j*RECORD_W + REC_CLUS_BIT];
       result_beat[SWP_DECL_LSB + j] = result_data[j*RECORD_W + REC_DECL_BIT];
       result_beat[SWP_SCORE_LSB + 6*j +: 6] = result_data[j*RECORD_W + REC_SCORE_LSB +: 6];
     end
