@@ -112,10 +112,10 @@ begin
   return head(slice[s].fifo[0]) = MARKER;
 end;
 
+-- a marker waits until the columns of earlier markers are swept
 function marker_blocked (s : slice_t) : boolean;
 begin
-  return MARKER_WAITS
-    & slice[s].scheduled = SWEEP_AHEAD;
+  return MARKER_WAITS & slice[s].scheduled > 0;
 end;
 
 -- =========================================================================
