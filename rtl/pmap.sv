@@ -79,6 +79,7 @@ module pmap
   logic         status_load;
   slice_cfg_t   core_config;
   logic [6:0]   extent_limit;
+  logic         confirmed_only;
   core_status_t core_status;
   logic         config_valid;
   logic         clear_request;
@@ -106,20 +107,21 @@ module pmap
   );
 
   pmap_cdc u_cdc (
-    .fabric_clk         (fabric_clk),
-    .fabric_reset_n     (fabric_reset_n),
-    .fabric_config      (fabric_config),
-    .config_start       (config_start),
-    .config_done        (config_done),
-    .fabric_status      (fabric_status),
-    .status_load        (status_load),
-    .core_clk           (core_clk),
-    .core_reset_n       (core_reset_n),
-    .core_slice_config  (core_config),
-    .core_extent_limit  (extent_limit),
-    .core_config_valid  (config_valid),
-    .core_clear_request (clear_request),
-    .core_status        (core_status)
+    .fabric_clk          (fabric_clk),
+    .fabric_reset_n      (fabric_reset_n),
+    .fabric_config       (fabric_config),
+    .config_start        (config_start),
+    .config_done         (config_done),
+    .fabric_status       (fabric_status),
+    .status_load         (status_load),
+    .core_clk            (core_clk),
+    .core_reset_n        (core_reset_n),
+    .core_slice_config   (core_config),
+    .core_extent_limit   (extent_limit),
+    .core_confirmed_only (confirmed_only),
+    .core_config_valid   (config_valid),
+    .core_clear_request  (clear_request),
+    .core_status         (core_status)
   );
 
   // ------------------------------------------------------------------------

@@ -19,6 +19,7 @@ module pmap_cdc
   input  logic         core_reset_n,
   output slice_cfg_t   core_slice_config,
   output logic [6:0]   core_extent_limit,
+  output logic         core_confirmed_only,
   output logic         core_config_valid,
   output logic         core_clear_request,
   input  core_status_t core_status
@@ -83,13 +84,15 @@ module pmap_cdc
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      core_slice_config <= CORE_CFG_RESET.slice;
-      core_extent_limit <= CORE_CFG_RESET.extent_limit;
-      core_config_valid <= 1'b0;
+      core_slice_config   <= CORE_CFG_RESET.slice;
+      core_extent_limit   <= CORE_CFG_RESET.extent_limit;
+      core_confirmed_only <= CORE_CFG_RESET.confirmed_only;
+      core_config_valid   <= 1'b0;
     end else if (config_take) begin
-      core_slice_config <= config_held.slice;
-      core_extent_limit <= config_held.extent_limit;
-      core_config_valid <= 1'b1;
+      core_slice_config   <= config_held.slice;
+      core_extent_limit   <= config_held.extent_limit;
+      core_confirmed_only <= config_held.confirmed_only;
+      core_config_valid   <= 1'b1;
     end
   end
 

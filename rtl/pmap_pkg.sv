@@ -100,6 +100,7 @@ package pmap_pkg;
   typedef struct packed {
     slice_cfg_t  slice;
     logic [6:0]  extent_limit;
+    logic        confirmed_only;
     logic        clear;
   } core_cfg_t;
 
@@ -122,9 +123,10 @@ package pmap_pkg;
   };
 
   localparam core_cfg_t CORE_CFG_RESET = '{
-    slice:        SLICE_CFG_RESET,
-    extent_limit: 7'd32,
-    clear:        1'b0
+    slice:          SLICE_CFG_RESET,
+    extent_limit:   7'd32,
+    confirmed_only: 1'b0,
+    clear:          1'b0
   };
 
   // Slice operations

@@ -158,13 +158,15 @@ module pmap_regs
 
   slice_cfg_t slice_config;
   logic [6:0] extent_limit;
+  logic       confirmed_only;
   logic       irq_enable;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset_n) begin
-      slice_config <= SLICE_CFG_RESET;
-      extent_limit <= CORE_CFG_RESET.extent_limit;
-      irq_enable   <= 1'b0;
+      slice_config   <= SLICE_CFG_RESET;
+      extent_limit   <= CORE_CFG_RESET.extent_limit;
+      confirmed_only <= CORE_CFG_RESET.confirmed_only;
+      irq_enable     <= 1'b0;
     end else if (write_enable) begin
       case (data_address)
         REG_IRQ_ENABLE: begin
@@ -191,7 +193,8 @@ module pmap_regs
           slice_config.decay     <= ahb_hwdata[29:24];
         end
         REG_PLOT_CFG: begin
-          extent_limit <= extent_clamped;
+          extent_limit   <= extent_clamped;
+          confirmed_only <= ahb_hwdata[8];
         end
         default: begin
         end
@@ -266,9 +269,10 @@ module pmap_regs
     end
   end
 
-  assign fabric_config.slice        = slice_config;
-  assign fabric_config.extent_limit = extent_limit;
-  assign fabric_config.clear        = clear_requested;
+  assign fabric_config.slice          = slice_config;
+  assign fabric_config.extent_limit   = extent_limit;
+  assign fabric_config.confirmed_only = confirmed_only;
+  assign fabric_config.clear          = clear_requested;
 
   // ------------------------------------------------------------------------
   // Status and interrupt
@@ -343,7 +347,10 @@ module pmap_regs
         ahb_hrdata[21:16] = slice_config.score_thr;
         ahb_hrdata[29:24] = slice_config.decay;
       end
-      REG_PLOT_CFG:       ahb_hrdata[6:0] = extent_limit;
+      REG_PLOT_CFG: begin
+        ahb_hrdata[6:0] = extent_limit;
+        ahb_hrdata[8]   = confirmed_only;
+      end
       default:            ahb_hrdata = 32'd0;
     endcase
   end
