@@ -263,6 +263,7 @@ module pmap
   logic        beat_last;
   logic [7:0]  beat_azimuth;
   logic [5:0]  beat_word;
+  logic [3:0]  beat_cluster;
   logic [3:0]  beat_declared;
   logic [23:0] beat_score;
 
@@ -279,6 +280,7 @@ module pmap
     .beat_last     (beat_last),
     .beat_azimuth  (beat_azimuth),
     .beat_word     (beat_word),
+    .beat_cluster  (beat_cluster),
     .beat_declared (beat_declared),
     .beat_score    (beat_score)
   );

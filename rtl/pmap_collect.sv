@@ -21,6 +21,7 @@ module pmap_collect
   output logic                           beat_last,
   output logic [7:0]                     beat_azimuth,
   output logic [5:0]                     beat_word,
+  output logic [3:0]                     beat_cluster,
   output logic [3:0]                     beat_declared,
   output logic [23:0]                    beat_score
 );
@@ -32,6 +33,7 @@ module pmap_collect
   typedef struct packed {
     logic        token;
     logic [7:0]  azimuth;
+    logic [3:0]  cluster;
     logic [3:0]  declared;
     logic [23:0] score;
   } entry_t;
@@ -59,6 +61,7 @@ module pmap_collect
       if (push) begin
         storage[write_pointer].token    <= sweep_data[k][SWP_TOKEN_BIT];
         storage[write_pointer].azimuth  <= sweep_data[k][SWP_AZ_LSB +: 8];
+        storage[write_pointer].cluster  <= sweep_data[k][SWP_CLUS_LSB +: 4];
         storage[write_pointer].declared <= sweep_data[k][SWP_DECL_LSB +: 4];
         storage[write_pointer].score    <= sweep_data[k][SWP_SCORE_LSB +: 24];
       end
@@ -168,6 +171,7 @@ module pmap_collect
       beat_last     <= 1'b1;
       beat_azimuth  <= head[0].azimuth;
       beat_word     <= 6'd0;
+      beat_cluster  <= 4'd0;
       beat_declared <= 4'd0;
       beat_score    <= 24'd0;
     end else if (take_beat) begin
@@ -175,6 +179,7 @@ module pmap_collect
       beat_last     <= slice_index == 3'd7 && word_index == 3'd7;
       beat_azimuth  <= current.azimuth;
       beat_word     <= {slice_index, word_index};
+      beat_cluster  <= current.cluster;
       beat_declared <= current.declared;
       beat_score    <= current.score;
     end
