@@ -324,7 +324,9 @@ qualified and written into that lane's input FIFO, 16 entries deep. A
 marker with ``link_valid[0]`` is written into all four FIFOs as a barrier
 entry. A report that is dropped (unqualified, or reserved bits set) is not
 written, and its credit is returned at once. Each FIFO entry freed returns
-one credit on ``credit_return[lane]``.
+one credit on ``credit_return[lane]``. A lane can free two entries in one
+cycle (a pop at its head and a drop at its write), so each lane keeps a
+count of credits owed and sends at most one pulse a cycle.
 
 7.3 Issue
 ---------
@@ -344,8 +346,10 @@ operations on distinct banks. An operation works on one word.
 * A maintenance operation (sweep or clear) is issued only if its word was not
   issued in the previous cycle, and no operation on its word is issued in the
   next cycle.
-* A maintenance operation that has waited 8 cycles takes priority over
-  detections for its bank and a lane.
+* A maintenance operation that has waited 8 cycles holds its bank and a
+  lane from then on: no detection issues on that bank until it has issued.
+  Priority that acted only in a cycle in which the operation could issue
+  would let a detection on its word in every cycle starve it.
 * Among heads that compete for a bank or for lanes, a round-robin pointer
   that advances each cycle chooses.
 
@@ -373,6 +377,9 @@ W     Result register drives write data and mask through the crossbar,
 
 Forwarding, for an operation X on word A issued at cycle I, against an
 earlier operation Y on A issued at I - k:
+
+When several sources match, the youngest wins: k = 1 over k = 2 over k = 3
+over the bank. A write register forwards only in the cycle after W.
 
 ===== ===========================================================================
 k     Source of Y's result
