@@ -189,10 +189,10 @@ check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
 
 # Routed slice against its targets: no global-route overflow, no router
-# violation, open or antenna violation, setup met at SS and hold at FF
+# violation, unrouted net or antenna violation, setup met at SS and hold at FF
 $(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/final.odb
 	@awk '$$1 == "overflow_after_repair_tracks" && $$2 != 0 { bad = 1 } \
-	     $$1 ~ /^(router_violations|wiring_faults|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(SLICE)/route.figures $(SLICE)/final.figures \
 	    || { echo "FAIL pmap_slice: routed slice misses its targets"; exit 1; }

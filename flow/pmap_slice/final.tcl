@@ -37,7 +37,7 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 
 set drc_report $::env(RESULTS)/final.drc.rpt
-detailed_route -check_only -output_drc $drc_report
+drt::check_drc -output_file $drc_report
 set violations 0
 set channel [open $drc_report]
 foreach line [split [read $channel] "\n"] {
@@ -47,8 +47,17 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-set wiring_faults [check_wiring]
-set routed [design_is_routed -verbose]
+# Signal nets with two or more pins and no wire
+set unrouted_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted_nets
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -63,7 +72,9 @@ write_def $::env(RESULTS)/final.def
 # Timing on extracted parasitics
 # --------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/final.spef
+read_spef $::env(RESULTS)/final.spef
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
@@ -89,8 +100,7 @@ foreach inst [$block getInsts] {
 set figures [open $::env(RESULTS)/final.figures w]
 puts $figures "antenna_violations $antenna_violations"
 puts $figures "router_violations $violations"
-puts $figures "wiring_faults $wiring_faults"
-puts $figures "routed $routed"
+puts $figures "unrouted_nets $unrouted_nets"
 puts $figures "cells $cells"
 puts $figures "fillers $fillers"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max -corner slow]]

@@ -136,15 +136,6 @@ for {set call 1} {$call <= 3} {incr call} {
 }
 
 # --------------------------------------------------------------------------
-# Repair on extracted parasitics
-# --------------------------------------------------------------------------
-
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $extraction_rules]
-detailed_route -check_only -output_drc $drc_report
-set violations [violation_count $drc_report]
-
-# --------------------------------------------------------------------------
 # Save
 # --------------------------------------------------------------------------
 
@@ -155,7 +146,9 @@ write_def $::env(RESULTS)/route.def
 # Reports
 # --------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/route.spef
+read_spef $::env(RESULTS)/route.spef
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
