@@ -56,7 +56,9 @@ The core clock is eight times the 150 MS/s range-sample rate.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through ``pmap_reset_sync`` (two stages). Registers behind the
+released through ``pmap_reset_sync`` (two stages). ``fabric_rst_n`` is also
+the AHB-Lite HRESETn, so it is released on a rising edge of ``fabric_clk``,
+as AHB-Lite requires, and is timed as a fabric input at its release. Registers behind the
 synchronizer use a synchronous reset, because ASAP7 has no scan flip-flop
 with an asynchronous reset. Datapath registers have no reset.
 
@@ -78,15 +80,16 @@ Reset            Min. length  Effect
                               until the reset values arrive by transfer.
 ================ ============ ===================================================
 
-The core minimum is derived as follows. The synchronizer needs 2 edges to
-pass an assertion to its second stage, but its output is asserted at once
-(asynchronous assertion), so the root gates open at the next low phase. The
-slice registers its reset input in its port register (1 edge) and then
-applies it (1 edge). Each of the three pipeline levels between a register
-and its reset must see at least one edge, which gives 4 edges, and the
-minimum of 16 cycles doubles that twice for clock-gate latency and tree
-insertion. The fabric minimum covers the 2-stage synchronizer, one edge for
-the registers and one for each stage of the transfer handshake, doubled.
+The core minimum is derived as follows, counting core clock edges while
+``core_rst_n`` is low. The synchronizer's output is asserted at once, so
+the root gates open within one edge (1). The top's registers take their
+synchronous reset on the next edge (2). The slice registers the reset in
+its port register (3) and applies it on the next edge (4). The slice's
+busy output and the gate enables then settle (5 and 6). Six edges are the
+least, and 16 leaves room for the insertion delay of the trees and for a
+reset that starts just after an edge. The fabric minimum covers the
+two-stage synchronizer (2 edges), the register file (1) and the fabric
+side of each transfer handshake (1), doubled.
 
 The following rules hold during and after a reset.
 
@@ -456,6 +459,11 @@ drops every sweep beat and returns no column credit (section 9.2).
 8.1 Markers
 -----------
 
+The CFAR stage sends one marker for each azimuth cell, in order, each time
+the antenna enters the cell. The blank flag is stored only at the azimuth
+that a marker names, so a cell without its marker keeps the blank bit of
+the scan before.
+
 A marker acts when it stands at the head of all four FIFOs and the sweep
 has finished every column that earlier markers scheduled (P = E). Every
 detection accepted before the marker has then been issued, and no detection
@@ -594,7 +602,13 @@ returns no column credits for them. The plot FIFO keeps what it holds.
 ----------------------
 
 A plot's azimuth is unwrapped from its first column f: a cell in column a
-has azimuth f + ((a - f) mod 256), from 0 to 381. A plot covers at most
+has azimuth f + ((a - f) mod 256), from 0 to 381. The first column of a
+merged plot is that of the two whose distance back from the current column,
+(a - f) mod 256, is the larger, and every cell of the merged plot counts
+from it. The plot former keeps the sum of s times a (mod 256) and the
+score sum of the cells in columns 0 to 127, and at close adds 256 times
+that score sum when the first column is greater than the last; this gives
+exactly the unwrapped sum. A plot covers at most
 ``EXTENT_LIMIT`` columns, and ``EXTENT_LIMIT`` is at most 127.
 
 9.4 Plot Beat
@@ -681,7 +695,9 @@ STATUS.CFG_PENDING is 1 from a write until the core has taken it.
 CLEAR_BUSY is 1 from the write of COMMAND.CLEAR until a status word taken
 after the clear has ended. IRQ_STATUS.PLOT_OVERFLOW is set when a
 transferred overflow count differs from the previous one and is not zero.
-The first status word after a fabric reset only loads the count.
+The first status word after a fabric reset only loads the count. When a
+new overflow and a write of 1 to IRQ_STATUS.PLOT_OVERFLOW fall in one
+cycle, the bit stays set.
 
 A register write and a column in progress meet as follows: the slices take
 G at each marker, and the other sweep settings at each sweep operation, so a
@@ -702,9 +718,12 @@ tree. The gate of slice k is open while any of these holds:
 
 A slice's ``busy`` is high while a FIFO holds an entry, an operation is in
 flight, a credit return or sweep beat is pending, the sweep has columns to
-do, or a clear runs. The enable registers sit beside the gates. Idle means
-no detections and no markers; then only the core clock root, the enable
-logic and the fabric domain toggle. The idle standard-cell power limit is
+do, or a clear runs. The enable registers sit beside the gates and are
+clocked from the top's register tree. Idle means no detections and the
+sweep paused during sector blanking. A marker arrives once for each azimuth
+cell, about every 22 million core cycles at a 4.8 s scan, so an idle window
+holds no marker, and only the core clock root, the enable logic and the
+fabric domain toggle. The idle standard-cell power limit is
 15% of the full-load power.
 
 12. Scan
@@ -821,7 +840,31 @@ slice height.
 15.4 Sizes From Synthesis
 -------------------------
 
-This section is completed from the first synthesis and floorplan.
+The first synthesis at four update lanes replaces the estimate. The slice
+core is sized for 60% utilization from 3,024 um2 of cells, 252 um2 for the
+scan swap, 7% for placement buffers, 4,494 um2 of macros and 0.86% of taps,
+which gives 13,527 um2. The width follows from eight banks abreast with four
+10.8 um channels, and the height is rounded to the 2.16 um grid where rows
+and M4 pin tracks meet. The banks span 85.2% of the core height. The
+records of the slice floorplan and the top floorplan give the trials that
+set the channel width and the band height.
+
+The following table gives the outline.
+
+========================== ====================== ================
+Figure                     Plan estimate          First synthesis
+========================== ====================== ================
+Slice die (um)             118 x 138              113.238 x 125.280
+Slice core (um)            --                     110.6 x 123.1
+Channel between slices     at most 12 um          11.610 um
+Outline (um)               510 x 320              487.782 x 304.830
+Spine height               42 um                  54.27 um
+Spine band in both         32 um                  45.1 um
+revisions
+========================== ====================== ================
+
+The strip revision takes 18.3 um from the north edge, half from each row
+of slices.
 
 16. Clock Structure
 ===================
