@@ -13,7 +13,9 @@ Each run that decided something has a record beside this file. The
 following table gives the figures of each run: setup at the slow corner,
 hold at the fast corner once the clock tree exists. Slack before the clock
 tree rests on ideal clocks, and overflow is that of a global route with a
-quarter of each layer kept back. DRC counts are the router's own.
+quarter of each layer kept back, except in the slice route with its banks
+moved, which keeps back 30% of M2 and 5% of the layers above. DRC counts
+are the router's own.
 
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
@@ -25,6 +27,7 @@ Slice, first plan   placement  +52.6 ps   0      +13.7 ps 2,813     --    60.3% 
 Slice               placement  +50.4 ps   0      +4.7 ps  534       --    59.4% of 110.6 x 123.1 um  3cce1cb
 Slice               clock tree +30.7 ps   0      +5.1 ps  --        --    110.6 x 123.1 um           5be952e
 Slice, first route  route      +9.4 ps    0      +8.9 ps  653       5,762 110.6 x 123.1 um           5138e20
+Slice, banks moved  route      +23.2 ps   0      +6.4 ps  0         0     110.6 x 123.1 um           6402b2e
 Top                 synthesis  --         --     --       --        --    53,898 cells               d442ff8
 Top, scan_en free   placement  -314.7 ps  -2,464 --       --        --    66,325 cells, 574 x 359 um c8f2065
 Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325 cells, 574 x 359 um 3b5690f
@@ -50,6 +53,7 @@ Record                      Subject
 ``slice_clock_tree.rst``    Slice clock tree, bank clock lead and hold buffers
 ``slice_port_budgets.rst``  Slice port budgets and their use on each side
 ``slice_route_trial.rst``   First routing of the slice and its violations
+``slice_route.rst``         Slice routing closure: bank pins, route and sign-off
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 ``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route
