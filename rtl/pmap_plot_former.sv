@@ -38,10 +38,11 @@ module pmap_plot_former
     SLOT_CLOSED
   } slot_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FORM_CELLS,
     FORM_DRAIN,
     FORM_SETTLE,
+    FORM_LOAD,
     FORM_SCAN
   } form_state_t;
 
@@ -88,7 +89,7 @@ module pmap_plot_former
   assign cell_step       = form_state == FORM_CELLS && held && !held_token;
   assign beat_done     = cell_step && cell_index == 2'd3;
   assign beat_ready    = form_state == FORM_CELLS && (!held || (beat_done && !held_last));
-  assign cell_declared = held_declared[cell_index];
+  assign cell_declared = held_declared[0];
   assign cell_score    = held_score[6*cell_index +: 6];
   assign cell_range    = {held_range[7:2], cell_index};
 
@@ -132,8 +133,17 @@ module pmap_plot_former
       held_last     <= beat_last;
       column        <= beat_azimuth;
       held_range    <= beat_word;
-      held_declared <= beat_declared;
       held_score    <= beat_score;
+    end
+  end
+
+  // Declared bits shift down a cell at a time, so that the cell step reads
+  // its bit from a flop
+  always_ff @(posedge core_clk) begin
+    if (beat_valid && beat_ready) begin
+      held_declared <= beat_declared;
+    end else if (cell_step) begin
+      held_declared <= held_declared >> 1;
     end
   end
 
@@ -169,6 +179,11 @@ module pmap_plot_former
   logic        [PLOT_SLOTS-1:0][7:0]        slot_first;
   logic        [PLOT_SLOTS-1:0][7:0]        slot_last;
 
+  // Set where the slot's redirect names an open slot, so that a label needs
+  // one table read in the cell step instead of two in series
+  logic        [PLOT_SLOTS-1:0]             slot_resolves_open;
+  logic        [PLOT_SLOTS-1:0]             redirect_hit;
+
   // ------------------------------------------------------------------------
   // Cell step
   // ------------------------------------------------------------------------
@@ -182,17 +197,20 @@ module pmap_plot_former
   logic              prev_taken;
   logic              prev_lost;
   logic [SLOT_W-1:0] prev_slot;
+  logic              prev_resolves_open;
   logic              prev_open;
-  logic [PLOT_SLOTS-1:0] free_mask;
   logic              free_any;
   logic [SLOT_W-1:0] free_slot;
   logic              run_start;
+  logic              run_continues;
   logic              join_prev;
   logic              allocate;
   logic              lose;
   logic              cell_lost;
   logic              merge;
   logic [SLOT_W-1:0] merge_from;
+  logic [SLOT_W-1:0] merge_to;
+  logic [SLOT_W-1:0] continue_slot;
   logic [SLOT_W-1:0] target;
   logic              add_cell;
   logic              truncate_prev;
@@ -200,20 +218,7 @@ module pmap_plot_former
   assign prev_label = labels[0];
   assign prev_taken = prev_valid && prev_label.taken;
   assign prev_lost  = prev_valid && prev_label == LABEL_LOST;
-  assign prev_slot  = slot_redirect[prev_label.slot];
-  assign prev_open  = prev_taken && slot_state[prev_slot] == SLOT_OPEN;
-
-  always_comb begin
-    free_any  = 1'b0;
-    free_slot = '0;
-    for (int i = PLOT_SLOTS - 1; i >= 0; i--) begin
-      free_mask[i] = slot_state[i] == SLOT_FREE;
-      if (free_mask[i]) begin
-        free_any  = 1'b1;
-        free_slot = SLOT_W'(i);
-      end
-    end
-  end
+  assign prev_open  = prev_taken && prev_resolves_open;
 
   // A run whose first cell meets an open plot joins it without taking a
   // slot, so that a continuing plot does not hold a retiring slot for two
@@ -224,28 +229,36 @@ module pmap_plot_former
   assign lose      = run_start && !prev_open && !free_any;
   assign cell_lost = run_start ? lose : run_lost;
 
+  // A new run is merged into the plot it meets, and otherwise that plot is
+  // merged into the run
+  assign run_continues = cell_step && cell_declared && run_active && !run_lost;
+  assign merge         = run_continues && prev_open && prev_slot != run_slot;
+  assign merge_from    = run_new ? run_slot : prev_slot;
+  assign merge_to      = run_new ? prev_slot : run_slot;
+
   always_comb begin
-    merge      = 1'b0;
-    merge_from = run_slot;
-    target     = run_slot;
+    for (int i = 0; i < PLOT_SLOTS; i++) begin
+      redirect_hit[i] = slot_redirect[i] == merge_from;
+    end
+  end
+
+  // Slot of a continuing run. Where the plot it meets is its own, merge_to
+  // is that slot as well, so the two need not be compared here.
+  assign continue_slot = prev_open ? merge_to : run_slot;
+
+  always_comb begin
+    target = run_slot;
     if (join_prev) begin
       target = prev_slot;
     end else if (allocate) begin
       target = free_slot;
-    end else if (cell_step && cell_declared && !run_lost && prev_open && prev_slot != run_slot) begin
-      merge = 1'b1;
-      if (run_new) begin
-        merge_from = run_slot;
-        target     = prev_slot;
-      end else begin
-        merge_from = prev_slot;
-        target     = run_slot;
-      end
+    end else if (run_continues) begin
+      target = continue_slot;
     end
   end
 
   assign add_cell      = cell_step && cell_declared && !cell_lost;
-  assign truncate_prev = cell_step && cell_declared && cell_lost && prev_open;
+  assign truncate_prev = cell_step && cell_declared && run_active && run_lost && prev_open;
 
   always_comb begin
     current_label = LABEL_NONE;
@@ -296,12 +309,50 @@ module pmap_plot_former
   logic              scan_step;
   logic              close_valid;
   logic              room;
+  logic              load;
+  logic [SLOT_W-1:0] load_slot;
+  logic [SLOT_W-1:0] ahead_slot;
+  logic [7:0]        ahead_first;
+  logic [7:0]        ahead_last;
+  slot_state_t       scan_state;
+  logic              scan_fresh;
+  logic              scan_got_cell;
   logic [7:0]        scan_span;
 
-  assign scan_span   = slot_last[scan_slot] - slot_first[scan_slot];
-  assign scan_open   = slot_state[scan_slot] == SLOT_OPEN;
-  assign scan_extent = !token_column && slot_got_cell[scan_slot] && scan_span >= {1'b0, extent_limit - 7'd1};
-  assign scan_close  = scan_open && (token_column || !slot_got_cell[scan_slot] || scan_extent);
+  // The slot under scan is read a cycle ahead, into registers, so that the
+  // close decision starts from flops. Only the scan writes the table in
+  // this state, and only to the slot under scan. Its extents are read two
+  // slots ahead, so that the span is not subtracted behind the read.
+  assign load = form_state == FORM_LOAD || scan_step;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear || form_state == FORM_SETTLE) begin
+      load_slot  <= SLOT_W'(0);
+      ahead_slot <= SLOT_W'(1);
+    end else if (load) begin
+      load_slot  <= load_slot + 1'b1;
+      ahead_slot <= ahead_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      scan_state    <= slot_state[load_slot];
+      scan_fresh    <= slot_fresh[load_slot];
+      scan_got_cell <= slot_got_cell[load_slot];
+      ahead_first   <= slot_first[ahead_slot];
+      ahead_last    <= slot_last[ahead_slot];
+      if (form_state == FORM_LOAD) begin
+        scan_span <= slot_last[0] - slot_first[0];
+      end else begin
+        scan_span <= ahead_last - ahead_first;
+      end
+    end
+  end
+
+  assign scan_open   = scan_state == SLOT_OPEN;
+  assign scan_extent = !token_column && scan_got_cell && scan_span >= {1'b0, extent_limit - 7'd1};
+  assign scan_close  = scan_open && (token_column || !scan_got_cell || scan_extent);
   assign room        = plot_space > {4'd0, close_valid};
   assign scan_step   = form_state == FORM_SCAN && (!scan_close || room);
 
@@ -322,11 +373,15 @@ module pmap_plot_former
             token_column <= 1'b0;
           end
         end
-        // The last cell's sums take two more cycles to reach the table
+        // The last cell's first column takes two more cycles to reach the
+        // table, and a third to be read ahead of the scan
         FORM_DRAIN: begin
           form_state <= FORM_SETTLE;
         end
         FORM_SETTLE: begin
+          form_state <= FORM_LOAD;
+        end
+        FORM_LOAD: begin
           form_state <= FORM_SCAN;
           scan_slot  <= '0;
         end
@@ -362,9 +417,9 @@ module pmap_plot_former
     end else if (form_state == FORM_SCAN) begin
       if (scan_step) begin
         slot_got_cell[scan_slot] <= 1'b0;
-        case (slot_state[scan_slot])
+        case (scan_state)
           SLOT_OPEN: begin
-            if (token_column || !slot_got_cell[scan_slot]) begin
+            if (token_column || !scan_got_cell) begin
               slot_state[scan_slot] <= SLOT_FREE;
             end else if (scan_extent) begin
               slot_state[scan_slot] <= SLOT_CLOSED;
@@ -372,7 +427,7 @@ module pmap_plot_former
             end
           end
           SLOT_RETIRING, SLOT_CLOSED: begin
-            if (token_column || !slot_fresh[scan_slot]) begin
+            if (token_column || !scan_fresh) begin
               slot_state[scan_slot] <= SLOT_FREE;
             end
             slot_fresh[scan_slot] <= 1'b0;
@@ -384,10 +439,10 @@ module pmap_plot_former
     end else begin
       // New slot
       if (allocate) begin
-        slot_state[target]     <= SLOT_OPEN;
-        slot_fresh[target]     <= 1'b0;
-        slot_truncated[target] <= prev_lost;
-        slot_redirect[target]  <= target;
+        slot_state[free_slot]     <= SLOT_OPEN;
+        slot_fresh[free_slot]     <= 1'b0;
+        slot_truncated[free_slot] <= prev_lost;
+        slot_redirect[free_slot]  <= free_slot;
       end
 
       // Merge, keeping every redirect to one level
@@ -395,8 +450,8 @@ module pmap_plot_former
         slot_state[merge_from] <= SLOT_RETIRING;
         slot_fresh[merge_from] <= 1'b1;
         for (int i = 0; i < PLOT_SLOTS; i++) begin
-          if (slot_redirect[i] == merge_from) begin
-            slot_redirect[i] <= target;
+          if (redirect_hit[i]) begin
+            slot_redirect[i] <= merge_to;
           end
         end
       end
@@ -404,14 +459,18 @@ module pmap_plot_former
       // Cell added
       if (add_cell) begin
         slot_got_cell[target] <= 1'b1;
-        if (!allocate) begin
-          slot_truncated[target] <= slot_truncated[target] || prev_lost || (merge && slot_truncated[merge_from]);
-        end
       end
 
-      // Run lost across an open plot
-      if (truncate_prev) begin
-        slot_truncated[prev_slot] <= 1'b1;
+      // Truncation. A run that joins an open plot leaves the flags as they
+      // are, because its previous label cannot then be LOST. A run that
+      // meets its own plot ORs that flag into itself, so no compare is needed.
+      for (int i = 0; i < PLOT_SLOTS; i++) begin
+        if (run_continues && continue_slot == SLOT_W'(i)) begin
+          slot_truncated[i] <= slot_truncated[i] || prev_lost || (prev_open && slot_truncated[merge_from]);
+        end
+        if (truncate_prev && prev_slot == SLOT_W'(i)) begin
+          slot_truncated[i] <= 1'b1;
+        end
       end
     end
   end
@@ -419,6 +478,107 @@ module pmap_plot_former
   always_ff @(posedge core_clk) begin
     if (add_cell) begin
       slot_last[target] <= column;
+    end
+  end
+
+  // Open slot behind each redirect. A merge leaves it unchanged, because
+  // both of its slots are open and the redirects that move go to the one
+  // that stays open.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear) begin
+      slot_resolves_open <= '0;
+    end else if (form_state == FORM_SCAN) begin
+      for (int i = 0; i < PLOT_SLOTS; i++) begin
+        if (scan_step && scan_close && slot_redirect[i] == scan_slot) begin
+          slot_resolves_open[i] <= 1'b0;
+        end
+      end
+    end else if (allocate) begin
+      for (int i = 0; i < PLOT_SLOTS; i++) begin
+        if (free_slot == SLOT_W'(i) || slot_redirect[i] == free_slot) begin
+          slot_resolves_open[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lowest free slot, found a cycle ahead
+  // ------------------------------------------------------------------------
+
+  // A merge only retires open slots, so in the cell steps a slot leaves the
+  // free set only when it is taken, and in the scan a slot only joins it.
+  logic                  scan_frees;
+  logic [PLOT_SLOTS-1:0] free_mask;
+
+  assign scan_frees = scan_step && (token_column || (scan_open ? !scan_got_cell : !scan_fresh));
+
+  always_comb begin
+    for (int i = 0; i < PLOT_SLOTS; i++) begin
+      free_mask[i] = slot_state[i] == SLOT_FREE;
+      if (form_state == FORM_SCAN) begin
+        if (scan_frees && scan_slot == SLOT_W'(i)) begin
+          free_mask[i] = 1'b1;
+        end
+      end else if (allocate && free_slot == SLOT_W'(i)) begin
+        free_mask[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear) begin
+      free_any  <= 1'b1;
+      free_slot <= '0;
+    end else begin
+      free_any  <= |free_mask;
+      free_slot <= '0;
+      for (int i = PLOT_SLOTS - 1; i >= 0; i--) begin
+        if (free_mask[i]) begin
+          free_slot <= SLOT_W'(i);
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Previous label, resolved a cycle ahead
+  // ------------------------------------------------------------------------
+
+  // A cell step looks up the label that heads the shift register next, and
+  // corrects the lookup for the table writes of the same step, so that the
+  // next step starts from flops. Between steps only the scan writes the
+  // table. The slot is read only while its label resolves to an open slot,
+  // and so it has no reset.
+  logic [SLOT_W-1:0] next_label_slot;
+  logic [SLOT_W-1:0] next_redirect;
+  logic              next_redirect_hit;
+  logic              next_resolves_open;
+
+  assign next_label_slot    = labels[1].slot;
+  assign next_redirect      = slot_redirect[next_label_slot];
+  assign next_redirect_hit  = redirect_hit[next_label_slot];
+  assign next_resolves_open = slot_resolves_open[next_label_slot];
+
+  always_ff @(posedge core_clk) begin
+    if (cell_step) begin
+      if (allocate && next_label_slot == free_slot) begin
+        prev_slot <= free_slot;
+      end else if (merge && next_redirect_hit) begin
+        prev_slot <= merge_to;
+      end else begin
+        prev_slot <= next_redirect;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear) begin
+      prev_resolves_open <= 1'b0;
+    end else if (cell_step) begin
+      prev_resolves_open <= next_resolves_open || (allocate && (next_label_slot == free_slot || next_redirect == free_slot));
+    end else if (scan_step && scan_close && prev_slot == scan_slot) begin
+      prev_resolves_open <= 1'b0;
     end
   end
 
