@@ -9,6 +9,7 @@ module pmap_plot_former
   input  logic              core_reset_n,
   input  logic              map_clear,
   input  logic [6:0]        extent_limit,
+  input  logic              confirmed_only,
 
   // Beats in range order from collect
   input  logic              beat_valid,
@@ -17,6 +18,7 @@ module pmap_plot_former
   input  logic              beat_last,
   input  logic [7:0]        beat_azimuth,
   input  logic [5:0]        beat_word,
+  input  logic [3:0]        beat_cluster,
   input  logic [3:0]        beat_declared,
   input  logic [23:0]       beat_score,
 
@@ -64,6 +66,7 @@ module pmap_plot_former
     logic [PLT_SSUM_W-1:0]  low_sum;
     logic [7:0]             range_first;
     logic [7:0]             range_last;
+    logic                   confirmed;
   } sums_t;
 
   form_state_t form_state;
@@ -78,6 +81,7 @@ module pmap_plot_former
   logic [7:0]  column;
   logic [7:2]  held_range;
   logic [3:0]  held_declared;
+  logic [3:0]  held_cluster;
   logic [23:0] held_score;
   logic [1:0]  cell_index;
   logic        cell_step;
@@ -144,6 +148,15 @@ module pmap_plot_former
       held_declared <= beat_declared;
     end else if (cell_step) begin
       held_declared <= held_declared >> 1;
+    end
+  end
+
+  // Cluster flags, shifted a cell at a time
+  always_ff @(posedge core_clk) begin
+    if (beat_valid && beat_ready) begin
+      held_cluster <= beat_cluster;
+    end else if (cell_step) begin
+      held_cluster <= held_cluster >> 1;
     end
   end
 
@@ -596,6 +609,7 @@ module pmap_plot_former
   logic [13:0]       op_range_product;
   logic [13:0]       op_azimuth_product;
   logic              op_low;
+  logic              op_cluster;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || map_clear) begin
@@ -616,6 +630,7 @@ module pmap_plot_former
       op_range_product   <= held_range_product[cell_index];
       op_azimuth_product <= held_azimuth_product[cell_index];
       op_low             <= !column[7];
+      op_cluster         <= held_cluster[0];
     end
   end
 
@@ -645,6 +660,7 @@ module pmap_plot_former
   logic [13:0]       add_range_product;
   logic [13:0]       add_azimuth_product;
   logic              add_low;
+  logic              add_cluster;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || map_clear) begin
@@ -670,6 +686,7 @@ module pmap_plot_former
       add_range_product   <= op_range_product;
       add_azimuth_product <= op_azimuth_product;
       add_low             <= op_low;
+      add_cluster         <= op_cluster;
       if (op_init) begin
         add_base             <= '0;
         add_base.range_first <= 8'hFF;
@@ -720,6 +737,10 @@ module pmap_plot_former
     if (add_range > sums_next.range_last) begin
       sums_next.range_last = add_range;
     end
+
+    // The confirmed flag is kept with the sums rather than with the slot
+    // flags, so that a merge ORs it here and the cell step never reads it.
+    sums_next.confirmed = sums_base.confirmed | sums_from.confirmed | add_cluster;
   end
 
   // First column of a merge, the older of the two
@@ -782,7 +803,9 @@ module pmap_plot_former
     end
   end
 
-  assign plot_valid = close_valid;
+  // An unconfirmed plot is dropped at the FIFO write, so that the scan and
+  // the slot table treat it exactly as a sent plot.
+  assign plot_valid = close_valid && (close_sums.confirmed || !confirmed_only);
 
   always_comb begin
     plot_data = '0;
