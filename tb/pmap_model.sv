@@ -22,6 +22,7 @@ package pmap_model_pkg;
     int          score_thr;
     int          decay;
     int          extent_limit;
+    bit          confirmed_only;
   } model_config_t;
 
   typedef enum int {SLOT_FREE, SLOT_OPEN, SLOT_RETIRING} slot_state_t;
@@ -37,6 +38,7 @@ package pmap_model_pkg;
     int          redirect;
     bit          got_cell;
     bit          truncated;
+    bit          confirmed;
     int          retired_at;
     int          first_sequence;
     int          first_column;
@@ -66,6 +68,7 @@ package pmap_model_pkg;
     config_value.score_thr    = 8;
     config_value.decay        = 1;
     config_value.extent_limit = 32;
+    config_value.confirmed_only = 1'b0;
     return config_value;
   endfunction
 
@@ -96,6 +99,7 @@ package pmap_model_pkg;
     // Results
     expected_plot_t expected[$];
     int unsigned    plots_expected;
+    int unsigned    plots_filtered;
     int unsigned    columns_swept;
     int unsigned    tokens_swept;
     int unsigned    detections_applied;
@@ -105,6 +109,7 @@ package pmap_model_pkg;
     function new();
       cfg                = reset_config();
       plots_expected     = 0;
+      plots_filtered     = 0;
       columns_swept      = 0;
       tokens_swept       = 0;
       detections_applied = 0;
@@ -134,6 +139,7 @@ package pmap_model_pkg;
         slots[i].redirect  = i;
         slots[i].got_cell  = 1'b0;
         slots[i].truncated = 1'b0;
+        slots[i].confirmed = 1'b0;
         slots[i].cells.delete();
       end
       foreach (prev_label[r]) prev_label[r] = LABEL_NONE;
@@ -240,6 +246,7 @@ package pmap_model_pkg;
 
     function void sweep_column(int column);
       bit declared [256];
+      bit cluster [256];
       int swept_score [256];
       int hits;
       int score;
@@ -260,11 +267,12 @@ package pmap_model_pkg;
         for (int k = 0; k < cfg.n; k++)
           hits += int'(window[k]);
         declared[r]    = (hits >= cfg.m) && (score >= cfg.score_thr);
+        cluster[r]     = declared[r] & records[r][column][1];
         swept_score[r] = score;
-        records[r][column] = {6'(score), window << 1, declared[r], declared[r] & records[r][column][1]};
+        records[r][column] = {6'(score), window << 1, declared[r], cluster[r]};
       end
       columns_swept++;
-      former_column(column, declared, swept_score);
+      former_column(column, declared, cluster, swept_score);
     endfunction
 
     // ----------------------------------------------------------------------
@@ -283,6 +291,7 @@ package pmap_model_pkg;
       slots[slot].redirect       = slot;
       slots[slot].got_cell       = 1'b0;
       slots[slot].truncated      = 1'b0;
+      slots[slot].confirmed      = 1'b0;
       slots[slot].first_sequence = column_sequence;
       slots[slot].first_column   = column;
       slots[slot].last_sequence  = column_sequence;
@@ -303,6 +312,7 @@ package pmap_model_pkg;
         slots[target].last_column   = slots[source].last_column;
       end
       slots[target].truncated |= slots[source].truncated;
+      slots[target].confirmed |= slots[source].confirmed;
       slots[target].got_cell  |= slots[source].got_cell;
       foreach (slots[i])
         if (slots[i].redirect == source)
@@ -361,8 +371,12 @@ package pmap_model_pkg;
       plot.beat[PLT_RSUM_LSB +: PLT_RSUM_W]   = PLT_RSUM_W'(range_sum);
       plot.beat[PLT_ASUM_LSB +: PLT_ASUM_W]   = PLT_ASUM_W'(azimuth_sum);
       plot.closed_at = column_sequence;
-      expected.push_back(plot);
-      plots_expected++;
+      if (slots[slot].confirmed || !cfg.confirmed_only) begin
+        expected.push_back(plot);
+        plots_expected++;
+      end else begin
+        plots_filtered++;
+      end
 
       slots[slot].cells.delete();
       if (extent_flag) begin
@@ -387,7 +401,7 @@ package pmap_model_pkg;
       foreach (cur_label[r]) cur_label[r] = LABEL_NONE;
     endfunction
 
-    function void former_column(int column, bit declared [256], int swept_score [256]);
+    function void former_column(int column, bit declared [256], bit cluster [256], int swept_score [256]);
       bit         in_run;
       int         run_plot;
       bit         run_new;
@@ -453,6 +467,7 @@ package pmap_model_pkg;
           new_cell.score  = swept_score[r];
           slots[run_plot].cells.push_back(new_cell);
           slots[run_plot].got_cell      = 1'b1;
+          slots[run_plot].confirmed    |= cluster[r];
           slots[run_plot].last_sequence = column_sequence;
           slots[run_plot].last_column   = column;
           cur_label[r] = run_plot;

@@ -387,7 +387,10 @@ module pmap_tb;
         value[21:16] = data[21:16];
         value[29:24] = data[29:24];
       end
-      REG_PLOT_CFG:     value = (data[6:0] == 0) ? 32'd1 : {25'd0, data[6:0]};
+      REG_PLOT_CFG: begin
+        value[6:0] = (data[6:0] == 0) ? 7'd1 : data[6:0];
+        value[8]   = data[8];
+      end
       default:          value = '0;
     endcase
     return value;
@@ -406,6 +409,7 @@ module pmap_tb;
     value.score_thr    = shadow[REG_SWEEP_CFG][21:16];
     value.decay        = shadow[REG_SWEEP_CFG][29:24];
     value.extent_limit = shadow[REG_PLOT_CFG][6:0];
+    value.confirmed_only = shadow[REG_PLOT_CFG][8];
     return value;
   endfunction
 
@@ -703,8 +707,8 @@ module pmap_tb;
     $display("  totals: %0d detections (%0d applied, %0d late, %0d dropped), %0d markers, %0d plots",
              detections_accepted, model.detections_applied, model.detections_late, model.detections_dropped,
              markers_accepted, plots_received);
-    $display("  totals: %0d columns and %0d tokens swept, %0d cycles with det_ready low",
-             model.columns_swept, model.tokens_swept, ready_low_cycles);
+    $display("  totals: %0d columns and %0d tokens swept, %0d plots held back, %0d cycles with det_ready low",
+             model.columns_swept, model.tokens_swept, model.plots_filtered, ready_low_cycles);
   endtask
 
   // Configuration for single-scan declaration: any hit with a score of 1.
@@ -933,9 +937,170 @@ module pmap_tb;
     end_test();
   endtask
 
+  // Amplitudes one below and at each threshold, into every slice on every
+  // lane. Across the four settings each threshold bit is set once and clear
+  // once.
+  task automatic test_thresholds();
+    bit [15:0] levels [4][3];
+    int        amplitudes [6];
+    int        column;
+    begin_test("thresholds");
+    configure_single();
+    levels = '{'{16'h0155, 16'h0AAA, 16'h5555}, '{16'h00AA, 16'h0555, 16'hAAAA},
+               '{16'h5555, 16'hAAAA, 16'hD555}, '{16'hAAAA, 16'hD555, 16'hEAAA}};
+    column = 70;
+    start_before(column);
+    foreach (levels[set]) begin
+      configure(REG_AMP_THR01, {levels[set][1], levels[set][0]});
+      configure(REG_AMP_THR2, levels[set][2]);
+      for (int level = 0; level < 3; level++) begin
+        amplitudes[2 * level]     = levels[set][level] - 1;
+        amplitudes[2 * level + 1] = levels[set][level];
+      end
+      for (int lane = 0; lane < 4; lane++)
+        for (int slice = 0; slice < 8; slice++)
+          for (int k = 0; k < 6; k++)
+            push_detection(detection(32 * slice + 8 + k, column + 2 * lane, 0, 0, amplitudes[k]), lane);
+      wait_inputs();
+      wait_core(40);
+      column += 8;
+    end
+    close_with_token(column);
+    end_test();
+  endtask
+
+  // Column sweeps beside one, two or three detections a cycle into the
+  // same slice, so that sweep operations that declare cells run on every
+  // update lane of every slice
+  int traffic_count [8] = '{default: 0};
+
+  function automatic logic [63:0] traffic_detection(int slice, int column);
+    int position;
+    position = 4 * (traffic_count[slice] % 8) + (traffic_count[slice] / 8) % 4;
+    traffic_count[slice]++;
+    return detection(32 * slice + position, column, 0, 0, amplitude_for(2));
+  endfunction
+
+  task automatic test_sweep_lanes();
+    int          first;
+    int          traffic;
+    int          column;
+    int          targets [4];
+    logic [63:0] words [4];
+    begin_test("sweep_lanes");
+    configure_single();
+    foreach (traffic_count[slice])
+      traffic_count[slice] = 0;
+    first   = 16;
+    traffic = first + 40;
+    start_before(first);
+
+    // Every cell of the swept columns
+    for (int i = 0; i < 14; i++)
+      for (int range = 0; range < 256; range += 4)
+        push_beat(4'b1111, detection(range, first + i, 0, 0, amplitude_for(1)),
+                  detection(range + 1, first + i, 0, 0, amplitude_for(1)),
+                  detection(range + 2, first + i, 0, 0, amplitude_for(1)),
+                  detection(range + 3, first + i, 0, 0, amplitude_for(1)));
+    settle();
+
+    // Target slice of each detection lane, one column at a time
+    for (int i = 0; i < 14; i++) begin
+      if (i < 2) begin
+        foreach (targets[lane])
+          targets[lane] = 4 * i + lane;
+      end else if (i < 6) begin
+        foreach (targets[lane])
+          targets[lane] = 2 * (i - 2) + lane / 2;
+      end else begin
+        targets = '{i - 6, i - 6, i - 6, (i - 2) % 8};
+      end
+
+      // Traffic lies in the other bank half, so the sweep never waits for a bank.
+      column = traffic + ((first + i + traffic + 1) % 2);
+      sweep_to(first + i);
+      for (int cycle = 0; cycle < 60; cycle++) begin
+        foreach (words[lane])
+          words[lane] = traffic_detection(targets[lane], column);
+        push_beat(4'b1111, words[0], words[1], words[2], words[3]);
+      end
+      settle();
+    end
+    close_with_token(traffic + 1);
+    end_test();
+  endtask
+
+  // A hit to a word on update lane k, behind hits to other words of the
+  // slice on the lanes below, then all four records of the word three cycles
+  // later, which take the first operation's word from lane k's write register
+  function automatic void revisit_word(int slice, int column, int word, int lane);
+    logic [63:0] words [4];
+    logic [3:0]  valid;
+    valid = '0;
+    foreach (words[k])
+      words[k] = '0;
+    for (int k = 0; k < lane; k++) begin
+      words[k] = detection(32 * slice + 4 * ((word + 1 + k) % 8) + k, column, 0, 0, amplitude_for(1));
+      valid[k] = 1'b1;
+    end
+    words[lane] = detection(32 * slice + 4 * word + lane, column, 0, 0, amplitude_for(1));
+    valid[lane] = 1'b1;
+    push_beat(valid, words[0], words[1], words[2], words[3]);
+    push_beat(4'b0000);
+    push_beat(4'b0000);
+    push_beat(4'b1111, detection(32 * slice + 4 * word, column, 1, 0, amplitude_for(1)),
+              detection(32 * slice + 4 * word + 1, column, 1, 0, amplitude_for(1)),
+              detection(32 * slice + 4 * word + 2, column, 1, 0, amplitude_for(1)),
+              detection(32 * slice + 4 * word + 3, column, 1, 0, amplitude_for(1)));
+    push_beat(4'b0000);
+  endfunction
+
+  // Two of two scans: a cell is declared only if the older window bit
+  // survives every forwarded write of the second scan.
+  task automatic test_forward_window();
+    int column;
+    int cells [$];
+    begin_test("forward_window");
+    configure(REG_SWEEP_CFG, sweep_word(2, 2, 2, 1, 0));
+    column = 200;
+    blank_plan = '1;
+    blank_plan[column] = 1'b0;
+    antenna_lap(column + 4, 256);
+
+    add_cells(cells, 0, 0, 255);
+    scan_sector(column, 1, cells);
+
+    sweep_to(column + 128);
+    for (int slice = 0; slice < 8; slice++)
+      for (int word = 0; word < 8; word++)
+        revisit_word(slice, column, word, word % 4);
+    sweep_to(column + 1);
+    settle();
+    end_test();
+  endtask
+
   // ========================================================================
   // Sweep
   // ========================================================================
+
+  // One scan of a sector of the blanked map: the sweep end moves ahead of
+  // the sector, the hits go in, and the sweep passes the sector once and
+  // ends on the blanked column after it.
+  task automatic scan_sector(int first, int count, int cells [$]);
+    sweep_to(first + count - 1 + 128);
+    for (int i = 0; i + 1 < cells.size(); i += 2)
+      push_detection(detection(cells[i + 1], first + cells[i], 0, 0, amplitude_for(1)), i / 2 % 4);
+    sweep_to(first + count);
+    settle();
+  endtask
+
+  // Column offset and range of each cell, in pairs
+  function automatic void add_cells(ref int cells [$], input int offset, int range_first, int range_last);
+    for (int range = range_first; range <= range_last; range++) begin
+      cells.push_back(offset);
+      cells.push_back(range);
+    end
+  endfunction
 
   // A single-word burst held back by bank conflicts, then a marker at once
   task automatic test_marker_barrier();
@@ -1105,6 +1270,36 @@ module pmap_tb;
     end_test();
   endtask
 
+  // Detections right behind a marker, on every lane and into every slice:
+  // those to the columns it has just scheduled, and to the rest of the
+  // 128 columns behind the new sweep end, are late. The columns just past
+  // both ends of that window are not.
+  task automatic test_late_lanes();
+    int first;
+    int sweep_end;
+    int columns [6];
+    begin_test("late_lanes");
+    configure_single();
+    first = 140;
+    start_before(first);
+    sweep_end = first + 15;
+    push_marker(sweep_end + int'(shadow[REG_SWEEP_CFG][6:0]));
+    columns = '{sweep_end, sweep_end - 1, sweep_end - 8, sweep_end - 127, sweep_end + 1, sweep_end + 128};
+    foreach (columns[i])
+      for (int slice = 0; slice < 8; slice++)
+        for (int lane = 0; lane < 4; lane++)
+          push_detection(detection(32 * slice + 16 + lane, columns[i] & 255, 0, 0, amplitude_for(2)), lane);
+
+    // The far column is swept 128 columns later, so settle in between to
+    // keep the wait for its plots short.
+    sweep_to(sweep_end + 1);
+    settle();
+    sweep_to(sweep_end + 128);
+    settle();
+    close_with_token(sweep_end + 128);
+    end_test();
+  endtask
+
   // ========================================================================
   // Plot former
   // ========================================================================
@@ -1250,6 +1445,66 @@ module pmap_tb;
       for (int range = 32; range < 40; range += 2)
         push_detection(detection(range, column + step, 0, 0, amplitude_for(2)), 3);
     close_with_token(column + 8);
+    end_test();
+  endtask
+
+  // Targets declared on one scan, on two scans running and on two scans
+  // apart, with plots merged from confirmed and unconfirmed parts, sent
+  // with CONFIRMED_ONLY clear and set
+  task automatic test_confirmed_only();
+    int first;
+    int always_seen [$];
+    int scan_one [$];
+    int scan_two [$];
+    int scan_three [$];
+    int scan_four [$];
+    begin_test("confirmed_only");
+    configure_single();
+    first = 90;
+    blank_plan = '1;
+    for (int i = 0; i < 4; i++)
+      blank_plan[first + i] = 1'b0;
+    antenna_lap(first + 4, 256);
+
+    // Cells of each scan
+    add_cells(always_seen, 0, 20, 22);
+    scan_one = always_seen;
+    add_cells(scan_one, 0, 60, 61);
+    add_cells(scan_one, 1, 100, 101);
+    add_cells(scan_one, 3, 200, 202);
+    scan_two = always_seen;
+    add_cells(scan_two, 1, 100, 101);
+    add_cells(scan_two, 1, 104, 105);
+    add_cells(scan_two, 2, 100, 105);
+    add_cells(scan_two, 1, 150, 151);
+    add_cells(scan_two, 1, 154, 155);
+    add_cells(scan_two, 2, 150, 155);
+    scan_three = always_seen;
+    add_cells(scan_three, 3, 200, 202);
+    add_cells(scan_three, 1, 150, 151);
+    add_cells(scan_three, 1, 154, 155);
+    add_cells(scan_three, 2, 150, 155);
+    scan_four = always_seen;
+    add_cells(scan_four, 0, 60, 61);
+
+    // Read-back, clamp and unlisted bits
+    register_expect(REG_PLOT_CFG, 32'h0000_0020);
+    register_write(REG_PLOT_CFG, 32'h0000_0100);
+    register_expect(REG_PLOT_CFG, shadow[REG_PLOT_CFG]);
+    register_write(REG_PLOT_CFG, 32'hFFFF_FEA0);
+    register_expect(REG_PLOT_CFG, shadow[REG_PLOT_CFG]);
+    register_write(REG_PLOT_CFG, 32'hFFFF_FFFF);
+    register_expect(REG_PLOT_CFG, shadow[REG_PLOT_CFG]);
+    configure(REG_PLOT_CFG, 32);
+
+    scan_sector(first, 4, scan_one);
+    configure(REG_PLOT_CFG, 32'h0000_0120);
+    scan_sector(first, 4, scan_two);
+    scan_sector(first, 4, scan_three);
+    configure(REG_PLOT_CFG, 32);
+    scan_sector(first, 4, scan_four);
+    if (model.plots_filtered == 0)
+      fail("no plot was held back");
     end_test();
   endtask
 
@@ -1793,6 +2048,11 @@ module pmap_tb;
       "same_cycle_word":    test_same_cycle_word();
       "bursts":             test_bursts();
       "spread":             test_spread();
+      "thresholds":         test_thresholds();
+      "sweep_lanes":        test_sweep_lanes();
+      "forward_window":     test_forward_window();
+      "late_lanes":         test_late_lanes();
+      "confirmed_only":     test_confirmed_only();
       "marker_barrier":     test_marker_barrier();
       "guard_change":       test_guard_change();
       "guard_raise":        test_guard_raise();
