@@ -215,18 +215,22 @@ $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
 	    -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-# Views of the slice from its latest database, one session a corner, from
-# the functional SDC without its driving cells
-SLICE_VIEW_DB := $(SLICE)/cts.odb
-VIEW_CORNERS  := SS TT FF
+# Views of the slice from its final database and extracted parasitics, one
+# session a corner, from the functional SDC without its driving cells
+SLICE_VIEW_DB   := $(SLICE)/final.odb
+SLICE_VIEW_SPEF := $(SLICE)/final.spef
+VIEW_CORNERS    := SS TT FF
+
+$(SLICE)/final.spef: $(SLICE)/final.odb
 
 $(SLICE)/views/view.sdc: $(word 1,$(SLICE_SDC))
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(SLICE)/views/pmap_slice_%.lib: $(SLICE_VIEW_DB) $(SLICE)/views/view.sdc flow/common/views.tcl
+$(SLICE)/views/pmap_slice_%.lib: $(SLICE_VIEW_DB) $(SLICE_VIEW_SPEF) $(SLICE)/views/view.sdc flow/common/views.tcl
 	@echo "views of pmap_slice at $*"
-	@VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE)/views/view.sdc VIEW_CORNER=$* VIEW_TREE_BUILT=1 \
+	@VIEW_DB=$(SLICE_VIEW_DB) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_SDC=$(SLICE)/views/view.sdc \
+	VIEW_CORNER=$* VIEW_TREE_BUILT=1 \
 	VIEW_LIBS='$(call corner_libs,$*)' VIEW_DIR=$(@D) \
 	$(LAYOUT) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
@@ -274,10 +278,10 @@ $(eval $(call layout_netlist,pmap_slice,final))
 $(eval $(call layout_netlist,pmap,place))
 $(eval $(call pmap_views,$(TOP)/place.v))
 
-# The placed netlist with its first AND2 turned into an OR2, which the
+# The placed netlist with its first XOR2 turned into an XNOR2, which the
 # check must find unequal
 %/place_fault.v: %/place.v
-	@sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $< > $@
+	@sed '0,/^\( *\)XOR2x2_ASAP7_75t_R /s//\1XNOR2x2_ASAP7_75t_R /' $< > $@
 	@! cmp -s $< $@
 
 # Each netlist is proved against the RTL with the slices as black boxes at
@@ -286,14 +290,14 @@ $(eval $(call equiv_reference,pmap_slice,))
 $(eval $(call equiv_reference,pmap,pmap_slice))
 
 $(eval $(call equiv_check,pmap_slice,place,$(SLICE)/place.v,core_clk,0))
-$(eval $(call equiv_check,pmap_slice,route,$(SLICE)/route.v,core_clk,0))
+$(eval $(call equiv_check,pmap_slice,final,$(SLICE)/final.v,core_clk,0))
 $(eval $(call equiv_check,pmap_slice,fault,$(SLICE)/place_fault.v,core_clk,1))
 $(eval $(call equiv_check,pmap,place,$(TOP)/place.v,core_clk fabric_clk,0))
 $(eval $(call equiv_check,pmap,fault,$(TOP)/place_fault.v,core_clk fabric_clk,1))
 
 .PHONY: equiv-slice equiv-slice-route equiv-top equiv-fault
 equiv-slice: $(SLICE)/equiv/place/equiv.ok
-equiv-slice-route: $(SLICE)/equiv/route/equiv.ok
+equiv-slice-route: $(SLICE)/equiv/final/equiv.ok
 equiv-top: $(TOP)/equiv/place/equiv.ok
 equiv-fault: $(SLICE)/equiv/fault/equiv.ok $(TOP)/equiv/fault/equiv.ok
 
@@ -386,13 +390,17 @@ LEVELS := pmap_slice $(if $(wildcard flow/pmap/place.tcl),pmap)
 .PHONY: place ci
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 
-# The flow at full size through placement at every level, the placed
-# design against its targets, negative slack against signoff/pending, the
-# early sign-off of each placed DEF, the placed netlist against the RTL,
-# the SLVT share, and the reset check on the RTL and the placed netlists.
-# The faulty copies of the last two must fail.
+# The flow at full size through placement at every level and through
+# detailed routing, the final stage and GDS at the slice, the placed design
+# against its targets, negative slack against signoff/pending, the routed
+# slice against its targets, the early sign-off of each placed DEF, the
+# last netlist of each level against the RTL, the SLVT share, and the
+# reset check on the RTL and the placed netlists. The faulty copies of the
+# last two must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
-    $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/place/equiv.ok $(BUILD)/$(level)/slvt.log) \
+    $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
+    $(if $(filter pmap,$(LEVELS)),$(TOP)/equiv/place/equiv.ok) \
+    $(foreach level,$(LEVELS),$(BUILD)/$(level)/slvt.log) \
     $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
