@@ -57,4 +57,5 @@ Record                      Subject
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 ``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route
+``own_checks.rst``          Equivalence, SLVT share and reset checks, with faulty inputs
 =========================== ====================================================
