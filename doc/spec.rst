@@ -591,7 +591,7 @@ It counts as a column, so every retiring slot is free after it.
 Closed plots are queued in the plot FIFO (16 beats). Plots leave in the
 order of the column at which they closed; among plots closed at one column
 the order is free. The plot former takes one cell a cycle and then scans
-its slots at each column end, about 19 cycles. It stalls when the FIFO is
+its slots at each column end, about 20 cycles. It stalls when the FIFO is
 full.
 
 A map clear discards the open plots without sending them. Collect drops
