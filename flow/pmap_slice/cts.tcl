@@ -110,7 +110,9 @@ set south_y [tcl::mathfunc::min {*}[lmap bank $banks { [$bank getBBox] yMax }]]
 set band_y [expr {($north_y + $south_y) / 2.0 / $dbu}]
 set center_x [expr {[[$block getCoreArea] xCenter] / double($dbu)}]
 
-set trunk_net [new_clock_net bank_clock_trunk]
+# Every net is named apart from its buffer, because a netlist reader takes
+# a cell and a net of one name for a clash.
+set trunk_net [new_clock_net bank_clock_trunk_net]
 set group_number 0
 foreach members $groups {
     set boxes [lmap bank $members { $bank getBBox }]
@@ -159,7 +161,7 @@ while {1} {
         set loads $register_loads
         incr register_delays
     }
-    set net [new_clock_net $name]
+    set net [new_clock_net ${name}_net]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
