@@ -71,3 +71,33 @@ proc stitch_scan_chains {flops scan_inputs scan_outputs {band_height 10.0}} {
         puts "scan chain $k: [expr {$last - $first + 1}] flops"
     }
 }
+
+# Gates each chain output with scan_mode, so that the port reads 0 in
+# functional mode, as the RTL ties it, rather than the unknown value of a
+# last flop without reset. The gate stands beside that flop.
+proc gate_scan_outputs {scan_outputs} {
+    set block [ord::get_db_block]
+    set and_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set scan_mode [[$block findBTerm scan_mode] getNet]
+
+    foreach port $scan_outputs {
+        set output [$block findBTerm $port]
+        set chain_net [$output getNet]
+        set last_flop [[$chain_net getFirstOutput] getInst]
+        set name [string map {[ _ ] {}} $port]
+
+        set gated_net [odb::dbNet_create $block ${name}_gated]
+        $output disconnect
+        $output connect $gated_net
+
+        set gate [odb::dbInst_create $block $and_gate ${name}_gate]
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $scan_mode
+        [$gate findITerm Y] connect $gated_net
+        lassign [$last_flop getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts "$port gated by scan_mode after [$last_flop getName]"
+    }
+    global_connect
+}

@@ -188,7 +188,8 @@ verdict root_gates [expr {$gates == 8 && ![llength $far]}] "$gates gates, far: $
 # --------------------------------------------------------------------------
 
 # Chains 8 and 9 are walked from scan_in to scan_out through SI and QN,
-# also through buffers and inverter pairs that repair put on the way.
+# also through buffers and inverter pairs that repair put on the way and
+# the scan_mode gate at the end.
 proc loads_in_phase {net} {
     set loads {}
     set queue [list [list $net 0]]
@@ -206,6 +207,8 @@ proc loads_in_phase {net} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {[string match INV* $cell]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            } elseif {[string match scan_out*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {!$inverted} {
                 lappend loads $iterm
             }

@@ -158,6 +158,7 @@ proc end_chain_off_synchronizer {port} {
 }
 end_chain_off_synchronizer {scan_out[8]}
 end_chain_off_synchronizer {scan_out[9]}
+gate_scan_outputs {scan_out[8] scan_out[9]}
 
 # Port buffers go in after stitching, so that the chain outputs get theirs.
 buffer_ports -inputs -outputs

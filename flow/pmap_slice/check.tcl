@@ -143,7 +143,8 @@ verdict supply_pins [expr {$open_supplies == 0}] "$open_supplies unconnected sup
 # --------------------------------------------------------------------------
 
 # Each chain is walked from scan_in[k] through SI and QN to scan_out[k],
-# also through the buffers and inverter pairs that repair put on the way.
+# also through the buffers and inverter pairs that repair put on the way
+# and the scan_mode gate at its end.
 proc loads_in_phase {net} {
     set loads {}
     set queue [list [list $net 0]]
@@ -163,6 +164,8 @@ proc loads_in_phase {net} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {[string match INV* $cell]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            } elseif {[string match scan_out*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {!$inverted} {
                 lappend loads $iterm
             }

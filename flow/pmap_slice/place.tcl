@@ -35,8 +35,18 @@ global_placement -density 0.62 -skip_io
 set flops [lmap inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue
 }]
-stitch_scan_chains $flops {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
-    {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+stitch_scan_chains $flops {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} $scan_outputs
+gate_scan_outputs $scan_outputs
+
+# The chain outputs were tied off when the ports were buffered, so each
+# gets its buffer here. Buffering all ports after stitching moved the first
+# placement enough to overflow the global route.
+foreach port $scan_outputs {
+    set name [string map {[ _ ] {}} $port]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net [[$block findBTerm $port] getNet] \
+        -buffer_name ${name}_buffer -net_name ${name}_port
+}
 
 global_placement -density 0.62 -skip_io -timing_driven -routability_driven -incremental
 
