@@ -188,10 +188,11 @@ route-check-slice: $(SLICE)/route.ok
 check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
 
-# Routed slice against its targets: no global-route overflow, no router
-# violation, unrouted net or antenna violation, setup met at SS and hold at FF
+# Routed slice against its targets: global-route overflow within what the
+# router closes, no router violation, unrouted net or antenna violation,
+# setup met at SS and hold at FF
 $(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/final.odb
-	@awk '$$1 == "overflow_after_repair_tracks" && $$2 != 0 { bad = 1 } \
+	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
 	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(SLICE)/route.figures $(SLICE)/final.figures \
