@@ -21,7 +21,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
