@@ -51,6 +51,20 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4.0
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+# Bits 62:60 of a report are its range group, which the ingress uses to
+# pick the slice. The slice reads them only in lane 0, where a marker
+# carries the top of its azimuth.
+[[allow]]
+what   = "unread_input"
+names  = ["link_data[124]", "link_data[125]", "link_data[126]",
+          "link_data[188]", "link_data[189]", "link_data[190]",
+          "link_data[252]", "link_data[253]", "link_data[254]"]
+reason = "range group bits of lanes 1 to 3, spent by the ingress on choosing the slice"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 
