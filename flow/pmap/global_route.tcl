@@ -17,23 +17,28 @@ set block [ord::get_db_block]
 # M1 carries only pins and rails. The slices' abstracts block M1 to M6, so
 # every wire across a slice runs on M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.15
 
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 
+# The report is written only where gcells overflow.
 set congestion_report $::env(RESULTS)/global_route.congestion.rpt
+file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report
 
 set overflow 0
-set channel [open $congestion_report]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {congestion:(\d+)} $line -> tracks]} {
-        incr overflow $tracks
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
     }
+    close $channel
 }
-close $channel
 
 # --------------------------------------------------------------------------
 # Timing on the routed wires

@@ -109,6 +109,29 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Spine edges
+# --------------------------------------------------------------------------
+
+# The slice pins stand 0.192 um apart along both spine edges, and their
+# wires turn there onto M2, M4 and M6, the only layers that run along the
+# spine. Packed to 60% up to the edges, those rows overflowed in the global
+# route, so cells are held to 30% in the outer 16 rows until legal.
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set spine_south [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == 0} { [$inst getBBox] yMax } else continue
+}]]
+set spine_north [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > 0} { [$inst getBBox] yMin } else continue
+}]]
+set die_east [expr {[[$block getDieArea] xMax] / $microns}]
+set edge_depth [expr {16 * $row_height / $microns}]
+set edge_blockages [list \
+    [create_blockage -region [list 0 [expr {$spine_south / $microns}] $die_east \
+        [expr {$spine_south / $microns + $edge_depth}]] -max_density 30] \
+    [create_blockage -region [list 0 [expr {$spine_north / $microns - $edge_depth}] $die_east \
+        [expr {$spine_north / $microns}]] -max_density 30]]
+
+# --------------------------------------------------------------------------
 # Global placement and scan stitching
 # --------------------------------------------------------------------------
 
@@ -179,6 +202,12 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
+
+# The edge blockages go once the cells are legal, because they cover the
+# fixed taps of the edge rows, which check_placement would count.
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 # --------------------------------------------------------------------------
@@ -216,19 +245,24 @@ write_def $::env(RESULTS)/place.def
 # --------------------------------------------------------------------------
 
 # A global route after saving, only to read the crowding that detailed
-# routing will meet, with a quarter of each layer kept back for it.
-set_global_routing_layer_adjustment M2-M7 0.25
+# routing will meet, with the route stage's layer adjustments. The report
+# is written only where gcells overflow.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.15
 set congestion_report $::env(RESULTS)/place.congestion.rpt
+file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report
 
 set overflow 0
-set channel [open $congestion_report]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {congestion:(\d+)} $line -> tracks]} {
-        incr overflow $tracks
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
     }
+    close $channel
 }
-close $channel
 
 # --------------------------------------------------------------------------
 # Figures
