@@ -8,6 +8,8 @@ PMAP_BUILD     := $(BUILD)/pmap
 PMAP_SDC       := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 PMAP_SLICE_LEF ?= $(BUILD)/pmap_slice/views/pmap_slice.lef
 PMAP_SLICE_LIB ?= $(BUILD)/pmap_slice/views/pmap_slice_SS.lib
+PMAP_SLICE_GDS ?= $(BUILD)/pmap_slice/final.gds
+PMAP_CELL_GDS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The slice view of one corner (SS, TT or FF)
 pmap_slice_view = $(dir $(PMAP_SLICE_LIB))pmap_slice_$(1).lib
@@ -46,49 +48,96 @@ $(eval $(call pmap_stage,place,$(PMAP_BUILD)/pdn.def))
 $(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl $(call pmap_slice_view,FF)))
 
 $(eval $(call pmap_stage,global_route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
+$(eval $(call pmap_stage,route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
+$(eval $(call pmap_stage,final,$(PMAP_BUILD)/route.def,$(call pmap_slice_view,FF)))
 
-# The clock tree stage repairs hold at the fast corner and the global route
-# reports it, so both load that corner too.
-$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb: private export FAST_LIBS = \
+# The clock tree and route stages repair hold at the fast corner, and the
+# global route and final stages report it, so all four load that corner too.
+$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/final.odb: private export FAST_LIBS = \
     $(call corner_libs,FF) $(call pmap_slice_view,FF)
 
 # The early sign-off reads the slice's views at every corner, which the
 # stages before it do not build.
 $(PMAP_BUILD)/early.ok: $(foreach corner,SS TT FF,$(dir $(PMAP_SLICE_LIB))pmap_slice_$(corner).lib)
 
-.PHONY: floorplan-top scan-top pdn-top place-top cts-top global-route-top
+.PHONY: floorplan-top scan-top pdn-top place-top cts-top global-route-top route-top final-top \
+        gds-top netlist-top route-check-top
 floorplan-top: $(PMAP_BUILD)/floorplan.odb
 scan-top: $(PMAP_BUILD)/scan_swap.odb
 pdn-top: $(PMAP_BUILD)/pdn.odb
 place-top: $(PMAP_BUILD)/place.odb
 cts-top: $(PMAP_BUILD)/cts.odb
 global-route-top: $(PMAP_BUILD)/global_route.odb
+route-top: $(PMAP_BUILD)/route.odb
+final-top: $(PMAP_BUILD)/final.odb
+gds-top: $(PMAP_BUILD)/final.gds
+netlist-top: $(PMAP_BUILD)/final.v
+route-check-top: $(PMAP_BUILD)/route.ok
+
+# Final netlist, taps and fillers left out
+$(eval $(call pmap_views,$(PMAP_BUILD)/final.v))
+$(PMAP_BUILD)/final.v: $(PMAP_BUILD)/final.odb scripts/netlist.tcl
+	@NETLIST_DB=$< NETLIST=$@ $(LAYOUT) scripts/netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Routed top against its targets, as for the slice: global-route overflow
+# within what the router closes, no router violation, unrouted net or
+# antenna violation, setup met at SS and hold at FF
+$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/final.odb
+	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
+	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
+	     { print FILENAME ": " $$0 } END { exit bad }' $(PMAP_BUILD)/route.figures $(PMAP_BUILD)/final.figures \
+	    || { echo "FAIL pmap: routed top misses its targets"; exit 1; }
+	@touch $@
+
+# GDS of the top, merged by KLayout from the final DEF, the cells' layouts
+# and the slice's GDS. The register file has no layout and stays an empty
+# cell inside the slice.
+# The platform is set after this file is read, so its paths stand in the
+# recipes alone.
+$(PMAP_BUILD)/klayout.lyt: $(PMAP_SLICE_LEF)
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $(PMAP_SLICE_LEF)) --reference-dir $(PMAP_BUILD)
+
+$(PMAP_BUILD)/final.gds: $(PMAP_BUILD)/final.def $(PMAP_BUILD)/klayout.lyt $(PMAP_SLICE_GDS)
+	@echo "GDS of pmap"
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=pmap -rd in_def=$< \
+	    -rd in_files='$(PMAP_CELL_GDS) $(PMAP_SLICE_GDS)' -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(PMAP_BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Timing after the clock tree
 # --------------------------------------------------------------------------
 
-# One session for each mode and corner, with that corner's Liberty and slice
-# view as the only ones loaded, and the clock report of each corner.
-PMAP_TIMING_STAGE ?= cts
-PMAP_MODES        := func shift
-PMAP_CORNERS      := SS FF
+# One session for each stage, mode and corner, with that corner's Liberty
+# and slice view as the only ones loaded, and the clock report of each
+# corner. Wires are estimated after the clock tree, globally routed in the
+# session at the global route, and extracted once routed.
+PMAP_TIMING_STAGE  ?= cts
+PMAP_TIMING_STAGES := cts global_route final
+PMAP_MODES         := func shift
+PMAP_CORNERS       := SS FF
 
-# $(1) mode, $(2) corner
+$(PMAP_BUILD)/final.spef: $(PMAP_BUILD)/final.odb
+
+# $(1) stage, $(2) mode, $(3) corner
 define pmap_timing
-$(PMAP_BUILD)/timing_$(1)_$(2).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
-$(PMAP_BUILD)/timing_$(1)_$(2).figures: private export SLOW_LIBS = $$(call corner_libs,$(2)) $(call pmap_slice_view,$(2))
-$(PMAP_BUILD)/timing_$(1)_$(2).figures: $(PMAP_BUILD)/$(PMAP_TIMING_STAGE).odb flow/pmap/timing.tcl \
-        flow/pmap/clock_arrival.tcl constraints/pmap_$(1).sdc $(call pmap_slice_view,$(2))
-	@echo "timing of pmap, $(1) mode at $(2)"
-	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(PMAP_TIMING_STAGE) \
-	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/pmap_$(1).sdc \
-	$$(LAYOUT) flow/pmap/timing.tcl > $(PMAP_BUILD)/timing_$(1)_$(2).log 2>&1 \
-	    || { tail -30 $(PMAP_BUILD)/timing_$(1)_$(2).log; exit 1; }
+$(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: private export SLOW_LIBS = $$(call corner_libs,$(3)) $(call pmap_slice_view,$(3))
+$(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: $(PMAP_BUILD)/$(1).odb flow/pmap/timing.tcl \
+        flow/pmap/clock_arrival.tcl constraints/pmap_$(2).sdc $(call pmap_slice_view,$(3))
+	@echo "timing of pmap at $(1), $(2) mode at $(3)"
+	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(1) \
+	TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/pmap_$(2).sdc \
+	$$(LAYOUT) flow/pmap/timing.tcl > $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -30 $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).log; exit 1; }
 	@cat $$@
 endef
 
-$(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(eval $(call pmap_timing,$(mode),$(corner)))))
+$(foreach stage,$(PMAP_TIMING_STAGES),$(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS), \
+    $(eval $(call pmap_timing,$(stage),$(mode),$(corner))))))
 
 # $(1) corner
 define pmap_clock_report
@@ -106,9 +155,13 @@ endef
 
 $(foreach corner,$(PMAP_CORNERS),$(eval $(call pmap_clock_report,$(corner))))
 
-.PHONY: timing-top
-timing-top: $(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/timing_$(mode)_$(corner).figures)) \
-            $(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/clock_$(corner).figures)
+# $(1) stage
+pmap_timing_figures = $(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/timing_$(1)_$(mode)_$(corner).figures))
+
+.PHONY: timing-top timing-global-route-top timing-final-top
+timing-top: $(call pmap_timing_figures,cts) $(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/clock_$(corner).figures)
+timing-global-route-top: $(call pmap_timing_figures,global_route)
+timing-final-top: $(call pmap_timing_figures,final)
 
 # --------------------------------------------------------------------------
 # Power sources

@@ -9,6 +9,36 @@ set_wire_rc -clock -layer M5
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
+set stage $::env(TIMING_STAGE)
+
+# --------------------------------------------------------------------------
+# Wires
+# --------------------------------------------------------------------------
+
+# Placed estimates up to the clock tree, a global route of this session
+# with the route stage's settings on the global route's database, and the
+# stage's own extraction once routed. The global route waits for the SDC,
+# so that it knows the clock nets and keeps them to M4 and above.
+switch $stage {
+    cts {
+        set wire_source placement
+    }
+    global_route {
+        set wire_source global_routing
+    }
+    default {
+        set wire_source extracted
+    }
+}
+
+proc load_wires {} {
+    global wire_source stage
+    if {$wire_source eq "extracted"} {
+        read_spef $::env(RESULTS)/$stage.spef
+    } else {
+        estimate_parasitics -$wire_source
+    }
+}
 
 # --------------------------------------------------------------------------
 # Constraints
@@ -18,18 +48,24 @@ set corner $::env(TIMING_CORNER)
 # delays count from the registers' mean arrival at this corner.
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$wire_source eq "global_routing"} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.25
+    set_global_routing_layer_adjustment M3-M7 0.15
+    global_route -allow_congestion
+}
+load_wires
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+load_wires
 
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
 
 file mkdir $::env(REPORTS)
-set name timing_${mode}_$corner
+set name timing_${stage}_${mode}_$corner
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format end -digits 1 > $::env(REPORTS)/${name}_setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} \
