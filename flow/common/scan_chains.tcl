@@ -80,6 +80,16 @@ proc gate_scan_outputs {scan_outputs} {
     set and_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
     set scan_mode [[$block findBTerm scan_mode] getNet]
 
+    # Behind a port buffer the gates take its output, so that the port
+    # keeps a single buffer as its load.
+    set loads [lmap iterm [$scan_mode getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    set first_load [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$first_load getMaster] getName]]} {
+        set scan_mode [[$first_load findITerm Y] getNet]
+    }
+
     foreach port $scan_outputs {
         set output [$block findBTerm $port]
         set chain_net [$output getNet]
