@@ -391,16 +391,16 @@ LEVELS := pmap_slice $(if $(wildcard flow/pmap/place.tcl),pmap)
 .PHONY: place ci
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 
-# The flow at full size through placement at every level and through
-# detailed routing, the final stage and GDS at the slice, the placed design
-# against its targets, negative slack against signoff/pending, the routed
-# slice against its targets, the early sign-off of each placed DEF, the
+# The flow at full size through detailed routing, the final stage and GDS
+# at every level, the placed design against its targets, negative slack
+# against signoff/pending, the routed slice and top against their targets,
+# the early sign-off of each placed DEF, the
 # last netlist of each level against the RTL, the SLVT share, and the
 # reset check on the RTL and the placed netlists. The faulty copies of the
 # last two must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
-    $(if $(filter pmap,$(LEVELS)),$(TOP)/equiv/place/equiv.ok) \
+    $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/place/equiv.ok) \
     $(foreach level,$(LEVELS),$(BUILD)/$(level)/slvt.log) \
     $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
