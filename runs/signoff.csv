@@ -1,0 +1,20 @@
+name,figure,value
+pmap_slice,bench_burst_detections_per_lane_kcycle,999
+pmap_slice,bench_cycles,10708
+pmap_slice,bench_full_end_ns,7096.1
+pmap_slice,bench_full_start_ns,423.3
+pmap_slice,bench_idle_end_ns,8930.9
+pmap_slice,bench_idle_start_ns,7262.9
+pmap_slice,bench_spread_detections_per_kcycle,4000
+pmap_slice,cell_area_um2,3608.84
+pmap_slice,core_area_um2,13622.7
+pmap_slice,die_area_um2,14186.5
+pmap_slice,excepted_endpoints,0
+pmap_slice,exceptions,2
+pmap_slice,hold_slack_ns,0.008359
+pmap_slice,period_ns,0.833
+pmap_slice,power_mw,77.8248
+pmap_slice,setup_slack_ns,0.031874
+pmap_slice,synth_cells,21230
+pmap_slice,timed_endpoints,22005
+pmap_slice,wire_length_um,286953
