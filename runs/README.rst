@@ -15,7 +15,8 @@ hold at the fast corner once the clock tree exists. Slack before the clock
 tree rests on ideal clocks, and overflow is that of a global route with a
 quarter of each layer kept back, except in the slice route with its banks
 moved, which keeps back 30% of M2 and 5% of the layers above. DRC counts
-are the router's own.
+are the router's own. The sign-off row gives the sign-off command's own
+slack on extracted wires.
 
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
@@ -28,6 +29,10 @@ Slice               placement  +50.4 ps   0      +4.7 ps  534       --    59.4% 
 Slice               clock tree +30.7 ps   0      +5.1 ps  --        --    110.6 x 123.1 um           5be952e
 Slice, first route  route      +9.4 ps    0      +8.9 ps  653       5,762 110.6 x 123.1 um           5138e20
 Slice, banks moved  route      +23.2 ps   0      +6.4 ps  0         0     110.6 x 123.1 um           6402b2e
+Slice, scan gated   placement  +64.0 ps   0      +14.0 ps 906       --    59.4% of 110.6 x 123.1 um  13f38c3
+Slice, scan gated   clock tree +21.2 ps   0      +5.7 ps  --        --    110.6 x 123.1 um           13f38c3
+Slice, scan gated   route      +21.1 ps   0      +6.7 ps  3         0     110.6 x 123.1 um           13f38c3
+Slice, scan gated   sign-off   +31.9 ps   0      +8.4 ps  --        0     110.6 x 123.1 um           13f38c3
 Top                 synthesis  --         --     --       --        --    53,898 cells               d442ff8
 Top, scan_en free   placement  -314.7 ps  -2,464 --       --        --    66,325 cells, 574 x 359 um c8f2065
 Top, first slice    placement  +23.1 ps   0      +19.2 ps 1         --    66,325 cells, 574 x 359 um 3b5690f
@@ -54,6 +59,7 @@ Record                      Subject
 ``slice_port_budgets.rst``  Slice port budgets and their use on each side
 ``slice_route_trial.rst``   First routing of the slice and its violations
 ``slice_route.rst``         Slice routing closure: bank pins, route and sign-off
+``slice_signoff.rst``       Slice sign-off clean-up: netlist names, scan outputs
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 ``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route

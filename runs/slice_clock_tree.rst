@@ -39,24 +39,44 @@ of the bank trunk gave a lead of 74.5 ps, 14.5 ps over the plan, at a
 register latency of 317 ps. A delay buffer moves a side by about 30 ps,
 which is why the lead could not come nearer 60 ps.
 
+The second build, at commit 13f38c3 with the banks moved (slice routing
+closure record), logged the following lines.
+
+    register clock latency 207.9 ps
+    registers 230.4 ps, banks 218.1 ps, lead 12.3 ps
+    registers 292.6 ps, banks 209.1 ps, lead 83.5 ps
+    registers 286.7 ps, banks 241.8 ps, lead 45.0 ps
+    registers 318.3 ps, banks 241.8 ps, lead 76.6 ps
+    registers 318.5 ps, banks 273.2 ps, lead 45.3 ps
+
+Its register tree reached 207.9 ps with 4.9 ps of skew. As in the first
+build, each delay buffer moved a side by about 30 ps, so the lead swung
+about 30 ps either way and ended at 45.3 ps, 14.7 ps under the plan, with
+two delay buffers on each side.
+
 3. Results
 ==========
 
-The following table gives the slice before and after the clock tree. The
-clock buffers are those of the register tree and of the bank branch (a
-trunk, eight pair drivers and three delay buffers).
+The following table gives the slice before and after the clock tree in
+both builds. The clock buffers are those of the register tree and of the
+bank branch (a trunk, eight pair drivers and the delay buffers).
 
-=============================== ============== ==============
-Figure                          Placed         With tree
-=============================== ============== ==============
-Setup WNS, slow corner          +50.4 ps       +30.7 ps
-Hold WNS, fast corner           (ideal clocks) +5.1 ps
-Register clock latency          --             316.6 ps
-Bank clock latency              --             242.0 ps
-Clock buffers                   --             120 + 12
-Hold buffers, all               --             791
-Hold buffers at bank inputs     --             0
-=============================== ============== ==============
+=============================== ============== ============== ==============
+Figure                          Placed         With tree      Banks moved
+=============================== ============== ============== ==============
+Setup WNS, slow corner          +50.4 ps       +30.7 ps       +21.2 ps
+Hold WNS, fast corner           (ideal clocks) +5.1 ps        +5.7 ps
+Register clock latency          --             316.6 ps       318.5 ps
+Bank clock latency              --             242.0 ps       273.2 ps
+Clock buffers                   --             120 + 12       105 + 13
+Hold buffers, all               --             791            869
+Hold buffers at bank inputs     --             0              3
+=============================== ============== ============== ==============
+
+In the second build the worst setup path is again the issue register to
+itself (``u_issue.issue_op[78]`` to ``issue_op[56]``), and the shorter
+lead left three hold buffers at bank inputs. The rest of this section
+describes the first build.
 
 The worst setup path is still the issue register to itself
 (``u_issue.issue_op[78]`` to ``issue_op[91]``). With the lead built, no
@@ -73,8 +93,7 @@ The rest are on scan paths between neighbouring flops.
 4. Not run
 ==========
 
-Routing and extraction have not been run, so all figures rest on
-placement estimates of the wires. The fast corner was used only for hold
-repair and its report, and the typical-only view of the register file
-makes the bank figures estimates. The lead of 74.5 ps has not been tried
-against the read-data paths after routing, which give it up.
+All figures here rest on placement estimates of the wires. The fast
+corner was used only for hold repair and its report, and the typical-only
+view of the register file makes the bank figures estimates. The routed
+figures of the second build are given in the slice sign-off record.

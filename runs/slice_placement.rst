@@ -14,6 +14,12 @@ The slice was placed at full size (UPDATE_LANES = 4, RTL at commit
 ``make place-slice``. The stage puts a buffer on every port, places once
 for the scan chains, stitches four chains by location, places again with
 timing and routability, repairs slew, capacitance and setup, and legalizes.
+
+The slice was placed again at commit 13f38c3, from a clean checkout, after
+the bank columns were moved onto the M5 track grid (slice routing closure
+record). In that build each chain output is gated by ``scan_mode`` with an
+AND2 beside the chain's last flop, and the four scan outputs get their
+port buffers after stitching.
 Timing is read at SS (0.63 V, 100 C) with 5% derates, early and late, on
 cells and nets, 10% on the register files, 25 ps of setup uncertainty and
 ideal clocks. The bank clock pins carry their planned 60 ps lead as clock
@@ -22,26 +28,33 @@ latency until the tree is built.
 2. Results
 ==========
 
-The following table gives the figures of the placed slice.
+The following table gives the figures of the placed slice in both builds.
 
-=============================== ===================
-Figure                          Value
-=============================== ===================
-Setup WNS                       +50.4 ps
-Setup TNS                       0
-Hold WNS (ideal clocks)         +4.7 ps
-Cells without taps              23,546
-Of these SLVT                   9.2%
-Utilization                     59.4%
-Global-route overflow           534 tracks
-Scan chains                     863, 864, 863, 864
-=============================== ===================
+=============================== =================== ===================
+Figure                          Commit 1665dd8      Commit 13f38c3
+=============================== =================== ===================
+Setup WNS                       +50.4 ps            +64.0 ps
+Setup TNS                       0                   0
+Hold WNS (ideal clocks)         +4.7 ps             +14.0 ps
+Cells without taps              23,546              23,357
+Of these SLVT                   9.2%                13.5%
+Utilization                     59.4%               59.4%
+Global-route overflow           534 tracks          906 tracks
+Scan chains                     863, 864, 863, 864  864, 865, 864, 865
+=============================== =================== ===================
 
-Placement added 379 input and 46 output buffers, 954 buffers for slew and
-capacitance and a net 564 buffers for setup, and resized 11,201 cells, most
-of them to another threshold voltage.
+In the first build, placement added 379 input and 46 output buffers, 954
+buffers for slew and capacitance and a net 564 buffers for setup, and
+resized 11,201 cells, most of them to another threshold voltage. In the
+second it added 379 input and 50 output buffers, 903 for slew and
+capacitance and a net 787 for setup, and resized 12,498 cells.
 
-The following table gives the worst setup slack of each kind of path.
+The overflow is that of the estimate after placement, with a quarter of
+every layer kept back. The route stage keeps back less and overflowed by
+3 tracks after repair in the second build.
+
+The following table gives the worst setup slack of each kind of path in
+the first build.
 
 =============================== ============ =================================
 Path                            Slack        Worst endpoint
@@ -55,6 +68,11 @@ Register to output port         +188.3 ps    ``sweep_data[37]``
 
 3. Worst paths
 ==============
+
+In the second build the worst path runs from the issue register
+(``u_issue.issue_op[49]``) to the link's pending count
+(``u_link.pending[0][1]``) with +64.0 ps. The rest of this section
+describes the first build.
 
 Every path within 60 ps of the worst starts and ends in the issue
 register (``u_issue.issue_op`` and ``issue_valid``). The worst runs from
@@ -82,7 +100,7 @@ The crossbar paths have over 100 ps to spare in both directions, so the
 4. Not run
 ==========
 
-The clock tree, hold repair, routing and extraction have not been run, so
-the slack rests on ideal clocks and placement estimates of the wires.
-Hold at the fast corner is not measured. The register file has a typical
+The slack here rests on ideal clocks and placement estimates of the
+wires, and hold at the fast corner is not measured. The clock tree record
+and the slice sign-off record give the later stages. The register file has a typical
 view only, so every figure that involves it is an estimate.
