@@ -41,7 +41,7 @@
       "+test=workload",
       "+test=registers,map_clear,fabric_first_write",
       "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes",
-      "+test=bursts,spread,marker_barrier,thresholds",
+      "+test=bursts,spread,marker_barrier,thresholds,write_lanes",
       "+test=guard_change,guard_raise,first_marker,config_idle,late_lanes",
       "+test=blank_sector,m_of_n,forward_window",
       "+test=clutter_ring,wrap_slices,plot_widths,overflow,confirmed_only",

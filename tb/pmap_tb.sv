@@ -969,6 +969,32 @@ module pmap_tb;
     end_test();
   endtask
 
+  // Detection writes on every update lane to every bank of every slice, one
+  // record each. The weight follows the parity of the bank number, so a
+  // write that reaches a bank one bit away shows in the score sum.
+  task automatic test_write_lanes();
+    int          column;
+    int          word;
+    int          weight;
+    logic [63:0] words [4];
+    begin_test("write_lanes");
+    configure_single();
+    column = 44;
+    start_before(column);
+    for (int parity = 0; parity < 2; parity++)
+      for (int rotation = 0; rotation < 8; rotation++)
+        for (int slice = 0; slice < 8; slice++) begin
+          foreach (words[lane]) begin
+            word   = (rotation + lane) % 8;
+            weight = 1 + $countones(4'({parity[0], 3'(word)})) % 2;
+            words[lane] = detection(32 * slice + 4 * word + lane, column + parity, 0, 0, amplitude_for(weight));
+          end
+          push_beat(4'b1111, words[0], words[1], words[2], words[3]);
+        end
+    close_with_token(column + 1);
+    end_test();
+  endtask
+
   // Column sweeps beside one, two or three detections a cycle into the
   // same slice, so that sweep operations that declare cells run on every
   // update lane of every slice
@@ -2049,6 +2075,7 @@ module pmap_tb;
       "bursts":             test_bursts();
       "spread":             test_spread();
       "thresholds":         test_thresholds();
+      "write_lanes":        test_write_lanes();
       "sweep_lanes":        test_sweep_lanes();
       "forward_window":     test_forward_window();
       "late_lanes":         test_late_lanes();
