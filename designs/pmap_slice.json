@@ -40,11 +40,11 @@
     "plusargs": [
       "+test=workload",
       "+test=registers,map_clear,fabric_first_write",
-      "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word",
-      "+test=bursts,spread,marker_barrier",
-      "+test=guard_change,guard_raise,first_marker",
-      "+test=blank_sector,m_of_n",
-      "+test=clutter_ring,wrap_slices,plot_widths,overflow",
+      "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes",
+      "+test=bursts,spread,marker_barrier,thresholds,write_lanes",
+      "+test=guard_change,guard_raise,first_marker,config_idle,late_lanes",
+      "+test=blank_sector,m_of_n,forward_window",
+      "+test=clutter_ring,wrap_slices,plot_widths,overflow,confirmed_only",
       "+test=reset_core,reset_fabric,reset_both,reset_idle,reset_in_traffic",
       "+test=reset_sweep_core,reset_sweep_fabric",
       "+test=random +seed=1",
