@@ -186,6 +186,14 @@ gate_scan_outputs {scan_out[8] scan_out[9]}
 # Port buffers go in after stitching, so that the chain outputs get theirs.
 buffer_ports -inputs -outputs
 
+# buffer_ports passes by the gated chain outputs, which scan_mode holds
+# constant in the functional SDC, so they get their buffers here.
+foreach port {scan_out[8] scan_out[9]} {
+    set name [string map {[ _ ] {}} $port]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [[[$block findBTerm $port] getNet] getName] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+}
+
 global_placement -density 0.60 -timing_driven -incremental
 
 # --------------------------------------------------------------------------
