@@ -42,6 +42,8 @@ Top                 placement  +13.8 ps   0      +29.6 ps 8         --    64,360
 Top, gates fixed    placement  +42.7 ps   0      +24.6 ps 4         --    64,294 cells, 488 x 305 um fe5e59f
 Top                 clock tree +4.8 ps    0      +5.3 ps  --        --    64,783 cells, 488 x 305 um 48a2123
 Top, global route   route      -10.8 ps   -67    +0.5 ps  4         --    64,783 cells, 488 x 305 um 2aea6eb
+Top, edge rows      route      +28.6 ps   0      +6.2 ps  0         0     68,799 cells, 488 x 305 um 6ad62ad
+Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139 cells, 488 x 305 um d0d051b
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -63,5 +65,6 @@ Record                      Subject
 ``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
 ``pmap_place.rst``          Placed top timing and its worst paths
 ``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route
+``pmap_route.rst``          Top routing: spine edge congestion, route, CI, sign-off
 ``own_checks.rst``          Equivalence, SLVT share and reset checks, with faulty inputs
 =========================== ====================================================
