@@ -294,6 +294,7 @@ $(eval $(call equiv_check,pmap_slice,place,$(SLICE)/place.v,core_clk,0))
 $(eval $(call equiv_check,pmap_slice,final,$(SLICE)/final.v,core_clk,0))
 $(eval $(call equiv_check,pmap_slice,fault,$(SLICE)/place_fault.v,core_clk,1))
 $(eval $(call equiv_check,pmap,place,$(TOP)/place.v,core_clk fabric_clk,0))
+$(eval $(call equiv_check,pmap,final,$(TOP)/final.v,core_clk fabric_clk,0))
 $(eval $(call equiv_check,pmap,fault,$(TOP)/place_fault.v,core_clk fabric_clk,1))
 
 .PHONY: equiv-slice equiv-slice-route equiv-top equiv-fault
@@ -400,7 +401,7 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # last two must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
-    $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/place/equiv.ok) \
+    $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
     $(foreach level,$(LEVELS),$(BUILD)/$(level)/slvt.log) \
     $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
@@ -439,6 +440,22 @@ synth-lanes: $(foreach n,$(LANE_TRIALS),$(BUILD)/lanes/$(n)/synth.counts) $(TOP)
 	@for n in $(LANE_TRIALS); do \
 	    echo "UPDATE_LANES $$n"; cat $(BUILD)/lanes/$$n/synth.counts; done
 	@echo "top"; cat $(TOP)/synth.counts
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Every level from its sources to GDS with the project's own checks, then
+# the sign-off command on the slice and on the top, which needs the slice's
+# run. Both runs go ahead whatever the first gives, and the target fails if
+# either fails.
+.PHONY: signoff
+signoff: ci
+	@status=0; \
+	for level in pmap_slice pmap; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Housekeeping

@@ -25,8 +25,10 @@ proc microns {value} {
     expr {double($value) / $::dbu}
 }
 
+# A net takes its buffer's name with a suffix, because a netlist with a cell
+# and a net of one name cannot be read by the sign-off checks.
 proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -197,7 +199,7 @@ detailed_placement
 set_dont_touch [lmap inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} { $inst getName } else continue
 }]
-set_dont_touch [concat {core_clk clock_trunk_1 clock_trunk_2 clock_centre clock_west clock_east} \
+set_dont_touch [concat {core_clk clock_trunk_1_net clock_trunk_2_net clock_centre_net clock_west_net clock_east_net} \
     [lmap net $leaf_nets { $net getName }]]
 
 # --------------------------------------------------------------------------
