@@ -2129,10 +2129,13 @@ module pmap_tb;
       end
     end
 
-    // First reset of both domains, from an unknown state
+    // First reset of both domains, from an unknown state. It falls ahead of
+    // the first clock edge, so that the asynchronous assertion reaches the
+    // reset synchronizers before any register or assertion samples a state
+    // that a gate-level start has filled with ones.
     shadow_reset();
     plan_reset();
-    #1;
+    #0.1;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     core_in_reset = 1'b1;
