@@ -223,3 +223,47 @@ cases are given in the following table.
        ``ahb_hreadyout`` is held low while the internal reset is asserted
        (section 2.2).
      - ``fabric_first_write``
+
+4. Protocol Models
+==================
+
+The update pipeline and the credit link were model-checked in Murphi at
+the smallest sizes at which requests collide (the protocol models'
+README gives the sizes, what they leave out and the runs). Three cases
+against the plan as first written were found. The following table gives
+them with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - A lane could free two FIFO entries in one cycle (a pop at its head
+       and an unqualified report dropped at its write), and one
+       ``credit_return`` pulse carried one credit, so the lane lost an
+       entry for good.
+     - High
+     - Each lane keeps a count of credits owed and sends one pulse a cycle
+       (section 7.2).
+     - Link model; ``credit_double_free``
+   * - MC-2
+     - Markers moved the sweep end whatever the sweep had done. With the
+       plot stream held off, the end ran more than 127 columns ahead of
+       the pointer and a scan of columns was lost.
+     - High
+     - A marker acts only when the columns of earlier markers are swept
+       (section 8.1).
+     - Link model; ``marker_holdoff``
+   * - MC-3
+     - Priority for an aged maintenance operation that acted only in a
+       cycle in which it could issue let a detection on its word in every
+       cycle starve it.
+     - Medium
+     - The aged operation holds its bank and a lane until it issues
+       (section 7.3).
+     - Pipeline model; ``maint_starve``
