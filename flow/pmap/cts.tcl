@@ -149,7 +149,7 @@ detailed_placement
 # Register trees
 # --------------------------------------------------------------------------
 
-clock_tree_synthesis -clk_nets {clock_registers fabric_clk} -max_skew 30
+clock_tree_synthesis -clk_nets {clock_registers_net fabric_clk} -max_skew 30
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
