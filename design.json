@@ -40,10 +40,10 @@
     "plusargs": [
       "+test=workload",
       "+test=registers,map_clear,fabric_first_write",
-      "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes",
-      "+test=bursts,spread,marker_barrier,thresholds,write_lanes",
+      "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes,credit_double_free",
+      "+test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff",
       "+test=guard_change,guard_raise,first_marker,config_idle,late_lanes",
-      "+test=blank_sector,m_of_n,forward_window",
+      "+test=blank_sector,m_of_n,forward_window,maint_starve",
       "+test=clutter_ring,wrap_slices,plot_widths,overflow,confirmed_only",
       "+test=reset_core,reset_fabric,reset_both,reset_idle,reset_in_traffic",
       "+test=reset_sweep_core,reset_sweep_fabric",

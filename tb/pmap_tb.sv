@@ -1535,6 +1535,202 @@ module pmap_tb;
   endtask
 
   // ========================================================================
+  // Credits, hold-off and maintenance
+  // ========================================================================
+
+  // Cycles taken to accept a burst of beats, one detection a lane into one
+  // slice, each lane on a word of its own
+  task automatic burst_cycles(int slice, int column, int beats, output int cycles);
+    wait_inputs();
+    wait_core(40);
+    for (int k = 0; k < beats; k++)
+      push_beat(4'b1111, detection(32 * slice + 2 + k % 2, column, k % 16, 0, amplitude_for(1)),
+                detection(32 * slice + 10 + k % 2, column, k % 16, 0, amplitude_for(1)),
+                detection(32 * slice + 18 + k % 2, column, k % 16, 0, amplitude_for(1)),
+                detection(32 * slice + 26 + k % 2, column, k % 16, 0, amplitude_for(1)));
+    cycles = 0;
+    while (beat_queue.size() > 0 || det_valid != '0) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 20 * beats) begin
+        fail($sformatf("burst into slice %0d not accepted in %0d cycles", slice, cycles));
+        return;
+      end
+    end
+  endtask
+
+  // A Doppler-masked detection one to three cycles behind a qualified one on
+  // the same lane and slice, then behind a marker, hundreds of times on
+  // every lane of every slice. A credit lost on each double free would
+  // starve the lane long before the end.
+  task automatic test_credit_double_free();
+    int          column;
+    int          home;
+    int          fresh [8];
+    int          cycles;
+    logic [63:0] qualified [4];
+    logic [63:0] masked [4];
+    begin_test("credit_double_free");
+    configure_single();
+    configure(REG_DOPPLER_MASK, 32'h7FFF_FFFF);
+    column = 170;
+    start_before(column);
+    home = plan_last;
+    for (int slice = 0; slice < 8; slice++)
+      burst_cycles(slice, column, 32, fresh[slice]);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int round = 0; round < 300; round++) begin
+        foreach (masked[lane]) begin
+          qualified[lane] = detection(32 * slice + 8 * lane + 4 * (round % 2) + (round / 2) % 4, column,
+                                      lane, 0, amplitude_for(1));
+          masked[lane]    = detection(32 * slice + 8 * lane + $urandom_range(7), column, lane, 31,
+                                      amplitude_for(3));
+        end
+
+        // Qualified beat, then the masked beat
+        if (round < 200) begin
+          push_beat(4'b1111, qualified[0], qualified[1], qualified[2], qualified[3]);
+          repeat (round % 3)
+            push_beat(4'b0000);
+          push_beat(4'b1111, masked[0], masked[1], masked[2], masked[3]);
+          continue;
+        end
+
+        // Marker with masked detections on lanes 1 to 3, which the ingress
+        // sends one cycle after it. The marker alternates between two
+        // azimuths one apart, so that every one acts and the sweep end stays.
+        push_marker(round % 2 ? home - 1 : home);
+        beat_queue[$].valid = 4'b1111;
+        for (int lane = 1; lane < 4; lane++)
+          beat_queue[$].data[64 * lane +: 64] = masked[lane];
+        repeat (round % 3)
+          push_beat(4'b0000);
+        push_detection(masked[0]);
+      end
+    end
+
+    // Full rate again
+    for (int slice = 0; slice < 8; slice++) begin
+      burst_cycles(slice, column, 32, cycles);
+      $display("  burst of 32 beats into slice %0d: %0d cycles at first, %0d after", slice, fresh[slice], cycles);
+      if (cycles > fresh[slice] + 2)
+        fail($sformatf("slice %0d took %0d cycles for a burst, against %0d before the double frees",
+                       slice, cycles, fresh[slice]));
+    end
+    close_with_token(column);
+    end_test();
+  endtask
+
+  // Markers back to back with the plot stream held off, far more than the
+  // plot FIFO, collect FIFOs and sweep credits take. Markers must wait for
+  // the sweep and hold back det_ready, and after the release every column
+  // is swept once. With n = 2 a column swept twice declares its cells again.
+  task automatic test_marker_holdoff();
+    int first;
+    int stalled;
+    begin_test("marker_holdoff");
+    configure(REG_SWEEP_CFG, sweep_word(2, 1, 2, 1, 0));
+    configure(REG_PLOT_CFG, 32);
+    first = 20;
+    start_before(first);
+
+    // Four lone cells a column
+    for (int i = 0; i < 32; i++)
+      for (int k = 0; k < 4; k++)
+        push_detection(detection(64 * k + 2 * i, first + i, 0, 0, amplitude_for(2)), k);
+    wait_inputs();
+    wait_core(100);
+
+    // Markers and detections with the plot side stopped
+    sink_mode = SINK_STOP;
+    for (int i = 0; i < 32; i++)
+      sweep_to(first + i);
+    for (int k = 0; k < 48; k++)
+      push_beat(4'b1111, detection(100, first + 40, k % 16, 0, amplitude_for(1)),
+                detection(104, first + 40, k % 16, 0, amplitude_for(1)),
+                detection(108, first + 40, k % 16, 0, amplitude_for(1)),
+                detection(112, first + 40, k % 16, 0, amplitude_for(1)));
+    stalled = 0;
+    for (int cycle = 0; cycle < 20000 && stalled < 400; cycle++) begin
+      @(posedge core_clk);
+      stalled = (det_ready === 4'b0000) ? stalled + 1 : 0;
+    end
+    if (stalled < 400)
+      fail("det_ready stayed up with the plot stream held off");
+    if (beat_queue.size() == 0)
+      fail("every beat was accepted with the plot stream held off");
+    $display("  held off with %0d beats waiting and %0d plots due", beat_queue.size(), model.expected.size());
+
+    sink_mode = SINK_READY;
+    close_with_token(first + 40);
+    end_test();
+  endtask
+
+  // A column sweep whose word shares its bank with a detection stream on
+  // one lane, one detection a cycle to the same word two columns on. The
+  // column is closed by a token, and its plots must arrive while the stream
+  // still runs.
+  task automatic starve_round(int column, int slice, int word, int lane);
+    longint markers_before;
+    int     cycles;
+    blank_plan[column + 1] = 1'b1;
+    start_before(column);
+    for (int w = 0; w < 8; w++)
+      push_detection(detection(32 * slice + 4 * w + w % 4, column, 0, 0, amplitude_for(2)), w % 4);
+    push_detection(detection((32 * slice + 77) & 255, column, 0, 0, amplitude_for(3)), 2);
+    settle();
+
+    markers_before = markers_accepted;
+    push_marker(column + 3);
+    for (int k = 0; k < 1200; k++)
+      push_detection(detection(32 * slice + 4 * word + k % 4, column + 2, k % 16, 0, amplitude_for(1)), lane);
+    while (markers_accepted == markers_before)
+      @(posedge core_clk);
+    cycles = 0;
+    while (model.expected.size() > 0 && cycles < 5000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    $display("  sweep of column %0d closed %0d cycles after its marker, %0d stream beats to go",
+             column, cycles, beat_queue.size());
+    if (beat_queue.size() == 0)
+      fail($sformatf("sweep of column %0d waited for the end of a detection stream on its bank", column));
+    settle();
+  endtask
+
+  // A clear on unblank of a column with hits, then a detection stream on
+  // one lane to a word of the column, or to the word two columns on in the
+  // same bank. Only the stream's hits may be left when the column is swept.
+  task automatic clear_round(int column, int slice, int word, int lane, int offset);
+    blank_plan[column] = 1'b1;
+    push_marker(column);
+    for (int w = 0; w < 8; w++)
+      push_detection(detection(32 * slice + 4 * w + (w + 1) % 4, column, 0, 0, amplitude_for(3)), w % 4);
+    settle();
+
+    blank_plan[column] = 1'b0;
+    push_marker(column + 1);
+    push_marker(column);
+    for (int k = 0; k < 600; k++)
+      push_detection(detection(32 * slice + 4 * word + k % 4, column + offset, k % 16, 0, amplitude_for(1)), lane);
+    close_with_token(column + offset);
+    settle();
+  endtask
+
+  task automatic test_maint_starve();
+    begin_test("maint_starve");
+    configure_single();
+    starve_round(100, 1, 0, 1);
+    starve_round(104, 4, 5, 3);
+    starve_round(108, 7, 7, 0);
+    clear_round(120, 2, 3, 2, 0);
+    clear_round(130, 6, 1, 1, 2);
+    close_with_token(136);
+    end_test();
+  endtask
+
+  // ========================================================================
   // Registers
   // ========================================================================
 
@@ -2103,6 +2299,9 @@ module pmap_tb;
       "reset_sweep_fabric": test_reset_sweep_fabric();
       "workload":           test_workload();
       "random":             test_random();
+      "credit_double_free": test_credit_double_free();
+      "marker_holdoff":     test_marker_holdoff();
+      "maint_starve":       test_maint_starve();
       default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
