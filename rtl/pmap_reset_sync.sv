@@ -23,7 +23,15 @@ module pmap_reset_sync (
     end
   end
 
-  // Reset port in test mode
-  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+  // Reset port in test mode. The select is kept as two AND terms and an OR,
+  // so that scan_mode = 0 blocks the port's path structurally. A mapped
+  // multiplexer may add a term of both data inputs, through which the raw
+  // reset would reach every reset load.
+  (* keep *) logic port_reset_n;
+  (* keep *) logic synchronized_reset_n;
+
+  assign port_reset_n         = scan_mode & reset_in_n;
+  assign synchronized_reset_n = !scan_mode & second_stage;
+  assign reset_out_n          = port_reset_n | synchronized_reset_n;
 
 endmodule
