@@ -123,17 +123,20 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Scan ports, a quarter of the period of the clock that times each chain.
-# Chains 0 to 8 run on the core clock and chain 9 on the fabric clock.
+# Chains 0 to 12 run on the core clock and chain 13 on the fabric clock.
 set core_quarter [expr {0.25 * $core_period}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-                                 scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-                                  scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+                                 scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                                 scan_in[10] scan_in[11] scan_in[12]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                  scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                                  scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                                  scan_out[12]}]
 set_input_delay {*}$core_outside -max $core_quarter $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_quarter $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_in[9]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_out[9]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_in[13]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[13]}]
+set_output_delay {*}$fabric_outside -max $fabric_quarter [get_ports {scan_out[13]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[13]}]

@@ -76,10 +76,12 @@ set port_budget [expr {0.25 * $period}]
 # Detection lanes, plot stream and core chains
 set core_inputs [get_ports {det_valid[*] det_data[*] plot_tready scan_in[0] scan_in[1]
                             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                            scan_in[7] scan_in[8]}]
+                            scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                            scan_in[12]}]
 set core_outputs [get_ports {det_ready[*] plot_tvalid plot_tdata[*] plot_tlast scan_out[0]
                              scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-                             scan_out[6] scan_out[7] scan_out[8]}]
+                             scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
+                             scan_out[11] scan_out[12]}]
 set_input_delay {*}$core_outside -max $port_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $port_budget $core_outputs
@@ -87,8 +89,8 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # AHB-Lite, interrupt, fabric reset and fabric chain
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
-                              ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[9]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq scan_out[9]}]
+                              ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[13]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq scan_out[13]}]
 set_input_delay {*}$fabric_outside -max $port_budget $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $port_budget $fabric_outputs

@@ -55,8 +55,8 @@ Port                  Dir   Width  Clock      Function
 ``irq``               out   1      fabric     Interrupt, active high, level
 ``scan_en``           in    1      either     Scan shift enable
 ``scan_mode``         in    1      either     Test mode
-``scan_in``           in    10     either     Scan chain inputs
-``scan_out``          out   10     either     Scan chain outputs
+``scan_in``           in    14     either     Scan chain inputs
+``scan_out``          out   14     either     Scan chain outputs
 ===================== ===== ====== ========== ======================================
 
 3. Clocks, Modes and Resets
@@ -430,8 +430,9 @@ overflow in the same cycle leaves it set.
 
 Full scan covers both domains, with no chain crossing a domain. Chain k
 for k = 0 to 7 runs from ``scan_in[k]`` through the four chains of slice k
-to ``scan_out[k]``. Chain 8 holds the top's core-domain registers and chain
-9 its fabric-domain registers. The scan cells have an inverting output, so
+to ``scan_out[k]``. Chains 8 to 12 hold the top's core-domain registers in
+five parts that differ by at most one register, and chain 13 holds its
+fabric-domain registers. The scan cells have an inverting output, so
 a chain may invert. The length and polarity of each chain are given with
 the netlist of each revision. In functional mode ``scan_out`` carries no
 function.

@@ -150,8 +150,8 @@ Port                  Dir   Width  Clock      Function
 ``irq``               out   1      fabric     Interrupt, active high, level
 ``scan_en``           in    1      either     Scan shift enable
 ``scan_mode``         in    1      either     Test mode (reset bypass)
-``scan_in``           in    10     either     Scan chain inputs
-``scan_out``          out   10     either     Scan chain outputs
+``scan_in``           in    14     either     Scan chain inputs
+``scan_out``          out   14     either     Scan chain outputs
 ===================== ===== ====== ========== ==================================
 
 A detection lane transfers a word in a cycle in which both ``det_valid[i]``
@@ -731,9 +731,20 @@ fabric domain toggle. The idle standard-cell power limit is
 
 Full scan covers both domains, with no chain crossing a domain. Each slice
 has 4 chains on its own scan ports. The top's ``scan_in[k]`` for k = 0 to 7
-feeds slice k's chains in series (chain 0 to 3) to ``scan_out[k]``. Chain 8
-holds the top's core registers and chain 9 the fabric registers. No chain
-ends on a synchronizer's first stage.
+feeds slice k's chains in series (chain 0 to 3) to ``scan_out[k]``, about
+3,460 registers. The top's core registers, about 15,500, would make one
+chain four and a half times as long, and the longest chain sets the test
+time. They are therefore cut into five chains (8 to 12) of about 3,100
+registers, each a compact region of the placed top, and chain 13 holds the
+fabric registers. No chain ends on a synchronizer's first stage.
+
+Every chain lies in one clock tree. A slice's chains are clocked by its own
+root gate, the top's core chains by the top's register tree and chain 13
+by the fabric tree, and no chain runs from one of these trees into
+another. No clock gate sits inside a slice or between the top's registers
+and the root, so a chain has no branch point to cross and needs no lockup
+latch. Hold on the shift paths is repaired in the flow and signed off in
+the shift mode.
 
 13. Latency and Throughput
 ==========================

@@ -215,7 +215,7 @@ module pmap
   // ------------------------------------------------------------------------
 
   // Slice k's chains run in series from scan_in[k] to scan_out[k]. The
-  // outputs of chains 8 and 9 are tied low until layout stitches them.
+  // outputs of the top's own chains are tied low until layout stitches them.
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     logic [SLICE_CHAINS-1:0] chain_in;
     logic [SLICE_CHAINS-1:0] chain_out;

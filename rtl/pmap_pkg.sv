@@ -15,7 +15,8 @@ package pmap_pkg;
   localparam int PLOT_SLOTS     = 16;
   localparam int PLOT_FIFO_DEPTH = 16;
   localparam int SLICE_CHAINS   = 4;
-  localparam int TOP_CHAINS     = 10;
+  localparam int CORE_CHAINS    = 5;
+  localparam int TOP_CHAINS     = SLICES + CORE_CHAINS + 1;
 
   // Widths
   localparam int REPORT_W       = 64;

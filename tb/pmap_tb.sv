@@ -53,7 +53,7 @@ module pmap_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic         irq;
-  logic [9:0]   scan_out;
+  logic [13:0]  scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -82,7 +82,7 @@ module pmap_tb;
     .irq           (irq),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (10'd0),
+    .scan_in       (14'd0),
     .scan_out      (scan_out)
   );
 

@@ -187,7 +187,7 @@ verdict root_gates [expr {$gates == 8 && ![llength $far]}] "$gates gates, far: $
 # Scan chains
 # --------------------------------------------------------------------------
 
-# Chains 8 and 9 are walked from scan_in to scan_out through SI and QN,
+# Chains 8 to 13 are walked from scan_in to scan_out through SI and QN,
 # also through buffers and inverter pairs that repair put on the way and
 # the scan_mode gate at the end.
 proc loads_in_phase {net} {
@@ -219,7 +219,8 @@ proc loads_in_phase {net} {
 
 set chained 0
 set broken {}
-foreach k {8 9} {
+set core_lengths {}
+foreach k {8 9 10 11 12 13} {
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set length 0
     set reached 0
@@ -241,13 +242,21 @@ foreach k {8 9} {
     if {!$reached || $length == 0 || [string match *first_stage* $last]} {
         lappend broken $k
     }
+    if {$k < 13} {
+        lappend core_lengths $length
+    }
     incr chained $length
 }
 set flops [llength [lmap inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue
 }]]
 verdict scan_chains [expr {![llength $broken] && $chained == $flops}] \
-    "$chained of $flops top flops on chains 8 and 9, broken: $broken"
+    "$chained of $flops top flops on chains 8 to 13, broken: $broken"
+
+# The top's core chains are balanced to within one flop.
+set core_lengths [lsort -integer $core_lengths]
+verdict chain_balance [expr {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1}] \
+    "core chains 8 to 12 hold [join $core_lengths {, }] flops"
 
 # --------------------------------------------------------------------------
 # Cells

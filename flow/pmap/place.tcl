@@ -136,8 +136,9 @@ set edge_blockages [list \
 # --------------------------------------------------------------------------
 
 # A first placement without timing gives the flop locations for the chains.
-# The slices hold chains 0 to 7. Chain 8 takes the top's core flops and
-# chain 9 its fabric flops, so that no chain crosses a domain.
+# The slices hold chains 0 to 7. Chains 8 to 12 share the top's core flops
+# in equal parts and chain 13 takes its fabric flops, so that no chain
+# crosses a domain.
 global_placement -density 0.60
 
 set core_flops {}
@@ -151,8 +152,11 @@ foreach inst [$block getInsts] {
         default    { error "flop [$inst getName] is clocked by $clock" }
     }
 }
-stitch_scan_chains $core_flops {scan_in[8]} {scan_out[8]}
-stitch_scan_chains $fabric_flops {scan_in[9]} {scan_out[9]}
+set core_chain_inputs {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}
+set core_chain_outputs {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}
+set top_chain_outputs [concat $core_chain_outputs {scan_out[13]}]
+stitch_scan_chains $core_flops $core_chain_inputs $core_chain_outputs
+stitch_scan_chains $fabric_flops {scan_in[13]} {scan_out[13]}
 
 # A chain must not end on the first stage of a synchronizer, whose output
 # may still settle when the tester samples it. Such a last flop changes
@@ -179,16 +183,17 @@ proc end_chain_off_synchronizer {port} {
     $port_term connect $out_of_before
     puts "$port now ends on [$before getName]"
 }
-end_chain_off_synchronizer {scan_out[8]}
-end_chain_off_synchronizer {scan_out[9]}
-gate_scan_outputs {scan_out[8] scan_out[9]}
+foreach port $top_chain_outputs {
+    end_chain_off_synchronizer $port
+}
+gate_scan_outputs $top_chain_outputs
 
 # Port buffers go in after stitching, so that the chain outputs get theirs.
 buffer_ports -inputs -outputs
 
 # buffer_ports passes by the gated chain outputs, which scan_mode holds
 # constant in the functional SDC, so they get their buffers here.
-foreach port {scan_out[8] scan_out[9]} {
+foreach port $top_chain_outputs {
     set name [string map {[ _ ] {}} $port]
     insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [[[$block findBTerm $port] getNet] getName] \
         -buffer_name ${name}_port_buffer -net_name ${name}_port
