@@ -14,6 +14,7 @@ THREADS := 8
 include tools/tools.mk
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/scan_sim.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/pmap/pmap.mk
@@ -351,6 +352,49 @@ xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
 xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
 
 # --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+
+# Every chain of a level's final netlist shifts at once, against the length
+# and polarity that a walk of the same netlist from scan_in through SI, QN,
+# buffers and inverters gives. The top takes the slice's final netlist for
+# its eight slices. Other netlists can be given on the command line.
+SCAN_SIM               := $(BUILD)/scan_sim
+SCAN_SIM_SLICE_NETLIST := $(SLICE)/final.v
+SCAN_SIM_TOP_NETLIST   := $(TOP)/final.v
+
+$(SCAN_SIM)/pmap_slice/chains.txt: $(SCAN_SIM_SLICE_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chains.py --top pmap_slice $@ $< > $(@D)/chains.log || { cat $(@D)/chains.log; exit 1; }
+	@cat $(@D)/chains.log
+
+$(SCAN_SIM)/pmap/chains.txt: $(SCAN_SIM_TOP_NETLIST) $(SCAN_SIM_SLICE_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chains.py --top pmap $@ $(SCAN_SIM_TOP_NETLIST) $(SCAN_SIM_SLICE_NETLIST) \
+	    > $(@D)/chains.log || { cat $(@D)/chains.log; exit 1; }
+	@cat $(@D)/chains.log
+
+# The slice with one flop cut out of its chain, run against the listing of
+# the intact slice, so the simulation must fail
+$(SCAN_SIM)/fault/pmap_slice.v: $(SCAN_SIM_SLICE_NETLIST) scripts/scan_fault.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_fault.py $< $@
+
+SCAN_SIM_MODELS := $(RESET_X_CELLS) models/fakeregfile_128x64.sv
+
+$(eval $(call scan_shift_run,$(SCAN_SIM)/pmap_slice,$(SCAN_SIM_MODELS) $(SCAN_SIM_SLICE_NETLIST) \
+    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,,PASS))
+$(eval $(call scan_shift_run,$(SCAN_SIM)/pmap,$(SCAN_SIM_MODELS) $(SCAN_SIM_SLICE_NETLIST) \
+    $(SCAN_SIM_TOP_NETLIST) tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap/chains.txt,-D SCAN_TOP,PASS))
+$(eval $(call scan_shift_run,$(SCAN_SIM)/fault,$(SCAN_SIM_MODELS) $(SCAN_SIM)/fault/pmap_slice.v \
+    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,,FAIL))
+
+.PHONY: scan-sim-slice scan-sim-top scan-sim-fault
+scan-sim-slice: $(SCAN_SIM)/pmap_slice/scan.ok
+scan-sim-top: $(SCAN_SIM)/pmap/scan.ok
+scan-sim-fault: $(SCAN_SIM)/fault/scan.ok
+
+# --------------------------------------------------------------------------
 # SLVT share
 # --------------------------------------------------------------------------
 
@@ -396,15 +440,18 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # at every level, the placed design against its targets, negative slack
 # against signoff/pending, the routed slice and top against their targets,
 # the early sign-off of each placed DEF, the
-# last netlist of each level against the RTL, the SLVT share, and the
-# reset check on the RTL and the placed netlists. The faulty copies of the
-# last two must fail.
+# last netlist of each level against the RTL, the SLVT share, the
+# reset check on the RTL and the placed netlists, and the scan shift
+# simulation of the final netlists. The faulty copies of the last three
+# must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
     $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
     $(foreach level,$(LEVELS),$(BUILD)/$(level)/slvt.log) \
     $(BUILD)/xcheck/rtl/xcheck.ok $(BUILD)/xcheck/fault/xcheck.ok $(SLICE)/slvt_fault.ok \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
+    $(SCAN_SIM)/pmap_slice/scan.ok $(SCAN_SIM)/fault/scan.ok \
+    $(if $(filter pmap,$(LEVELS)),$(SCAN_SIM)/pmap/scan.ok) \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
