@@ -44,6 +44,8 @@ Top                 clock tree +4.8 ps    0      +5.3 ps  --        --    64,783
 Top, global route   route      -10.8 ps   -67    +0.5 ps  4         --    64,783 cells, 488 x 305 um 2aea6eb
 Top, edge rows      route      +28.6 ps   0      +6.2 ps  0         0     68,799 cells, 488 x 305 um 6ad62ad
 Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139 cells, 488 x 305 um d0d051b
+Top, 14 chains      placement  +29.1 ps   0      +23.9 ps 0         --    66,768 cells, 488 x 305 um 6a85fd8
+Top, 14 chains      route      +40.7 ps   0      +6.9 ps  0         0     68,613 cells, 488 x 305 um 6a85fd8
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -51,20 +53,22 @@ Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139
 
 The following records belong to the runs above.
 
-=========================== ====================================================
-Record                      Subject
-=========================== ====================================================
-``synthesis_counts.rst``    Cell counts for UPDATE_LANES of 2, 3 and 4
-``slice_floorplan.rst``     Slice size, bank channels and band height
-``slice_placement.rst``     Placed slice timing and its worst paths
-``slice_clock_tree.rst``    Slice clock tree, bank clock lead and hold buffers
-``slice_port_budgets.rst``  Slice port budgets and their use on each side
-``slice_route_trial.rst``   First routing of the slice and its violations
-``slice_route.rst``         Slice routing closure: bank pins, route and sign-off
-``slice_signoff.rst``       Slice sign-off clean-up: netlist names, scan outputs
-``pmap_floorplan.rst``      Top outline, spine height, pins and feed points
-``pmap_place.rst``          Placed top timing and its worst paths
-``pmap_clock_tree.rst``     Top root gates, clock tree, timing and global route
-``pmap_route.rst``          Top routing: spine edge congestion, route, CI, sign-off
-``own_checks.rst``          Equivalence, SLVT share and reset checks, with faulty inputs
-=========================== ====================================================
+============================== ====================================================
+Record                         Subject
+============================== ====================================================
+``synthesis_counts.rst``       Cell counts for UPDATE_LANES of 2, 3 and 4
+``slice_floorplan.rst``        Slice size, bank channels and band height
+``slice_placement.rst``        Placed slice timing and its worst paths
+``slice_clock_tree.rst``       Slice clock tree, bank clock lead and hold buffers
+``slice_port_budgets.rst``     Slice port budgets and their use on each side
+``slice_route_trial.rst``      First routing of the slice and its violations
+``slice_route.rst``            Slice routing closure: bank pins, route and sign-off
+``slice_signoff.rst``          Slice sign-off clean-up: netlist names, scan outputs
+``pmap_floorplan.rst``         Top outline, spine height, pins and feed points
+``pmap_place.rst``             Placed top timing and its worst paths
+``pmap_clock_tree.rst``        Top root gates, clock tree, timing and global route
+``pmap_route.rst``             Top routing: spine edge congestion, route, CI, sign-off
+``own_checks.rst``             Equivalence, SLVT share and reset checks, with faulty inputs
+``signoff_top_first.rst``      First whole sign-off run of the top
+``pmap_reset_and_chains.rst``  Top reset select and the top's five core scan chains
+============================== ====================================================
