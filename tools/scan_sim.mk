@@ -3,7 +3,7 @@
 # ==========================================================================
 
 SCAN_SIM_THREADS ?= 4
-SCAN_SIM_TIMEOUT ?= 7200
+SCAN_SIM_TIMEOUT ?= 1200
 
 # A run passes or fails on the bench's own last SCAN-SHIFT line, and one that
 # is expected to fail must also have reached that line, so that a compile
