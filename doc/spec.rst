@@ -752,21 +752,21 @@ the shift mode.
 A detection accepted at the west edge is written to its record 11 cycles
 later when nothing contends.
 
-===== ======================================================= =====
-Edge  Register                                                Level
-===== ======================================================= =====
-1     Detection port register                                 Top
-2     Decode, credit check and steering                       Top
-3, 4  Spine repeater stages, the second driving the slice pins Top
-5     Link port register                                      Slice
-6     Qualification, FIFO write                               Slice
-7     Issue register                                          Slice
-8     Read address captured by the bank                       Slice
-9     Read data into the lane                                 Slice
-10    Update loop, result register                            Slice
-11    Write data captured by the bank                         Slice
-12    Reserve                                                 --
-===== ======================================================= =====
+===== ========================================================= =====
+Edge  Register                                                  Level
+===== ========================================================= =====
+1     Detection port register                                   Top
+2     Decode, credit check and steering                         Top
+3, 4  Spine repeater stages, the second driving the slice pins   Top
+5     Link port register                                        Slice
+6     Qualification, FIFO write                                 Slice
+7     Issue register                                            Slice
+8     Read address captured by the bank                         Slice
+9     Read data into the lane                                   Slice
+10    Update loop, result register                              Slice
+11    Write data captured by the bank                           Slice
+12    Reserve                                                   --
+===== ========================================================= =====
 
 The block sustains four detections a cycle when the four lanes carry
 detections to four different slices. A burst into one slice is sustained at
@@ -877,6 +877,18 @@ revisions
 The strip revision takes 18.3 um from the north edge, half from each row
 of slices.
 
+15.5 Outline at RTL Freeze
+--------------------------
+
+The outline of section 15.4 holds at RTL freeze (section 18). The routed
+slice has 3,609 um2 of standard cells and 4,494 um2 of macros in a core of
+13,623 um2, which is 59.5% utilization, so the slice die stays at 113.238
+by 125.280 um (14,187 um2). Four slices and three 11.610 um channels give
+a width of 487.782 um, and two slice rows and the 54.27 um spine give a
+height of 304.830 um. The die area of the base revision is therefore
+148,691 um2, and it is a goal of the sign-off configuration of each level
+(at most 14,187 um2 for the slice and 148,691 um2 for the top).
+
 16. Clock Structure
 ===================
 
@@ -899,3 +911,14 @@ and the chip's grid reaches them through M8 straps at a 25 um pitch, so each
 crossing of an M7 strap with that pitch is a power source. The static
 IR-drop limit of 3% per rail is shared as 2% to the top and 1% to the slice,
 with 1.2 mW per SRAM macro.
+
+18. RTL Freeze
+==============
+
+The RTL is frozen at the commit named in the README. The last changes
+before the freeze were the reset synchronizer's test-mode select, rebuilt
+so that a held ``scan_mode`` blocks the raw reset structurally, and the
+top's five core scan chains. The runs records give the reason for each.
+After the freeze an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and the reason is recorded with the run
+that shows it.
