@@ -500,7 +500,7 @@ synth-lanes: $(foreach n,$(LANE_TRIALS),$(BUILD)/lanes/$(n)/synth.counts) $(TOP)
 signoff: ci
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
 	done; \
 	exit $$status
 
