@@ -71,4 +71,5 @@ Record                         Subject
 ``own_checks.rst``             Equivalence, SLVT share and reset checks, with faulty inputs
 ``signoff_top_first.rst``      First whole sign-off run of the top
 ``pmap_reset_and_chains.rst``  Top reset select and the top's five core scan chains
+``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
 ============================== ====================================================
