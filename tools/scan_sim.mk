@@ -10,8 +10,8 @@ SCAN_SIM_TIMEOUT ?= 1200
 # error, a time-out or a missing listing never counts as a failure found.
 # The netlist runs without its cells' timing. The number of chains is the
 # number of lines of the listing.
-# $(1) run folder, $(2) sources, $(3) chain listing, $(4) further options,
-# $(5) expected verdict (PASS or FAIL)
+# $(1) run folder, $(2) sources, $(3) chain listing, $(4) level (slice or
+# top), $(5) expected verdict (PASS or FAIL)
 define scan_shift_run
 $(1)/files.f: $(2) tools/scan_sim.mk
 	@mkdir -p $$(@D)
@@ -24,7 +24,7 @@ $(1)/scan.ok: $(1)/files.f $(3)
 	start=$$$$(date +%s); \
 	status=0; \
 	timeout $(SCAN_SIM_TIMEOUT) poppy sim -f $$< --top scan_shift_tb -nospecify \
-	    --threads $(SCAN_SIM_THREADS) -G CHAINS=$$$$chains $(4) +chains=$(3) \
+	    --threads $(SCAN_SIM_THREADS) -G CHAINS=$$$$chains $(if $(filter top,$(4)),-D SCAN_TOP) +chains=$(3) \
 	    > $$(@D)/sim.log 2>&1 || status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
 	verdict=$$$$(grep -E '^SCAN-SHIFT (PASS|FAIL)$$$$' $$(@D)/sim.log | tail -n 1 | cut -d' ' -f2); \
