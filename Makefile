@@ -383,11 +383,11 @@ $(SCAN_SIM)/fault/pmap_slice.v: $(SCAN_SIM_SLICE_NETLIST) scripts/scan_fault.py
 SCAN_SIM_MODELS := $(RESET_X_CELLS) models/fakeregfile_128x64.sv
 
 $(eval $(call scan_shift_run,$(SCAN_SIM)/pmap_slice,$(SCAN_SIM_MODELS) $(SCAN_SIM_SLICE_NETLIST) \
-    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,,PASS))
+    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,slice,PASS))
 $(eval $(call scan_shift_run,$(SCAN_SIM)/pmap,$(SCAN_SIM_MODELS) $(SCAN_SIM_SLICE_NETLIST) \
-    $(SCAN_SIM_TOP_NETLIST) tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap/chains.txt,-D SCAN_TOP,PASS))
+    $(SCAN_SIM_TOP_NETLIST) tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap/chains.txt,top,PASS))
 $(eval $(call scan_shift_run,$(SCAN_SIM)/fault,$(SCAN_SIM_MODELS) $(SCAN_SIM)/fault/pmap_slice.v \
-    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,,FAIL))
+    tests/scan_shift_tb.sv,$(SCAN_SIM)/pmap_slice/chains.txt,slice,FAIL))
 
 .PHONY: scan-sim-slice scan-sim-top scan-sim-fault
 scan-sim-slice: $(SCAN_SIM)/pmap_slice/scan.ok
