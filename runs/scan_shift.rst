@@ -128,8 +128,9 @@ scan-sim-top     7,044        5 s        11.1 s     0.65 GB
 scan-sim-fault   1,858        1 s        1.4 s      0.25 GB
 ================ ============ ========== ========== ===========
 
-All three targets stand in ``make ci``, and through it in ``make
-signoff``.
+Repeated runs of the top took 3 to 10 s of simulation as the load of the
+machine changed. All three targets stand in ``make ci``, and through it in
+``make signoff``.
 
 6. Not Checked
 ==============
