@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
+include tools/power.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/pmap/pmap.mk
@@ -489,15 +490,85 @@ synth-lanes: $(foreach n,$(LANE_TRIALS),$(BUILD)/lanes/$(n)/synth.counts) $(TOP)
 	@echo "top"; cat $(TOP)/synth.counts
 
 # --------------------------------------------------------------------------
+# Idle power
+# --------------------------------------------------------------------------
+
+# Standard-cell power of the final netlists over the workload's idle and
+# full-load windows, at the typical corner that sign-off takes for power,
+# with the extracted parasitics of both levels. Each window's activity comes
+# from its own run of the workload on the netlists. The register files are
+# reported apart. Other netlists, bench or SDC can be given on the command
+# line.
+POWER                   := $(BUILD)/power
+POWER_TOP               ?= $(TOP)
+POWER_SLICE             ?= $(SLICE)
+POWER_BENCH             ?= tb/pmap_tb.sv
+POWER_SDC               ?= $(word 1,$(TOP_SDC))
+POWER_LIMIT_PCT         := 15
+POWER_MIN_ANNOTATED_PCT := 95
+
+$(POWER)/files.f: $(RESET_X_CELLS) models/fakeregfile_128x64.sv $(POWER_SLICE)/final.v $(POWER_TOP)/final.v \
+    rtl/pmap_pkg.sv tb/pmap_model.sv $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $^ > $@
+
+$(eval $(call power_activity,$(POWER)))
+
+$(POWER)/windows.txt: $(POWER)/workload.log scripts/idle_power.py
+	@python3 scripts/idle_power.py windows $< $@
+
+$(POWER)/%.pins.saif: $(POWER)/%.nets.saif $(POWER_TOP)/final.v $(POWER_SLICE)/final.v scripts/saif_pins.py
+	@python3 scripts/saif_pins.py --netlist $(POWER_TOP)/final.v --netlist $(POWER_SLICE)/final.v \
+	    --top pmap --scope pmap_tb/dut $< $@ > $(POWER)/$*.pins.log || { cat $(POWER)/$*.pins.log; exit 1; }
+
+$(POWER)/%.figures: $(POWER)/%.pins.saif $(POWER_TOP)/final.spef $(POWER_SLICE)/final.spef $(POWER_SDC) \
+    scripts/window_power.tcl
+	@echo "power of window $*"
+	@POWER_LIBS='$(call corner_libs,TT)' POWER_SDC=$(POWER_SDC) \
+	POWER_TOP_NETLIST=$(POWER_TOP)/final.v POWER_SLICE_NETLIST=$(POWER_SLICE)/final.v \
+	POWER_TOP_SPEF=$(POWER_TOP)/final.spef POWER_SLICE_SPEF=$(POWER_SLICE)/final.spef \
+	POWER_SCOPE=pmap_tb/dut POWER_SAIF=$< POWER_REPORT=$(POWER)/$*.rpt POWER_FIGURES=$@ \
+	$(LAYOUT) scripts/window_power.tcl > $(POWER)/$*.power.log 2>&1 || { tail -20 $(POWER)/$*.power.log; exit 1; }
+
+POWER_CHECK = python3 scripts/idle_power.py check --windows $(POWER)/windows.txt --folder $(POWER) \
+    --limit-pct $(POWER_LIMIT_PCT) --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT)
+
+$(POWER)/idle_power.log: $(POWER)/windows.txt $(POWER)/full.figures $(POWER)/idle.figures scripts/idle_power.py
+	@$(POWER_CHECK) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Two faulty inputs that the check must refuse: the idle window moved onto
+# the last of the traffic, and the bench's figures with the full-load and
+# idle windows swapped.
+$(POWER)/swapped.log: $(POWER)/workload.log
+	@sed 's/^FIGURE full_/FIGURE swap_/; s/^FIGURE idle_/FIGURE full_/; s/^FIGURE swap_/FIGURE idle_/' $< > $@
+
+$(POWER)/idle_power_fault.ok: $(POWER)/windows.txt $(POWER)/full.figures $(POWER)/traffic.figures \
+    $(POWER)/swapped.log
+	@rm -f $@
+	@! $(POWER_CHECK) --idle traffic > $(POWER)/traffic.log
+	@cat $(POWER)/traffic.log
+	@grep -q '^FAIL idle_power: idle .* of full load' $(POWER)/traffic.log
+	@! python3 scripts/idle_power.py windows $(POWER)/swapped.log $(POWER)/swapped.txt > $(POWER)/swapped.check.log
+	@cat $(POWER)/swapped.check.log
+	@grep -q '^FAIL idle_power: idle window .* starts before' $(POWER)/swapped.check.log
+	@touch $@
+
+.PHONY: idle-power idle-power-fault
+idle-power: $(POWER)/idle_power.log
+idle-power-fault: $(POWER)/idle_power_fault.ok
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every level from its sources to GDS with the project's own checks, then
-# the sign-off command on the slice and on the top, which needs the slice's
+# Every level from its sources to GDS with the project's own checks and the
+# idle power check, then the sign-off command on the slice and on the top, which needs the slice's
 # run. Both runs go ahead whatever the first gives, and the target fails if
 # either fails.
 .PHONY: signoff
-signoff: ci
+signoff: ci idle-power
 	@status=0; \
 	for level in pmap_slice pmap; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
