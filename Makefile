@@ -564,9 +564,9 @@ idle-power-fault: $(POWER)/idle_power_fault.ok
 # --------------------------------------------------------------------------
 
 # Every level from its sources to GDS with the project's own checks and the
-# idle power check, then the sign-off command on the slice and on the top, which needs the slice's
-# run. Both runs go ahead whatever the first gives, and the target fails if
-# either fails.
+# idle power check, then the sign-off command on the slice and on the top,
+# which needs the slice's run. Both runs go ahead whatever the first gives,
+# and the target fails if either fails.
 .PHONY: signoff
 signoff: ci idle-power
 	@status=0; \
