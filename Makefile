@@ -514,8 +514,11 @@ $(POWER)/files.f: $(RESET_X_CELLS) models/fakeregfile_128x64.sv $(POWER_SLICE)/f
 
 $(eval $(call power_activity,$(POWER)))
 
+# Rewritten only when the windows change, so that the activity runs are not
+# repeated for a new script alone
 $(POWER)/windows.txt: $(POWER)/workload.log scripts/idle_power.py
-	@python3 scripts/idle_power.py windows $< $@
+	@python3 scripts/idle_power.py windows $< $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(POWER)/%.pins.saif: $(POWER)/%.nets.saif $(POWER_TOP)/final.v $(POWER_SLICE)/final.v scripts/saif_pins.py
 	@python3 scripts/saif_pins.py --netlist $(POWER_TOP)/final.v --netlist $(POWER_SLICE)/final.v \

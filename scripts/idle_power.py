@@ -95,7 +95,8 @@ def saif_duration_ps(path):
 
 def window_power(folder, name, window, min_annotated_pct):
     figures = read_figures(f"{folder}/{name}.figures")
-    for key in ("total_total_mw", "macro_total_mw", "pad_total_mw", "pins_annotated", "pins_unannotated"):
+    for key in ("total_total_mw", "macro_total_mw", "pad_total_mw", "top_total_mw", "pins_annotated",
+                "pins_unannotated"):
         if key not in figures:
             fail(f"{folder}/{name}.figures has no {key}")
     if figures.get("slices", 0) != 8:
@@ -117,6 +118,8 @@ def window_power(folder, name, window, min_annotated_pct):
         "start": window[0] / 1000.0,
         "end": window[1] / 1000.0,
         "cells": cells,
+        "top": figures["top_total_mw"],
+        "slices": cells - figures["top_total_mw"],
         "macros": figures["macro_total_mw"],
         "annotated": annotated_pct,
     }
@@ -130,11 +133,14 @@ def check(arguments):
             fail(f"no window {name} in {arguments.windows}")
         results[role] = window_power(arguments.folder, name, window_list[name], arguments.min_annotated_pct)
 
-    print(f"{'window':<10} {'start_ns':>10} {'end_ns':>10} {'cells_mw':>10} {'macros_mw':>10} {'annotated':>10}")
+    # Standard cells in all, of the top and of the slices, and the register
+    # files apart
+    print(f"{'window':<10} {'start_ns':>10} {'end_ns':>10} {'cells_mw':>10} {'top_mw':>10} "
+          f"{'slices_mw':>10} {'macros_mw':>10} {'annotated':>10}")
     for role, name in (("full", arguments.full), ("idle", arguments.idle)):
         row = results[role]
-        print(f"{name:<10} {row['start']:>10.1f} {row['end']:>10.1f} {row['cells']:>10.3f} "
-              f"{row['macros']:>10.3f} {row['annotated']:>9.1f}%")
+        print(f"{name:<10} {row['start']:>10.1f} {row['end']:>10.1f} {row['cells']:>10.3f} {row['top']:>10.3f} "
+              f"{row['slices']:>10.3f} {row['macros']:>10.3f} {row['annotated']:>9.1f}%")
 
     full = results["full"]["cells"]
     idle = results["idle"]["cells"]

@@ -39,6 +39,10 @@ set report $::env(POWER_REPORT)
 report_activity_annotation > $report.annotation
 report_power -digits 4 > $report
 
+# Cells of the top outside the slices, one by one
+set top_cells [get_cells -filter "ref_name != pmap_slice" *]
+report_power -instances $top_cells -digits 6 > $report.top
+
 # --------------------------------------------------------------------------
 # Figures
 # --------------------------------------------------------------------------
@@ -75,4 +79,15 @@ foreach line [split [read $power_report] \n] {
     }
 }
 close $power_report
+
+set top_mw 0.0
+set top_report [open $report.top]
+foreach line [split [read $top_report] \n] {
+    if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+$number\\s+\\S" $line -> internal switching leakage total]} {
+        set top_mw [expr {$top_mw + 1e3 * $total}]
+    }
+}
+close $top_report
+puts $figures "top_cells [llength $top_cells]"
+puts $figures [format "top_total_mw %.6f" $top_mw]
 close $figures
