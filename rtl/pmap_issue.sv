@@ -7,6 +7,7 @@ module pmap_issue
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              check_enable,
 
   input  logic [DET_LANES-1:0]              head_valid,
   input  link_entry_t [DET_LANES-1:0]       head_entry,
@@ -319,7 +320,7 @@ module pmap_issue
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       for (int s = 0; s < SOURCES; s++) begin
         int granted;
 
@@ -348,7 +349,7 @@ module pmap_issue
 
   // Two operations on one bank never stand in the issue register together
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       for (int a = 0; a < LANES; a++) begin
         for (int b = a + 1; b < LANES; b++) begin
           assert (!(issue_valid[a] && issue_valid[b] && issue_op[a].bank == issue_op[b].bank));

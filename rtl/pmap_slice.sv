@@ -133,6 +133,7 @@ module pmap_slice
   pmap_issue u_issue (
     .clk             (clk),
     .reset           (reset),
+    .check_enable    (check_enable),
     .head_valid      (head_valid),
     .head_entry      (head_entry),
     .head_pop        (head_pop),
@@ -296,6 +297,7 @@ module pmap_slice
   pmap_sweep u_sweep (
     .clk                  (clk),
     .reset                (reset),
+    .check_enable         (check_enable),
     .guard                (cfg.guard),
     .marker_head          (marker_head),
     .marker_entry_azimuth (head_entry[0].azimuth),

@@ -7,6 +7,7 @@ module pmap_sweep
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  check_enable,
 
   input  logic [6:0]            guard,
 
@@ -337,7 +338,7 @@ module pmap_sweep
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (!(token_start && result_valid));
       assert (!(maint_issued && !job_active));
     end
