@@ -16,6 +16,7 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
 include tools/power.mk
+include tools/timing.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/pmap/pmap.mk
@@ -442,9 +443,9 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # against signoff/pending, the routed slice and top against their targets,
 # the early sign-off of each placed DEF, the
 # last netlist of each level against the RTL, the SLVT share, the
-# reset check on the RTL and the placed netlists, and the scan shift
-# simulation of the final netlists. The faulty copies of the last three
-# must fail.
+# reset check on the RTL and the placed netlists, the scan shift
+# simulation of the final netlists, flat timing of both levels and the
+# clock report of each. The faulty copies of the last five must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
     $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
@@ -453,7 +454,9 @@ ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/xcheck/netlist/xcheck.ok) \
     $(SCAN_SIM)/pmap_slice/scan.ok $(SCAN_SIM)/fault/scan.ok \
     $(if $(filter pmap,$(LEVELS)),$(SCAN_SIM)/pmap/scan.ok) \
-    $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log)
+    $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log) \
+    $(if $(filter pmap,$(LEVELS)),flat-timing flat-timing-fault clock-report-slice clock-report-top \
+        clock-report-fault)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 
@@ -563,6 +566,108 @@ idle-power: $(POWER)/idle_power.log
 idle-power-fault: $(POWER)/idle_power_fault.ok
 
 # --------------------------------------------------------------------------
+# Flat timing and clock reports
+# --------------------------------------------------------------------------
+
+# Both levels' final netlists and extracted parasitics timed as one design,
+# the slice's SPEF read onto each of its eight instances, in a session of
+# its own for each mode and corner. The clock reports read each level's
+# final database and SPEF. Another build's final files can be given on the
+# command line.
+FINAL_TOP    ?= $(TOP)
+FINAL_SLICE  ?= $(SLICE)
+FLAT         := $(BUILD)/flat_timing
+CLOCKS       := $(BUILD)/clock_report
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run, \
+    $(FLAT)/flat_$(mode)_$(corner).figures,$(mode),$(corner),constraints/pmap_$(mode).sdc, \
+    $(FINAL_SLICE)/final.spef,PASS))))
+
+# Three faulty inputs that flat timing must refuse: the core period cut to
+# 700 ps, the top's SPEF given for the slices, and the slice's SPEF cut
+# after its first net
+$(FLAT)/fault/period.sdc: constraints/pmap_func.sdc
+	@mkdir -p $(@D)
+	@sed 's/^set core_period 833$$/set core_period 700/' $< > $@
+	@! cmp -s $< $@
+
+$(FLAT)/fault/one_net.spef: $(FINAL_SLICE)/final.spef
+	@mkdir -p $(@D)
+	@awk '{ print } /^\*END/ { exit }' $< > $@
+
+$(eval $(call flat_timing_run,$(FLAT)/fault/period.ok,func,SS,$(FLAT)/fault/period.sdc, \
+    $(FINAL_SLICE)/final.spef,FAIL,FAIL flat_func_SS: setup))
+$(eval $(call flat_timing_run,$(FLAT)/fault/level.ok,func,SS,constraints/pmap_func.sdc, \
+    $(FINAL_TOP)/final.spef,FAIL,holds the SPEF of pmap instead of pmap_slice))
+$(eval $(call flat_timing_run,$(FLAT)/fault/one_net.ok,func,SS,constraints/pmap_func.sdc, \
+    $(FLAT)/fault/one_net.spef,FAIL,loaded drivers without parasitics))
+
+FLAT_FIGURES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).figures))
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing: $(FLAT_FIGURES)
+	@awk '$$1 ~ /^(setup|hold)_wns_ps$$|_slices_|^facing_balance_ps$$/ { print FILENAME ": " $$0 }' $^
+
+flat-timing-fault: $(FLAT)/fault/period.ok $(FLAT)/fault/level.ok $(FLAT)/fault/one_net.ok
+
+# Slice clock report at one corner: bank branch against the register tree,
+# insertion delay and skew at the registers
+# $(1) corner, $(2) SPEF, $(3) report folder
+define slice_clock_report
+$(3)/clock_$(1).figures: private export SLOW_LIBS = $$(call corner_libs,$(1))
+$(3)/clock_$(1).figures: $(FINAL_SLICE)/final.odb $(2) flow/pmap_slice/clock_report.tcl \
+        scripts/parasitics.tcl $(word 1,$(SLICE_SDC))
+	@mkdir -p $$(@D)
+	@echo "clock report of pmap_slice at $(1)"
+	@CLOCK_DB=$(FINAL_SLICE)/final.odb CLOCK_SPEF=$(2) CLOCK_SDC=$(word 1,$(SLICE_SDC)) CLOCK_CORNER=$(1) \
+	CLOCK_REPORT=$$(@D)/clock_$(1).rpt CLOCK_FIGURES=$$@ \
+	$$(LAYOUT) flow/pmap_slice/clock_report.tcl > $$(@D)/clock_$(1).log 2>&1 \
+	    || { grep -E '^Error' $$(@D)/clock_$(1).log || tail -20 $$(@D)/clock_$(1).log; exit 1; }
+	@cat $$(@D)/clock_$(1).rpt
+endef
+
+# Top clock report at one corner, with the slices as their views
+# $(1) corner, $(2) SPEF, $(3) report folder
+define top_clock_report
+$(3)/clock_$(1).figures: private export MACRO_LEFS = $(FINAL_SLICE)/views/pmap_slice.lef
+$(3)/clock_$(1).figures: private export SLOW_LIBS = $$(call corner_libs,$(1)) $(FINAL_SLICE)/views/pmap_slice_$(1).lib
+$(3)/clock_$(1).figures: $(FINAL_TOP)/final.odb $(2) flow/pmap/clock_report.tcl flow/pmap/clock_arrival.tcl \
+        scripts/parasitics.tcl constraints/pmap_func.sdc $(FINAL_SLICE)/views/pmap_slice_$(1).lib
+	@mkdir -p $$(@D)
+	@echo "clock report of pmap at $(1)"
+	@CLOCK_DB=$(FINAL_TOP)/final.odb CLOCK_SPEF=$(2) CLOCK_SDC=constraints/pmap_func.sdc CLOCK_CORNER=$(1) \
+	CLOCK_REPORT=$$(@D)/clock_$(1).rpt CLOCK_FIGURES=$$@ \
+	$$(LAYOUT) flow/pmap/clock_report.tcl > $$(@D)/clock_$(1).log 2>&1 \
+	    || { grep -E '^Error' $$(@D)/clock_$(1).log || tail -20 $$(@D)/clock_$(1).log; exit 1; }
+	@cat $$(@D)/clock_$(1).rpt
+endef
+
+$(foreach corner,$(FLAT_CORNERS), \
+    $(eval $(call slice_clock_report,$(corner),$(FINAL_SLICE)/final.spef,$(CLOCKS)/pmap_slice)) \
+    $(eval $(call top_clock_report,$(corner),$(FINAL_TOP)/final.spef,$(CLOCKS)/pmap)))
+
+# Each report must refuse a slice SPEF cut after its first net and a SPEF
+# of the other level.
+$(eval $(call slice_clock_report,SS,$(FLAT)/fault/one_net.spef,$(CLOCKS)/fault/pmap_slice))
+$(eval $(call top_clock_report,SS,$(FINAL_SLICE)/final.spef,$(CLOCKS)/fault/pmap))
+
+$(CLOCKS)/fault/clock.ok:
+	@rm -f $@
+	@! $(MAKE) --no-print-directory $(CLOCKS)/fault/pmap_slice/clock_SS.figures
+	@grep -q 'loaded drivers without parasitics' $(CLOCKS)/fault/pmap_slice/clock_SS.log
+	@! $(MAKE) --no-print-directory $(CLOCKS)/fault/pmap/clock_SS.figures
+	@grep -q 'holds the SPEF of pmap_slice instead of pmap' $(CLOCKS)/fault/pmap/clock_SS.log
+	@echo "clock reports: both faulty inputs refused"
+	@touch $@
+
+.PHONY: clock-report-slice clock-report-top clock-report-fault
+clock-report-slice: $(foreach corner,$(FLAT_CORNERS),$(CLOCKS)/pmap_slice/clock_$(corner).figures)
+clock-report-top: $(foreach corner,$(FLAT_CORNERS),$(CLOCKS)/pmap/clock_$(corner).figures)
+clock-report-fault: $(CLOCKS)/fault/clock.ok
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
@@ -571,7 +676,7 @@ idle-power-fault: $(POWER)/idle_power_fault.ok
 # which needs the slice's run. Both runs go ahead whatever the first gives,
 # and the target fails if either fails.
 .PHONY: signoff
-signoff: ci idle-power
+signoff: ci idle-power flat-timing clock-report-slice clock-report-top
 	@status=0; \
 	for level in pmap_slice pmap; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \

@@ -4,16 +4,27 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/pmap/clock_arrival.tcl
-read_db $::env(RESULTS)/$::env(TIMING_STAGE).odb
+read_db $::env(CLOCK_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Extracted wires once routed, placement estimates before
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$::env(CLOCK_SPEF) ne ""} {
+    source scripts/parasitics.tcl
+    require_spef_of $::env(CLOCK_SPEF) pmap
+    read_spef $::env(CLOCK_SPEF)
+    lassign [unannotated_drivers] loaded unloaded
+    if {[llength $loaded]} {
+        error "[llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+    }
+} else {
+    estimate_parasitics -placement
+}
 
-set corner $::env(TIMING_CORNER)
+set corner $::env(CLOCK_CORNER)
 set scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
 set block [ord::get_db_block]
 
@@ -80,8 +91,8 @@ set slice_tree [slice_tree_latency $slice_view $slew]
 set slice_arrivals [arrivals $slice_pins core_clk]
 set slice_registers [lmap value $slice_arrivals { expr {$value + $slice_tree} }]
 
-set report [open $::env(REPORTS)/clock_$corner.rpt w]
-set figures [open $::env(RESULTS)/clock_$corner.figures w]
+set report [open $::env(CLOCK_REPORT) w]
+set figures [open $::env(CLOCK_FIGURES) w]
 puts $report "Clock arrivals at $corner, mean of early and late, in ps"
 puts $report ""
 puts $report [format "%-32s %6s %8s %8s %8s %8s" Sinks Count Least Mean Most Spread]

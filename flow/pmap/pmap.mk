@@ -146,8 +146,9 @@ $(PMAP_BUILD)/clock_$(1).figures: private export SLOW_LIBS = $$(call corner_libs
 $(PMAP_BUILD)/clock_$(1).figures: $(PMAP_BUILD)/$(PMAP_TIMING_STAGE).odb flow/pmap/clock_report.tcl \
         flow/pmap/clock_arrival.tcl constraints/pmap_func.sdc $(call pmap_slice_view,$(1))
 	@echo "clock report of pmap at $(1)"
-	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(PMAP_TIMING_STAGE) \
-	TIMING_CORNER=$(1) TIMING_SDC=constraints/pmap_func.sdc \
+	@mkdir -p $(PMAP_BUILD)/reports
+	@CLOCK_DB=$(PMAP_BUILD)/$(PMAP_TIMING_STAGE).odb CLOCK_SPEF= CLOCK_CORNER=$(1) \
+	CLOCK_SDC=constraints/pmap_func.sdc CLOCK_REPORT=$(PMAP_BUILD)/reports/clock_$(1).rpt CLOCK_FIGURES=$$@ \
 	$$(LAYOUT) flow/pmap/clock_report.tcl > $(PMAP_BUILD)/clock_$(1).log 2>&1 \
 	    || { tail -30 $(PMAP_BUILD)/clock_$(1).log; exit 1; }
 	@cat $(PMAP_BUILD)/reports/clock_$(1).rpt

@@ -1,0 +1,248 @@
+# ==========================================================================
+# flat_timing.tcl  Timing of both levels' final netlists, flat
+# ==========================================================================
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set name flat_${mode}_$corner
+set started [clock milliseconds]
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+
+foreach variable {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SDC} {
+    if {![file readable $::env($variable)]} {
+        error "$variable: no file $::env($variable)"
+    }
+}
+
+source scripts/parasitics.tcl
+require_spef_of $::env(FLAT_TOP_SPEF) pmap
+require_spef_of $::env(FLAT_SLICE_SPEF) pmap_slice
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+# Linked from Liberty alone, so that the slices stay instances of the
+# hierarchy for read_spef -path, and every cell of both netlists must be
+# found in it.
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design -no_black_boxes pmap]} {
+    error "cells of the netlists missing from the libraries"
+}
+
+set slices [get_cells -filter "ref_name == pmap_slice" *]
+if {[llength $slices] != 8} {
+    error "[llength $slices] slices in $::env(FLAT_TOP_NETLIST), not 8"
+}
+
+proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach slice $::slices {
+        read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+    }
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# As in the top's own timing: once for the clocks, and again with the tree
+# built, so that the port delays count from the registers' mean arrival.
+# The parasitics are read again after it, because a port load set after
+# them is timed wrongly until then.
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The top's SDC knows no register file. The slices' own SDC gives its
+# typical-only view 10%, and the same derate is set here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+read_parasitics
+
+# --------------------------------------------------------------------------
+# Annotation
+# --------------------------------------------------------------------------
+
+# Drivers without parasitics, counted apart for the top and the slices
+lassign [unannotated_drivers] loaded unloaded
+set unannotated_top {}
+set unannotated_slice {}
+foreach pin $loaded {
+    if {[string match g_slice* $pin]} {
+        lappend unannotated_slice $pin
+    } else {
+        lappend unannotated_top $pin
+    }
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+file mkdir $::env(FLAT_REPORTS)
+set reports $::env(FLAT_REPORTS)/$name
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > ${reports}_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} \
+    -digits 1 > ${reports}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > ${reports}_hold_ends.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > ${reports}_hold.rpt
+
+set channel [open ${reports}_unannotated.rpt w]
+foreach {label pins} [list "Top, loaded" $unannotated_top "Slices, loaded" $unannotated_slice \
+        "Without load" $unloaded] {
+    puts $channel "$label: [llength $pins]"
+    foreach pin $pins {
+        puts $channel "    $pin"
+    }
+}
+close $channel
+
+# Paths across the slice edge, into the slices and out of them
+set slice_inputs [get_pins -of_objects $slices -filter "direction == input"]
+set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+
+# Worst slack of the paths that the options select, in ps
+proc path_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "no $delay path for $args"
+    }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+set boundary [open ${reports}_boundary.rpt w]
+foreach {label pins} [list "into the slices" $slice_inputs "out of the slices" $slice_outputs] {
+    foreach {delay check} {max setup min hold} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 \
+                -sort_by_slack -fields {slew cap} -digits 1
+        }
+        puts $boundary "Paths $label, $check"
+        puts $boundary $text
+    }
+}
+close $boundary
+
+# --------------------------------------------------------------------------
+# Clock balance across the slice edge
+# --------------------------------------------------------------------------
+
+# The top registers that face a slice and the slices' own port registers,
+# found through the functional slice ports. The top's clock tree aims the
+# first at the second through the slice view, and here both are measured.
+set functional_inputs [lmap pin $slice_inputs {
+    if {[get_property $pin lib_pin_name] in {core_clk scan_en scan_mode} ||
+        [string match scan_in* [get_property $pin lib_pin_name]]} continue
+    set pin
+}]
+set functional_outputs [lmap pin $slice_outputs {
+    if {[string match scan_out* [get_property $pin lib_pin_name]]} continue
+    set pin
+}]
+
+# Clock pins of the registers of the given data or clock pins, inside the
+# slices or outside them
+proc register_clock_pins {pins inside} {
+    set found {}
+    foreach pin $pins {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] ne "internal"} {
+            set instance [$pin instance]
+            if {$instance eq "" || [string match g_slice* [get_full_name $instance]] != $inside} continue
+            foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_clock"] {
+                dict set found [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    dict values $found
+}
+
+set top_facing [register_clock_pins [concat \
+    [get_fanin -to $functional_inputs -startpoints_only] \
+    [get_fanout -from $functional_outputs -endpoints_only]] 0]
+set slice_facing [register_clock_pins [concat \
+    [get_fanout -from $functional_inputs -endpoints_only] \
+    [get_fanin -to $functional_outputs -startpoints_only]] 1]
+
+# Mean of the early and late rising arrival of the core clock, in ps
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival $pin }
+        if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            error "no core clock arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+set top_facing_latency [mean_arrival $top_facing]
+set slice_facing_latency [mean_arrival $slice_facing]
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+set figures [open $::env(FLAT_FIGURES) w]
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $figures "setup_failing_ends [sta::endpoint_violation_count max]"
+puts $figures "hold_failing_ends [sta::endpoint_violation_count min]"
+foreach {direction pins} [list into $slice_inputs out_of $slice_outputs] {
+    foreach {delay check} {max setup min hold} {
+        puts $figures [format "${direction}_slices_${check}_wns_ps %.1f" [path_slack $delay -through $pins]]
+    }
+}
+# Register to register alone, since the port budgets count from a reference
+# register that differs from the top's own timing
+set registers [all_registers]
+foreach {delay check} {max setup min hold} {
+    puts $figures [format "register_${check}_wns_ps %.1f" [path_slack $delay -from $registers -to $registers]]
+}
+puts $figures "top_facing_registers [llength $top_facing]"
+puts $figures "slice_port_registers [llength $slice_facing]"
+puts $figures [format "top_facing_latency_ps %.1f" $top_facing_latency]
+puts $figures [format "slice_port_latency_ps %.1f" $slice_facing_latency]
+puts $figures [format "facing_balance_ps %.1f" [expr {$top_facing_latency - $slice_facing_latency}]]
+puts $figures "unannotated_top_drivers [llength $unannotated_top]"
+puts $figures "unannotated_slice_drivers [llength $unannotated_slice]"
+puts $figures "unloaded_drivers [llength $unloaded]"
+puts $figures [format "run_s %.1f" [expr {([clock milliseconds] - $started) / 1000.0}]]
+close $figures
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+set faults {}
+if {[sta::worst_slack -max] < 0} {
+    lappend faults [format "setup %.1f ps" [sta::worst_slack -max]]
+}
+if {[sta::worst_slack -min] < 0} {
+    lappend faults [format "hold %.1f ps" [sta::worst_slack -min]]
+}
+set unannotated [expr {[llength $unannotated_top] + [llength $unannotated_slice]}]
+if {$unannotated > 0} {
+    lappend faults "$unannotated loaded drivers without parasitics"
+}
+if {[llength $faults]} {
+    puts "FAIL $name: [join $faults {, }]"
+    exit 1
+}
+puts [format "PASS %s: setup %+.1f ps, hold %+.1f ps" $name [sta::worst_slack -max] [sta::worst_slack -min]]
