@@ -215,6 +215,22 @@ set registers [all_registers]
 foreach {delay check} {max setup min hold} {
     puts $figures [format "register_${check}_wns_ps %.1f" [path_slack $delay -from $registers -to $registers]]
 }
+
+# By the level of the path's end
+set top_ends [all_outputs]
+set slice_ends {}
+foreach register $registers {
+    if {[string match g_slice* [get_full_name $register]]} {
+        lappend slice_ends $register
+    } else {
+        lappend top_ends $register
+    }
+}
+foreach {level ends} [list top $top_ends slice $slice_ends] {
+    foreach {delay check} {max setup min hold} {
+        puts $figures [format "${level}_end_${check}_wns_ps %.1f" [path_slack $delay -to $ends]]
+    }
+}
 puts $figures "top_facing_registers [llength $top_facing]"
 puts $figures "slice_port_registers [llength $slice_facing]"
 puts $figures [format "top_facing_latency_ps %.1f" $top_facing_latency]
