@@ -111,9 +111,22 @@ foreach {label pins} [list "Top, loaded" $unannotated_top "Slices, loaded" $unan
 }
 close $channel
 
-# Paths across the slice edge, into the slices and out of them
+# Register paths across the slice edge, into the slices and out of them
 set slice_inputs [get_pins -of_objects $slices -filter "direction == input"]
 set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+set registers [all_registers]
+set top_registers {}
+set slice_registers {}
+foreach register $registers {
+    if {[string match g_slice* [get_full_name $register]]} {
+        lappend slice_registers $register
+    } else {
+        lappend top_registers $register
+    }
+}
+set crossings [list \
+    into "into the slices" [list -from $top_registers -through $slice_inputs -to $slice_registers] \
+    out_of "out of the slices" [list -from $slice_registers -through $slice_outputs -to $top_registers]]
 
 # Worst slack of the paths that the options select, in ps
 proc path_slack {delay args} {
@@ -125,11 +138,11 @@ proc path_slack {delay args} {
 }
 
 set boundary [open ${reports}_boundary.rpt w]
-foreach {label pins} [list "into the slices" $slice_inputs "out of the slices" $slice_outputs] {
+foreach {direction label selection} $crossings {
     foreach {delay check} {max setup min hold} {
         with_output_to_variable text {
-            report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 \
-                -sort_by_slack -fields {slew cap} -digits 1
+            report_checks -path_delay $delay {*}$selection \
+                -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {slew cap} -digits 1
         }
         puts $boundary "Paths $label, $check"
         puts $boundary $text
@@ -204,29 +217,19 @@ puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 puts $figures "setup_failing_ends [sta::endpoint_violation_count max]"
 puts $figures "hold_failing_ends [sta::endpoint_violation_count min]"
-foreach {direction pins} [list into $slice_inputs out_of $slice_outputs] {
+foreach {direction label selection} $crossings {
     foreach {delay check} {max setup min hold} {
-        puts $figures [format "${direction}_slices_${check}_wns_ps %.1f" [path_slack $delay -through $pins]]
+        puts $figures [format "${direction}_slices_${check}_wns_ps %.1f" [path_slack $delay {*}$selection]]
     }
 }
 # Register to register alone, since the port budgets count from a reference
 # register that differs from the top's own timing
-set registers [all_registers]
 foreach {delay check} {max setup min hold} {
     puts $figures [format "register_${check}_wns_ps %.1f" [path_slack $delay -from $registers -to $registers]]
 }
 
 # By the level of the path's end
-set top_ends [all_outputs]
-set slice_ends {}
-foreach register $registers {
-    if {[string match g_slice* [get_full_name $register]]} {
-        lappend slice_ends $register
-    } else {
-        lappend top_ends $register
-    }
-}
-foreach {level ends} [list top $top_ends slice $slice_ends] {
+foreach {level ends} [list top [concat $top_registers [all_outputs]] slice $slice_registers] {
     foreach {delay check} {max setup min hold} {
         puts $figures [format "${level}_end_${check}_wns_ps %.1f" [path_slack $delay -to $ends]]
     }
