@@ -16,7 +16,8 @@ tree rests on ideal clocks, and overflow is that of a global route with a
 quarter of each layer kept back, except in the slice route with its banks
 moved, which keeps back 30% of M2 and 5% of the layers above. DRC counts
 are the router's own. The sign-off row gives the sign-off command's own
-slack on extracted wires.
+slack on extracted wires, and the flat row the final netlists of both
+levels timed as one design on the flow's own SPEF.
 
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
@@ -46,6 +47,7 @@ Top, edge rows      route      +28.6 ps   0      +6.2 ps  0         0     68,799
 Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139 cells, 488 x 305 um d0d051b
 Top, 14 chains      placement  +29.1 ps   0      +23.9 ps 0         --    66,768 cells, 488 x 305 um 6a85fd8
 Top, 14 chains      route      +40.7 ps   0      +6.9 ps  0         0     68,613 cells, 488 x 305 um 6a85fd8
+Both levels         flat       +21.1 ps   0      +6.9 ps  --        --    68,613 + 8 x 24,696 cells  6a85fd8
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -72,4 +74,5 @@ Record                         Subject
 ``signoff_top_first.rst``      First whole sign-off run of the top
 ``pmap_reset_and_chains.rst``  Top reset select and the top's five core scan chains
 ``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
+``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
 ============================== ====================================================

@@ -1,0 +1,261 @@
+.. ==========================================================================
+.. flat_timing.rst  Flat timing of both levels and the clock reports
+.. ==========================================================================
+
+=================================
+Flat Timing and Clock Reports
+=================================
+
+1. Method
+=========
+
+``make flat-timing`` times the final netlists of both levels as one
+design. The top's ``final.v`` and the slice's ``final.v`` are linked from
+the kit's Liberty alone, so that each slice stays an instance of the
+hierarchy. The top's ``final.spef`` is read first and the slice's
+``final.spef`` is then read onto each of the eight instances
+(``read_spef -path g_slice[k].u_slice``). Each mode (``pmap_func.sdc`` and
+``pmap_shift.sdc``) is timed at SS and at FF, every pair in a session of
+its own with only that corner's Liberty loaded, so that no corner can
+take another's delays.
+
+The SDC is read twice, as in the top's own timing. The first read sets the
+clocks. The second, with the tree taken as built, sets the port delays
+from the registers' mean clock arrival, and the SPEF files are then read
+again. The 5% early and late derates on cells and nets come from the SDC.
+The top's SDC knows no register file, so the session gives the register
+files the slices' own 10% derate. ASAP7 has one set of RC rules, so both
+corners read the same SPEF.
+
+A run fails on negative setup or hold slack, on a missing input, on a
+SPEF whose header names the wrong level, on any loaded driver without
+parasitics, or on any warning or error in its log apart from the note
+that the design is linked without LEF. A constraint that matches nothing
+in the netlists is such a warning. Outputs without a load (57 spare adder
+outputs and buffers left without a net, the same in every run) have no
+net in the SPEF and are listed apart.
+
+``make clock-report-slice`` and ``make clock-report-top`` read each level's
+final database with its extracted SPEF, at SS and FF. Arrivals are the
+mean of the early and late rising arrival of ``core_clk`` at each sink.
+
+2. Build
+========
+
+The figures below come from the routed top of commit 6a85fd8 (14 scan
+chains, the reset select built as two AND terms and an OR) and its slice,
+whose final netlist and SPEF are those of commit 09ad6ea, because no slice
+logic changed between the two. Both were read in place from the build
+folder. Every run used 4 threads.
+
+3. Results
+==========
+
+The following table gives the flat figures of each mode and corner.
+
+========= ======= ========== ========= ========== ========= ===============
+Mode      Corner  Setup WNS  Setup TNS Hold WNS   Hold TNS  Failing ends
+========= ======= ========== ========= ========== ========= ===============
+func      SS      +21.1 ps   0         +19.3 ps   0         0
+func      FF      +190.5 ps  0         +6.9 ps    0         0
+shift     SS      +528.1 ps  0         +19.3 ps   0         0
+shift     FF      +687.0 ps  0         +6.9 ps    0         0
+========= ======= ========== ========= ========== ========= ===============
+
+The worst setup end at SS in functional mode is the slice's issue register,
+the same path in all eight slices. The worst hold end at FF is a scan path
+between two neighbouring top flops, in both modes, since the scan input's
+hold check stands in functional mode too::
+
+    g_slice[5].u_slice/u_issue.issue_op[49]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1345.3 1324.2   21.1 (MET)
+    u_plot_former.add_range_product[5]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  313.5  320.4    6.9 (MET)
+    u_cdc.core_extent_limit[5]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L)  809.2  281.2  528.1 (MET)
+
+The last line is the worst setup end in shift mode at SS.
+
+4. Paths Across the Slice Edge
+==============================
+
+Paths from a top register through a slice input to a slice register, and
+from a slice register through a slice output to a top register, are
+reported apart. The following table gives the worst of each in
+functional mode. Shift mode gives the same hold paths and over 9 ns of
+setup slack.
+
+========= ============ ========== ======================================================================
+Corner    Direction    Slack      Worst path
+========= ============ ========== ======================================================================
+SS setup  into         +123.2 ps  ``u_link_pipe.link_valid[26]`` to ``g_slice[6]`` ``u_link.port_data[143]``
+SS setup  out of       +160.7 ps  ``g_slice[7]`` ``u_link.credit_return[0]`` to ``u_link_pipe.near_credit[28]``
+FF hold   into         +59.5 ps   ``u_link_pipe.second_data[273]`` to ``g_slice[3]`` ``u_link.port_data[17]``
+FF hold   out of       +19.5 ps   ``g_slice[0]`` ``u_sweep.sweep_data[9]`` to ``u_link_pipe.near_sweep_data[9]``
+SS hold   into         +133.7 ps  ``u_link_pipe.second_data[232]`` to ``g_slice[0]`` ``u_link.port_data[232]``
+SS hold   out of       +81.4 ps   ``g_slice[1]`` ``u_sweep.sweep_data[30]`` to ``u_link_pipe.near_sweep_data[74]``
+========= ============ ========== ======================================================================
+
+The slice's port budget gives the top 400 ps of each crossing and puts the
+earliest input at the registers' mean arrival. The crossing paths keep
+over 120 ps of setup at SS, so neither side needed its whole share. The
+hold buffers that the slice put on its inputs for that budget leave
++59.5 ps of hold at FF on the way in.
+
+5. Against Each Level's Own Timing
+==================================
+
+The following table sets the flat figures beside each level's own timing
+of the same databases. The slice's figures are its final stage's, with
+both corners loaded. The top's come from ``flow/pmap/timing.tcl`` on its
+final database and SPEF with the slice views, one corner a session.
+
+=============================== ============ ============ ============
+Figure                          Own timing   Flat         Difference
+=============================== ============ ============ ============
+Slice setup WNS, SS             +21.1 ps     +21.1 ps     0
+Slice hold WNS, FF              +6.7 ps      +8.8 ps      +2.1 ps
+Top setup WNS, SS               +43.6 ps     +46.1 ps     +2.5 ps
+Top hold WNS, FF                +6.9 ps      +6.9 ps      0
+=============================== ============ ============ ============
+
+Paths inside the slice time the same in both, as the issue path shows.
+The slice's own worst hold end is an input port path, which its budget
+starts at the registers' mean arrival with no delay. Flat, the real top
+register and wire stand there and the slice's worst hold end is an
+internal one.
+
+The top's worst setup end in both is ``det_valid[3]`` to
+``u_ingress.ready``. The port budgets count from the register whose clock
+arrival is nearest the mean (the sign-off command's ``at_mean_arrival``).
+At the top that register is one of the top's, flat it is a slice register,
+and the launch of ``det_valid[3]`` moves by 2.5 ps with it. The same
+choice moves the output paths, whose capture register then shares less of
+its clock path with the launching register. Register to register paths are
+not affected, and they are reported apart in each run's figures.
+
+The per-level figures of the runs table (slice +31.9 ps and +8.4 ps, top
++34.5 ps and +7.1 ps) are the sign-off command's, on earlier builds and on
+parasitics that it extracts afresh. The flat runs read the flow's own SPEF
+and compare with the flow's figures above.
+
+6. Clock Reports
+================
+
+6.1 Slice
+---------
+
+The following table gives the slice's clock arrivals from its clock pin,
+in ps. The port registers are those that the functional inputs reach and
+those that drive the functional outputs.
+
+=================== ====== ======== ======== ======== ======== ========
+Sinks               Count  SS mean  SS least SS most  FF mean  FF most
+=================== ====== ======== ======== ======== ======== ========
+Bank clock pins     32     265.3    239.4    293.4    144.8    164.6
+Registers           3,458  321.0    291.8    353.1    174.1    192.6
+Port registers      427    317.8    291.8    349.9    171.6    190.7
+=================== ====== ======== ======== ======== ======== ========
+
+The banks lead the registers by 55.8 ps at SS against the plan of 60 ps,
+and by 29.3 ps at FF. The spread of the registers' mean arrivals is
+13.6 ps at SS and 11.9 ps at FF. The least and most include the 5% derate
+on each side. ``report_clock_skew`` gives 138.7 ps of setup skew at SS,
+which is the lead from a lane register to a bank's ``wclk`` with its
+uncertainty, a planned offset and not a fault of the register tree.
+
+6.2 Top
+-------
+
+The following table gives the top's arrivals on its routed database and
+SPEF, in ps. The slice registers are the arrival at the slice's clock pin
+plus the view's ``max_clock_tree_path`` arc (318.4 ps at SS, 177.2 ps at
+FF).
+
+================================= ====== ======== ======== ======== ========
+Sinks                             Count  SS mean  SS spread FF mean FF spread
+================================= ====== ======== ======== ======== ========
+Root gate clock pins              8      192.7    2.9      119.8    2.4
+Slice clock pins                  8      240.6    3.0      143.4    2.5
+Top core registers                15,489 542.3    14.8     316.8    12.2
+Top registers facing a slice      1,566  542.5    14.2     317.1    9.1
+Enable registers                  8      542.5    8.9      318.3    5.0
+Fabric registers                  332    196.8    5.1      111.8    3.2
+Slice registers, pin plus view    8      559.0    3.0      320.5    2.5
+================================= ====== ======== ======== ======== ========
+
+6.3 Facing registers, flat
+--------------------------
+
+By the view, the facing top registers stand 16.6 ps ahead of the slice
+registers at SS and 3.4 ps ahead at FF. Flat timing measures the slices'
+own port registers and gives the opposite sign, as the following table
+shows.
+
+=================================== ============ ============
+Figure                              SS           FF
+=================================== ============ ============
+Top facing registers (1,530)        542.5 ps     317.1 ps
+Slice port registers (3,385)        535.7 ps     305.1 ps
+Balance, top less slice, flat       +6.8 ps      +12.0 ps
+Balance by the view                 -16.6 ps     -3.4 ps
+=================================== ============ ============
+
+The view's ``max_clock_tree_path`` arc is the slice's latest register, not
+the mean of its port registers, which lie 295.1 ps behind the slice pin at
+SS against the arc's 318.4 ps. The top's tree therefore aims its facing
+registers some 23 ps late. The crossing paths of section 4 carry this
+offset and meet with the margins given there, so the tree was left as it
+is.
+
+7. Faulty Inputs
+================
+
+``make flat-timing-fault`` and ``make clock-report-fault`` run each script
+on inputs that it must refuse, and pass only if it exits non-zero with the
+expected line. The following table gives the lines seen.
+
+=================================== ===================================================================
+Input                               Line
+=================================== ===================================================================
+Core period cut to 700 ps           ``FAIL flat_func_SS: setup -111.9 ps``
+Top SPEF given for the slices       ``... final.spef holds the SPEF of pmap instead of pmap_slice``
+Slice SPEF cut after its first net  ``FAIL flat_func_SS: setup -59.6 ps, hold -83.8 ps, 207208 loaded drivers
+                                    without parasitics``
+Slice report, same cut SPEF         ``25901 loaded drivers without parasitics, first _22442_/Y``
+Top report, slice SPEF              ``... final.spef holds the SPEF of pmap_slice instead of pmap``
+=================================== ===================================================================
+
+A first try of the cut SPEF removed every net, which the reader refused
+as a syntax error, so the fault keeps the first net. A run on the build of
+commit 09ad6ea, which has ten scan chains, with the present SDC failed as
+well. The SDC names four scan ports that this build lacks, which the log
+check reports, and it times that build's fabric chain input
+(``scan_in[9]``) on the core clock, which gave -151.3 ps at
+``u_cdc.config_held[61]``.
+
+8. Run Times
+============
+
+The following table gives the run times on 4 threads.
+
+=================================== ============ ============
+Run                                 Time         Memory
+=================================== ============ ============
+One flat session, alone             16 s         1.9 GB
+Four flat sessions at once (-j4)    29 s         1.9 GB each
+Slice clock report, one corner      2 s          0.5 GB
+Top clock report, one corner        5 s          1.0 GB
+Three faulty flat runs (-j4)        20 s         --
+Two faulty clock reports            4 s          --
+=================================== ============ ============
+
+9. Not Checked
+==============
+
+* The slice's final database was built at 09ad6ea and not rebuilt with
+  the top. The figures belong to that pair.
+* TT was not timed. Flat timing covers SS and FF.
+* The sign-off command's own extraction was not used. Flat timing reads
+  the flow's SPEF of each level.
+* Crosstalk is not modelled.
+* The clock reports give no verdict on skew or latency, because the
+  specification sets no limit on them. They fail only on missing or wrong
+  inputs.
