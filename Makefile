@@ -650,16 +650,21 @@ $(foreach corner,$(FLAT_CORNERS), \
 
 # Each report must refuse a slice SPEF cut after its first net and a SPEF
 # of the other level.
-$(eval $(call slice_clock_report,SS,$(FLAT)/fault/one_net.spef,$(CLOCKS)/fault/pmap_slice))
-$(eval $(call top_clock_report,SS,$(FINAL_SLICE)/final.spef,$(CLOCKS)/fault/pmap))
-
-$(CLOCKS)/fault/clock.ok:
+$(CLOCKS)/fault/clock.ok: $(FINAL_SLICE)/final.odb $(FINAL_TOP)/final.odb $(FLAT)/fault/one_net.spef \
+        $(FINAL_SLICE)/final.spef $(FINAL_SLICE)/views/pmap_slice_SS.lib flow/pmap_slice/clock_report.tcl \
+        flow/pmap/clock_report.tcl scripts/parasitics.tcl
 	@rm -f $@
-	@! $(MAKE) --no-print-directory $(CLOCKS)/fault/pmap_slice/clock_SS.figures
-	@grep -q 'loaded drivers without parasitics' $(CLOCKS)/fault/pmap_slice/clock_SS.log
-	@! $(MAKE) --no-print-directory $(CLOCKS)/fault/pmap/clock_SS.figures
-	@grep -q 'holds the SPEF of pmap_slice instead of pmap' $(CLOCKS)/fault/pmap/clock_SS.log
-	@echo "clock reports: both faulty inputs refused"
+	@mkdir -p $(@D)
+	@! CLOCK_DB=$(FINAL_SLICE)/final.odb CLOCK_SPEF=$(FLAT)/fault/one_net.spef \
+	CLOCK_SDC=$(word 1,$(SLICE_SDC)) CLOCK_CORNER=SS CLOCK_REPORT=$(@D)/slice.rpt CLOCK_FIGURES=$(@D)/slice.figures \
+	$(LAYOUT) flow/pmap_slice/clock_report.tcl > $(@D)/slice.log 2>&1
+	@grep 'loaded drivers without parasitics' $(@D)/slice.log
+	@! MACRO_LEFS=$(FINAL_SLICE)/views/pmap_slice.lef \
+	SLOW_LIBS='$(call corner_libs,SS) $(FINAL_SLICE)/views/pmap_slice_SS.lib' \
+	CLOCK_DB=$(FINAL_TOP)/final.odb CLOCK_SPEF=$(FINAL_SLICE)/final.spef \
+	CLOCK_SDC=constraints/pmap_func.sdc CLOCK_CORNER=SS CLOCK_REPORT=$(@D)/top.rpt CLOCK_FIGURES=$(@D)/top.figures \
+	$(LAYOUT) flow/pmap/clock_report.tcl > $(@D)/top.log 2>&1
+	@grep 'holds the SPEF of pmap_slice instead of pmap' $(@D)/top.log
 	@touch $@
 
 .PHONY: clock-report-slice clock-report-top clock-report-fault
