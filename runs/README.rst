@@ -74,5 +74,6 @@ Record                         Subject
 ``signoff_top_first.rst``      First whole sign-off run of the top
 ``pmap_reset_and_chains.rst``  Top reset select and the top's five core scan chains
 ``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
+``idle_power.rst``             Idle and full-load standard-cell power of the final netlists
 ``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
 ============================== ====================================================
