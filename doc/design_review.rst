@@ -151,7 +151,8 @@ first review's findings.
      - The top's link pipeline toggled at idle.
      - Low
      - Its data registers load only with a valid (section 6.2).
-     - Idle power script (not run yet)
+     - ``make idle-power``, which fails because the top's register tree
+       runs at idle
    * - DR-18
      - Top registers that face a slice had no latency target against the
        slice's clock tree.
