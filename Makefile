@@ -527,15 +527,6 @@ $(POWER)/%.pins.saif: $(POWER)/%.nets.saif $(POWER_TOP)/final.v $(POWER_SLICE)/f
 	@python3 scripts/saif_pins.py --netlist $(POWER_TOP)/final.v --netlist $(POWER_SLICE)/final.v \
 	    --top pmap --scope pmap_tb/dut $< $@ > $(POWER)/$*.pins.log || { cat $(POWER)/$*.pins.log; exit 1; }
 
-$(POWER)/%.figures: $(POWER)/%.pins.saif $(POWER_TOP)/final.spef $(POWER_SLICE)/final.spef $(POWER_SDC) \
-    scripts/window_power.tcl
-	@echo "power of window $*"
-	@POWER_LIBS='$(call corner_libs,TT)' POWER_SDC=$(POWER_SDC) \
-	POWER_TOP_NETLIST=$(POWER_TOP)/final.v POWER_SLICE_NETLIST=$(POWER_SLICE)/final.v \
-	POWER_TOP_SPEF=$(POWER_TOP)/final.spef POWER_SLICE_SPEF=$(POWER_SLICE)/final.spef \
-	POWER_SCOPE=pmap_tb/dut POWER_SAIF=$< POWER_REPORT=$(POWER)/$*.rpt POWER_FIGURES=$@ \
-	$(LAYOUT) scripts/window_power.tcl > $(POWER)/$*.power.log 2>&1 || { tail -20 $(POWER)/$*.power.log; exit 1; }
-
 POWER_CHECK = python3 scripts/idle_power.py check --windows $(POWER)/windows.txt --folder $(POWER) \
     --limit-pct $(POWER_LIMIT_PCT) --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT)
 
