@@ -33,8 +33,9 @@ takes for power when its configuration names none, as in
 files, whose power is reported apart. The check fails when idle exceeds
 15% of full load, when a window figure is missing or the windows overlap,
 when the bench does not pass, when fewer than 95% of the pins have
-activity from the run, or when the activity covers a window by less than
-99%.
+activity from the run, when the activity covers a window by less than
+99%, or when the timer warns of a constraint or SPEF net that matches
+nothing.
 
 2. Windows
 ==========
@@ -123,7 +124,9 @@ Windows swapped         idle window starts before full load ends      fails
 ======================= ============================================= ========
 
 The first input keeps the idle window's length and ends it with the last
-of the traffic. While the design fails, it shows only that traffic raises
+of the traffic. Apart from the target, the present SDC given with the
+netlists of 09ad6ea, which have ten scan chains, failed on the scan ports
+that it names and the netlist lacks. While the design fails, it shows only that traffic raises
 the figure above the idle window's, not that a passing design would be
 told apart from it.
 
