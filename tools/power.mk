@@ -5,9 +5,10 @@
 POWER_SIM_THREADS ?= 4
 POWER_SIM_TIMEOUT ?= 1800
 
-# Registers and memories start from a seeded random state, as in sign-off's
-# gate runs. From an unknown start about 30% of the net time stays unknown,
-# and unknown time counts no toggles.
+# Flops start from a seeded random state (-initreg) and other variables,
+# the register file contents among them, from 0 (--x-initial). From an
+# unknown start about 30% of the net time stays unknown, and unknown time
+# counts no toggles.
 power_sim = timeout $(POWER_SIM_TIMEOUT) poppy sim -f $(1)/files.f --top pmap_tb --seed 1 -nospecify \
     --threads $(POWER_SIM_THREADS) -initreg random:1 --x-initial 0 +test=workload +period_ns=$(BENCH_PERIOD)
 
