@@ -13,10 +13,10 @@ Idle Power
 of both levels, the top's netlist with the slice's netlist for its eight
 instances, the kit's cell models without timing and the register file
 model. The whole block runs at gate level in about a minute a window, so
-no part of it is taken from RTL or from another slice. Registers and
-memories start from a seeded random state, as in the sign-off command's
-gate runs. From an unknown start about 30% of the net time stayed unknown,
-and unknown time counts no toggles.
+no part of it is taken from RTL or from another slice. Flip-flops start
+from a seeded random state and the register file contents from zero. From
+an unknown start about 30% of the net time stayed unknown, and unknown
+time counts no toggles.
 
 A first run prints the bench's window figures. Each window then has its
 own run, which writes the activity of every net from the window's start
