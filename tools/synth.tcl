@@ -42,6 +42,10 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Build
 # --------------------------------------------------------------------------
 
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_GATE_BITS)
+}
+
 file mkdir $stages
 synthesize -effort medium -stages $stages
 

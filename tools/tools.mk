@@ -16,7 +16,12 @@ SYNTHESIS        := gatesyn $(SYNTHESIS_SCRIPT)
 # of its reset synchronizers.
 SYNTHESIS_DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
 SYNTHESIS_DONT_USE_SLICE  := $(SYNTHESIS_DONT_USE_COMMON) DFFASR*
-SYNTHESIS_DONT_USE_TOP    := $(SYNTHESIS_DONT_USE_COMMON)
+SYNTHESIS_DONT_USE_TOP    := $(filter-out ICG*,$(SYNTHESIS_DONT_USE_COMMON)) ICGx[2-8]*
+
+# The top's register enables become clock gates, so that its registers stand
+# still when idle. A gate drives its registers without a tree of its own.
+SYNTHESIS_CLOCK_GATE_TOP := ICGx1_ASAP7_75t_R
+SYNTHESIS_GATE_BITS      := 16
 
 # --------------------------------------------------------------------------
 # Layout: laypnr
