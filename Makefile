@@ -75,12 +75,13 @@ FORCE:
 # --------------------------------------------------------------------------
 
 # $(1) level, $(2) constraints, $(3) cells not to use, $(4) black boxes,
-# $(5) sources
+# $(5) sources, $(6) clock gate cell for register enables, if any
 define synthesize
 	@mkdir -p $(@D)
 	@echo "synthesis of $(1) into $@"
 	@SYNTH_TOP=$(1) SYNTH_FILES='$(5)' SYNTH_SDC=$(2) SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_DONT_USE='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_CLOCK_GATE='$(6)' SYNTH_GATE_BITS='$(SYNTHESIS_GATE_BITS)' \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth_stages \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 endef
@@ -251,11 +252,11 @@ TOP     := $(BUILD)/pmap
 TOP_SDC := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP))
+	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP) $(SYNTHESIS_CLOCK_GATE_TOP))
 
 # The slices are black boxes here, and the top's layout takes their views.
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(RTL))
+	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(RTL),$(SYNTHESIS_CLOCK_GATE_TOP))
 
 # The top's layout stages stand in flow/pmap/pmap.mk.
 $(eval $(call slack_check,pmap))

@@ -726,6 +726,15 @@ holds no marker, and only the core clock root, the enable logic and the
 fabric domain toggle. The idle standard-cell power limit is
 15% of the full-load power.
 
+Inside the top, synthesis turns register enables into clock gates
+(``ICGx1``, at least 16 registers that share an enable, each gate driving
+its registers directly). The collect FIFOs, the plot FIFO, the plot
+former's slot table and the spine's data stages then stand still when
+their enables are low. Without these gates the top's register tree
+clocked all of its 15,500 registers in every idle cycle, and the idle
+power was 41% of full load (runs record Idle Power). The gates' test
+enables are joined to ``scan_en`` when the scan flops are swapped in.
+
 12. Scan
 ========
 
@@ -741,10 +750,12 @@ fabric registers. No chain ends on a synchronizer's first stage.
 Every chain lies in one clock tree. A slice's chains are clocked by its own
 root gate, the top's core chains by the top's register tree and chain 13
 by the fabric tree, and no chain runs from one of these trees into
-another. No clock gate sits inside a slice or between the top's registers
-and the root, so a chain has no branch point to cross and needs no lockup
-latch. Hold on the shift paths is repaired in the flow and signed off in
-the shift mode.
+another. No clock gate sits inside a slice. In the top a chain passes
+between registers on the register tree and registers behind the inserted
+clock gates, which hang on the same tree one gate delay later (about 40 ps
+at SS). This skew is far below the half period that a lockup latch would
+add at the 10 ns shift clock, so no lockup latch is used. Hold on the
+shift paths is repaired in the flow and signed off in the shift mode.
 
 13. Latency and Throughput
 ==========================

@@ -53,6 +53,16 @@ set gates {}
 set enable_registers {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+
+    # Root gates only: the gates that synthesis put on register enables
+    # drive registers, not a slice.
+    set drives_slice 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set drives_slice 1
+        }
+    }
+    if {!$drives_slice} continue
     lappend gates $inst
     set pin [$inst findITerm ENA]
     while {1} {

@@ -145,7 +145,14 @@ set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [[[$inst findITerm CLK] getNet] getName]
+
+    # A flop behind an inserted clock gate belongs to the gate's clock.
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set clock_net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    set clock [$clock_net getName]
     switch $clock {
         core_clk   { lappend core_flops $inst }
         fabric_clk { lappend fabric_flops $inst }

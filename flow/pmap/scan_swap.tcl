@@ -39,6 +39,23 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Test enable of the inserted clock gates
+# --------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it inserts low. In shift
+# mode scan_en must open every gate, as it opens the root gates.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+}
+puts "$opened inserted clock gates opened by scan_en"
+
+# --------------------------------------------------------------------------
 # Registers left off the chains
 # --------------------------------------------------------------------------
 
