@@ -245,6 +245,8 @@ Slice clock report, one corner      2 s          0.5 GB
 Top clock report, one corner        5 s          1.0 GB
 Three faulty flat runs (-j4)        20 s         --
 Two faulty clock reports            4 s          --
+All of the above from an empty      39 s         --
+folder (-j4)
 =================================== ============ ============
 
 9. Not Checked
