@@ -211,7 +211,7 @@ SLICE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 $(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(SLICE)
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $$(realpath $(SLICE))
 
 $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
 	@echo "GDS of pmap_slice"

@@ -98,7 +98,7 @@ $(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/final.odb
 $(PMAP_BUILD)/klayout.lyt: $(PMAP_SLICE_LEF)
 	@mkdir -p $(@D)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
-	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $(PMAP_SLICE_LEF)) --reference-dir $(PMAP_BUILD)
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $(PMAP_SLICE_LEF)) --reference-dir $$(realpath $(PMAP_BUILD))
 
 $(PMAP_BUILD)/final.gds: $(PMAP_BUILD)/final.def $(PMAP_BUILD)/klayout.lyt $(PMAP_SLICE_GDS)
 	@echo "GDS of pmap"
