@@ -47,7 +47,7 @@ Top, edge rows      route      +28.6 ps   0      +6.2 ps  0         0     68,799
 Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139 cells, 488 x 305 um d0d051b
 Top, 14 chains      placement  +29.1 ps   0      +23.9 ps 0         --    66,768 cells, 488 x 305 um 6a85fd8
 Top, 14 chains      route      +40.7 ps   0      +6.9 ps  0         0     68,613 cells, 488 x 305 um 6a85fd8
-Both levels         flat       +21.1 ps   0      +6.9 ps  --        --    68,613 + 8 x 24,696 cells  6a85fd8
+Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

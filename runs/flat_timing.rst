@@ -31,7 +31,7 @@ A run fails on negative setup or hold slack, on a missing input, on a
 SPEF whose header names the wrong level, on any loaded driver without
 parasitics, or on any warning or error in its log apart from the note
 that the design is linked without LEF. A constraint that matches nothing
-in the netlists is such a warning. Outputs without a load (57 spare adder
+in the netlists is such a warning. Outputs without a load (62 spare adder
 outputs and buffers left without a net, the same in every run) have no
 net in the SPEF and are listed apart.
 
@@ -42,10 +42,10 @@ mean of the early and late rising arrival of ``core_clk`` at each sink.
 2. Build
 ========
 
-The figures below come from the routed top of commit 6a85fd8 (14 scan
-chains, the reset select built as two AND terms and an OR) and its slice,
-whose final netlist and SPEF are those of commit 09ad6ea, because no slice
-logic changed between the two. Both were read in place from the build
+The figures below come from the routed top of commit 5ab5d66, whose
+synthesis puts clock gates on the top's register enables (51,440 cells),
+and from the slice built with it, whose final netlist and SPEF are the
+same files as at commit 09ad6ea. Both were read in place from the build
 folder. Every run used 4 threads.
 
 3. Results
@@ -56,10 +56,10 @@ The following table gives the flat figures of each mode and corner.
 ========= ======= ========== ========= ========== ========= ===============
 Mode      Corner  Setup WNS  Setup TNS Hold WNS   Hold TNS  Failing ends
 ========= ======= ========== ========= ========== ========= ===============
-func      SS      +21.1 ps   0         +19.3 ps   0         0
-func      FF      +190.5 ps  0         +6.9 ps    0         0
-shift     SS      +528.1 ps  0         +19.3 ps   0         0
-shift     FF      +687.0 ps  0         +6.9 ps    0         0
+func      SS      +21.1 ps   0         +12.8 ps   0         0
+func      FF      +205.5 ps  0         +6.2 ps    0         0
+shift     SS      +521.5 ps  0         +12.8 ps   0         0
+shift     FF      +692.3 ps  0         +6.2 ps    0         0
 ========= ======= ========== ========= ========== ========= ===============
 
 The worst setup end at SS in functional mode is the slice's issue register,
@@ -67,9 +67,9 @@ the same path in all eight slices. The worst hold end at FF is a scan path
 between two neighbouring top flops, in both modes, since the scan input's
 hold check stands in functional mode too::
 
-    g_slice[5].u_slice/u_issue.issue_op[49]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1345.3 1324.2   21.1 (MET)
-    u_plot_former.add_range_product[5]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  313.5  320.4    6.9 (MET)
-    u_cdc.core_extent_limit[5]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L)  809.2  281.2  528.1 (MET)
+    g_slice[6].u_slice/u_issue.issue_op[49]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1340.6 1319.5   21.1 (MET)
+    u_plot_out.storage[4][123]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  324.9  331.0    6.2 (MET)
+    u_cdc.core_extent_limit[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  805.1  283.7  521.5 (MET)
 
 The last line is the worst setup end in shift mode at SS.
 
@@ -82,22 +82,25 @@ reported apart. The following table gives the worst of each in
 functional mode. Shift mode gives the same hold paths and over 9 ns of
 setup slack.
 
-========= ============ ========== ======================================================================
-Corner    Direction    Slack      Worst path
-========= ============ ========== ======================================================================
-SS setup  into         +123.2 ps  ``u_link_pipe.link_valid[26]`` to ``g_slice[6]`` ``u_link.port_data[143]``
-SS setup  out of       +160.7 ps  ``g_slice[7]`` ``u_link.credit_return[0]`` to ``u_link_pipe.near_credit[28]``
-FF hold   into         +59.5 ps   ``u_link_pipe.second_data[273]`` to ``g_slice[3]`` ``u_link.port_data[17]``
-FF hold   out of       +19.5 ps   ``g_slice[0]`` ``u_sweep.sweep_data[9]`` to ``u_link_pipe.near_sweep_data[9]``
-SS hold   into         +133.7 ps  ``u_link_pipe.second_data[232]`` to ``g_slice[0]`` ``u_link.port_data[232]``
-SS hold   out of       +81.4 ps   ``g_slice[1]`` ``u_sweep.sweep_data[30]`` to ``u_link_pipe.near_sweep_data[74]``
-========= ============ ========== ======================================================================
+========= ============ ========== ===========================================================================
+Check     Direction    Slack      Worst path
+========= ============ ========== ===========================================================================
+SS setup  into         +126.3 ps  ``u_cdc.core_slice_config[80]`` to ``g_slice[1]`` ``cfg[80]``
+SS setup  out of       +154.8 ps  ``g_slice[6]`` ``u_sweep.sweep_data[38]`` to ``u_link_pipe.near_sweep_data[302]``
+SS hold   into         +151.1 ps  ``u_link_pipe.link_valid[7]`` to ``g_slice[1]`` ``u_link.port_data[82]``
+SS hold   out of       +53.3 ps   ``g_slice[2]`` ``u_sweep.sweep_data[24]`` to ``u_link_pipe.near_sweep_data[112]``
+FF setup  into         +419.6 ps  ``u_cdc.core_slice_config[12]`` to ``g_slice[7]`` ``cfg[12]``
+FF setup  out of       +451.7 ps  ``g_slice[6]`` ``u_link.credit_return[1]`` to ``u_link_pipe.near_credit[25]``
+FF hold   into         +59.0 ps   ``u_link_pipe.second_data[233]`` to ``g_slice[0]`` ``u_link.port_data[233]``
+FF hold   out of       +16.0 ps   ``g_slice[3]`` ``u_sweep.sweep_data[25]`` to ``u_link_pipe.near_sweep_data[157]``
+========= ============ ========== ===========================================================================
 
 The slice's port budget gives the top 400 ps of each crossing and puts the
 earliest input at the registers' mean arrival. The crossing paths keep
 over 120 ps of setup at SS, so neither side needed its whole share. The
 hold buffers that the slice put on its inputs for that budget leave
-+59.5 ps of hold at FF on the way in.
++59.0 ps of hold at FF on the way in. The sweep results on the way out
+are the closest crossing for hold, at +16.0 ps.
 
 5. Against Each Level's Own Timing
 ==================================
@@ -112,8 +115,8 @@ Figure                          Own timing   Flat         Difference
 =============================== ============ ============ ============
 Slice setup WNS, SS             +21.1 ps     +21.1 ps     0
 Slice hold WNS, FF              +6.7 ps      +8.8 ps      +2.1 ps
-Top setup WNS, SS               +43.6 ps     +46.1 ps     +2.5 ps
-Top hold WNS, FF                +6.9 ps      +6.9 ps      0
+Top setup WNS, SS               +32.5 ps     +47.5 ps     +15.0 ps
+Top hold WNS, FF                +6.2 ps      +6.2 ps      0
 =============================== ============ ============ ============
 
 Paths inside the slice time the same in both, as the issue path shows.
@@ -122,14 +125,20 @@ starts at the registers' mean arrival with no delay. Flat, the real top
 register and wire stand there and the slice's worst hold end is an
 internal one.
 
-The top's worst setup end in both is ``det_valid[3]`` to
-``u_ingress.ready``. The port budgets count from the register whose clock
-arrival is nearest the mean (the sign-off command's ``at_mean_arrival``).
-At the top that register is one of the top's, flat it is a slice register,
-and the launch of ``det_valid[3]`` moves by 2.5 ps with it. The same
-choice moves the output paths, whose capture register then shares less of
-its clock path with the launching register. Register to register paths are
-not affected, and they are reported apart in each run's figures.
+The top's worst setup end in both is ``plot_tready`` to
+``u_plot_out.read_pointer[0]``. The port budgets count from the register
+whose clock arrival is nearest the mean (the sign-off command's
+``at_mean_arrival``). At the top that register is one of the top's, flat
+it is a slice register, and the launch of ``plot_tready`` moves from
+592.1 ps to 577.1 ps with it::
+
+    592.1  592.1   clock network delay (propagated)     top's own timing
+    577.1  577.1   clock network delay (propagated)     flat
+
+The top's registers now spread over 58.5 ps at SS behind their clock
+gates, so the register nearest the mean moves further than before. The
+same choice moves the output paths. Register to register paths are not
+affected, and they are reported apart in each run's figures.
 
 The per-level figures of the runs table (slice +31.9 ps and +8.4 ps, top
 +34.5 ps and +7.1 ps) are the sign-off command's, on earlier builds and on
@@ -169,37 +178,37 @@ SPEF, in ps. The slice registers are the arrival at the slice's clock pin
 plus the view's ``max_clock_tree_path`` arc (318.4 ps at SS, 177.2 ps at
 FF).
 
-================================= ====== ======== ======== ======== ========
-Sinks                             Count  SS mean  SS spread FF mean FF spread
-================================= ====== ======== ======== ======== ========
-Root gate clock pins              8      192.7    2.9      119.8    2.4
-Slice clock pins                  8      240.6    3.0      143.4    2.5
-Top core registers                15,489 542.3    14.8     316.8    12.2
-Top registers facing a slice      1,566  542.5    14.2     317.1    9.1
-Enable registers                  8      542.5    8.9      318.3    5.0
-Fabric registers                  332    196.8    5.1      111.8    3.2
-Slice registers, pin plus view    8      559.0    3.0      320.5    2.5
-================================= ====== ======== ======== ======== ========
+================================= ====== ======== ========= ======== =========
+Sinks                             Count  SS mean  SS spread FF mean  FF spread
+================================= ====== ======== ========= ======== =========
+Root gate clock pins              8      187.6    1.1       117.4    0.5
+Slice clock pins                  8      235.4    1.5       140.8    0.7
+Top core registers                15,489 547.7    58.5      306.5    44.6
+Top registers facing a slice      1,566  548.2    35.8      307.7    22.5
+Enable registers                  8      544.5    25.7      308.5    17.3
+Fabric registers                  332    255.5    11.5      139.1    11.7
+Slice registers, pin plus view    8      553.8    1.5       318.0    0.7
+================================= ====== ======== ========= ======== =========
 
 6.3 Facing registers, flat
 --------------------------
 
-By the view, the facing top registers stand 16.6 ps ahead of the slice
-registers at SS and 3.4 ps ahead at FF. Flat timing measures the slices'
+By the view, the facing top registers stand 5.6 ps ahead of the slice
+registers at SS and 10.3 ps ahead at FF. Flat timing measures the slices'
 own port registers and gives the opposite sign, as the following table
 shows.
 
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-Top facing registers (1,530)        542.5 ps     317.1 ps
-Slice port registers (3,385)        535.7 ps     305.1 ps
-Balance, top less slice, flat       +6.8 ps      +12.0 ps
-Balance by the view                 -16.6 ps     -3.4 ps
+Top facing registers (1,530)        548.2 ps     307.7 ps
+Slice port registers (3,385)        530.4 ps     302.6 ps
+Balance, top less slice, flat       +17.8 ps     +5.1 ps
+Balance by the view                 -5.6 ps      -10.3 ps
 =================================== ============ ============
 
 The view's ``max_clock_tree_path`` arc is the slice's latest register, not
-the mean of its port registers, which lie 295.1 ps behind the slice pin at
+the mean of its port registers, which lie 295.0 ps behind the slice pin at
 SS against the arc's 318.4 ps. The top's tree therefore aims its facing
 registers some 23 ps late. The crossing paths of section 4 carry this
 offset and meet with the margins given there, so the tree was left as it
@@ -217,7 +226,7 @@ Input                               Line
 =================================== ===================================================================
 Core period cut to 700 ps           ``FAIL flat_func_SS: setup -111.9 ps``
 Top SPEF given for the slices       ``... final.spef holds the SPEF of pmap instead of pmap_slice``
-Slice SPEF cut after its first net  ``FAIL flat_func_SS: setup -59.6 ps, hold -83.8 ps, 207208 loaded drivers
+Slice SPEF cut after its first net  ``FAIL flat_func_SS: setup -60.6 ps, hold -86.5 ps, 207208 loaded drivers
                                     without parasitics``
 Slice report, same cut SPEF         ``25901 loaded drivers without parasitics, first _22442_/Y``
 Top report, slice SPEF              ``... final.spef holds the SPEF of pmap_slice instead of pmap``
@@ -234,7 +243,9 @@ check reports, and it times that build's fabric chain input
 8. Run Times
 ============
 
-The following table gives the run times on 4 threads.
+The following table gives the run times on 4 threads, taken on the
+routed top of 6a85fd8, which has 68,613 cells. All targets together took
+43 s on the build of section 2.
 
 =================================== ============ ============
 Run                                 Time         Memory
@@ -252,8 +263,6 @@ folder (-j4)
 9. Not Checked
 ==============
 
-* The slice's final database was built at 09ad6ea and not rebuilt with
-  the top. The figures belong to that pair.
 * TT was not timed. Flat timing covers SS and FF.
 * The sign-off command's own extraction was not used. Flat timing reads
   the flow's SPEF of each level.
