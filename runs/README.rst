@@ -47,6 +47,8 @@ Top, edge rows      route      +28.6 ps   0      +6.2 ps  0         0     68,799
 Top, port buffers   route      +27.6 ps   0      +7.0 ps  1         0     70,139 cells, 488 x 305 um d0d051b
 Top, 14 chains      placement  +29.1 ps   0      +23.9 ps 0         --    66,768 cells, 488 x 305 um 6a85fd8
 Top, 14 chains      route      +40.7 ps   0      +6.9 ps  0         0     68,613 cells, 488 x 305 um 6a85fd8
+Top, clock gates    placement  +44.8 ps   0      +23.6 ps 0         --    43,901 cells, 488 x 305 um 5ab5d66
+Top, clock gates    route      +20.9 ps   0      +6.2 ps  0         0     51,440 cells, 488 x 305 um 5ab5d66
 Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
@@ -75,5 +77,6 @@ Record                         Subject
 ``pmap_reset_and_chains.rst``  Top reset select and the top's five core scan chains
 ``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
 ``idle_power.rst``             Idle and full-load standard-cell power of the final netlists
+``pmap_clock_gating.rst``      Clock gates on the top's register enables
 ``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
 ============================== ====================================================

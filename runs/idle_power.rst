@@ -150,7 +150,25 @@ Power, one window                   14-23 s  1.7 GB
 The target is not in ``make ci``. ``make signoff`` runs it ahead of the
 sign-off command.
 
-7. Not Checked
+7. After Clock Gating
+=====================
+
+Synthesis now turns the top's register enables into clock gates (record
+Top Register Clock Gating). The check on the build of commit 5ab5d66,
+with the same bench, windows and corner, passes.
+
+.. code-block:: text
+
+   window       start_ns     end_ns   cells_mw     top_mw  slices_mw  macros_mw  annotated
+   full            423.3     7096.1     58.080     14.175     43.905    482.240     100.0%
+   idle           7262.9     8930.9      8.316      7.965      0.351     16.499     100.0%
+   PASS idle_power: idle 8.316 mW is 14.3% of full load 58.080 mW, limit 15%
+
+The margin is 0.4 mW. Full load fell as well, by the multiplexers that
+the gates replace and by the registers that now stand still between
+pushes.
+
+8. Not Checked
 ==============
 
 * The register files have a typical view only, and their power is reported
