@@ -73,6 +73,16 @@ as a fabric input with 25% of the fabric period outside the block. The minimum l
 core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
+The block has 14 scan chains, all shifting at 10 ns. Chains 0 to 7 run
+through the slices (3,458 flops each), chains 8 to 12 hold the top's core
+registers (3,097 or 3,098 each) and chain 13 the fabric registers (330),
+so a pattern takes 3,458 shift cycles. ``make scan-sim-top`` writes the
+length and polarity of every chain, walked from the routed netlist, to
+``build/scan_sim/pmap/chains.txt`` and shifts every chain to confirm them.
+In shift mode ``scan_en`` opens every clock gate and ``scan_mode`` selects
+the reset ports in place of the synchronizers, so both resets must be
+held inactive while shifting.
+
 4. Pins and Port Timing
 =======================
 

@@ -434,7 +434,8 @@ to ``scan_out[k]``. Chains 8 to 12 hold the top's core-domain registers in
 five parts that differ by at most one register, and chain 13 holds its
 fabric-domain registers. The scan cells have an inverting output, so
 a chain may invert. The length and polarity of each chain are given with
-the netlist of each revision. In functional mode ``scan_out`` carries no
+the netlist of each revision (the chain listing of the scan shift
+simulation). In functional mode ``scan_out`` carries no
 function.
 
 9. Requests That Meet

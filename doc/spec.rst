@@ -910,7 +910,8 @@ sit beside the clock pin of its slice. Top registers that face a slice are
 clocked at the latency of the slice's port registers, which the slice's
 timing view gives, and flat timing across both levels is the judge. Inside
 the slice the bank clock pins arrive about 60 ps ahead of the lane
-registers (section 7.6).
+registers (section 7.6). The routed slice gives 55.8 ps at SS with
+extracted wires (runs record Flat Timing and Clock Reports).
 
 17. Power Grid
 ==============
