@@ -149,6 +149,18 @@ detailed_placement
 # Register trees
 # --------------------------------------------------------------------------
 
+# The gates that synthesis put on register enables each get a tree of their
+# own. Driven by the gate alone, 16 to 32 clock pins saw a 215 ps slew.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gates $inst]} continue
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "[llength $gated_nets] gated register nets"
+
+# The trees behind the gates come first, so that the register trees are
+# balanced against the delay behind each gate.
+clock_tree_synthesis -clk_nets $gated_nets -max_skew 30
 clock_tree_synthesis -clk_nets {clock_registers_net fabric_clk} -max_skew 30
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
