@@ -10,6 +10,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# The cells that placement and the tree may not use, since a database does
+# not keep the list. Repair here once took a weak hold cell as a buffer for
+# five loads, over the slew limit.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
+
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
@@ -42,8 +47,11 @@ global_route -allow_congestion -congestion_report_file $congestion_report
 set first_overflow [overflow_tracks $congestion_report]
 puts "global route overflow $first_overflow tracks"
 
-# Repair on the global routes
+# Repair on the global routes. A net that the routes make long can break the
+# slew limit that placement met, as the test-mode reset term did once the
+# top had clock gates.
 estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup -hold -hold_margin 5 -skip_pin_swap
 file delete -force $congestion_report
 global_route -start_incremental
