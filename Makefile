@@ -590,7 +590,7 @@ $(FLAT)/fault/one_net.spef: $(FINAL_SLICE)/final.spef
 	@awk '{ print } /^\*END/ { exit }' $< > $@
 
 $(eval $(call flat_timing_run,$(FLAT)/fault/period.ok,func,SS,$(FLAT)/fault/period.sdc, \
-    $(FINAL_SLICE)/final.spef,FAIL,FAIL flat_func_SS: setup))
+    $(FINAL_SLICE)/final.spef,FAIL,FAIL flat_func_SS: register setup))
 $(eval $(call flat_timing_run,$(FLAT)/fault/level.ok,func,SS,constraints/pmap_func.sdc, \
     $(FINAL_TOP)/final.spef,FAIL,holds the SPEF of pmap instead of pmap_slice))
 $(eval $(call flat_timing_run,$(FLAT)/fault/one_net.ok,func,SS,constraints/pmap_func.sdc, \

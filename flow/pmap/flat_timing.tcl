@@ -249,12 +249,20 @@ close $figures
 # Verdict
 # --------------------------------------------------------------------------
 
+# Register-to-register paths are judged here, across the slice edge and
+# within each level. A port's budget counts from the register nearest the
+# mean clock arrival of all registers loaded, which in the flat design is
+# a slice register, while the top's own timing and views take a top
+# register. Port paths are therefore judged by each level's sign-off, and
+# the flat figures above only report them.
+set register_setup [path_slack max -from $registers -to $registers]
+set register_hold [path_slack min -from $registers -to $registers]
 set faults {}
-if {[sta::worst_slack -max] < 0} {
-    lappend faults [format "setup %.1f ps" [sta::worst_slack -max]]
+if {$register_setup < 0} {
+    lappend faults [format "register setup %.1f ps" $register_setup]
 }
-if {[sta::worst_slack -min] < 0} {
-    lappend faults [format "hold %.1f ps" [sta::worst_slack -min]]
+if {$register_hold < 0} {
+    lappend faults [format "register hold %.1f ps" $register_hold]
 }
 set unannotated [expr {[llength $unannotated_top] + [llength $unannotated_slice]}]
 if {$unannotated > 0} {
@@ -264,4 +272,5 @@ if {[llength $faults]} {
     puts "FAIL $name: [join $faults {, }]"
     exit 1
 }
-puts [format "PASS %s: setup %+.1f ps, hold %+.1f ps" $name [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "PASS %s: register setup %+.1f ps, register hold %+.1f ps (with ports %+.1f ps, %+.1f ps)" \
+    $name $register_setup $register_hold [sta::worst_slack -max] [sta::worst_slack -min]]
