@@ -49,7 +49,10 @@ Top, 14 chains      placement  +29.1 ps   0      +23.9 ps 0         --    66,768
 Top, 14 chains      route      +40.7 ps   0      +6.9 ps  0         0     68,613 cells, 488 x 305 um 6a85fd8
 Top, clock gates    placement  +44.8 ps   0      +23.6 ps 0         --    43,901 cells, 488 x 305 um 5ab5d66
 Top, clock gates    route      +20.9 ps   0      +6.2 ps  0         0     51,440 cells, 488 x 305 um 5ab5d66
+Top, gated trees    clock tree +0.9 ps    0      +6.4 ps  --        --    2,794 hold buffers         c0e9482
+Top, gated trees    route      +37.5 ps   0      +5.0 ps  1         0     56,324 cells, 488 x 305 um c0e9482
 Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
+Both levels         flat       +21.1 ps   0      +5.0 ps  --        --    56,324 + 8 x 24,696 cells  c0e9482
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

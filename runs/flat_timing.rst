@@ -260,8 +260,34 @@ All of the above from an empty      39 s         --
 folder (-j4)
 =================================== ============ ============
 
-9. Not Checked
-==============
+9. Gated Top and the Verdict
+============================
+
+With the clock gates of the top (commit c0e9482) the flat runs gave the
+following figures. The verdict now rests on register-to-register paths,
+within and across both levels. A port's budget counts from the register
+nearest the mean clock arrival of all registers loaded. In the flat design
+that is a slice register, while the top's own timing, its views and its
+sign-off take a top register, so the detection inputs' hold paths are
+timed against another reference here. They are reported, not judged, and
+the top's sign-off judges them.
+
+===== ====== ============== ============= ============= ==================
+Mode  Corner Register setup Register hold Port paths    Crossing hold, out
+===== ====== ============== ============= ============= ==================
+func  SS     +21.1 ps       +18.5 ps      +21.1, +18.5  +67.9 ps
+func  FF     +364.2 ps      +5.0 ps       +185.8, -4.1  +12.5 ps
+shift SS     +492.2 ps      +18.5 ps      +492.2, +18.5 +67.9 ps
+shift FF     +676.9 ps      +5.0 ps       +676.9, -4.1  +12.5 ps
+===== ====== ============== ============= ============= ==================
+
+The port column gives setup and hold with the port paths included. The
+-4.1 ps is on ``det_data`` into the ingress skid registers, which sit
+behind clock gates and arrive about 70 ps after the flat reference
+register at FF.
+
+10. Not Checked
+===============
 
 * TT was not timed. Flat timing covers SS and FF.
 * The sign-off command's own extraction was not used. Flat timing reads

@@ -168,6 +168,10 @@ The margin is 0.4 mW. Full load fell as well, by the multiplexers that
 the gates replace and by the registers that now stand still between
 pushes.
 
+With trees behind the gates and the routing stage's slew repair (commit
+c0e9482) the check gives 7.822 mW at idle and 59.280 mW at full load,
+13.2%, a margin of 1.1 mW.
+
 8. Not Checked
 ==============
 

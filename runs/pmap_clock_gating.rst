@@ -73,9 +73,48 @@ register tree to the 969 gates and to the 1,700 or so registers that keep
 a free clock (pointers, counters, valid bits and groups of fewer than 16
 bits), and the remaining clock pins.
 
-4. Not Checked Here
+4. Trees Behind the Gates
+=========================
+
+The sign-off command's whole run of that build failed its clocks check:
+each gate drove its 16 to 32 registers without a buffer, and 14,093 of
+15,821 clock pins saw up to 215 ps of slew at TT against a limit of 60 ps.
+It also failed the electrical check on 20 pins, the worst on the test-mode
+reset term (402 ps at SS against 320 ps), whose wire had grown long, and
+on the output of a weak hold cell that the routing stage's repair had used
+as a buffer, because that stage did not repeat the placement's list of
+cells not to use.
+
+The clock tree stage now builds a tree behind every inserted gate first
+and the register trees after them, so that the register trees are
+balanced against the delay behind each gate. The routing stage repeats
+the list of cells not to use and repairs slew on the global routes with a
+10% margin. The clocks and electrical checks then pass, and the hold
+buffers fell from 4,732 to 2,794 because the gated registers no longer
+lag the rest of the tree.
+
+The following table gives the routed top of commit c0e9482 beside the
+first gated build.
+
+=============================== ============== ==============
+Figure                          5ab5d66        c0e9482
+=============================== ============== ==============
+Top cells (final)               51,440         56,324
+Hold buffers after the tree     4,732          2,794
+Setup WNS, routed               +20.9 ps       +37.5 ps
+Hold WNS, routed                +6.2 ps        +5.0 ps
+Clock slew at TT, worst         215 ps         within 60 ps
+Slew at SS, pins over 320 ps    20             0
+Idle standard-cell power        8.316 mW       7.822 mW
+Full-load standard-cell power   58.080 mW      59.280 mW
+Idle share                      14.3%          13.2%
+=============================== ============== ==============
+
+5. Not Checked Here
 ===================
 
-These figures come from a trial build in a second build folder, and were
-repeated in the main build (runs table). The sign-off command's whole run
-of the gated top is given in the record Whole Sign-off Runs.
+These figures come from trial builds in a second build folder, and were
+repeated in the main build (runs table). The clocks, electrical and slack
+checks of the second table come from runs of the sign-off command limited
+to those checks. The whole runs are given in the record Whole Sign-off
+Runs.
