@@ -929,8 +929,11 @@ with 1.2 mW per SRAM macro.
 
 The RTL is frozen at the commit named in the README. The last changes
 before the freeze were the reset synchronizer's test-mode select, rebuilt
-so that a held ``scan_mode`` blocks the raw reset structurally, and the
-top's five core scan chains. The runs records give the reason for each.
+so that a held ``scan_mode`` blocks the raw reset structurally, the top's
+five core scan chains, and a check enable on the slice's issue and sweep
+assertions, which fired on random state in the top's gate simulation. The
+runs records give the reason for each. The top's register clock gates are
+put in by synthesis and need no RTL change.
 After the freeze an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and the reason is recorded with the run
 that shows it.
