@@ -51,6 +51,7 @@ Top, clock gates    placement  +44.8 ps   0      +23.6 ps 0         --    43,901
 Top, clock gates    route      +20.9 ps   0      +6.2 ps  0         0     51,440 cells, 488 x 305 um 5ab5d66
 Top, gated trees    clock tree +0.9 ps    0      +6.4 ps  --        --    2,794 hold buffers         c0e9482
 Top, gated trees    route      +37.5 ps   0      +5.0 ps  1         0     56,324 cells, 488 x 305 um c0e9482
+Top, gated trees    sign-off   +35.4 ps   0      +5.1 ps  --        0     56,324 cells, 488 x 305 um c0e9482
 Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
 Both levels         flat       +21.1 ps   0      +5.0 ps  --        --    56,324 + 8 x 24,696 cells  c0e9482
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
@@ -81,5 +82,6 @@ Record                         Subject
 ``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
 ``idle_power.rst``             Idle and full-load standard-cell power of the final netlists
 ``pmap_clock_gating.rst``      Clock gates on the top's register enables
+``signoff_whole.rst``          Whole sign-off runs of both levels, the top's IR drop
 ``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
 ============================== ====================================================

@@ -6,19 +6,19 @@ pmap,bench_full_start_ns,423.3
 pmap,bench_idle_end_ns,8930.9
 pmap,bench_idle_start_ns,7262.9
 pmap,bench_spread_detections_per_kcycle,4000
-pmap,cell_area_um2,10958.7
+pmap,cell_area_um2,9902.23
 pmap,core_area_um2,148691
 pmap,die_area_um2,148691
 pmap,excepted_endpoints,2432
 pmap,exceptions,16
-pmap,hold_slack_ns,0.006873
+pmap,hold_slack_ns,0.005097
 pmap,max_delays_ns,10.833
 pmap,period_ns,0.833
-pmap,power_mw,36.8005
-pmap,setup_slack_ns,0.045861
-pmap,synth_cells,58583
-pmap,timed_endpoints,69751
-pmap,wire_length_um,677588
+pmap,power_mw,637.806
+pmap,setup_slack_ns,0.035445
+pmap,synth_cells,37056
+pmap,timed_endpoints,71683
+pmap,wire_length_um,593488
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
 pmap_slice,bench_full_end_ns,7096.1
