@@ -71,3 +71,8 @@ min = 3960
 [[goal]]
 figure = "bench_burst_detections_per_lane_kcycle"
 min = 990
+
+# Outline at RTL freeze: four slices at 60% utilization, three channels and the spine, 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 148691

@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze: the slice die at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14187

@@ -83,11 +83,3 @@ reason = "scan flops are swapped and stitched after the floorplan"
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
-
-# --------------------------------------------------------------------------
-# Outline at RTL freeze
-# --------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max    = 14187
