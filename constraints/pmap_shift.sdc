@@ -22,9 +22,9 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift: the registers take the reset ports in place of the synchronizers.
+# The scan enable is left free, so that its change between shift and
+# capture is timed into every scan flop and clock gate with its port budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 # --------------------------------------------------------------------------
@@ -95,6 +95,17 @@ set_input_delay {*}$fabric_outside -max $port_budget $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# Scan enable
+# The tester's clock drives both clock ports, and scan_en reaches the flops
+# and gates of both domains. Each domain is timed from the input delay on its
+# own clock, so a launch on one clock and a capture on the other is not a path.
+set_input_delay {*}$core_outside -max $port_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Core reset
 # The port has no relation to either clock, and in this mode it drives the

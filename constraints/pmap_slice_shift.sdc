@@ -24,9 +24,9 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift: every scan flop takes its scan input, and the reset comes from the
-# port in place of the synchronizer at the top.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: the reset comes from the port in place of the synchronizer at the
+# top. The scan enable is left free, so that its change between shift and
+# capture is timed into every scan flop and clock gate with its port budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 # --------------------------------------------------------------------------
