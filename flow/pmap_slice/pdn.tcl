@@ -48,6 +48,60 @@ add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
 
 # --------------------------------------------------------------------------
+# Supply pins
+# --------------------------------------------------------------------------
+
+# The top's static analysis draws the current of a slice at the middle of
+# each of its supply pin shapes. Drawn as whole straps, the pins would put
+# the slice's full current on the one column in its middle. Each M6 strap is
+# therefore cut into pin shapes at the midpoints between the net's M5
+# straps, so that every shape is centred where a strap of the slice takes
+# its current down.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name {VDD VSS} {
+    set columns {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box getDY] < 10 * $dbu} continue
+            lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set columns [lsort -integer -unique $columns]
+    if {[llength $columns] < 2} {
+        error "$net_name has [llength $columns] M5 straps"
+    }
+    set cuts {}
+    foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+        lappend cuts [expr {($left + $right) / 2}]
+    }
+
+    set term [$block findBTerm $net_name]
+    set straps {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    set shapes 0
+    foreach strap $straps {
+        lassign $strap layer x_min y_min x_max y_max
+        set left $x_min
+        foreach cut [concat $cuts [list $x_max]] {
+            if {$cut <= $left || $cut > $x_max} continue
+            odb::dbBox_create $pin $layer $left $y_min $cut $y_max
+            set left $cut
+            incr shapes
+        }
+    }
+    $pin setPlacementStatus FIRM
+    puts "$net_name: [llength $straps] straps in $shapes pin shapes"
+}
+
+# --------------------------------------------------------------------------
 # Checks and save
 # --------------------------------------------------------------------------
 
