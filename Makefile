@@ -8,8 +8,23 @@ SHELL       := /bin/bash
 .SECONDARY:
 .SUFFIXES:
 
-BUILD   := build
 THREADS := 8
+
+# --------------------------------------------------------------------------
+# Revision
+# --------------------------------------------------------------------------
+
+# The base revision builds in build/ and the strip revision, which cedes a
+# strip along the north edge, in build/strip/. In the strip revision each
+# slice is shorter by STRIP_ROWS rows and the spine by STRIP_SPINE_ROWS.
+REVISION         ?= base
+STRIP_ROWS       := 32
+STRIP_SPINE_ROWS := 4
+ifeq ($(filter base strip,$(REVISION)),)
+$(error REVISION must be base or strip, not $(REVISION))
+endif
+BUILD := build$(if $(filter strip,$(REVISION)),/strip)
+export REVISION STRIP_ROWS STRIP_SPINE_ROWS
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -106,7 +121,7 @@ endef
 # $(5) further inputs, $(6) further environment
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(3) $(5) FORCE
-	$$(call stamp,$(3) $(5) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) tools/tools.mk)
+	$$(call stamp,$(3) $(5) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) tools/tools.mk,$(REVISION) $(STRIP_ROWS) $(STRIP_SPINE_ROWS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(2) of $(1)"
@@ -147,7 +162,7 @@ endef
 define early_signoff
 $(BUILD)/$(1)/early.ok: $(BUILD)/$(1)/place.def signoff/$(1).toml $(wildcard constraints/$(1)_*.sdc)
 	@echo "early sign-off of $(1)"
-	@signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/early.log 2>&1 \
+	@signoff run signoff/$(1).toml -D revision=$(REVISION) --early $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/early.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/early.log; exit 1; }
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD)/$(1)/early.log
 	@touch $$@
@@ -668,17 +683,33 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every level from its sources to GDS with the project's own checks and the
-# idle power check, then the sign-off command on the slice and on the top,
-# which needs the slice's run. Both runs go ahead whatever the first gives,
-# and the target fails if either fails.
-.PHONY: signoff
-signoff: ci idle-power flat-timing clock-report-slice clock-report-top
+# Every level of a revision from its sources to GDS with the project's own
+# checks and the idle power check, then the sign-off command on the slice
+# and on the top, which needs the slice's run. Both runs go ahead whatever
+# the first gives, and the target fails if either fails.
+.PHONY: signoff signoff-revision
+signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
+	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) --record || status=1; \
 	done; \
 	exit $$status
+
+# Both revisions, one after the other, since a top's run takes most of the
+# machine's memory
+signoff:
+	@status=0; \
+	for revision in base strip; do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	exit $$status
+
+# The strip revision as far as CI takes it: the slice through routing and
+# its views, the top through placement, the checks of both placed levels
+# and their early sign-off
+.PHONY: ci-strip
+ci-strip: $(SLICE)/route.ok $(SLICE)/check.log $(SLICE)/slack.ok $(SLICE)/early.ok \
+    $(TOP)/check.log $(TOP)/slack.ok $(TOP)/early.ok
 
 # --------------------------------------------------------------------------
 # Housekeeping
@@ -686,4 +717,4 @@ signoff: ci idle-power flat-timing clock-report-slice clock-report-top
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/pmap_slice $(BUILD)/pmap $(BUILD)/lanes $(BUILD)/signoff
+	rm -rf $(BUILD)/pmap_slice $(BUILD)/pmap $(BUILD)/lanes $(BUILD)/signoff $(BUILD)/strip

@@ -885,8 +885,7 @@ Spine band in both         32 um                  45.1 um
 revisions
 ========================== ====================== ================
 
-The strip revision takes 18.3 um from the north edge, half from each row
-of slices.
+The strip revision is derived in section 15.6.
 
 15.5 Outline at RTL Freeze
 --------------------------
@@ -899,6 +898,67 @@ a width of 487.782 um, and two slice rows and the 54.27 um spine give a
 height of 304.830 um. The die area of the base revision is therefore
 148,691 um2, and it is a goal of the sign-off configuration of each level
 (at most 14,187 um2 for the slice and 148,691 um2 for the top).
+
+15.6 Strip Revision
+-------------------
+
+The strip revision cedes a strip of at least 6% of the base height (18.29
+um of 304.830 um) along the north edge to the neighbouring block. It is
+built from the same RTL and the same scripts as the base revision, with
+the make variable ``REVISION`` set to ``strip``, into a build folder of its
+own.
+
+Both slice rows use the one slice, so the slice loses height. The slice die
+height must stay a multiple of 2.16 um, where the 0.27 um rows and the
+0.144 um M4 tracks meet, because the slice's pins on its north edge are
+placed on that grid and the slice is mirrored in the north row. The slice
+therefore gives up 32 rows (8.64 um), and the spine gives up 4 rows (1.08
+um) to make up the rest. The strip is 2 x 8.64 + 1.08 = 18.36 um, which is
+6.02% of the base height.
+
+The following table gives the outline of both revisions.
+
+============================= ================ ================
+Figure                        Base             Strip
+============================= ================ ================
+Slice die (um)                113.238 x 125.280 113.238 x 116.640
+Slice core (um)               110.646 x 123.120 110.646 x 114.480
+Slice die area (um2)          14,187           13,209
+Slice utilization at freeze   59.5%            64.0%
+Band between bank rows (um)   37.68            31.20
+Link band above banks (um)    17.16            15.00
+Bank arrangement / core       85.2%            86.0%
+Spine (um)                    54.27            53.19
+Spine y (um)                  125.28 to 179.55 116.64 to 169.83
+Outline (um)                  487.782 x 304.830 487.782 x 286.470
+Die area (um2)                148,691          139,735
+============================= ================ ================
+
+The slice's utilization follows from the 8,106 um2 of cells, taps and
+macros of the routed base slice in the shorter core (8,106 / 12,667). The
+band between the bank rows takes the shrink, because the floorplan script
+keeps the bank arrangement at 86% of the core height, so the crossbar band
+loses 6.5 um and the link band along the north edge 2.2 um. The channels
+between slices stay 11.610 um, and the channels get shorter with the slices.
+
+West and east pins stand in the band that is spine in both revisions, from
+y = 125.28 to 169.83 um (44.55 um). The 264 detection pins need 25.3 um at
+two M4 tracks a pin, and are centred in that band in both revisions, so
+they do not move. South pins do not move. North pins stand at the die's
+north edge, so they move south by 18.36 um and keep their order. A script
+of the project compares the pin placement of the two revisions.
+
+The top's logic is the same in both revisions and takes 29% of the spine
+and channels in the strip revision, against 28% in the base. The clock
+trunk runs up the middle channel to the spine's centre line and the H-tree
+runs along it, so both follow the spine. The register paths between the
+spine and the slice edges get shorter by up to 9.7 um. The current of each
+slice is the same in less area; section 17 derives the drop of both
+revisions.
+
+The strip revision has its own die-area goals in the sign-off
+configuration (at most 13,209 um2 for the slice and 139,735 um2 for the
+top), and the base revision's goals of section 15.5 hold in both.
 
 16. Clock Structure
 ===================
@@ -916,6 +976,9 @@ extracted wires (runs record Flat Timing and Clock Reports).
 17. Power Grid
 ==============
 
+17.1 Structure
+--------------
+
 Slices route and take their supply on M1 to M6, with supply pins on M6. The
 top uses M1 to M7 for signals and supply and crosses the slices only on M7.
 M8 and above belong to the chip. The block's supply pins are its M7 straps,
@@ -923,6 +986,78 @@ and the chip's grid reaches them through M8 straps at a 25 um pitch, so each
 crossing of an M7 strap with that pitch is a power source. The static
 IR-drop limit of 3% per rail is shared as 2% to the top and 1% to the slice,
 with 1.2 mW per SRAM macro.
+
+The following table gives the straps of both levels. VDD and VSS alternate,
+so each net has one strap of a layer per pitch.
+
+===== ======== ========= ========== =======================================
+Level Layer    Width     Pitch      Use
+===== ======== ========= ========== =======================================
+Slice M1, M2   0.018 um  0.54 um    Rails
+Slice M5       0.120 um  5.4 um     Vertical straps, 2.7 um over the banks
+Slice M6       0.288 um  5.4 um     Horizontal straps, the supply pins
+Top   M1, M2   0.018 um  0.54 um    Rails in the spine and channels
+Top   M5, M6   as slice  5.4 um     Spine and channels only
+Top   M7       0.544 um  10.8 um    Vertical straps, the block's supply pins
+===== ======== ========= ========== =======================================
+
+An M7 strap meets each slice M6 pin strap of its net with a via array of 4
+by 7 cuts at a 0.078 um pitch, which is 0.29 ohm at 8.2 ohm a cut.
+
+17.2 Current
+------------
+
+The figures below come from the whole sign-off runs of the layout of
+c0e9482 (workload at TT, 0.7 V). A slice draws 77.8 mW, of which the 16
+register files take 73.0 mW and the standard cells 4.8 mW (clock 1.4 mW,
+sequential 2.7 mW, combinational 0.7 mW, leakage included). A register
+file counts with its timing view's own power at the workload's activity,
+3.36 mW, and the 1.2 mW that the specification assumes is added to it, so
+each counts 4.56 mW. The drop figures are therefore conservative against
+the specification's 1.2 mW a macro. The top's own logic draws 15.2 mW of
+the block's 637.8 mW.
+
+At 0.7 V a slice draws 111 mA and the spine 22 mA.
+
+17.3 Drop
+---------
+
+The drop from the feed points to a slice's M6 pins is derived for a slice
+current spread evenly over the slice. Sheet resistances are 0.401 ohm a
+square on M7 and 0.380 on M6.
+
+* M7. A strap of 0.544 um has 0.737 ohm/um. Over a slice each net has 10.5
+  straps, so a strap carries 10.6 mA over the slice height, 84.6 uA/um.
+  Between two feed points 25 um apart the drop at the middle is
+  w r L^2 / 8 = 4.9 mV (0.70%).
+* Vias. Each net has 241 crossings over a slice, 0.46 mA each, which drops
+  0.13 mV in 0.29 ohm.
+* M6. A pin strap of 0.288 um has 1.32 ohm/um and carries 4.8 mA across the
+  slice, 42.7 uA/um. Between two M7 straps of its net, 10.8 um apart, the
+  drop is 0.8 mV (0.12%).
+
+The sum is 5.8 mV (0.83%) against the top's share of 14 mV (2%). In the
+strip revision the same current flows in a slice 7% shorter, so the M7 and
+M6 terms grow by 125.28 / 116.64, to 6.2 mV (0.89%). The grid is therefore
+kept as it is in both revisions: the margin of more than 2 to 1 covers the
+spine's own current, which adds to the M7 straps at the slice edges, and an
+M8 feed point that is not exactly over a strap. Halving the M7 pitch would
+halve the M7 term, which is not needed.
+
+17.4 Slice Abstract
+-------------------
+
+The sign-off command's static analysis of the top takes each slice as its
+abstract and draws the slice's current at the middle of each of its supply
+pin shapes. Drawn as whole straps across the slice, the pins put a slice's
+full current on one column at its middle, which only the one or two M7
+straps nearest that column can feed. The first whole run of the top read
+4.25% on VDD and 4.49% on VSS that way, with 14 mA in a single M6 segment
+at that column. The slice's M6 straps are therefore cut into pin shapes at
+the midpoints between the net's M5 straps, so that every shape is centred
+where a strap of the slice takes its current down. The metal does not
+change. With these shapes the same layout reads 0.63% on VDD (runs record
+Top IR Drop).
 
 18. RTL Freeze
 ==============

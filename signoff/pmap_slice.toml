@@ -2,13 +2,14 @@
 # pmap_slice.toml  Sign-off configuration of the slice partition
 # ==========================================================================
 
-include = "signoff/pmap_slice.limits.toml"
-design = "designs/pmap_slice.json"
+# One configuration serves both revisions: the build files and the strip
+# revision's outline goal stand in its part under signoff/revisions.
+include = ["signoff/pmap_slice.limits.toml", "signoff/revisions/pmap_slice_$revision.toml"]
+name    = "pmap_slice-$revision"
+design  = "designs/pmap_slice.json"
 
-[files]
-synth = "build/pmap_slice/synth.v"
-def   = "build/pmap_slice/final.def"
-gds   = "build/pmap_slice/final.gds"
+[vars]
+revision = "base"
 
 # --------------------------------------------------------------------------
 # Macros

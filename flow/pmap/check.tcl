@@ -77,9 +77,9 @@ verdict channel_width [expr {$widest <= 12.0}] [format "widest channel %.3f um" 
 # Pins
 # --------------------------------------------------------------------------
 
-# Each interface on its own edge. West and east pins stand where the spine
-# stays in the strip revision, which takes 6% of the height at the north
-# edge, half of it from each row of slices.
+# Each interface on its own edge. West and east pins stand in the band that
+# is spine in both revisions. The strip revision takes STRIP_ROWS rows from
+# each row of slices and STRIP_SPINE_ROWS from the spine.
 set spine_south [tcl::mathfunc::max {*}[lmap inst $slices {
     set box [$inst getBBox]
     if {[$box yMin] == [$die yMin]} { $box yMax } else continue
@@ -88,7 +88,14 @@ set spine_north [tcl::mathfunc::min {*}[lmap inst $slices {
     set box [$inst getBBox]
     if {[$box yMax] == [$die yMax]} { $box yMin } else continue
 }]]
-set common_north [expr {$spine_north - 0.03 * [$die dy]}]
+set slice_strip [expr {round($::env(STRIP_ROWS) * 0.27 * $dbu)}]
+set spine_strip [expr {round($::env(STRIP_SPINE_ROWS) * 0.27 * $dbu)}]
+if {$::env(REVISION) eq "strip"} {
+    set spine_south [expr {$spine_south + $slice_strip}]
+    set common_north $spine_north
+} else {
+    set common_north [expr {$spine_north - $slice_strip - $spine_strip}]
+}
 
 set wrong_edge {}
 set outside_band {}

@@ -33,6 +33,21 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
+# The strip revision cedes a strip along the north edge. Each slice is
+# shorter by STRIP_ROWS rows and the spine by STRIP_SPINE_ROWS, so that the
+# slices keep their height on the 2.16 um grid of their pins and rows. The
+# base outline is derived first in both revisions, so that the west, south
+# and east pins stand in the same place.
+set revision $::env(REVISION)
+set slice_strip [expr {$::env(STRIP_ROWS) * $row_height}]
+set spine_strip [expr {$::env(STRIP_SPINE_ROWS) * $row_height}]
+set base_slice_height $slice_height
+if {$revision eq "strip"} {
+    set base_slice_height [expr {$slice_height + $slice_strip}]
+} elseif {$revision ne "base"} {
+    error "unknown revision $revision"
+}
+
 # Top logic, counted at the size that the scan swap gives its flops
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -58,29 +73,40 @@ set die_width [expr {3 * $column_pitch + $slice_width}]
 # The spine and channels must hold the top logic at no more than 50%
 # utilization, so that repair and the clock tree still find room.
 set aspect_ratio 1.6
-set spine_height [expr {$die_width / $aspect_ratio - 2 * $slice_height}]
+set spine_height [expr {$die_width / $aspect_ratio - 2 * $base_slice_height}]
 set spine_height [expr {round($spine_height / $row_height) * $row_height}]
 set top_utilization_limit 0.50
-set channel_area [expr {6 * $channel_width * $slice_height}]
-set least_spine [expr {($cell_area / $top_utilization_limit - $channel_area) / $die_width}]
+set least_spine [expr {($cell_area / $top_utilization_limit - 6 * $channel_width * $base_slice_height) / $die_width}]
 if {$spine_height < $least_spine} {
     set spine_height [expr {ceil($least_spine / $row_height) * $row_height}]
 }
+set base_die_height [expr {2 * $base_slice_height + $spine_height}]
+
+# The strip takes at least 6% of the base height. The spine moves south by
+# one slice's share and loses its own, so only its lower part is spine in
+# both revisions.
+set strip_height [expr {2 * $slice_strip + $spine_strip}]
+if {$strip_height < 0.06 * $base_die_height - 1e-6} {
+    error [format "a strip of %.3f um is less than 6%% of the base height %.3f um" $strip_height $base_die_height]
+}
+set common_south $base_slice_height
+set common_north [expr {$base_slice_height + $spine_height - $slice_strip - $spine_strip}]
+if {$revision eq "strip"} {
+    set spine_height [expr {$spine_height - $spine_strip}]
+}
+
 set die_height [expr {2 * $slice_height + $spine_height}]
 set spine_south $slice_height
 set spine_north [expr {$slice_height + $spine_height}]
+set channel_area [expr {6 * $channel_width * $slice_height}]
 set top_area [expr {$die_width * $spine_height + $channel_area}]
-
-# The strip revision takes 6% of the height at the north edge. Each row of
-# slices gives up half of it, so the spine moves south by that much and
-# only its lower part stays spine in both revisions.
-set strip_height [expr {0.06 * $die_height}]
-set common_north [expr {$spine_north - $strip_height / 2}]
 
 puts [format "slice %.3f x %.3f um, channel %.3f um" $slice_width $slice_height $channel_width]
 puts [format "die %.3f x %.3f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "spine %.3f um (y %.3f to %.3f), common to both revisions up to y %.3f" \
-    $spine_height $spine_south $spine_north $common_north]
+puts [format "%s revision, strip of %.3f um from a base height of %.3f um (%.2f%%)" \
+    $revision $strip_height $base_die_height [expr {100.0 * $strip_height / $base_die_height}]]
+puts [format "spine %.3f um (y %.3f to %.3f), common to both revisions from y %.3f to %.3f" \
+    $spine_height $spine_south $spine_north $common_south $common_north]
 puts [format "top cells %.1f um2 in %.1f um2 of spine and channels, %.1f%%" \
     $cell_area $top_area [expr {100.0 * $cell_area / $top_area}]]
 
@@ -162,7 +188,7 @@ proc place_edge_pins {ports layer centre edge tracks} {
 
 # West and east pins stand in the band that is spine in both revisions,
 # centred in it and two M4 tracks apart.
-set common_centre [expr {($spine_south + $common_north) / 2}]
+set common_centre [expr {($common_south + $common_north) / 2}]
 
 set west_ports {}
 foreach lane {0 1 2 3} {
@@ -174,7 +200,7 @@ foreach lane {0 1 2 3} {
 set east_ports [ports_named {plot_tvalid plot_tready plot_tlast plot_tdata}]
 foreach {edge ports} [list west $west_ports east $east_ports] {
     set span [expr {[llength $ports] * 2 * 0.048}]
-    if {$span > $common_north - $spine_south - 2.0} {
+    if {$span > $common_north - $common_south - 2.0} {
         error "$edge pins need $span um, more than the common spine band"
     }
     place_edge_pins $ports M4 $common_centre $edge 2

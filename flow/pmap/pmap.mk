@@ -29,7 +29,7 @@ endef
 # $(1) stage, $(2) file of the previous stage, $(3) further inputs
 define pmap_stage
 $(PMAP_BUILD)/$(1).stamp: $(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) $(3) FORCE
-	$$(call stamp,$(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) $(3) flow/pmap/$(1).tcl $$(FLOW_COMMON) $(PMAP_SDC) tools/tools.mk)
+	$$(call stamp,$(2) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) $(3) flow/pmap/$(1).tcl $$(FLOW_COMMON) $(PMAP_SDC) tools/tools.mk,$(REVISION) $(STRIP_ROWS) $(STRIP_SPINE_ROWS))
 
 $(call pmap_views,$(PMAP_BUILD)/$(1).odb)
 $(PMAP_BUILD)/$(1).odb: $(PMAP_BUILD)/$(1).stamp
@@ -168,12 +168,13 @@ timing-final-top: $(call pmap_timing_figures,final)
 # Power sources
 # --------------------------------------------------------------------------
 
-# The feed points of the top's grid, for the sign-off configuration. The
-# file is committed, so it is rewritten only on request.
+# The feed points of the top's grid in each revision, for the sign-off
+# configuration. The files are committed, so they are rewritten only on
+# request.
 .PHONY: power-sources-top
 $(eval $(call pmap_views,power-sources-top))
 power-sources-top: $(PMAP_BUILD)/pdn.odb
-	RESULTS=$(PMAP_BUILD) POWER_SOURCES=flow/pmap/power_sources.toml \
+	RESULTS=$(PMAP_BUILD) POWER_SOURCES=flow/pmap/power_sources_$(REVISION).toml \
 	$(LAYOUT) flow/pmap/power_sources.tcl > $(PMAP_BUILD)/power_sources.log 2>&1
 
 # --------------------------------------------------------------------------

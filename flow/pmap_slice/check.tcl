@@ -23,15 +23,18 @@ proc verdict {name passed detail} {
 # Utilization
 # --------------------------------------------------------------------------
 
-# Cells, taps and macros over the core, 60% at RTL freeze. Repair adds a
-# little after sizing, so up to 63% passes here.
+# Cells, taps and macros over the core, 60% at RTL freeze and about 64% in
+# the strip revision's shorter core. Repair adds a little after sizing, so
+# up to 3 points more passes here.
+set utilization_limit [dict get {base 63.0 strip 67.0} $::env(REVISION)]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {$utilization <= 63.0}] [format "%.1f%%" $utilization]
+verdict utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% (%s revision, at most %.0f%%)" $utilization $::env(REVISION) $utilization_limit]
 
 # --------------------------------------------------------------------------
 # Banks

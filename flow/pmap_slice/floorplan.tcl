@@ -75,6 +75,15 @@ foreach pair {0 1 2 3} {
 set core_width [expr {ceil(($x - $margin_x) / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 
+# The strip revision takes its share of the strip from the top of the core,
+# and the band between the bank rows shrinks with it.
+set revision $::env(REVISION)
+if {$revision eq "strip"} {
+    set core_height [expr {$core_height - $::env(STRIP_ROWS) * $row_height}]
+} elseif {$revision ne "base"} {
+    error "unknown revision $revision"
+}
+
 # Two bank rows near the south edge, the crossbar band between them and the
 # link band along the north edge. The band takes the height up to 86% of
 # the core, which leaves the link band room when the strip revision takes
@@ -90,8 +99,8 @@ if {$arrangement_height > 0.92 * $core_height} {
     error "bank arrangement of $arrangement_height um exceeds 92% of the slice height $core_height um"
 }
 
-puts [format "cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f um2)" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "%s revision: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2)" \
+    $revision $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
 puts [format "bank arrangement %.2f um, %.1f%% of the height" \
     $arrangement_height [expr {100.0 * $arrangement_height / $core_height}]]
 
