@@ -370,6 +370,15 @@ xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
 xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
 
 # --------------------------------------------------------------------------
+# Detection to record latency
+# --------------------------------------------------------------------------
+
+# Every detection accepted at the top's ports is matched to its record's
+# write at the bank, on the RTL and both levels' netlists. An RTL copy with
+# two more spine stages must fail.
+include tools/latency.mk
+
+# --------------------------------------------------------------------------
 # Scan shift simulation
 # --------------------------------------------------------------------------
 
@@ -460,8 +469,9 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # the early sign-off of each placed DEF, the
 # last netlist of each level against the RTL, the SLVT share, the
 # reset check on the RTL and the placed netlists, the scan shift
-# simulation of the final netlists, flat timing of both levels and the
-# clock report of each. The faulty copies of the last five must fail.
+# simulation of the final netlists, flat timing of both levels, the clock
+# report of each and the detection to record latency. The faulty copies of
+# the last six must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
     $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
@@ -472,7 +482,9 @@ ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early
     $(if $(filter pmap,$(LEVELS)),$(SCAN_SIM)/pmap/scan.ok) \
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log) \
     $(if $(filter pmap,$(LEVELS)),flat-timing flat-timing-fault clock-report-slice clock-report-top \
-        clock-report-fault)
+        clock-report-fault) \
+    $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok \
+    $(if $(filter pmap,$(LEVELS)),$(BUILD)/latency/netlist/latency.ok $(BUILD)/latency/synth/latency.ok)
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 
