@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

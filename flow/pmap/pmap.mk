@@ -49,11 +49,13 @@ $(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl
 
 $(eval $(call pmap_stage,global_route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
 $(eval $(call pmap_stage,route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
-$(eval $(call pmap_stage,final,$(PMAP_BUILD)/route.def,$(call pmap_slice_view,FF)))
+$(eval $(call pmap_stage,eco,$(PMAP_BUILD)/route.def,$(call pmap_slice_view,FF)))
+$(eval $(call pmap_stage,final,$(PMAP_BUILD)/eco.def,$(call pmap_slice_view,FF)))
 
-# The clock tree and route stages repair hold at the fast corner, and the
-# global route and final stages report it, so all four load that corner too.
-$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/final.odb: private export FAST_LIBS = \
+# The clock tree, route and ECO stages repair hold at the fast corner, and
+# the global route and final stages report it, so all five load that corner.
+$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb \
+$(PMAP_BUILD)/final.odb: private export FAST_LIBS = \
     $(call corner_libs,FF) $(call pmap_slice_view,FF)
 
 # The early sign-off reads the slice's views at every corner, which the
