@@ -97,15 +97,13 @@ set_output_delay {*}$fabric_outside -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # Scan enable
-# The tester's clock drives both clock ports, and scan_en reaches the flops
-# and gates of both domains. Each domain is timed from the input delay on its
-# own clock, so a launch on one clock and a capture on the other is not a path.
+# The tester drives scan_en on the core clock. Its paths into the fabric
+# domain cross to the other clock port, which carries the same shift clock,
+# so they are bounded by one shift period instead of the functional
+# crossing bound.
 set_input_delay {*}$core_outside -max $port_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $period -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # Core reset
 # The port has no relation to either clock, and in this mode it drives the
