@@ -84,12 +84,14 @@ $(PMAP_BUILD)/final.v: $(PMAP_BUILD)/final.odb scripts/netlist.tcl
 # Routed top against its targets, as for the slice: global-route overflow
 # within what the router closes, no router violation, unrouted net or
 # antenna violation, setup met at SS and hold at FF
-$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/final.odb
+$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb $(PMAP_BUILD)/final.odb
 	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
 	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(PMAP_BUILD)/route.figures $(PMAP_BUILD)/final.figures \
 	    || { echo "FAIL pmap: routed top misses its targets"; exit 1; }
+	@grep -E '^(PASS|FAIL) eco' $(PMAP_BUILD)/eco.figures
+	@! grep -q '^FAIL' $(PMAP_BUILD)/eco.figures
 	@touch $@
 
 # GDS of the top, merged by KLayout from the final DEF, the cells' layouts
