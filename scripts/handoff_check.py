@@ -1,0 +1,500 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# handoff_check.py  Read-back of the hand-off views against the DEF
+# ==========================================================================
+
+import argparse
+import re
+import sys
+
+from pin_table import DefError, pin_edge, read_def_pins, signal_rows
+
+SUPPLY_LAYER = "M7"
+OBSTRUCTION_LAYERS = ["M%d" % number for number in range(1, 8)]
+CHIP_LAYERS = ["M8", "M9", "Pad"]
+ESTIMATE_NOTE = re.compile(r"typical timing view only.*estimate", re.S)
+
+# Ports timed by the fabric clock. Every other port but the clocks is timed
+# by the core clock.
+FABRIC_PORTS = re.compile(r"^(ahb_\w+|irq|fabric_rst_n|scan_in\[13\]|scan_out\[13\])(\[\d+\])?$")
+CLOCKS = {"core_clk", "fabric_clk"}
+
+# Ports whose arcs differ from a setup and hold arc to their clock (inputs)
+# or a clock-to-output arc (outputs) in the functional mode, with the arcs
+# that they have instead
+EXCEPTIONS = {
+    "core_rst_n": ({"setup"}, "asynchronous reset, bounded to one core period into its synchronizer; "
+                              "hold is false-pathed"),
+    "scan_en": (set(), "held at 0 in the functional mode; the shift mode SDC times it"),
+    "scan_mode": (set(), "held at 0 in the functional mode; the shift mode SDC times it"),
+    "plot_tlast": (set(), "tied high, because every plot is one beat"),
+    "ahb_htrans[0]": (set(), "not read, because SEQ and NONSEQ transfers are taken alike"),
+}
+for chain in range(8, 14):
+    EXCEPTIONS["scan_out[%d]" % chain] = (set(), "gated by scan_mode, so constant 0 in the functional mode")
+
+ARC_KINDS = {
+    "setup_rising": "setup", "setup_falling": "setup",
+    "hold_rising": "hold", "hold_falling": "hold",
+    "rising_edge": "clock_to_output", "falling_edge": "clock_to_output",
+    "combinational": "combinational",
+}
+
+
+class Failures:
+    def __init__(self):
+        self.lines = []
+        self.counts = {}
+
+    def add(self, view, text):
+        self.counts[view] = self.counts.get(view, 0) + 1
+        self.lines.append((view, "FAIL handoff_check: %s: %s" % (view, text)))
+
+    def report(self, shown=20):
+        """The first failures of each view, and how many more there are"""
+        printed = {}
+        for view, line in self.lines:
+            printed[view] = printed.get(view, 0) + 1
+            if printed[view] <= shown:
+                print(line)
+            elif printed[view] == shown + 1:
+                print("FAIL handoff_check: %s: %d failures in all" % (view, self.counts[view]))
+
+
+def nanometres(value):
+    """A LEF value in um as whole nanometres."""
+    return int(round(float(value) * 1000))
+
+
+# --------------------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------------------
+
+def read_lef(path):
+    """Macro name, size and pins, with obstruction layers, in nm."""
+    macro = None
+    size = None
+    pins = {}
+    obstructions = {}
+    pin = None
+    layer = None
+    in_obstructions = False
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.replace(";", " ; ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            keyword = words[0]
+            if keyword == "MACRO":
+                macro = words[1]
+            elif keyword == "SIZE" and pin is None:
+                size = (nanometres(words[1]), nanometres(words[3]))
+            elif keyword == "PIN":
+                pin = {"name": words[1], "direction": "", "use": "SIGNAL", "shapes": []}
+                pins[words[1]] = pin
+            elif keyword == "OBS":
+                in_obstructions = True
+            elif keyword == "END" and len(words) > 1 and pin is not None and words[1] == pin["name"]:
+                pin = None
+                layer = None
+            elif keyword == "END" and len(words) == 1 and in_obstructions:
+                in_obstructions = False
+                layer = None
+            elif keyword == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif keyword == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif keyword == "LAYER":
+                layer = words[1]
+            elif keyword == "RECT":
+                if layer is None:
+                    raise ValueError("%s:%d: RECT without a layer" % (path, number))
+                box = tuple(nanometres(value) for value in words[1:5])
+                if pin is not None:
+                    pin["shapes"].append((layer, box))
+                elif in_obstructions:
+                    obstructions.setdefault(layer, []).append(box)
+                else:
+                    raise ValueError("%s:%d: RECT outside a pin or OBS" % (path, number))
+    if macro is None or size is None:
+        raise ValueError("%s: no MACRO with a SIZE" % path)
+    return macro, size, pins, obstructions
+
+
+def check_lef(path, design, die, def_pins, failures):
+    macro, size, lef_pins, obstructions = read_lef(path)
+    view = "LEF"
+    if macro != design:
+        failures.add(view, "macro %s, the DEF's design is %s" % (macro, design))
+    if size != (die[2] - die[0], die[3] - die[1]):
+        failures.add(view, "size %s nm against the die %s" % (size, die))
+
+    signals = 0
+    for pin in def_pins:
+        lef_pin = lef_pins.get(pin["name"])
+        if lef_pin is None:
+            failures.add(view, "%s is missing from the LEF" % pin["name"])
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        signals += 1
+        if lef_pin["direction"] != pin["direction"]:
+            failures.add(view, "%s is %s in the LEF and %s in the DEF" % (
+                pin["name"], lef_pin["direction"], pin["direction"]))
+        if sorted(lef_pin["shapes"]) != sorted(pin["shapes"]):
+            failures.add(view, "%s has %s in the LEF and %s in the DEF" % (
+                pin["name"], lef_pin["shapes"], pin["shapes"]))
+    for name in sorted(set(lef_pins) - {pin["name"] for pin in def_pins}):
+        failures.add(view, "%s is in the LEF but not in the DEF" % name)
+
+    # Supply pins: every shape on the supply layer and equal to the DEF's
+    supplies = [pin for pin in def_pins if pin["use"] in ("POWER", "GROUND")]
+    if not supplies:
+        failures.add(view, "the DEF has no supply pins")
+    notes = []
+    for pin in supplies:
+        lef_pin = lef_pins.get(pin["name"])
+        if lef_pin is None:
+            continue
+        if lef_pin["use"] != pin["use"]:
+            failures.add(view, "%s is USE %s in the LEF and %s in the DEF" % (pin["name"], lef_pin["use"], pin["use"]))
+        layers = sorted({layer for layer, _ in lef_pin["shapes"]})
+        if layers != [SUPPLY_LAYER]:
+            failures.add(view, "%s has shapes on %s, not on %s alone" % (pin["name"], ",".join(layers), SUPPLY_LAYER))
+        if sorted(lef_pin["shapes"]) != sorted(pin["shapes"]):
+            failures.add(view, "%s has %d shapes in the LEF and %d in the DEF, or they differ" % (
+                pin["name"], len(lef_pin["shapes"]), len(pin["shapes"])))
+        outside = [box for _, box in lef_pin["shapes"]
+                   if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]
+        notes.append("%s %d straps on %s%s" % (pin["name"], len(lef_pin["shapes"]), ",".join(layers),
+                                              ", %d reaching past the die edge" % len(outside) if outside else ""))
+
+    # Obstructions over the block's own routing layers and none above
+    for layer in OBSTRUCTION_LAYERS:
+        if layer not in obstructions:
+            failures.add(view, "no obstruction on %s" % layer)
+    for layer in CHIP_LAYERS:
+        if layer in obstructions:
+            failures.add(view, "obstruction on %s, which belongs to the chip" % layer)
+    return "%d signal pins, %s, obstructions on %s" % (
+        signals, "; ".join(notes), ",".join(layer for layer in OBSTRUCTION_LAYERS if layer in obstructions))
+
+
+# --------------------------------------------------------------------------
+# Liberty
+# --------------------------------------------------------------------------
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|//[^\n]*|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def liberty_tokens(text):
+    for match in LIBERTY_TOKEN.finditer(text):
+        token = match.group(0)
+        if token[0].isspace() or token.startswith("/*") or token.startswith("//") or token == "\\\n":
+            continue
+        yield token
+
+
+def parse_liberty(text):
+    """Groups of a Liberty file as (kind, arguments, attributes, children)."""
+    tokens = list(liberty_tokens(text))
+    position = 0
+
+    def unquote(token):
+        return token[1:-1] if token.startswith('"') else token
+
+    def statement():
+        nonlocal position
+        name = tokens[position]
+        position += 1
+        if tokens[position] == ":":
+            value = []
+            position += 1
+            while tokens[position] != ";":
+                value.append(unquote(tokens[position]))
+                position += 1
+            position += 1
+            return ("attribute", name, " ".join(value))
+        if tokens[position] != "(":
+            raise ValueError("unparsed Liberty near %r %r" % (name, tokens[position]))
+        position += 1
+        arguments = []
+        while tokens[position] != ")":
+            if tokens[position] != ",":
+                arguments.append(unquote(tokens[position]))
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position] == "{":
+            position += 1
+            attributes = {}
+            children = []
+            while tokens[position] != "}":
+                item = statement()
+                if item[0] == "attribute":
+                    attributes[item[1]] = item[2]
+                elif item[0] == "group":
+                    children.append(item[1])
+            position += 1
+            return ("group", (name, arguments, attributes, children))
+        if position < len(tokens) and tokens[position] == ";":
+            position += 1
+        return ("complex", name, arguments)
+
+    item = statement()
+    if item[0] != "group" or item[1][0] != "library":
+        raise ValueError("the file holds no library group")
+    if position != len(tokens):
+        raise ValueError("text after the library group")
+    return item[1]
+
+
+def liberty_pins(cell):
+    """Pins of a cell, bus members included, as name to group."""
+    pins = {}
+    for kind, arguments, attributes, children in cell[3]:
+        if kind == "pin":
+            pins[arguments[0]] = (kind, arguments, attributes, children)
+        elif kind == "bus":
+            direction = attributes.get("direction")
+            for member in children:
+                if member[0] == "pin":
+                    if "direction" not in member[2] and direction:
+                        member[2]["direction"] = direction
+                    pins[member[1][0]] = member
+    return pins
+
+
+def port_clock(name):
+    return "fabric_clk" if FABRIC_PORTS.match(name) else "core_clk"
+
+
+def check_liberty(path, corner, design, def_pins, failures):
+    view = "Liberty %s" % corner
+    with open(path) as source:
+        text = source.read()
+    if not ESTIMATE_NOTE.search(text[:2000]):
+        failures.add(view, "no note that the register file's typical view makes the figures estimates")
+    library = parse_liberty(text)
+    if library[1][0] != "%s_%s" % (design, corner):
+        failures.add(view, "library %s, expected %s_%s" % (library[1][0], design, corner))
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if len(cells) != 1 or cells[0][1][0] != design:
+        failures.add(view, "cells %s, expected %s alone" % ([cell[1][0] for cell in cells], design))
+        return "no cell"
+    pins = liberty_pins(cells[0])
+
+    counts = {"setup": 0, "hold": 0, "clock_to_output": 0, "excepted": 0}
+    for pin in def_pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        name = pin["name"]
+        group = pins.get(name)
+        if group is None:
+            failures.add(view, "%s is missing from the model" % name)
+            continue
+        direction = group[2].get("direction", "")
+        if direction != pin["direction"].lower():
+            failures.add(view, "%s is %s in the model and %s in the DEF" % (name, direction, pin["direction"]))
+            continue
+        if name in CLOCKS:
+            if group[2].get("clock") != "true":
+                failures.add(view, "%s is not a clock in the model" % name)
+            continue
+
+        clock = port_clock(name)
+        kinds = set()
+        for timing in group[3]:
+            if timing[0] != "timing":
+                continue
+            kind = ARC_KINDS.get(timing[2].get("timing_type", "combinational"))
+            if kind in ("setup", "hold", "clock_to_output"):
+                if timing[2].get("related_pin") != clock:
+                    failures.add(view, "%s has a %s arc to %s, its clock is %s" % (
+                        name, kind, timing[2].get("related_pin"), clock))
+                    continue
+            if kind:
+                kinds.add(kind)
+
+        if name in EXCEPTIONS:
+            expected, _ = EXCEPTIONS[name]
+            if kinds - {"combinational"} != expected:
+                failures.add(view, "%s has arcs %s, its written reason expects %s" % (
+                    name, sorted(kinds) or "none", sorted(expected) or "none"))
+            counts["excepted"] += 1
+            continue
+        expected = {"setup", "hold"} if direction == "input" else {"clock_to_output"}
+        for kind in sorted(expected - kinds):
+            failures.add(view, "%s lacks a %s arc to %s" % (name, kind, clock))
+        for kind in expected & kinds:
+            counts[kind] += 1
+
+    extra = sorted(set(pins) - {pin["name"] for pin in def_pins})
+    for name in extra:
+        failures.add(view, "%s is in the model but not in the DEF" % name)
+    return "%d setup, %d hold and %d clock-to-output arcs, %d ports with a written reason" % (
+        counts["setup"], counts["hold"], counts["clock_to_output"], counts["excepted"])
+
+
+# --------------------------------------------------------------------------
+# Pin table
+# --------------------------------------------------------------------------
+
+def check_pin_table(path, def_file, failures):
+    view = "pin table"
+    die, expected = signal_rows(def_file)
+    rows = {}
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if not line.startswith("#")]
+    if not lines or lines[0] != "name,edge,layer,x,y,width,height":
+        failures.add(view, "no header line")
+        return "unread"
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 7:
+            failures.add(view, "unparsed line %r" % line)
+            continue
+        rows[fields[0]] = fields
+    for row in expected:
+        fields = rows.pop(row["name"], None)
+        if fields is None:
+            failures.add(view, "%s is missing from the table" % row["name"])
+            continue
+        wanted = [row["name"], row["edge"], row["layer"]] + ["%.3f" % row[column]
+                                                            for column in ("x", "y", "width", "height")]
+        if fields != wanted:
+            failures.add(view, "%s reads %s, the DEF gives %s" % (row["name"], ",".join(fields[1:]),
+                                                                  ",".join(wanted[1:])))
+    for name in sorted(rows):
+        failures.add(view, "%s is in the table but not in the DEF" % name)
+    return "%d pins" % len(expected)
+
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+def def_components(path, master):
+    count = 0
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                return count
+            words = line.split()
+            if len(words) >= 3 and words[0] == "-" and words[2] == master:
+                count += 1
+    raise ValueError("%s: no complete COMPONENTS section" % path)
+
+
+def check_gds(path, design, slice_cell, def_file, failures):
+    import klayout.db as db
+
+    view = "GDS"
+    layout = db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [design]:
+        failures.add(view, "top cells %s, expected %s alone" % (tops, design))
+        return "unread"
+    top = layout.cell(design)
+    expected = def_components(def_file, slice_cell)
+    placed = sum(1 for instance in top.each_inst() if instance.cell.name == slice_cell)
+    if placed != expected or expected == 0:
+        failures.add(view, "%d instances of %s in the GDS, %d in the DEF" % (placed, slice_cell, expected))
+    block = layout.cell(slice_cell)
+    if block is None or block.is_empty() or block.child_instances() == 0:
+        failures.add(view, "slice cell %s is empty, so the slice layout was not merged" % slice_cell)
+        return "no slice layout"
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    box = top.dbbox()
+    return "%d instances of %s, which holds %d cell instances; empty cells %s; extent %.3f to %.3f by %.3f to %.3f um" % (
+        placed, slice_cell, block.child_instances(), ",".join(empty) or "none",
+        box.left, box.right, box.bottom, box.top)
+
+
+# --------------------------------------------------------------------------
+# SPEF
+# --------------------------------------------------------------------------
+
+def check_spef(path, design, failures):
+    view = "SPEF %s" % design
+    found = None
+    nets = 0
+    with open(path) as source:
+        for line in source:
+            if found is None:
+                match = re.match(r'^\*DESIGN\s+"([^"]*)"', line)
+                if match:
+                    found = match.group(1)
+            elif line.startswith("*D_NET "):
+                nets += 1
+    if found != design:
+        failures.add(view, "%s holds the SPEF of %s instead of %s" % (path, found, design))
+    if nets == 0:
+        failures.add(view, "%s holds no nets" % path)
+    return "%d nets" % nets
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--pins")
+    parser.add_argument("--gds")
+    parser.add_argument("--spef", action="append", default=[], metavar="DESIGN=FILE")
+    parser.add_argument("--slice-cell", default="pmap_slice")
+    arguments = parser.parse_args()
+
+    failures = Failures()
+    results = []
+    try:
+        die, units, def_pins = read_def_pins(arguments.def_file)
+        with open(arguments.def_file) as source:
+            design = next(line.split()[1] for line in source if line.startswith("DESIGN "))
+        # Everything in nm from here on
+        die = tuple(int(value * 1000 / units) for value in die)
+        for pin in def_pins:
+            pin["shapes"] = [(layer, tuple(int(value * 1000 / units) for value in box)) for layer, box in pin["shapes"]]
+            if pin["use"] not in ("POWER", "GROUND") and pin_edge(pin["shapes"][0][1], die) is None:
+                failures.add("DEF", "%s touches no single die edge" % pin["name"])
+
+        if arguments.lef:
+            results.append(("LEF", check_lef(arguments.lef, design, die, def_pins, failures)))
+        for item in arguments.liberty:
+            corner, _, path = item.partition("=")
+            results.append(("Liberty %s" % corner, check_liberty(path, corner, design, def_pins, failures)))
+        if arguments.pins:
+            results.append(("pin table", check_pin_table(arguments.pins, arguments.def_file, failures)))
+        if arguments.gds:
+            results.append(("GDS", check_gds(arguments.gds, design, arguments.slice_cell, arguments.def_file,
+                                             failures)))
+        for item in arguments.spef:
+            level, _, path = item.partition("=")
+            results.append(("SPEF %s" % level, check_spef(path, level, failures)))
+    except (DefError, ValueError, OSError, IndexError, StopIteration) as error:
+        failures.add("read", "%s: %s" % (type(error).__name__, error))
+
+    if not results and not failures.lines:
+        failures.add("read", "no view given")
+    for view, summary in results:
+        print("handoff_check: %s: %s" % (view, summary))
+    if arguments.liberty:
+        for name, (kinds, reason) in EXCEPTIONS.items():
+            print("handoff_check: reason: %s has %s: %s" % (name, " and ".join(sorted(kinds)) or "no arcs", reason))
+    failures.report()
+    if failures.lines:
+        return 1
+    print("PASS handoff_check: %s" % ", ".join(view for view, _ in results))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

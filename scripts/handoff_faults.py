@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# handoff_faults.py  Faulty copies of the hand-off views
+# ==========================================================================
+
+import argparse
+import re
+import sys
+
+
+def lef_without_pin(text):
+    """The LEF without its first signal pin."""
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        if "USE SIGNAL" in match.group(2):
+            return text[:match.start()] + text[match.end():], "signal pin %s dropped" % match.group(1)
+    sys.exit("no signal pin in the LEF")
+
+
+def closing_brace(text, start):
+    """Position after the brace that closes the group opened at or after start."""
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    sys.exit("unbalanced braces in the Liberty file")
+
+
+def liberty_without_arc(text):
+    """The Liberty file without the first setup arc of an input."""
+    found = text.find("timing_type : setup_rising;")
+    if found < 0:
+        sys.exit("no setup arc in the Liberty file")
+    start = text.rfind("timing()", 0, found)
+    pin = re.findall(r'pin\("([^"]+)"\)', text[:start])[-1]
+    end = closing_brace(text, start)
+    line_start = text.rfind("\n", 0, start) + 1
+    return text[:line_start] + text[end:].lstrip(" ").lstrip("\n"), "setup arc of %s dropped" % pin
+
+
+def gds_without_slice(source, output, cell_name):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        sys.exit("no cell %s in %s" % (cell_name, source))
+    cell.prune_subcells()
+    cell.clear()
+    layout.write(output)
+    return "cell %s emptied" % cell_name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "gds-slice"])
+    parser.add_argument("view")
+    parser.add_argument("output")
+    parser.add_argument("--slice-cell", default="pmap_slice")
+    arguments = parser.parse_args()
+
+    if arguments.kind == "gds-slice":
+        note = gds_without_slice(arguments.view, arguments.output, arguments.slice_cell)
+    else:
+        with open(arguments.view) as source:
+            text = source.read()
+        if arguments.kind == "lef-pin":
+            text, note = lef_without_pin(text)
+            header = "# Faulty copy by scripts/handoff_faults.py: %s\n" % note
+        else:
+            text, note = liberty_without_arc(text)
+            header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
+        with open(arguments.output, "w") as target:
+            target.write(header + text)
+    print("faulty %s: %s" % (arguments.kind, note))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
