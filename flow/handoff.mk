@@ -1,0 +1,257 @@
+# ==========================================================================
+# handoff.mk  Hand-off views of the block and pins moved
+# ==========================================================================
+
+# Included at the end of the Makefile. The views of one revision are made
+# from the final databases in its build folder, which holds the two level
+# folders pmap/ and pmap_slice/.
+HANDOFF_BUILD   ?= $(BUILD)
+HANDOFF         := $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_TOP     := $(HANDOFF_BUILD)/pmap
+HANDOFF_SLICE   := $(HANDOFF_BUILD)/pmap_slice
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     := constraints/pmap_func.sdc constraints/pmap_shift.sdc
+
+# --------------------------------------------------------------------------
+# Copies
+# --------------------------------------------------------------------------
+
+# The top's GDS already holds the slice's, which the read-back confirms.
+$(HANDOFF)/pmap.gds: $(HANDOFF_TOP)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/pmap.v: $(HANDOFF_TOP)/final.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/pmap_slice.v: $(HANDOFF_SLICE)/final.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# The kit has one set of extraction rules, so one SPEF of each level serves
+# every corner.
+$(HANDOFF)/pmap.spef: $(HANDOFF_TOP)/final.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/pmap_slice.spef: $(HANDOFF_SLICE)/final.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# --------------------------------------------------------------------------
+# Pin placement
+# --------------------------------------------------------------------------
+
+# Any revision's table, so that the pins moved between two can be compared
+%/handoff/pmap_pins.csv: %/pmap/final.def scripts/pin_table.py
+	@mkdir -p $(@D)
+	@python3 scripts/pin_table.py $< $@.new
+	@mv $@.new $@
+
+# --------------------------------------------------------------------------
+# LEF and Liberty
+# --------------------------------------------------------------------------
+
+# The model's SDC has no set_driving_cell, which would add the driver's
+# delay to every arc.
+$(HANDOFF_WORK)/view.sdc: constraints/pmap_func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+	@! grep -q 'set_driving_cell' $@
+
+$(HANDOFF_WORK)/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_WORK)/view.sdc \
+        $(HANDOFF_SLICE)/views/pmap_slice.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/pmap/handoff.tcl flow/common/platform.tcl \
+	    scripts/parasitics.tcl tools/tools.mk)
+
+# One session a corner, with the slices as their own view of that corner.
+# FAST_LIBS stays empty, so that the session loads that corner alone. The SS
+# session also writes the abstract.
+# $(1) corner
+define handoff_views
+$(HANDOFF)/pmap_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF)/pmap.lef) &: $(HANDOFF_WORK)/views.stamp \
+        $(HANDOFF_SLICE)/views/pmap_slice_$(1).lib
+	@echo "hand-off views of pmap at $(1)"
+	@rm -f $(HANDOFF)/pmap_$(1).lib
+	@MACRO_LEFS=$(HANDOFF_SLICE)/views/pmap_slice.lef \
+	SLOW_LIBS='$$(call corner_libs,$(1)) $(HANDOFF_SLICE)/views/pmap_slice_$(1).lib' FAST_LIBS= \
+	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef \
+	HANDOFF_SDC=$(HANDOFF_WORK)/view.sdc HANDOFF_CORNER=$(1) HANDOFF_LIB=$(HANDOFF)/pmap_$(1).lib \
+	HANDOFF_LEF=$(if $(filter SS,$(1)),$(HANDOFF)/pmap.lef) \
+	$$(LAYOUT) flow/pmap/handoff.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
+	    || { grep -E '^Error' $(HANDOFF_WORK)/views_$(1).log || tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
+	@test -s $(HANDOFF)/pmap_$(1).lib
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner))))
+
+# --------------------------------------------------------------------------
+# Read-back
+# --------------------------------------------------------------------------
+
+HANDOFF_VIEWS := $(HANDOFF)/pmap.gds $(HANDOFF)/pmap.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pmap_$(corner).lib) \
+    $(HANDOFF)/pmap.v $(HANDOFF)/pmap_slice.v $(HANDOFF)/pmap.spef $(HANDOFF)/pmap_slice.spef \
+    $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC)) $(HANDOFF)/pmap_pins.csv
+
+HANDOFF_CHECK = python3 scripts/handoff_check.py --def $(HANDOFF_TOP)/final.def
+
+HANDOFF_CHECK_ALL = $(HANDOFF_CHECK) --lef $(HANDOFF)/pmap.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF)/pmap_$(corner).lib) \
+    --pins $(HANDOFF)/pmap_pins.csv --gds $(HANDOFF)/pmap.gds \
+    --spef pmap=$(HANDOFF)/pmap.spef --spef pmap_slice=$(HANDOFF)/pmap_slice.spef
+
+$(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin_table.py
+	@mkdir -p $(@D)
+	@$(HANDOFF_CHECK_ALL) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Faulty copies that the read-back must refuse, each with its own line, so
+# that a crash never counts as the refusal: the LEF without one signal pin,
+# the SS model without one setup arc, the pin table with one west pin moved,
+# the GDS with the slice cell emptied and the slice's SPEF given for the top
+HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+
+$(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py lef-pin $< $@
+
+$(HANDOFF_FAULTS)/pmap_SS.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py liberty-arc $< $@
+
+$(HANDOFF_FAULTS)/pmap_pins.csv: $(HANDOFF)/pmap_pins.csv scripts/pin_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/pin_faults.py west-moved $< $@
+
+$(HANDOFF_FAULTS)/pmap.gds: $(HANDOFF)/pmap.gds scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py gds-slice $< $@
+
+# $(1) case, $(2) faulty view, $(3) options of the check, $(4) expected line
+define handoff_fault
+$(HANDOFF_FAULTS)/$(1).ok: $(2) scripts/handoff_check.py $(HANDOFF_WORK)/check.log
+	@rm -f $$@
+	@! $(HANDOFF_CHECK) $(3) > $(HANDOFF_FAULTS)/$(1).log
+	@grep -F '$(4)' $(HANDOFF_FAULTS)/$(1).log
+	@touch $$@
+endef
+
+$(eval $(call handoff_fault,lef,$(HANDOFF_FAULTS)/pmap.lef, \
+    --lef $(HANDOFF_FAULTS)/pmap.lef,is missing from the LEF))
+$(eval $(call handoff_fault,liberty,$(HANDOFF_FAULTS)/pmap_SS.lib, \
+    --liberty SS=$(HANDOFF_FAULTS)/pmap_SS.lib,setup arc to))
+$(eval $(call handoff_fault,pins,$(HANDOFF_FAULTS)/pmap_pins.csv, \
+    --pins $(HANDOFF_FAULTS)/pmap_pins.csv,the DEF gives))
+$(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
+    --gds $(HANDOFF_FAULTS)/pmap.gds,the slice layout was not merged))
+$(eval $(call handoff_fault,spef,$(HANDOFF)/pmap_slice.spef, \
+    --spef pmap=$(HANDOFF)/pmap_slice.spef,holds the SPEF of pmap_slice instead of pmap))
+
+HANDOFF_FAULT_CASES := lef liberty pins gds spef
+
+# --------------------------------------------------------------------------
+# Hand-off folder
+# --------------------------------------------------------------------------
+
+define HANDOFF_README
+PMAP hand-off views
+
+Generated by make handoff (flow/handoff.mk) at commit $(shell git rev-parse --short HEAD)
+from the final databases in $(realpath $(HANDOFF_TOP)) and
+$(realpath $(HANDOFF_SLICE)).
+
+  pmap.gds                  Layout of the block with the eight slices merged in
+  pmap.lef                  Abstract: signal pins, VDD and VSS as the M7 straps,
+                            obstructions on M1 to M7
+  pmap_SS.lib, _TT, _FF     Timing models of the ports, functional mode, one corner each
+  pmap.v, pmap_slice.v      Routed netlists of the top and of the slice
+  pmap.spef, pmap_slice.spef
+                            Extracted parasitics of each level, for every corner
+  pmap_func.sdc             Constraints of the functional mode
+  pmap_shift.sdc            Constraints of the scan shift mode
+  pmap_pins.csv             Signal pins: name, edge, layer, x, y, width, height in um,
+                            x and y at the lower left corner
+
+ESTIMATES. The register file fakeregfile_128x64 has a typical timing view only.
+The slice views that the Liberty models include use it at every corner, so every
+figure of pmap_SS.lib, pmap_TT.lib and pmap_FF.lib is an estimate.
+
+The register file has no layout in the kit and stays an empty cell in pmap.gds.
+The kit has one set of extraction rules, so each level has one SPEF for all three
+corners. The SDC files source the sign-off command's port budget helper
+(/opt/signoff/sdc.tcl) for at_mean_arrival. The Liberty models leave out the SDC's
+exceptions with -to (the crossing bounds between the two clocks), which lie inside
+the block.
+
+Read-back of each view against the final DEF (scripts/handoff_check.py):
+endef
+
+$(HANDOFF)/README.txt: export HANDOFF_README_TEXT = $(HANDOFF_README)
+$(HANDOFF)/README.txt: $(HANDOFF_WORK)/check.log $(foreach fault,$(HANDOFF_FAULT_CASES),$(HANDOFF_FAULTS)/$(fault).ok) \
+        flow/handoff.mk
+	@printf '%s\n' "$$HANDOFF_README_TEXT" > $@.new
+	@sed 's/^/  /' $(HANDOFF_WORK)/check.log >> $@.new
+	@printf '\nFaulty copies refused: %s\n' '$(HANDOFF_FAULT_CASES)' >> $@.new
+	@mv $@.new $@
+	@echo "hand-off views in $(HANDOFF)"
+
+.PHONY: handoff
+handoff: $(HANDOFF)/README.txt
+
+# --------------------------------------------------------------------------
+# Pins moved between revisions
+# --------------------------------------------------------------------------
+
+# The strip revision against the base: west, south and east pins in place,
+# north pins down by the die's height difference and in order. The check
+# must also refuse two faulty copies of the strip table, one with a west pin
+# moved and one with two north pins swapped.
+HANDOFF_BASE_BUILD  ?= $(BUILD)
+HANDOFF_STRIP_BUILD ?= $(BUILD)/strip
+PINS_MOVED          := $(BUILD)/pins_moved
+
+# $(1) folder, $(2) base table, $(3) strip table
+define pins_moved_run
+$(1)/west_moved.csv: $(3) scripts/pin_faults.py
+	@mkdir -p $$(@D)
+	@python3 scripts/pin_faults.py west-moved $$< $$@
+
+$(1)/north_swapped.csv: $(3) scripts/pin_faults.py
+	@mkdir -p $$(@D)
+	@python3 scripts/pin_faults.py north-swapped $$< $$@
+
+$(1)/pins_moved.ok: $(2) $(3) $(1)/west_moved.csv $(1)/north_swapped.csv scripts/pins_moved.py
+	@rm -f $$@
+	@python3 scripts/pins_moved.py $(2) $(3) | tee $(1)/pins_moved.log
+	@! python3 scripts/pins_moved.py $(2) $(1)/west_moved.csv > $(1)/west_moved.log
+	@grep -E '^FAIL pins_moved: .* \(west\) moved from' $(1)/west_moved.log
+	@! python3 scripts/pins_moved.py $(2) $(1)/north_swapped.csv > $(1)/north_swapped.log
+	@grep -E '^FAIL pins_moved: north order changed' $(1)/north_swapped.log
+	@touch $$@
+endef
+
+$(eval $(call pins_moved_run,$(PINS_MOVED)/strip,$(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv, \
+    $(HANDOFF_STRIP_BUILD)/handoff/pmap_pins.csv))
+
+# Until the strip revision is built, a strip-like copy of the base table
+# stands in for it, with the north edge and pins lowered by 68 rows.
+PINS_TRIAL_STRIP := 18.36
+
+$(PINS_MOVED)/trial/strip_pins.csv: $(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv scripts/pin_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/pin_faults.py strip --strip $(PINS_TRIAL_STRIP) $< $@
+
+$(eval $(call pins_moved_run,$(PINS_MOVED)/trial,$(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv, \
+    $(PINS_MOVED)/trial/strip_pins.csv))
+
+.PHONY: pins-moved pins-moved-trial
+pins-moved: $(PINS_MOVED)/strip/pins_moved.ok
+pins-moved-trial: $(PINS_MOVED)/trial/pins_moved.ok
