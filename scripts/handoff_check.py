@@ -234,6 +234,8 @@ def parse_liberty(text):
                     attributes[item[1]] = item[2]
                 elif item[0] == "group":
                     children.append(item[1])
+                else:
+                    attributes[item[1]] = item[2]
             position += 1
             return ("group", (name, arguments, attributes, children))
         if position < len(tokens) and tokens[position] == ";":
@@ -268,7 +270,17 @@ def port_clock(name):
     return "fabric_clk" if FABRIC_PORTS.match(name) else "core_clk"
 
 
-def check_liberty(path, corner, design, def_pins, failures):
+def late_clock_to_output(timing):
+    """Late rising delay of a clock-to-output arc at the smallest slew and load, in the model's unit"""
+    if "sdf_cond" in timing[2]:
+        return None
+    for table in timing[3]:
+        if table[0] == "cell_rise" and "values" in table[2]:
+            return float(table[2]["values"][0].split(",")[0])
+    return None
+
+
+def check_liberty(path, corner, design, def_pins, failures, delays):
     view = "Liberty %s" % corner
     with open(path) as source:
         text = source.read()
@@ -314,6 +326,10 @@ def check_liberty(path, corner, design, def_pins, failures):
                     continue
             if kind:
                 kinds.add(kind)
+            if kind == "clock_to_output":
+                delay = late_clock_to_output(timing)
+                if delay is not None:
+                    delays[name] = max(delay, delays.get(name, delay))
 
         if name in EXCEPTIONS:
             expected, _ = EXCEPTIONS[name]
@@ -333,6 +349,21 @@ def check_liberty(path, corner, design, def_pins, failures):
         failures.add(view, "%s is in the model but not in the DEF" % name)
     return "%d setup, %d hold and %d clock-to-output arcs, %d ports with a written reason" % (
         counts["setup"], counts["hold"], counts["clock_to_output"], counts["excepted"])
+
+
+def check_corner_order(slow, fast, failures):
+    """Every clock-to-output arc faster at FF than at SS. A model written with
+    both corners loaded would carry the slow corner's delays in both."""
+    view = "Liberty SS against FF"
+    common = sorted(set(slow) & set(fast))
+    if not common:
+        failures.add(view, "no clock-to-output arc in both models")
+    for name in common:
+        if fast[name] >= slow[name]:
+            failures.add(view, "%s has %.1f at FF, not below %.1f at SS" % (name, fast[name], slow[name]))
+    ratios = [fast[name] / slow[name] for name in common if slow[name] > 0]
+    return "%d clock-to-output arcs, FF at %.2f to %.2f of SS" % (
+        len(common), min(ratios, default=0), max(ratios, default=0))
 
 
 # --------------------------------------------------------------------------
@@ -468,9 +499,14 @@ def main():
 
         if arguments.lef:
             results.append(("LEF", check_lef(arguments.lef, design, die, def_pins, failures)))
+        delays = {}
         for item in arguments.liberty:
             corner, _, path = item.partition("=")
-            results.append(("Liberty %s" % corner, check_liberty(path, corner, design, def_pins, failures)))
+            delays[corner] = {}
+            results.append(("Liberty %s" % corner, check_liberty(path, corner, design, def_pins, failures,
+                                                                delays[corner])))
+        if "SS" in delays and "FF" in delays:
+            results.append(("Liberty SS against FF", check_corner_order(delays["SS"], delays["FF"], failures)))
         if arguments.pins:
             results.append(("pin table", check_pin_table(arguments.pins, arguments.def_file, failures)))
         if arguments.gds:

@@ -41,6 +41,14 @@ def liberty_without_arc(text):
     return text[:line_start] + text[end:].lstrip(" ").lstrip("\n"), "setup arc of %s dropped" % pin
 
 
+def liberty_of_other_corner(text, corner):
+    """The model renamed to another corner, as if one session had written both."""
+    changed, count = re.subn(r"^library \((\w+)_[A-Z]+\)", r"library (\1_%s)" % corner, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("no library group in the Liberty file")
+    return changed, "library renamed to corner %s" % corner
+
+
 def gds_without_slice(source, output, cell_name):
     import klayout.db as db
 
@@ -57,10 +65,11 @@ def gds_without_slice(source, output, cell_name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "gds-slice"])
+    parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "liberty-corner", "gds-slice"])
     parser.add_argument("view")
     parser.add_argument("output")
     parser.add_argument("--slice-cell", default="pmap_slice")
+    parser.add_argument("--corner", default="FF", help="corner that liberty-corner names")
     arguments = parser.parse_args()
 
     if arguments.kind == "gds-slice":
@@ -71,8 +80,11 @@ def main():
         if arguments.kind == "lef-pin":
             text, note = lef_without_pin(text)
             header = "# Faulty copy by scripts/handoff_faults.py: %s\n" % note
-        else:
+        elif arguments.kind == "liberty-arc":
             text, note = liberty_without_arc(text)
+            header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
+        else:
+            text, note = liberty_of_other_corner(text, arguments.corner)
             header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
         with open(arguments.output, "w") as target:
             target.write(header + text)
