@@ -115,8 +115,9 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin
 
 # Faulty copies that the read-back must refuse, each with its own line, so
 # that a crash never counts as the refusal: the LEF without one signal pin,
-# the SS model without one setup arc, the pin table with one west pin moved,
-# the GDS with the slice cell emptied and the slice's SPEF given for the top
+# the SS model without one setup arc, the SS model named as the FF one, the
+# pin table with one west pin moved, the GDS with the slice cell emptied and
+# the slice's SPEF given for the top
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 
 $(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
@@ -126,6 +127,10 @@ $(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
 $(HANDOFF_FAULTS)/pmap_SS.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
 	@mkdir -p $(@D)
 	@python3 scripts/handoff_faults.py liberty-arc $< $@
+
+$(HANDOFF_FAULTS)/pmap_FF.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py liberty-corner --corner FF $< $@
 
 $(HANDOFF_FAULTS)/pmap_pins.csv: $(HANDOFF)/pmap_pins.csv scripts/pin_faults.py
 	@mkdir -p $(@D)
@@ -148,6 +153,8 @@ $(eval $(call handoff_fault,lef,$(HANDOFF_FAULTS)/pmap.lef, \
     --lef $(HANDOFF_FAULTS)/pmap.lef,is missing from the LEF))
 $(eval $(call handoff_fault,liberty,$(HANDOFF_FAULTS)/pmap_SS.lib, \
     --liberty SS=$(HANDOFF_FAULTS)/pmap_SS.lib,setup arc to))
+$(eval $(call handoff_fault,corner,$(HANDOFF_FAULTS)/pmap_FF.lib, \
+    --liberty SS=$(HANDOFF)/pmap_SS.lib --liberty FF=$(HANDOFF_FAULTS)/pmap_FF.lib,not below))
 $(eval $(call handoff_fault,pins,$(HANDOFF_FAULTS)/pmap_pins.csv, \
     --pins $(HANDOFF_FAULTS)/pmap_pins.csv,the DEF gives))
 $(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
@@ -155,7 +162,7 @@ $(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
 $(eval $(call handoff_fault,spef,$(HANDOFF)/pmap_slice.spef, \
     --spef pmap=$(HANDOFF)/pmap_slice.spef,holds the SPEF of pmap_slice instead of pmap))
 
-HANDOFF_FAULT_CASES := lef liberty pins gds spef
+HANDOFF_FAULT_CASES := lef liberty corner pins gds spef
 
 # --------------------------------------------------------------------------
 # Hand-off folder
