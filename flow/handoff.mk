@@ -145,7 +145,7 @@ define handoff_fault
 $(HANDOFF_FAULTS)/$(1).ok: $(2) scripts/handoff_check.py $(HANDOFF_WORK)/check.log
 	@rm -f $$@
 	@! $(HANDOFF_CHECK) $(3) > $(HANDOFF_FAULTS)/$(1).log
-	@grep -F '$(4)' $(HANDOFF_FAULTS)/$(1).log
+	@grep -m 1 -F '$(4)' $(HANDOFF_FAULTS)/$(1).log
 	@touch $$@
 endef
 
