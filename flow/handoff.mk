@@ -217,13 +217,13 @@ handoff: $(HANDOFF)/README.txt
 # Pins moved between revisions
 # --------------------------------------------------------------------------
 
-# The strip revision against the base: west, south and east pins in place,
-# north pins down by the die's height difference and in order. The check
-# must also refuse two faulty copies of the strip table, one with a west pin
-# moved and one with two north pins swapped.
-HANDOFF_BASE_BUILD  ?= $(BUILD)
-HANDOFF_STRIP_BUILD ?= $(BUILD)/strip
-PINS_MOVED          := $(BUILD)/pins_moved
+# The strip revision against the base, once both are built: west, south
+# and east pins in place, north pins down by the die's height difference and
+# in order. The check must also refuse two faulty copies of the strip table,
+# one with a west pin moved and one with two north pins swapped.
+HANDOFF_BASE_BUILD  ?= build
+HANDOFF_STRIP_BUILD ?= build/strip
+PINS_MOVED          := build/pins_moved
 
 # $(1) folder, $(2) base table, $(3) strip table
 define pins_moved_run
@@ -249,8 +249,9 @@ $(eval $(call pins_moved_run,$(PINS_MOVED)/strip,$(HANDOFF_BASE_BUILD)/handoff/p
     $(HANDOFF_STRIP_BUILD)/handoff/pmap_pins.csv))
 
 # Until the strip revision is built, a strip-like copy of the base table
-# stands in for it, with the north edge and pins lowered by 68 rows.
-PINS_TRIAL_STRIP := 18.36
+# stands in for it, with the north edge and pins lowered by the rows that
+# each slice and the spine give up, at 0.27 um a row.
+PINS_TRIAL_STRIP := $(shell awk 'BEGIN { printf "%.2f", (2 * $(STRIP_ROWS) + $(STRIP_SPINE_ROWS)) * 0.27 }')
 
 $(PINS_MOVED)/trial/strip_pins.csv: $(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv scripts/pin_faults.py
 	@mkdir -p $(@D)
