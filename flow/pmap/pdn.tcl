@@ -47,16 +47,34 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Straps end 9 nm past the north and south edges, where a neighbour abuts
+# in the strip revision, so every supply shape is clipped to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$die contains [$box getBox]]} continue
+            odb::dbSBox_create $swire [$box getTechLayer] \
+                [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+                [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}] \
+                [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+
 # Rails and straps that reach the die edge come out as pin shapes too. The
 # pins are made again from the M7 straps alone, which are the block's
 # supply pins.
-foreach term [[ord::get_db_block] getBTerms] {
+foreach term [$block getBTerms] {
     if {[$term getSigType] ni {POWER GROUND}} continue
     set straps {}
     foreach pin [$term getBPins] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getName] eq "M7"} {
-                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend straps [list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+                    [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
             }
         }
         odb::dbBPin_destroy $pin
