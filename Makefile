@@ -703,7 +703,7 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # and on the top, which needs the slice's run. Both runs go ahead whatever
 # the first gives, and the target fails if either fails.
 .PHONY: signoff signoff-revision
-signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top
+signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
 	@status=0; \
 	for level in pmap_slice pmap; do \
 	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) --record || status=1; \
@@ -717,6 +717,7 @@ signoff:
 	for revision in base strip; do \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
 	done; \
+	$(MAKE) --no-print-directory pins-moved || status=1; \
 	exit $$status
 
 # The strip revision as far as CI takes it: the slice through routing and

@@ -248,6 +248,15 @@ endef
 $(eval $(call pins_moved_run,$(PINS_MOVED)/strip,$(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv, \
     $(HANDOFF_STRIP_BUILD)/handoff/pmap_pins.csv))
 
+# The pins are placed with the floorplan, so CI compares the placed tops of
+# both revisions.
+%/pmap/place_pins.csv: %/pmap/place.def scripts/pin_table.py
+	@python3 scripts/pin_table.py $< $@.new
+	@mv $@.new $@
+
+$(eval $(call pins_moved_run,$(PINS_MOVED)/placed,$(HANDOFF_BASE_BUILD)/pmap/place_pins.csv, \
+    $(HANDOFF_STRIP_BUILD)/pmap/place_pins.csv))
+
 # Until the strip revision is built, a strip-like copy of the base table
 # stands in for it, with the north edge and pins lowered by the rows that
 # each slice and the spine give up, at 0.27 um a row.
@@ -260,6 +269,7 @@ $(PINS_MOVED)/trial/strip_pins.csv: $(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv 
 $(eval $(call pins_moved_run,$(PINS_MOVED)/trial,$(HANDOFF_BASE_BUILD)/handoff/pmap_pins.csv, \
     $(PINS_MOVED)/trial/strip_pins.csv))
 
-.PHONY: pins-moved pins-moved-trial
+.PHONY: pins-moved pins-moved-placed pins-moved-trial
 pins-moved: $(PINS_MOVED)/strip/pins_moved.ok
+pins-moved-placed: $(PINS_MOVED)/placed/pins_moved.ok
 pins-moved-trial: $(PINS_MOVED)/trial/pins_moved.ok
