@@ -26,9 +26,13 @@ proc microns {value} {
 # Outline
 # --------------------------------------------------------------------------
 
+# About 1.6 to 1 in the base revision. The strip revision keeps the width
+# and gives up about 6% of the height, which takes it to about 1.7 to 1.
 set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline_ratio [expr {$ratio >= 1.5 && $ratio <= 1.7}] \
-    [format "%.3f x %.3f um, %.3f to 1" [microns [$die dx]] [microns [$die dy]] $ratio]
+set ratio_limit [dict get {base 1.7 strip 1.75} $::env(REVISION)]
+verdict outline_ratio [expr {$ratio >= 1.5 && $ratio <= $ratio_limit}] \
+    [format "%.3f x %.3f um, %.3f to 1 (%s revision, at most %.2f)" \
+        [microns [$die dx]] [microns [$die dy]] $ratio $::env(REVISION) $ratio_limit]
 
 # --------------------------------------------------------------------------
 # Slices
