@@ -47,14 +47,15 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Straps end 9 nm past the north and south edges, where a neighbour abuts
-# in the strip revision, so every supply shape is clipped to the die.
+# The M7 straps end 9 nm past the north and south edges, where a neighbour
+# abuts in the strip revision, so they are clipped to the die. Clipping the
+# rails as well left the router with spacing faults at their ends.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [$die contains [$box getBox]]} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$die contains [$box getBox]]} continue
             odb::dbSBox_create $swire [$box getTechLayer] \
                 [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
                 [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}] \
