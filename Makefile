@@ -499,6 +499,19 @@ $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $*.png.log 2>&1
 
+# Each rail's static drop over the top from the revision's whole sign-off
+# run, 0 to 2% of the supply, with each slice painted at its one node
+IR_MAP_DIE   := 487.782 $(if $(filter strip,$(REVISION)),286.470,304.830)
+IR_MAP_SLICE := 113.238 $(if $(filter strip,$(REVISION)),116.640,125.280)
+
+doc/images/ir_vdd_$(REVISION).png doc/images/ir_vss_$(REVISION).png: doc/images/ir_%_$(REVISION).png: \
+        build/signoff/pmap-$(REVISION)/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py build/signoff/pmap-$(REVISION)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+	    --net $(shell echo $* | tr a-z A-Z) --die $(IR_MAP_DIE) --block $(IR_MAP_SLICE)
+
+.PHONY: ir-maps
+ir-maps: doc/images/ir_vdd_$(REVISION).png doc/images/ir_vss_$(REVISION).png
+
 # --------------------------------------------------------------------------
 # Update-lane trial
 # --------------------------------------------------------------------------
