@@ -268,3 +268,192 @@ them with their fixes.
      - The aged operation holds its bank and a lane until it issues
        (section 7.3).
      - Pipeline model; ``maint_starve``
+
+5. Review of the First Full Pass
+================================
+
+The first full pass (both levels routed, the slice signed off, the top
+failing static IR drop) was reviewed. The following table gives its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The top's static drop read 4.25% on VDD and 4.49% on VSS against
+       2% once each slice counted with its own run's 77.8 mW.
+     - High
+     - The slice's M6 pins are cut into shapes between its M5 straps, so
+       that the analysis draws a slice's current across its width, and
+       the top's M7 straps are 1.088 um at a 5.4 um pitch, sized for the
+       bank rows fed from one end at the edges (section 17).
+     - Whole sign-off runs of both revisions; runs record Top IR Drop
+   * - RV-2
+     - ``scan_en`` was held by case analysis in both modes, so its tree
+       to every scan flop and clock gate was never timed as it switched.
+     - Medium
+     - In shift mode ``scan_en`` is left free with its port budget on the
+       core clock, and its paths into the fabric domain are bounded by
+       one shift period (section 3). Its tree is buffered by the flow's
+       repair as before.
+     - Sign-off slack in shift mode at SS and FF, both levels; runs
+       record Scan Enable Timing
+   * - RV-3
+     - Seven mutant survivors were judged unobservable by reading only.
+     - Medium
+     - See the runs record Mutant Survivors for each survivor's test or
+       proof.
+     - Runs record Mutant Survivors
+   * - RV-4
+     - The 12 cycles from acceptance at the west edge to the record were
+       stated by design (11 in the latency table) and never measured.
+     - Medium
+     - No design change. A testbench matches each accepted detection to
+       the write of its record at the bank and fails above 12 cycles.
+     - ``make latency`` (in ``make ci``), runs record Detection to Record
+       Latency: 11 cycles on the RTL and the synthesized and routed
+       netlists; one added spine stage gives 12, two fail at 13
+   * - RV-5
+     - The main testbench ran in Verilator while the team's simulator ran
+       the same runs separately.
+     - Medium
+     - See the runs record Testbench Simulator.
+     - Runs record Testbench Simulator
+   * - RV-6
+     - The README gave "about 310,000 placed cells" for a block that
+       routes at about 254,000.
+     - Medium
+     - The README and the specification give the measured size, the
+       requirements' estimate and why four update lanes cannot reach it
+       (section 14). No logic is added.
+     - README; runs table
+   * - RV-7
+     - The flow had no ECO stage, so a violation left after routing could
+       be mended only by routing the level again.
+     - Low
+     - An ECO stage between route and final at each level reports
+       extracted setup and hold at SS and FF, limit violations and the
+       router's count, passes a clean level unchanged and otherwise
+       repairs, legalizes only the changed cells and routes their nets
+       again. A violation it leaves fails the routed level's targets.
+     - Runs record ECO Stage After Route: a faulty slice copy at -38.9 ps
+       setup and -2.7 ps hold repaired to +5.8 and +8.8 ps
+   * - RV-8
+     - The README's picture showed the placed top with empty slices.
+     - Low
+     - Pictures of the routed top with the slices' contents, the routed
+       slice and the IR maps of both rails are committed with their
+       generators.
+     - ``doc/images``; README
+
+6. Strip Revision Review
+========================
+
+The plan of the strip revision (specification, sections 15.6 and 17) was
+reviewed by a reader who had no part in it and was given only the
+requirements and the plan. The review ran beside the first build of the
+strip revision. The following table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ST-1
+     - The plan said the slice height stays on the 2.16 um grid because
+       the slice is mirrored in the north row. The north-row slices stand
+       at 179.55 and 169.83 um, off that grid in both revisions, so the
+       reason given does not hold.
+     - Medium
+     - The reason is corrected: the pin placer puts the slice's north-edge
+       pins on its M4 tracks, and a height off the grid left every pin
+       36 nm inside the edge (a first trial at 116.10 um). The top does
+       not route M4 over the slices, so the row's position needs no
+       change.
+     - Strip slice floorplan log; routed strip top with 0 router
+       violations
+   * - ST-2
+     - The drop derivation treated only straps fed at both ends. At the
+       north and south edges a strap is fed from one end over up to 25
+       um, and the strip moves the north edge 24.0 um past the last VDD
+       feed: 18.1 mV (2.6%) with the plan's straps.
+     - Medium
+     - The M7 straps are widened to 1.088 um and their pitch halved to
+       5.4 um, derived for one-end feed over 25 um of bank row (section
+       17.3): 9.2 mV (1.32%).
+     - Section 17.3; whole sign-off runs of both revisions
+   * - ST-3
+     - The derivation spread a slice's current evenly, while the register
+       files draw 94% of it in the two bank rows, so the interior margin
+       was 1.3 to 1, not 2 to 1. The sign-off analysis, which draws the
+       current at the pin shapes, is optimistic in the same way.
+     - Low
+     - The derivation is redone over a bank row and is the grid's design
+       basis, and the specification says that the analysis's figure is
+       lower (sections 17.3 and 17.4).
+     - Section 17.3
+   * - ST-4
+     - The slice's own 1% share was not derived for either revision.
+     - Low
+     - It is judged by each revision's slice sign-off run, which the
+       specification quotes.
+     - Whole sign-off runs of both slices
+   * - ST-5
+     - The drop is derived at TT and 0.7 V, while the requirements' targets
+       hold at SS and 0.63 V.
+     - Low
+     - The sign-off command takes power at its typical corner. The
+       specification gives the worst case at 0.63 V too: 1.62%.
+     - Section 17.3
+   * - ST-6
+     - The plan gave the M4 track pitch as 0.144 um in one place and
+       counted pins at 0.048 um in another.
+     - Low
+     - The pitch is 0.048 um, corrected in section 15.6.
+     - Section 15.6
+   * - ST-7
+     - The plan said the register paths between the spine and the slice
+       edges get 9.7 um shorter. The spine loses only 1.08 um, and the
+       west and east pins' registers can end up 8.64 um farther from the
+       south slices.
+     - Low
+     - The sentence is corrected. Both revisions are timed and signed off
+       on their own layouts.
+     - Section 15.6; whole sign-off runs and flat timing of both revisions
+   * - ST-8
+     - The plan's rule for the bank arrangement did not match the script
+       (85.2% in the base), and the 92% rule left 1.2 um for the link band
+       in the strip core.
+     - Low
+     - Section 15.3 gives the script's rule. The link band keeps 15.0 um
+       in the strip revision (section 15.6).
+     - Strip slice floorplan log and placed utilization check
+   * - ST-9
+     - The band that is spine in both revisions was 45.1 um in section
+       15.4 and 44.55 um in section 15.6.
+     - Low
+     - Section 15.4 now gives 44.55 um.
+     - Placed checks of both tops (pin band)
+   * - ST-10
+     - Section 17.4 explained the 14 mA in one M6 segment by the current
+       of one strap (4.8 mA), and reported one rail after the change.
+     - Low
+     - The explanation now says that the analysis joins the shapes'
+       middle points into one node, so current also flows between the
+       straps. Both rails are reported in the runs record.
+     - Runs record Top IR Drop
+   * - ST-11
+     - The plan gave no port budgets.
+     - Low
+     - Section 3 gives them, as the integration notes do.
+     - Sign-off slack of both revisions

@@ -154,6 +154,27 @@ Port                  Dir   Width  Clock      Function
 ``scan_out``          out   14     either     Scan chain outputs
 ===================== ===== ====== ========== ==================================
 
+The following table gives the port budgets, the delays outside the block
+counted from the mean clock arrival at the block's port registers. The
+minimum delay of every input and output is 0. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The budgets are the
+same in both revisions.
+
+============================= ========== ================= ==================
+Ports                         Clock      Input delay (max) Output delay (max)
+============================= ========== ================= ==================
+``det_``                      core       330 ps            330 ps
+``plot_``                     core       420 ps            420 ps
+``ahb_``, ``irq``             fabric     1.1 ns            1.1 ns
+``scan_in``, ``scan_out``     either     25% of period     25% of period
+Every port in shift mode      shift      2.5 ns            2.5 ns
+============================= ========== ================= ==================
+
+``scan_en`` and ``scan_mode`` are held by case analysis in the functional
+mode. In shift mode ``scan_mode`` is held at 1 and ``scan_en`` is timed on
+the core clock with the shift budget, and its paths into the fabric domain
+are bounded by one shift period.
+
 A detection lane transfers a word in a cycle in which both ``det_valid[i]``
 and ``det_ready[i]`` are high. ``det_ready`` is registered and does not
 depend on ``det_valid`` or ``det_data`` in the same cycle. The plot stream
@@ -855,9 +876,11 @@ Inside a slice the link and issue logic lies along the north edge. The
 banks stand in two rows of eight in mirrored pairs whose pin edges face a
 shared vertical channel, and the lanes and crossbar lie in the band between
 the rows and in those channels. Macros are never turned by 90 degrees,
-because their pins are on M4. No macro arrangement may need more than 92% of
-the base slice height, because the strip revision takes about 7% of the
-slice height.
+because their pins are on M4. The floorplan script sets the band between
+the bank rows to the largest multiple of 2.16 um that keeps the bank
+arrangement within 86% of the core height, and stops if an arrangement
+would need more than 92% of it, so that the link band keeps room along the
+north edge in both revisions (section 15.6).
 
 15.4 Sizes From Synthesis
 -------------------------
@@ -881,7 +904,7 @@ Slice core (um)            --                     110.6 x 123.1
 Channel between slices     at most 12 um          11.610 um
 Outline (um)               510 x 320              487.782 x 304.830
 Spine height               42 um                  54.27 um
-Spine band in both         32 um                  45.1 um
+Spine band in both         32 um                  44.55 um (section 15.6)
 revisions
 ========================== ====================== ================
 
@@ -910,10 +933,10 @@ own.
 
 Both slice rows use the one slice, so the slice loses height. The slice die
 height must stay a multiple of 2.16 um, where the 0.27 um rows and the
-0.144 um M4 tracks meet, because the slice's pins on its north edge are
-placed on that grid and the slice is mirrored in the north row. The slice
-therefore gives up 32 rows (8.64 um), and the spine gives up 4 rows (1.08
-um) to make up the rest. The strip is 2 x 8.64 + 1.08 = 18.36 um, which is
+0.048 um M4 tracks meet, because the pin placer puts the slice's pins on
+its north edge on an M4 track. A trial with a die height of 116.10 um left
+every pin 36 nm inside the edge. The slice therefore gives up 32 rows
+(8.64 um), and the spine gives up 4 rows (1.08 um) to make up the rest. The strip is 2 x 8.64 + 1.08 = 18.36 um, which is
 6.02% of the base height.
 
 The following table gives the outline of both revisions.
@@ -936,10 +959,10 @@ Die area (um2)                148,691          139,735
 
 The slice's utilization follows from the 8,106 um2 of cells, taps and
 macros of the routed base slice in the shorter core (8,106 / 12,667). The
-band between the bank rows takes the shrink, because the floorplan script
-keeps the bank arrangement at 86% of the core height, so the crossbar band
-loses 6.5 um and the link band along the north edge 2.2 um. The channels
-between slices stay 11.610 um, and the channels get shorter with the slices.
+band between the bank rows is set as in section 15.3, so it loses three
+steps of 2.16 um (6.48 um) and the link band along the north edge one step
+(2.16 um). The channels between slices stay 11.610 um and get shorter with
+the slices.
 
 West and east pins stand in the band that is spine in both revisions, from
 y = 125.28 to 169.83 um (44.55 um). The 264 detection pins need 25.3 um at
@@ -951,10 +974,14 @@ of the project compares the pin placement of the two revisions.
 The top's logic is the same in both revisions and takes 29% of the spine
 and channels in the strip revision, against 28% in the base. The clock
 trunk runs up the middle channel to the spine's centre line and the H-tree
-runs along it, so both follow the spine. The register paths between the
-spine and the slice edges get shorter by up to 9.7 um. The current of each
-slice is the same in less area; section 17 derives the drop of both
-revisions.
+runs along it, so both follow the spine, and the trunk is 9.2 um shorter.
+The distance between the spine's two slice edges shrinks by 1.08 um. The
+west and east pins stay where they are while the south slice edge moves
+8.64 um south, so their registers can end up to 8.64 um farther from the
+south slices' pins. The AHB pins come 18.36 um nearer the spine. These
+changes are a few picoseconds, and both revisions are timed and signed off
+on their own layouts. The current of each slice is the same in less area,
+and section 17 derives the drop of both revisions.
 
 The strip revision has its own die-area goals in the sign-off
 configuration (at most 13,209 um2 for the slice and 139,735 um2 for the
@@ -982,10 +1009,12 @@ extracted wires (runs record Flat Timing and Clock Reports).
 Slices route and take their supply on M1 to M6, with supply pins on M6. The
 top uses M1 to M7 for signals and supply and crosses the slices only on M7.
 M8 and above belong to the chip. The block's supply pins are its M7 straps,
-and the chip's grid reaches them through M8 straps at a 25 um pitch, so each
-crossing of an M7 strap with that pitch is a power source. The static
-IR-drop limit of 3% per rail is shared as 2% to the top and 1% to the slice,
-with 1.2 mW per SRAM macro.
+and the chip's grid reaches them through M8 straps at a 25 um pitch for
+each net, counted from the block's south edge (VDD at 12.5 um plus
+multiples of 25 um, VSS at multiples of 25 um). Each crossing of an M7
+strap with such an M8 strap is a power source. The static IR-drop limit of
+3% per rail is shared as 2% to the top and 1% to the slice, with 1.2 mW per
+SRAM macro.
 
 The following table gives the straps of both levels. VDD and VSS alternate,
 so each net has one strap of a layer per pitch.
@@ -998,11 +1027,11 @@ Slice M5       0.120 um  5.4 um     Vertical straps, 2.7 um over the banks
 Slice M6       0.288 um  5.4 um     Horizontal straps, the supply pins
 Top   M1, M2   0.018 um  0.54 um    Rails in the spine and channels
 Top   M5, M6   as slice  5.4 um     Spine and channels only
-Top   M7       0.544 um  10.8 um    Vertical straps, the block's supply pins
+Top   M7       1.088 um  5.4 um     Vertical straps, the block's supply pins
 ===== ======== ========= ========== =======================================
 
 An M7 strap meets each slice M6 pin strap of its net with a via array of 4
-by 7 cuts at a 0.078 um pitch, which is 0.29 ohm at 8.2 ohm a cut.
+by 14 cuts at a 0.078 um pitch, 0.15 ohm at 8.2 ohm a cut.
 
 17.2 Current
 ------------
@@ -1017,47 +1046,67 @@ each counts 4.56 mW. The drop figures are therefore conservative against
 the specification's 1.2 mW a macro. The top's own logic draws 15.2 mW of
 the block's 637.8 mW.
 
-At 0.7 V a slice draws 111 mA and the spine 22 mA.
+At 0.7 V a slice draws 111 mA and the spine 22 mA. The register files draw
+94% of a slice's current, in two bank rows of 33.6 um that stand 2.16 um
+from the slice's outer edge and 33.6 um apart. A bank row draws 52 mA over
+the slice's width.
 
 17.3 Drop
 ---------
 
-The drop from the feed points to a slice's M6 pins is derived for a slice
-current spread evenly over the slice. Sheet resistances are 0.401 ohm a
-square on M7 and 0.380 on M6.
+The drop from the feed points to a slice's M6 pins is derived over a bank
+row, where the current is densest. Sheet resistances are 0.401 ohm a square
+on M7 and 0.380 on M6.
 
-* M7. A strap of 0.544 um has 0.737 ohm/um. Over a slice each net has 10.5
-  straps, so a strap carries 10.6 mA over the slice height, 84.6 uA/um.
-  Between two feed points 25 um apart the drop at the middle is
-  w r L^2 / 8 = 4.9 mV (0.70%).
-* Vias. Each net has 241 crossings over a slice, 0.46 mA each, which drops
-  0.13 mV in 0.29 ohm.
-* M6. A pin strap of 0.288 um has 1.32 ohm/um and carries 4.8 mA across the
-  slice, 42.7 uA/um. Between two M7 straps of its net, 10.8 um apart, the
-  drop is 0.8 mV (0.12%).
+* M7. A strap of 1.088 um has 0.369 ohm/um. Over a slice each net has 21
+  straps, so a strap carries 2.5 mA over a bank row, 76.5 uA/um with the
+  standard cells. Between two feed points 25 um apart the drop is
+  w r L^2 / 8 = 2.2 mV. At the north and south edges a strap is fed from
+  one end, over up to 25 um of bank row, and the drop is w r L^2 / 2 = 8.8
+  mV (1.26%).
+* Vias. A crossing over a bank row carries about 0.4 mA, 0.06 mV in
+  0.15 ohm.
+* M6. A pin strap over a bank row carries 8.4 mA across the slice, 74
+  uA/um. Between two M7 straps of its net, 5.4 um apart, the drop is
+  0.4 mV.
 
-The sum is 5.8 mV (0.83%) against the top's share of 14 mV (2%). In the
-strip revision the same current flows in a slice 7% shorter, so the M7 and
-M6 terms grow by 125.28 / 116.64, to 6.2 mV (0.89%). The grid is therefore
-kept as it is in both revisions: the margin of more than 2 to 1 covers the
-spine's own current, which adds to the M7 straps at the slice edges, and an
-M8 feed point that is not exactly over a strap. Halving the M7 pitch would
-halve the M7 term, which is not needed.
+The worst case is 9.2 mV (1.32%) at the edges and 2.6 mV (0.38%) inside,
+against the top's share of 14 mV (2%). The spine adds 4.5 uA/um to an M7
+strap, which is small against the bank rows. The strip revision keeps the
+bank rows and the feed pitch, so the same figures hold. Its north edge
+lies 24.0 um beyond the last VDD feed and 11.5 um beyond the last VSS
+feed, within the 25 um of the derivation. At the slow corner's 0.63 V the
+same power draws 11% more current, and the worst case is 1.62% of that
+supply.
+
+The first grid had M7 straps of 0.544 um at a 10.8 um pitch. Derived the
+same way, it dropped 35 mV (5.0%) at the edges and 8.8 mV inside, so the
+M7 straps were widened to 1.088 um and their pitch halved. They take 40% of
+M7, which the top's signals use for 33 mm of wire (5.6% of its wire).
+
+The slice's own share is judged by the slice's sign-off run, which feeds
+the slice at its M6 pins: 0.31% on VDD for the base slice of c0e9482
+against its 1%.
 
 17.4 Slice Abstract
 -------------------
 
 The sign-off command's static analysis of the top takes each slice as its
-abstract and draws the slice's current at the middle of each of its supply
-pin shapes. Drawn as whole straps across the slice, the pins put a slice's
-full current on one column at its middle, which only the one or two M7
-straps nearest that column can feed. The first whole run of the top read
-4.25% on VDD and 4.49% on VSS that way, with 14 mA in a single M6 segment
-at that column. The slice's M6 straps are therefore cut into pin shapes at
-the midpoints between the net's M5 straps, so that every shape is centred
-where a strap of the slice takes its current down. The metal does not
-change. With these shapes the same layout reads 0.63% on VDD (runs record
-Top IR Drop).
+abstract and joins the middle points of the slice's supply pin shapes into
+one node that draws the slice's current. Drawn as whole straps across the
+slice, the pins put that node on one column at the slice's middle, which
+only the one or two M7 straps nearest the column can feed. The first whole
+run of the top read 4.25% on VDD and 4.49% on VSS that way, with 14 mA in
+a single M6 segment next to the column. The slice's M6 straps are
+therefore cut into pin shapes at the midpoints between the net's M5
+straps, so that the node reaches the slice's M6 pins across its whole
+width, where the slice's own straps take the current down. The metal does
+not change. On the layout of c0e9482 the same analysis then read 0.63% on
+VDD (runs record Top IR Drop).
+
+The analysis does not place the current where the banks draw it, so its
+figure is lower than the derivation of section 17.3, which is the basis of
+the grid's size.
 
 18. RTL Freeze
 ==============
