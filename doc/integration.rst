@@ -11,9 +11,8 @@ PMAP Persistence Map: Integration Notes
 
 PMAP is a hard block in ASAP7 that runs at 1.2 GHz. It holds one top level
 (``pmap``) and eight copies of one hardened slice (``pmap_slice``). The
-outline is a rectangle of 1.6 by 1, derived from the slice's size in the
-Top Floorplan and Power Grid record of the runs, at present 487.782 by
-304.830 um.
+outline of the base revision is a rectangle of 1.6 by 1, 487.782 by
+304.830 um, derived in the Block Specification, section 15.
 The slices sit in two rows of four on either side of a horizontal spine
 that carries the top logic. The logical behaviour at the ports is given in
 the Interface document, and the floorplan in the Block Specification,
@@ -26,25 +25,37 @@ along the north edge to the neighbouring block (section 6).
 2. Views
 ========
 
-Each revision is delivered with the views in the following table. They are
-built by make from the repository. Figures that rest on the register
-file's typical-only timing view are estimates.
+Each revision is delivered with the views in the following table.
+``make handoff`` builds them from the final databases of a revision's
+build folder (``REVISION=strip`` for the strip revision) into its
+``handoff/`` folder, with a short generated README, and reads each back
+once. Figures that rest on the register file's typical-only timing view
+are estimates.
 
 ============== ===================================================== ==========
 View           Content                                               Corners
 ============== ===================================================== ==========
-GDS            Full layout of the block, slices included             --
-LEF            Abstract with pins, obstructions and supply straps    --
-Liberty        Timing model of the block's ports                     SS, TT, FF
-Pin placement  Edge, layer and position of every pin                 --
-Netlist        Verilog of the routed block, scan stitched            --
-SPEF           Parasitics extracted from the routed block            SS, FF
+GDS            Full layout of the block, slices merged in            --
+LEF            Abstract with signal pins, supply pins on M7 and      --
+               obstructions on M1 to M7
+Liberty        Timing model of the block's ports, functional mode    SS, TT, FF
+Pin placement  Edge, layer, position and size of every signal pin    --
+Netlist        Verilog of the routed top and slice, scan stitched    --
+SPEF           Parasitics of the top and of the slice                all
 SDC            Constraints of the functional and shift modes         --
 ============== ===================================================== ==========
 
-The Liberty views are written one corner to a tool session, from constraints
-without a driving cell on the clock port, so that each view carries its own
-corner's clock-to-output.
+The Liberty models are written one corner to a tool session, each slice
+entering as its own view of that corner, from the functional constraints
+without a driving cell on the clock port. Their arcs count from the
+block's clock ports, so they include the block's own clock insertion
+delay (section 3). The register file has no layout in the kit and is an
+empty cell in the GDS. The kit has one set of extraction rules, so each
+level has one SPEF for all corners, and the slice's SPEF is read onto each
+of the eight slice instances. The SDC files take their port budgets from
+the mean clock arrival at the port registers through the sign-off
+command's helper (``at_mean_arrival``), which a chip flow must provide or
+replace by the arrivals of section 3.
 
 3. Clocks and Resets
 ====================
@@ -73,6 +84,20 @@ as a fabric input with 25% of the fabric period outside the block. The minimum l
 core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
+The following table gives the clock arrival at the block's registers, from
+the clock reports of the routed layouts with extracted wires. The port
+registers of the detection, plot and slice interfaces are among the top's
+core registers, and the AHB registers are the fabric registers.
+
+=================== ======== ===================== =====================
+Registers           Corner   Base (ps)             Strip (ps)
+=================== ======== ===================== =====================
+Top core registers  SS       541.7 to 562.6        486.5 to 516.0
+Top core registers  FF       320.0 to 334.2        287.7 to 308.9
+Fabric registers    SS       157.9 to 161.7        179.8 to 184.2
+Fabric registers    FF       100.0 to 108.7        106.6 to 113.0
+=================== ======== ===================== =====================
+
 The block has 14 scan chains, all shifting at 10 ns. Chains 0 to 7 run
 through the slices (3,458 flops each), chains 8 to 12 hold the top's core
 registers (3,097 or 3,098 each) and chain 13 the fabric registers (330),
@@ -81,7 +106,10 @@ length and polarity of every chain, walked from the routed netlist, to
 ``build/scan_sim/pmap/chains.txt`` and shifts every chain to confirm them.
 In shift mode ``scan_en`` opens every clock gate and ``scan_mode`` selects
 the reset ports in place of the synchronizers, so both resets must be
-held inactive while shifting.
+held inactive while shifting. ``scan_en`` is timed in shift mode as it
+switches, with 25% of the shift period outside the block on the core
+clock, and its paths into the fabric domain are bounded by one shift
+period. There is no separate capture mode.
 
 4. Pins and Port Timing
 =======================
@@ -117,32 +145,45 @@ Every port in shift mode      shift      2.5 ns            2.5 ns
 
 The block routes signals and supply on M1 to M7, and crosses the slices
 only on M7. M8 and above belong to the chip. The supply pins of the block
-are its M7 straps, and the chip's grid is assumed to reach them through M8
-straps at a 25 um pitch. Sign-off therefore feeds each supply net at every
-crossing of an M7 strap with that pitch. The static IR-drop limit of 3% per
-rail is shared as 2% to the top level and 1% to the slices, with 1.2 mW
-assumed for each of the 128 register-file macros. A chip grid with a wider
-pitch than 25 um, or with fewer vias to the M7 straps, voids that split.
+are its M7 straps, 1.088 um wide, VDD and VSS alternating, each net every
+5.4 um, across the block's full height. The chip's grid is assumed to
+reach them through horizontal M8 straps at a 25 um pitch for each net,
+counted from the block's south edge (VDD at 12.5 um plus multiples of 25
+um, VSS at multiples of 25 um). Sign-off feeds each supply net at every
+crossing of an M7 strap with such an M8 strap. The static IR-drop limit of
+3% per rail is shared as 2% to the top level and 1% to the slices, with
+1.2 mW assumed for each of the 128 register-file macros. A chip grid with a
+wider pitch than 25 um, M8 straps farther than 25 um from the north or
+south edge, or fewer vias to the M7 straps, voids that split. The grid is
+derived for the register files' current in the Block Specification,
+section 17.
 
 6. Strip Revision
 =================
 
-The strip revision removes 6% of the block's height along the north
-edge. The RTL is the same in both revisions. West, south and east
-pins stay exactly in place. North pins move with the edge and keep their
-order. The west and east pins stand in the band that is spine in both
-revisions, which the same record gives. The change awaits approval, so both
-revisions are delivered and kept in step.
+The strip revision gives up 18.36 um along the north edge, 6.02% of the
+base height: each slice is 8.64 um shorter and the spine 1.08 um. The RTL
+is the same in both revisions. The following table gives what differs.
 
-7. Not Yet Delivered
-====================
+============================ ===================== =====================
+Figure                       Base                  Strip
+============================ ===================== =====================
+Outline (um)                 487.782 x 304.830     487.782 x 286.470
+Slice (um)                   113.238 x 125.280     113.238 x 116.640
+Spine (um)                   y 125.28 to 179.55    y 116.64 to 169.83
+North pins (y of the edge)   304.830               286.470
+============================ ===================== =====================
 
-Both levels of the base revision are synthesized and placed, and neither
-is routed, so no view of section 2 is delivered yet. The slice's LEF and
-Liberty views exist for the top's own flow only. The following items are
-open.
+West, south and east pins stand exactly in place, on the same layer and
+with the same size. The west and east pins stand in the band that is
+spine in both revisions, y 125.28 to 169.83 um. North pins move south with
+the edge by 18.36 um and keep their order and x positions.
+``make pins-moved`` compares the pin tables of the two revisions. The port
+budgets, supply pins and feed assumption are the same in both. The change
+awaits approval, so both revisions are delivered and kept in step.
 
-* Clock trees, routing and extraction of both levels.
-* The GDS, LEF, Liberty, netlist, SPEF and pin placement of the block.
-* The strip revision.
-* The block is not signed off.
+7. Status
+=========
+
+The README gives the sign-off status of both revisions and the run that
+gave it.
