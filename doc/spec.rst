@@ -829,6 +829,14 @@ cells, and no logic is added to reach a size. The slice is smaller than its
 estimate because its FIFOs hold the decoded fields of a report, and the top
 is larger because of the collect FIFOs and the plot slot table.
 
+The planned size is therefore the measured one. The requirements estimate
+about 310,000 placed cells (35,000 a slice and 30,000 at the top). The
+routed base revision has 253,779 cells (8 x 24,696 in the slices and 56,211
+at the top, commit 55bfd5d) and the strip revision 252,691. Four lanes is
+the top of the range, the slice's logic is what its function needs, and
+the top's register clock gates removed about 15,000 cells of enable muxes
+from the top.
+
 15. Floorplan
 =============
 
