@@ -834,8 +834,8 @@ about 310,000 placed cells (35,000 a slice and 30,000 at the top). The
 routed base revision has 253,779 cells (8 x 24,696 in the slices and 56,211
 at the top, commit 55bfd5d) and the strip revision 252,691. Four lanes is
 the top of the range, the slice's logic is what its function needs, and
-the top's register clock gates removed about 15,000 cells of enable muxes
-from the top.
+the top's register clock gates took out about 17,000 cells of enable
+logic (68,613 routed top cells before them, 51,440 after).
 
 15. Floorplan
 =============
