@@ -499,6 +499,19 @@ $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $*.png.log 2>&1
 
+# The routed top with the slices merged in, and the routed slice, from
+# their GDS, cell and lower routing layers with the top's M7 straps
+doc/images/pmap_routed_$(REVISION).png: $(TOP)/final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=$@ \
+	    -rd width=800 -rd layers=M1,M2,M3,M4,M7
+
+doc/images/pmap_slice_routed_$(REVISION).png: $(SLICE)/final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=$@ \
+	    -rd width=600 -rd layers=M1,M2,M3,M4
+
+.PHONY: pictures
+pictures: doc/images/pmap_routed_$(REVISION).png doc/images/pmap_slice_routed_$(REVISION).png
+
 # Each rail's static drop over the top from the revision's whole sign-off
 # run, 0 to 2% of the supply, with each slice painted at its one node
 IR_MAP_DIE   := 487.782 $(if $(filter strip,$(REVISION)),286.470,304.830)

@@ -180,16 +180,3 @@ $(eval $(call pmap_views,power-sources-top))
 power-sources-top: $(PMAP_BUILD)/pdn.odb
 	RESULTS=$(PMAP_BUILD) POWER_SOURCES=flow/pmap/power_sources_$(REVISION).toml \
 	$(LAYOUT) flow/pmap/power_sources.tcl > $(PMAP_BUILD)/power_sources.log 2>&1
-
-# --------------------------------------------------------------------------
-# Picture
-# --------------------------------------------------------------------------
-
-# Cells are drawn only where they span a few pixels, so the picture is taken
-# at 0.18 um a pixel and scaled down to 800 pixels across.
-$(eval $(call pmap_views,doc/images/pmap_layout.png))
-doc/images/pmap_layout.png: $(PMAP_BUILD)/place.def flow/pmap/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$(PMAP_BUILD)/place_full.png PICTURE_RESOLUTION=0.18 \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pmap/picture.tcl > $(PMAP_BUILD)/picture.log 2>&1
-	convert $(PMAP_BUILD)/place_full.png -resize 800x $@
