@@ -188,7 +188,8 @@ $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,cts,$(SLICE)/place.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,route,$(SLICE)/cts.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,eco,$(SLICE)/route.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
-$(eval $(call layout_stage,pmap_slice,final,$(SLICE)/eco.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
+$(eval $(call layout_stage,pmap_slice,eco_shift,$(SLICE)/eco.def,$(SLICE_SDC),flow/pmap_slice/eco.tcl,FAST_LIBS='$(FAST_LIBS)'))
+$(eval $(call layout_stage,pmap_slice,final,$(SLICE)/eco_shift.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_check,pmap_slice))
 $(eval $(call slack_check,pmap_slice))
 $(eval $(call early_signoff,pmap_slice))
@@ -211,14 +212,14 @@ early-slice: $(SLICE)/early.ok
 # Routed slice against its targets: global-route overflow within what the
 # router closes, no router violation, unrouted net or antenna violation,
 # setup met at SS and hold at FF
-$(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE)/final.odb
+$(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE)/eco_shift.odb $(SLICE)/final.odb
 	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
 	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(SLICE)/route.figures $(SLICE)/final.figures \
 	    || { echo "FAIL pmap_slice: routed slice misses its targets"; exit 1; }
-	@grep -E '^(PASS|FAIL) eco' $(SLICE)/eco.figures
-	@! grep -q '^FAIL' $(SLICE)/eco.figures
+	@grep -E '^(PASS|FAIL) eco' $(SLICE)/eco.figures $(SLICE)/eco_shift.figures
+	@! grep -q '^FAIL' $(SLICE)/eco.figures $(SLICE)/eco_shift.figures
 	@touch $@
 
 # GDS of the slice, merged by KLayout from the final DEF and the cells'

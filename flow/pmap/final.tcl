@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(RESULTS)/eco.odb
+read_db $::env(RESULTS)/eco_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -50,11 +50,12 @@ $(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl
 $(eval $(call pmap_stage,global_route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
 $(eval $(call pmap_stage,route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
 $(eval $(call pmap_stage,eco,$(PMAP_BUILD)/route.def,$(call pmap_slice_view,FF)))
-$(eval $(call pmap_stage,final,$(PMAP_BUILD)/eco.def,$(call pmap_slice_view,FF)))
+$(eval $(call pmap_stage,eco_shift,$(PMAP_BUILD)/eco.def,$(call pmap_slice_view,FF) flow/pmap/eco.tcl))
+$(eval $(call pmap_stage,final,$(PMAP_BUILD)/eco_shift.def,$(call pmap_slice_view,FF)))
 
 # The clock tree, route and ECO stages repair hold at the fast corner, and
 # the global route and final stages report it, so all five load that corner.
-$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb \
+$(PMAP_BUILD)/cts.odb $(PMAP_BUILD)/global_route.odb $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb $(PMAP_BUILD)/eco_shift.odb \
 $(PMAP_BUILD)/final.odb: private export FAST_LIBS = \
     $(call corner_libs,FF) $(call pmap_slice_view,FF)
 
@@ -84,14 +85,14 @@ $(PMAP_BUILD)/final.v: $(PMAP_BUILD)/final.odb scripts/netlist.tcl
 # Routed top against its targets, as for the slice: global-route overflow
 # within what the router closes, no router violation, unrouted net or
 # antenna violation, setup met at SS and hold at FF
-$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb $(PMAP_BUILD)/final.odb
+$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/route.odb $(PMAP_BUILD)/eco.odb $(PMAP_BUILD)/eco_shift.odb $(PMAP_BUILD)/final.odb
 	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
 	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(PMAP_BUILD)/route.figures $(PMAP_BUILD)/final.figures \
 	    || { echo "FAIL pmap: routed top misses its targets"; exit 1; }
-	@grep -E '^(PASS|FAIL) eco' $(PMAP_BUILD)/eco.figures
-	@! grep -q '^FAIL' $(PMAP_BUILD)/eco.figures
+	@grep -E '^(PASS|FAIL) eco' $(PMAP_BUILD)/eco.figures $(PMAP_BUILD)/eco_shift.figures
+	@! grep -q '^FAIL' $(PMAP_BUILD)/eco.figures $(PMAP_BUILD)/eco_shift.figures
 	@touch $@
 
 # GDS of the top, merged by KLayout from the final DEF, the cells' layouts

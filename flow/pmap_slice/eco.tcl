@@ -4,10 +4,19 @@
 
 set start_time [clock seconds]
 
+# The functional pass reads the routed database. The shift pass
+# (eco_shift.tcl) sets these three and runs this script on its result,
+# because scan_en's change is timed in that mode only.
+if {![info exists ::eco_input]} {
+    set ::eco_input route
+    set ::eco_output eco
+    set ::eco_sdc $::env(FUNC_SDC)
+}
+
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/$::eco_input.odb
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::eco_sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -94,7 +103,7 @@ proc failures {figures} {
 
 # Figures before and after, repairs made, and every violation left as FAIL
 proc write_figures {before after repairs} {
-    set channel [open $::env(RESULTS)/eco.figures w]
+    set channel [open $::env(RESULTS)/$::eco_output.figures w]
     puts $channel [format "%-24s %9s %9s" figure before after]
     dict for {name value} $before {
         puts $channel [format "%-24s %9s %9s" $name $value [dict get $after $name]]
@@ -104,11 +113,11 @@ proc write_figures {before after repairs} {
     }
     set left [failures $after]
     foreach name $left {
-        puts $channel "FAIL eco: $name [dict get $after $name] after the ECO"
-        puts "FAIL eco: $name [dict get $after $name] after the ECO"
+        puts $channel "FAIL $::eco_output: $name [dict get $after $name] after the ECO"
+        puts "FAIL $::eco_output: $name [dict get $after $name] after the ECO"
     }
     if {$left eq {}} {
-        puts $channel "PASS eco: no violation left"
+        puts $channel "PASS $::eco_output: no violation left"
     }
     close $channel
 }
@@ -125,22 +134,22 @@ proc report_paths {} {
 # Violations on the routed slice
 # --------------------------------------------------------------------------
 
-extract $::env(RESULTS)/eco.spef
+extract $::env(RESULTS)/$::eco_output.spef
 report_paths
-set before [closure_figures $::env(RESULTS)/eco.before.drc.rpt]
+set before [closure_figures $::env(RESULTS)/$::eco_output.before.drc.rpt]
 set found [failures $before]
 puts "violations before the ECO: [expr {$found eq {} ? {none} : $found}]"
 
 # A clean slice passes through unchanged.
 if {$found eq {}} {
-    file copy -force $::env(RESULTS)/route.odb $::env(RESULTS)/eco.odb
-    file copy -force $::env(RESULTS)/route.def $::env(RESULTS)/eco.def
+    file copy -force $::env(RESULTS)/$::eco_input.odb $::env(RESULTS)/$::eco_output.odb
+    file copy -force $::env(RESULTS)/$::eco_input.def $::env(RESULTS)/$::eco_output.def
 
     # A copy keeps the routed file's date, so make would see it older than
     # the stamp and run the stage again.
     set now [clock seconds]
-    file mtime $::env(RESULTS)/eco.odb $now
-    file mtime $::env(RESULTS)/eco.def $now
+    file mtime $::env(RESULTS)/$::eco_output.odb $now
+    file mtime $::env(RESULTS)/$::eco_output.def $now
     write_figures $before $before [dict create \
         inserted_cells 0 resized_cells 0 removed_cells 0 rerouted_nets 0 \
         eco_seconds [expr {[clock seconds] - $start_time}]]
@@ -266,7 +275,7 @@ global_route -end_incremental
 
 # The router can stop on a pin without access (DRT-1231) on a net that the
 # ECO did not touch. That net's wire is destroyed too and the call repeated.
-set drc_report $::env(RESULTS)/eco.drc.rpt
+set drc_report $::env(RESULTS)/$::eco_output.drc.rpt
 for {set call 1} {$call <= 3} {incr call} {
     if {[catch {detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc_report} message]} {
         set blocked [regexp -all -inline {DRT-1231[^\n]*?net ([^ ,:]+)} $message]
@@ -291,16 +300,16 @@ for {set call 1} {$call <= 3} {incr call} {
 # Save
 # --------------------------------------------------------------------------
 
-write_db $::env(RESULTS)/eco.odb
-write_def $::env(RESULTS)/eco.def
+write_db $::env(RESULTS)/$::eco_output.odb
+write_def $::env(RESULTS)/$::eco_output.def
 
 # --------------------------------------------------------------------------
 # Figures after repair
 # --------------------------------------------------------------------------
 
-extract $::env(RESULTS)/eco.spef
+extract $::env(RESULTS)/$::eco_output.spef
 report_paths
-set after [closure_figures $::env(RESULTS)/eco.after.drc.rpt]
+set after [closure_figures $::env(RESULTS)/$::eco_output.after.drc.rpt]
 write_figures $before $after [dict create \
     inserted_cells $inserted resized_cells $resized removed_cells $removed \
     rerouted_nets [dict size $touched] eco_seconds [expr {[clock seconds] - $start_time}]]
