@@ -177,18 +177,28 @@ stopped with the error "the faulty copy still meets setup and hold"
 6. Not Run
 ==========
 
-* No input had a slew, capacitance or fanout violation, so the
-  ``repair_design`` step has not run. Hold repair at the top has not run
-  either, and no run removed a cell.
+* No input of these runs had a slew, capacitance or fanout violation.
+  The shift pass added later (section 7) ran ``repair_design`` and hold
+  repair at the top. No run removed a cell.
 * No router call stopped on DRT-1231, so that branch is untried. The
   pattern by which it reads the net's name from the message is assumed.
-* The ECO checks the functional mode alone, as the route and final stages
-  do. One extraction with one set of RC rules serves both corners.
-* A ``FAIL eco`` line on slew, capacitance or fanout is read by no make
-  target. Only the sign-off command's electrical check sees such a
-  violation after the final stage.
+* One extraction with one set of RC rules serves both corners.
+* A ``FAIL`` line of either pass now fails the routed level's targets
+  (``route.ok``) in ``make ci``.
 * No sign-off run, flat timing or equivalence check was made on the ECO's
   outputs, and ``make signoff`` was not run.
 * One run of the fault script on the top ended on a termination signal
   from outside (exit 143) before it wrote anything. Run again unchanged,
-  it passed. The cause was not found.
+  it passed. A broad stop of the machine's layout jobs, issued by hand at
+  that time for another run, is the likely cause.
+
+7. Shift Pass
+=============
+
+``scan_en`` is now timed as it switches in shift mode (Scan Enable Timing
+record), which the functional pass cannot see. A second pass,
+``eco_shift.tcl``, runs the same script on the first pass's result with
+the shift constraints, and the final stage reads its database. On the base
+top of 55bfd5d it repaired one hold miss (-18.4 ps at SS) and 29 slew
+misses on the ``scan_en`` tree (685 cells inserted, 1,468 nets routed
+again, 0 router violations). The slice's shift pass found nothing.
