@@ -54,6 +54,15 @@ Top, gated trees    route      +37.5 ps   0      +5.0 ps  1         0     56,324
 Top, gated trees    sign-off   +35.4 ps   0      +5.1 ps  --        0     56,324 cells, 488 x 305 um c0e9482
 Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
 Both levels         flat       +21.1 ps   0      +5.0 ps  --        --    56,324 + 8 x 24,696 cells  c0e9482
+Top, wide M7        route      +49.7 ps   0      +8.2 ps  1         0     56,211 cells, 488 x 305 um 55bfd5d
+Top, shift ECO      route      +39.1 ps   0      +8.2 ps  1         0     56,896 cells, 488 x 305 um 1140c77
+Top, shift ECO      sign-off   +47.6 ps   0      +7.9 ps  --        --    slack and electrical only  1140c77
+Both levels         flat       +21.1 ps   0      +8.2 ps  --        --    56,896 + 8 x 24,696 cells  1140c77
+Strip slice         placement  +43.6 ps   0      +9.3 ps  1,056     --    63.8% of 110.6 x 114.5 um  55bfd5d
+Strip slice         route      +14.9 ps   0      +9.5 ps  8         0     110.6 x 114.5 um           55bfd5d
+Strip top           placement  +73.4 ps   0      +22.5 ps 0         --    43,967 cells, 488 x 286 um 55bfd5d
+Strip top           route      +52.6 ps   0      +6.3 ps  5         0     54,611 cells, 488 x 286 um 55bfd5d
+Strip, both levels  flat       +14.9 ps   0      +6.3 ps  --        --    54,611 + 8 x 24,760 cells  55bfd5d
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -84,4 +93,10 @@ Record                         Subject
 ``pmap_clock_gating.rst``      Clock gates on the top's register enables
 ``signoff_whole.rst``          Whole sign-off runs of both levels, the top's IR drop
 ``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
+``top_ir_drop.rst``            The top's IR drop: cause in the slice abstract, grid fix
+``scan_enable_timing.rst``     scan_en timed in shift mode, the hold miss and its repair
+``eco_stage.rst``              ECO passes after routing, clean and faulty runs
+``strip_revision.rst``         First build of the strip revision beside the base
+``latency.rst``                Detection to record latency on the RTL and netlists
+``handoff.rst``                Hand-off views, their read-back and the pins moved
 ============================== ====================================================
