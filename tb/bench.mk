@@ -3,8 +3,11 @@
 # ==========================================================================
 
 BENCH_DIR     := build/bench
-BENCH_THREADS ?= 8
+BENCH_THREADS ?= 4
 BENCH_PERIOD  := 0.833
+
+# Further plusargs for every run, for example +watchdog_us=20
+BENCH_PLUSARGS ?=
 
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_MODELS := models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
@@ -26,32 +29,25 @@ BENCH_RUNS := \
   test=random:seed=3
 
 # --------------------------------------------------------------------------
-# Verilator
+# Run table
 # --------------------------------------------------------------------------
 
-BENCH_BINARY := $(BENCH_DIR)/verilator/Vpmap_tb
-
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module pmap_tb -Mdir $(BENCH_DIR)/verilator \
-	  --output-split 20000 -j $(BENCH_THREADS) $^
-
-.PHONY: bench-build bench
-
-bench-build: $(BENCH_BINARY)
-
-# Each run passes on a last BENCH line of BENCH PASS with no error printed.
-bench: $(BENCH_BINARY)
-	@mkdir -p $(BENCH_DIR)/logs
+# Every run of BENCH_RUNS through one simulator command, a table line each.
+# A run passes on exit status 0, a last BENCH line of BENCH PASS and no
+# error printed. A failing run does not stop the others.
+# $(1) command ahead of the plusargs, $(2) log folder
+define bench_runs
+	@mkdir -p $(2)
 	@passed=0; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  arguments=$$(echo "+$$run" | sed 's/:/ +/g'); \
-	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr ':,=' '__-').log; \
+	  log=$(2)/$$(echo $$run | tr ':,=' '__-').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  status=0; \
+	  $(1) $$arguments +period_ns=$(BENCH_PERIOD) $(BENCH_PLUSARGS) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
-	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E '%Error|MISMATCH' $$log; then \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E '%Error|^ERROR|MISMATCH' $$log; then \
 	    passed=$$((passed + 1)); result=PASS; \
 	  else \
 	    failed=$$((failed + 1)); result=FAIL; \
@@ -61,5 +57,33 @@ bench: $(BENCH_BINARY)
 	printf 'all runs %.2f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
+# --------------------------------------------------------------------------
+# Verilator
+# --------------------------------------------------------------------------
+
+# The sign-off command runs the bench in Verilator, so it must keep building
+# and passing there. The bench's initial block becomes one coroutine in a
+# 40 MB file, which had not compiled after 35 minutes at -Os nor after 38 at
+# -O1, so the fast classes are compiled at -O0 (about 100 s).
+BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
+BENCH_BINARY        := $(BENCH_VERILATOR_DIR)/Vpmap_tb
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	@mkdir -p $(BENCH_VERILATOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pmap_tb -Mdir $(BENCH_VERILATOR_DIR) \
+	  --output-split 20000 --output-split-cfuncs 1000 -j $(BENCH_THREADS) \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O1 $^ > $(BENCH_VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_VERILATOR_DIR)/build.log; exit 1; }
+
+.PHONY: bench-build bench-verilator
+
+bench-build: $(BENCH_BINARY)
+
+bench-verilator: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_BINARY),$(BENCH_VERILATOR_DIR)/logs)
+
+# The main bench target stands in the simulator's own make include.
 -include tools/sim.mk
