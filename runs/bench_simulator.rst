@@ -100,8 +100,14 @@ Figure                                Four-state  Verilator   Sign-off
 ===================================== =========== =========== ===========
 
 The sign-off command builds and runs the bench itself, from
-``design.json``, and reads none of the make targets. No testbench or
-design file was changed here, so its figures are unaffected.
+``design.json``, and reads none of the make targets. Its ``bench`` check
+was run alone at commit f38bef0 (``signoff run signoff/pmap.toml -j 4
+--only bench``) and passed in 145 s, with the same figures.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 145 s
+   figures: bench_spread_detections_per_kcycle=4000 bench_burst_detections_per_lane_kcycle=999 bench_full_start_ns=423.3 bench_full_end_ns=7096.1 bench_idle_start_ns=7262.9 bench_idle_end_ns=8930.9 bench_cycles=10708
 
 Two other runs (``registers,map_clear,fabric_first_write`` and
 ``guard_change,guard_raise,first_marker,config_idle,late_lanes``) also
@@ -166,8 +172,8 @@ and time as they were. No target that ``.ci/run`` names was renamed.
 
 * ``bash .ci/run`` and ``make ci`` were not run, because neither reaches
   the changed targets.
-* The sign-off command's ``bench`` check was not run here. Its figures
-  above are those of the slice's whole run at commit c0e9482.
+* Of the sign-off command's checks only ``bench`` was run, on the top's
+  configuration. Its mutant, coverage and gate-level runs were not.
 * The missing-simulator and printed-mismatch inputs were run on the
   four-state simulator alone.
 * The Verilator runs were not timed with the fast classes at -O1, whose
