@@ -29,8 +29,8 @@ Target              Simulator                 Build
 Both ran on the RTL frozen at 8ae805d and the testbench of commit 50b11ee,
 with the make targets of commit 26e820a and ``BENCH_THREADS=4``. The four-state simulator then runs on four
 threads, and the Verilator build uses four compile jobs while its binary
-runs on one thread. The machine was shared with other jobs, at a load of
-about 10 on 15 cores. Single runs moved by up to a factor of four between
+runs on one thread. Other jobs ran on the machine at the same time, at a
+load of about 10 on 15 cores. Single runs moved by up to a factor of four between
 repeats, and the totals by up to 20%.
 
 2. Results
@@ -112,17 +112,17 @@ was run alone at commit f38bef0 (``signoff run signoff/pmap.toml -j 4
 Two other runs (``registers,map_clear,fabric_first_write`` and
 ``guard_change,guard_raise,first_marker,config_idle,late_lanes``) also
 printed the same lines in both. The other nine differ in test end times
-and in the counts of applied and dropped detections, because ``$urandom``
-draws a different sequence in each simulator. The three random runs draw
-different settings and sectors for the same seed. Each simulator therefore
+and in the counts of applied and dropped detections. The likely cause is
+that ``$urandom`` draws a different sequence in each simulator, since the
+three random runs draw different settings and sectors for the same seed. Each simulator therefore
 checks its own stimulus in those runs, and every one passed against the
 model.
 
 4. Faulty Inputs
 ================
 
-The pass rule was run on four faulty inputs, and each run failed with
-``make`` exiting 2.
+The pass rule was run on four faulty inputs. Every faulty run got a FAIL
+line, and every make call exited 2.
 
 ========================================= ============== ==============
 Input                                     Four-state     Verilator
