@@ -474,8 +474,8 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # last netlist of each level against the RTL, the SLVT share, the
 # reset check on the RTL and the placed netlists, the scan shift
 # simulation of the final netlists, flat timing of both levels, the clock
-# report of each and the detection to record latency. The faulty copies of
-# the last six must fail.
+# report of each and the detection to record latency, and the testbench's
+# runs on the RTL. The faulty copies of the last six checks must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
     $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
@@ -488,7 +488,8 @@ ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early
     $(if $(filter pmap,$(LEVELS)),flat-timing flat-timing-fault clock-report-slice clock-report-top \
         clock-report-fault) \
     $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok \
-    $(if $(filter pmap,$(LEVELS)),$(BUILD)/latency/netlist/latency.ok $(BUILD)/latency/synth/latency.ok)
+    $(if $(filter pmap,$(LEVELS)),$(BUILD)/latency/netlist/latency.ok $(BUILD)/latency/synth/latency.ok) \
+    bench
 
 $(if $(wildcard flow/pmap/check.tcl),$(eval $(call layout_check,pmap)))
 

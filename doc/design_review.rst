@@ -320,11 +320,17 @@ findings.
        Latency: 11 cycles on the RTL and the synthesized and routed
        netlists; one added spine stage gives 12, two fail at 13
    * - RV-5
-     - The main testbench ran in Verilator while the team's simulator ran
-       the same runs separately.
+     - ``make bench`` ran the testbench's runs only in Verilator, although
+       the four-state simulator serves, and its Verilator build had not
+       ended after 35 minutes (one 40 MB file of the bench at -Os).
      - Medium
-     - See the runs record Testbench Simulator.
-     - Runs record Testbench Simulator
+     - ``make bench`` runs the same runs, pass rule and table in the
+       four-state simulator in 15 to 18 s, and ``make ci`` runs it.
+       ``make bench-verilator`` keeps the Verilator runs that the sign-off
+       command repeats, built in 103 s at -O0.
+     - Runs record Testbench Simulators: every run passes in both
+       simulators, the workload's figures are equal in both and in the
+       sign-off ``bench`` check, and four faulty inputs fail the pass rule
    * - RV-6
      - The README gave "about 310,000 placed cells" for a block that
        routes at about 254,000.

@@ -99,4 +99,5 @@ Record                         Subject
 ``strip_revision.rst``         First build of the strip revision beside the base
 ``latency.rst``                Detection to record latency on the RTL and netlists
 ``handoff.rst``                Hand-off views, their read-back and the pins moved
+``bench_simulator.rst``        Testbench runs in both simulators
 ============================== ====================================================
