@@ -1105,6 +1105,44 @@ module pmap_tb;
     end_test();
   endtask
 
+  // A hit, an idle cycle, then the same cell on update lane k behind hits to
+  // other words on the lanes below. The second operation must take the first
+  // one's word from the result register of the lane that ran it, on every
+  // lane of every slice.
+  function automatic void forward_case(int slice, int column, int lane);
+    logic [63:0] words [4];
+    logic [3:0]  valid;
+    int          range;
+    range = 32 * slice + 4 * lane + lane;
+    push_detection(detection(range, column, 0, 0, amplitude_for(2)));
+    push_beat(4'b0000);
+    valid = '0;
+    foreach (words[k])
+      words[k] = '0;
+    for (int k = 0; k < lane; k++) begin
+      words[k] = detection(32 * slice + 4 * (4 + k) + k, column, 1, 0, amplitude_for(1));
+      valid[k] = 1'b1;
+    end
+    words[lane] = detection(range, column, 1, 0, amplitude_for(1));
+    valid[lane] = 1'b1;
+    push_beat(valid, words[0], words[1], words[2], words[3]);
+    repeat (3)
+      push_beat(4'b0000);
+  endfunction
+
+  task automatic test_forward_lanes();
+    int first;
+    begin_test("forward_lanes");
+    configure_single();
+    first = 40;
+    start_before(first);
+    for (int slice = 0; slice < 8; slice++)
+      for (int lane = 0; lane < 4; lane++)
+        forward_case(slice, first + 2 * slice, lane);
+    close_with_token(first + 14);
+    end_test();
+  endtask
+
   // ========================================================================
   // Sweep
   // ========================================================================
@@ -1718,6 +1756,52 @@ module pmap_tb;
     settle();
   endtask
 
+  // Cycles from a marker to the plots of the column it sweeps. With a stream
+  // of one detection a cycle on one lane to a word of the other bank half,
+  // a lane and every bank of the column stay free, so the sweep must keep
+  // its pace.
+  task automatic pace_round(int column, int slice, bit stream, output int cycles);
+    longint markers_before;
+    blank_plan[column + 1] = 1'b1;
+    start_before(column);
+    for (int w = 0; w < 8; w++)
+      push_detection(detection(32 * slice + 4 * w + w % 4, column, 0, 0, amplitude_for(2)), w % 4);
+    settle();
+
+    markers_before = markers_accepted;
+    push_marker(column + 3);
+    if (stream)
+      for (int k = 0; k < 800; k++)
+        push_detection(detection(32 * slice + 12 + k % 4, column + 3, k % 16, 0, amplitude_for(1)), 1);
+    while (markers_accepted == markers_before)
+      @(posedge core_clk);
+    cycles = 0;
+    while (model.expected.size() > 0 && cycles < 5000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (stream && beat_queue.size() == 0)
+      fail($sformatf("stream into slice %0d ended before the sweep of column %0d", slice, column));
+    settle();
+  endtask
+
+  task automatic test_sweep_pace();
+    int quiet;
+    int loaded;
+    begin_test("sweep_pace");
+    configure_single();
+    for (int slice = 0; slice < 8; slice++) begin
+      pace_round(20 + 16 * slice, slice, 1'b0, quiet);
+      pace_round(28 + 16 * slice, slice, 1'b1, loaded);
+      $display("  slice %0d: plots %0d cycles after the marker alone, %0d beside a stream", slice, quiet, loaded);
+      if (loaded > quiet + 24)
+        fail($sformatf("sweep of slice %0d slowed by %0d cycles beside a stream on the other bank half",
+                       slice, loaded - quiet));
+    end
+    close_with_token(160);
+    end_test();
+  endtask
+
   task automatic test_maint_starve();
     begin_test("maint_starve");
     configure_single();
@@ -2302,6 +2386,8 @@ module pmap_tb;
       "credit_double_free": test_credit_double_free();
       "marker_holdoff":     test_marker_holdoff();
       "maint_starve":       test_maint_starve();
+      "forward_lanes":      test_forward_lanes();
+      "sweep_pace":         test_sweep_pace();
       default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
