@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# mutate.py  Mutated RTL copies for the equivalence proofs
+# ==========================================================================
+
+import argparse
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+
+# Each edit is (file, text, replacement), and the text must occur exactly
+# once in the frozen RTL, so that a moved line stops the run.
+
+FORMER_COLUMN_END = """\
+          end else if (beat_done && held_last) begin
+            form_state   <= FORM_DRAIN;
+            token_column <= 1'b0;
+          end
+"""
+
+# The condition is inverted for token_column alone, as the mutant has it.
+FORMER_COLUMN_END_MUTANT = """\
+          end else begin
+            if (beat_done && held_last) begin
+              form_state <= FORM_DRAIN;
+            end
+            if (!(beat_done && held_last)) begin
+              token_column <= 1'b0;
+            end
+          end
+"""
+
+# The macro's cluster-flag bits (bit 0 of each record) are cut from its
+# write data and mask, so that only the other bits are compared at its pins.
+RAM_PORTS = """\
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+"""
+
+RAM_PORTS_CUT = """\
+    .rdata_out (macro_read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data & ~CLUSTER_BITS),
+    .wmask_in  (write_mask & ~CLUSTER_BITS)
+  );
+
+  assign read_data = macro_read_data & ~CLEARED_BITS;
+"""
+
+RAM_DECLARATIONS = """\
+  fakeregfile_128x64 u_macro (
+"""
+
+def ram_cut(cleared):
+    return """\
+  localparam logic [WORD_W-1:0] CLUSTER_BITS = 64'h0001_0001_0001_0001;
+  localparam logic [WORD_W-1:0] CLEARED_BITS = 64'h%s;
+
+  logic [WORD_W-1:0] macro_read_data;
+
+  fakeregfile_128x64 u_macro (
+""" % ("0001_0001_0001_0001" if cleared else "0000_0000_0000_0000")
+
+# Bit of the update source stuck at 0 in lane 0 alone, as the mutant has it
+def source_stuck(bit):
+    return [
+        ("pmap_update_lane.sv",
+         "module pmap_update_lane\n  import pmap_pkg::*;\n(\n",
+         "module pmap_update_lane\n  import pmap_pkg::*;\n#(\n  parameter bit STUCK = 1'b0\n)\n(\n"),
+        ("pmap_update_lane.sv",
+         "  assign source = d_op.loop ? result_data : d_data;\n",
+         "  assign source = (d_op.loop ? result_data : d_data) & ~(STUCK ? WORD_W'(1) << %d : WORD_W'(0));\n" % bit),
+        ("pmap_slice.sv",
+         "    pmap_update_lane u_lane (\n",
+         "    pmap_update_lane #(.STUCK(l == 0)) u_lane (\n"),
+    ]
+
+CUT = [
+    ("pmap_bank_ram.sv", RAM_DECLARATIONS, ram_cut(False)),
+    ("pmap_bank_ram.sv", RAM_PORTS, RAM_PORTS_CUT),
+]
+
+CUT_CLEARED = [
+    ("pmap_bank_ram.sv", RAM_DECLARATIONS, ram_cut(True)),
+    ("pmap_bank_ram.sv", RAM_PORTS, RAM_PORTS_CUT),
+]
+
+MUTANTS = {
+    # Top survivors
+    "issue_rank_bit28": [
+        ("pmap_issue.sv",
+         "          rank = rank + 1;\n",
+         "          rank = int'(32'(rank + 1) & 32'hEFFF_FFFF);\n"),
+    ],
+    "issue_leader_constant": [
+        ("pmap_issue.sv",
+         "          leader[i] = 1'b0;\n",
+         "          leader[i] = 1'b1;\n"),
+    ],
+    # Survivor 104 of the top, which differs; a control of this setup
+    "issue_bank_taken": [
+        ("pmap_issue.sv",
+         "      bank_taken = bank_taken | (selected[i] & (head_bank[i] == maint_bank));\n",
+         "      bank_taken = bank_taken | (selected[i] & 1'b1);\n"),
+    ],
+    "former_token_column": [
+        ("pmap_plot_former.sv", FORMER_COLUMN_END, FORMER_COLUMN_END_MUTANT),
+    ],
+
+    # Word field of every slice's sweep beat cleared where the top takes it
+    "sweep_word_field": [
+        ("pmap.sv",
+         "    .sweep_data         (sweep_data),\n",
+         "    .sweep_data         (sweep_data & ~{SLICES{SWEEP_W'(7) << SWP_WORD_LSB}}),\n"),
+    ],
+
+    # Azimuth bit 0 of the same beats, which the plots use; a control
+    "sweep_azimuth_bit": [
+        ("pmap.sv",
+         "    .sweep_data         (sweep_data),\n",
+         "    .sweep_data         (sweep_data & ~{SLICES{SWEEP_W'(1) << SWP_AZ_LSB}}),\n"),
+    ],
+
+    # Slice survivors on the stored cluster flag, each over the cut macro
+    "cluster_cut": CUT,
+    "cluster_cut_cleared": CUT_CLEARED,
+    "cluster_mask_bit48": CUT + [
+        ("pmap_bank_xbar.sv",
+         "        write_mask = write_mask | (write_select[b][l] ? lane_write_mask[l] : '0);\n",
+         "        write_mask = (write_mask ^ ((b == 1 && l == 0) ? WORD_W'(1) << 48 : WORD_W'(0)))\n"
+         "                   | (write_select[b][l] ? lane_write_mask[l] : '0);\n"),
+    ],
+    "cluster_source_bit48": CUT + source_stuck(48),
+
+    # Score bit 0 of record 3 through the same path; a control
+    "cluster_source_bit49": CUT + source_stuck(49),
+}
+
+# --------------------------------------------------------------------------
+# Copy
+# --------------------------------------------------------------------------
+
+def write_copy(name, out):
+    sources = {path.name: path.read_text() for path in sorted((ROOT / "rtl").glob("*.sv"))}
+    touched = set()
+    for file, text, replacement in MUTANTS[name]:
+        count = sources[file].count(text)
+        if count != 1:
+            sys.exit("mutate.py: %s: expected text found %d times in rtl/%s" % (name, count, file))
+        sources[file] = sources[file].replace(text, replacement)
+        touched.add(file)
+
+    folder = pathlib.Path(out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for file, text in sources.items():
+        if file in touched:
+            text = "// Generated by tests/mutants/mutate.py (%s) from rtl/%s; do not edit\n%s" % (name, file, text)
+        (folder / file).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a mutated copy of the RTL")
+    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS))
+    parser.add_argument("--out", help="folder for the copy of rtl/")
+    parser.add_argument("--list", action="store_true", help="print the mutant names")
+    arguments = parser.parse_args()
+
+    if arguments.list:
+        print("\n".join(sorted(MUTANTS)))
+        return
+    if not arguments.name or not arguments.out:
+        parser.error("a mutant name and --out are needed")
+    write_copy(arguments.name, arguments.out)
+
+
+if __name__ == "__main__":
+    main()
