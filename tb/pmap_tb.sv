@@ -1759,7 +1759,9 @@ module pmap_tb;
   // Cycles from a marker to the plots of the column it sweeps. With a stream
   // of one detection a cycle on one lane to a word of the other bank half,
   // a lane and every bank of the column stay free, so the sweep must keep
-  // its pace.
+  // its pace. The plot former takes one cell a cycle and needs slice k's
+  // first beat about 32k cycles after slice 0's, so a sweep delay shorter
+  // than that does not reach the plots.
   task automatic pace_round(int column, int slice, bit stream, output int cycles);
     longint markers_before;
     blank_plan[column + 1] = 1'b1;
