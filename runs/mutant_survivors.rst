@@ -1,0 +1,256 @@
+.. ==========================================================================
+.. mutant_survivors.rst  Mutant survivors of the first full pass
+.. ==========================================================================
+
+========================
+Mutant Survivors
+========================
+
+1. Survivors
+============
+
+The sign-off command's mutants check draws 30 mutants over all modules and
+20 more in control logic, and runs every testbench run on each. The first
+full pass of both levels (RTL of 8ae805d, layout of c0e9482) passed the
+check at both levels but left the survivors below. Both levels are judged
+by the top-level testbench, the slice through the copy at
+``dut.g_slice[0].u_slice``. The following table gives each survivor with
+its number in the run that left it.
+
+======= ======= ================================================================
+Level   Number  Mutant
+======= ======= ================================================================
+Top     21      ``pmap_issue.sv:169``, bit 28 of ``rank + 1`` stuck at 0
+                (slice 5)
+Top     23      ``pmap_plot_former.sv:384``, ``beat_done && held_last``
+                inverted for ``token_column`` alone
+Top     104     ``pmap_issue.sv:197``, ``head_bank[i] == maint_bank`` stuck at
+                1 in ``bank_taken`` (slice 3)
+Top     106     ``pmap_update_lane.sv:80``, the enable of ``r_from_result``
+                inverted (slice 4, update lane 1)
+Top     109     ``pmap_issue.sv:149``, ``leader[i] = 1'b0`` made 1 (slice 1)
+Slice   0       ``pmap_slice.sv:289``, bit 0 of a lane's term of
+                ``sweep_result_bank`` stuck at 0
+Slice   2       ``pmap_bank_xbar.sv:64``, ``read_select[30]`` stuck at 1, so
+                bank 7 reads in every cycle
+Slice   21      ``pmap_bank_xbar.sv:61``, bit 48 of the write mask of bank 1
+                inverted
+Slice   27      ``pmap_update_lane.sv:136``, bit 48 of ``source`` stuck at 0
+                in update lane 0
+======= ======= ================================================================
+
+Slice survivor 0 reaches the block only through the word field of the
+sweep result beat (bits 34 to 32), which collect does not read, and a
+mutant of that field at the top survives for the same reason. The slice
+run also left two control mutants that were not part of this review
+(section 5).
+
+2. New Tests
+============
+
+Two survivors change what the block does. New tests were written for
+both, and added to existing runs, because the bench is limited to twelve
+runs.
+
+``forward_lanes`` (run with ``fold``). Mutant 106 loads the forwarding
+select of one lane in idle cycles instead of issue cycles, so an operation
+that must take its word from another lane's result register two cycles
+after the first operation reads zero instead. The ``lane_revisit`` test
+makes such revisits only in slices 3 and 5. The new test sends, for every
+update lane of every slice, a hit, an idle cycle and then the same cell
+behind hits to other words on the lanes below, which puts the second
+operation on that lane with a two-cycle forward from lane 0. The cell's
+score then lacks the first weight and its plot differs from the model.
+The test kills mutant 106.
+
+``sweep_pace`` (run with ``bursts``). Mutant 104 lets a maintenance
+operation issue only in cycles in which no detection issues, unless it has
+waited 8 cycles. The Block Specification, section 7.3, withholds a
+maintenance operation only for its bank, a lane or its word. The test
+measures, in every slice, the cycles from a marker to the plots of the
+swept column alone and beside a stream of one detection a cycle on one
+lane to a word of the other bank half, and fails when the stream adds more
+than 24 cycles. It does not kill mutant 104. Beside the stream the mutant
+sweeps a column in about 80 cycles instead of 8, but the plot former takes
+one cell a cycle and needs the first beat of slice k about 32k cycles after
+that of slice 0, so the delay in slice 3 never reaches the plots (309
+cycles in both cases). A stream cannot hold the sweep back for longer,
+because after 8 cycles the operation takes priority, and while a marker is
+handled it stands at the head of every FIFO, so no detection competes with
+a clear. The test is kept as a check of the sweep's pace.
+
+3. Equivalence Proofs
+=====================
+
+The other survivors were taken to the equivalence checker. Each proof
+compares a mutated copy of the RTL, written by ``tests/mutants/mutate.py``
+into the build folder, against a golden copy (``make mutant-proofs``, from
+``tests/mutants/mutants.mk``). The RTL itself is never edited. The
+candidate copy is synthesized and the golden copy is read at word level.
+Each group has a control, a mutant that does change an output, which must
+come out not equivalent, and which shows that the setup can fail.
+
+3.1 Issue Stage
+---------------
+
+The rank of a head counts the reserved lane and the candidates ahead of it,
+so it never exceeds 4 and bit 28 is always 0 (mutant 21). The first
+eligible head of a word is a leader with or without the constant, and it
+then blocks every later head of its bank through ``candidate``, so keeping
+the later heads of the word as leaders changes nothing (mutant 109). Both
+copies of ``pmap_issue`` are proved equal to the RTL. The copy of mutant
+104 in the same setup is not equivalent, which is the control and also
+shows that 104 is a real difference.
+
+3.2 Word Field of the Sweep Beat
+--------------------------------
+
+``pmap_collect`` stores the token, azimuth, cluster, declared and score
+fields of a sweep beat, and takes the word from its own counter. The copy
+``sweep_word_field`` clears bits 34 to 32 of every slice's beat where the
+top takes it, and the top is compared with the slices as black boxes, so
+the proof covers the link pipeline and collect together. It is equivalent.
+Clearing azimuth bit 0 instead is the control. Slice survivor 0 changes
+only bit 32 of the slice's ``sweep_data``, so it cannot reach a port of
+the block, although it changes a port of the slice.
+
+3.3 Stored Cluster Flag
+-----------------------
+
+The cluster flag (bit 0 of each record) is written by every sweep as
+``declared and old declared`` and is never read back: the sweep takes the
+old declared flag, not the old cluster flag, and a detection copies the
+flag unchanged. Mutants 21 and 27 change only the stored flag. The proof
+cuts the macro's cluster bits from its write data and mask in both copies,
+so that only the other bits are compared at the macro's pins. Two claims
+are needed:
+
+* with the cut, each mutant is equal to the RTL for any read data of the
+  macros, so both write the same non-cluster bits and drive the same
+  ports;
+* with the cut, the RTL is equal to itself with the cluster bits of the
+  read data cleared, so no port and no non-cluster write depends on what
+  the cluster bits hold.
+
+The first claim holds for mutant 21. It ended with no answer for mutant 27,
+and the second claim ended with no answer too, because the lanes' result
+registers hold a detection's copy of the old flag, which the sweep output
+reads only for sweep operations. Source bit 49 in place of 48 is the
+control. Both mutants therefore stay open.
+
+3.4 Column Token of the Plot Former
+-----------------------------------
+
+Mutant 23 clears ``token_column`` in every cell cycle of a column instead
+of at its last beat. The register is read only in the column-end scan,
+and before the scan both versions hold the same value, because a column
+of cells always has cycles before its last cell step. The proof of the
+plot former ended with no answer, with and without the reset named, so
+the mutant stays open.
+
+4. Results
+==========
+
+The following table gives each survivor before and after. Before is the
+first full pass (section 1). After is the run of the sign-off command on
+commit 2ffd2e3 (section 6), and the proof where there is one.
+
+======= ======= ============== ================ ===================================
+Level   Number  Before         After            Answer
+======= ======= ============== ================ ===================================
+Top     21      survived       survived         Proved equivalent
+Top     23      survived       survived         Proof without answer; open
+Top     104     survived       survived         Not equivalent; no test sees it at
+                                                the ports; open
+Top     106     survived       caught           ``forward_lanes``
+Top     109     survived       survived         Proved equivalent
+Slice   0       survived       survived         Proved unseen at the block's ports;
+                                                differs at the slice's
+Slice   2       survived       survived         No proof tried; open
+Slice   21      survived       survived         Half proved; open
+Slice   27      survived       survived         No answer; open
+======= ======= ============== ================ ===================================
+
+The following table gives the scores of the sign-off command's mutants
+check. The bars are 85% over all modules and 70% in control logic.
+
+============ ======================== ======================== ========================
+Level        Draw                     Before                   After
+============ ======================== ======================== ========================
+Top          all modules              28 of 30                 28 of 30
+Top          control logic            17 of 20 (3 equivalent)  18 of 20 (3 equivalent)
+Slice        all modules              26 of 30                 26 of 30
+Slice        control logic            18 of 20 (1 equivalent)  18 of 20 (1 equivalent)
+============ ======================== ======================== ========================
+
+The following table gives the proofs, with the time of each.
+
+========================= ========== ================ =========
+Proof                     Expected   Result           Time
+========================= ========== ================ =========
+``issue_rank_bit28``      equal      equivalent       1 s
+``issue_leader_constant`` equal      equivalent       1 s
+``issue_bank_taken``      differ     not equivalent   3 s
+``former_token_column``   equal      no answer        717 s
+``sweep_word_field``      equal      equivalent       115 s
+``sweep_azimuth_bit``     differ     not equivalent   508 s
+``cluster_read_cleared``  equal      no answer        526 s
+``cluster_mask_bit48``    equal      equivalent       16 s
+``cluster_source_bit48``  equal      no answer        515 s
+``cluster_source_bit49``  differ     not equivalent   92 s
+========================= ========== ================ =========
+
+``make mutant-proofs`` therefore fails on its three proofs without an
+answer, which stay in as listed misses.
+
+5. Open
+=======
+
+Mutants 23, 21 and 27 are equivalent by reading but not proved, and
+mutant 2 (bank 7 read in every cycle) was not taken to a proof: bank 7's
+read data is used only by a lane whose operation was issued on that bank
+in the cycle before, when the original enable is also high. Mutant 104 is
+a real difference that the ports hide. The slice run also leaves control
+mutants 100 (``after_maint`` taken for detections) and 102 (``drained``
+held low), which were not examined. Survivor 0 differs at the slice's
+own ports, and only the top's testbench judges the slice.
+
+6. Runs
+=======
+
+The sign-off runs used a copy of commit 2ffd2e3 whose bench run lists
+carry the two new test names, as ``tb/bench.mk`` does. Each ran the
+mutants check alone:
+
+.. code-block:: text
+
+   signoff run signoff/pmap_slice.toml --only mutants -j 2 --out /var/cache/pmap/mutants/so_slice
+   PASS  mutants      2 of 2 items passed, 600 s
+   signoff run signoff/pmap.toml --only mutants -j 4 --out /var/cache/pmap/mutants/so_top
+   PASS  mutants      2 of 2 items passed, 1033 s
+
+Every run of the bench passed on the unmutated design in both runs, with
+the new tests in them. Each new test was also run on the sign-off
+command's mutated top, the binary of the run above, with the mutant chosen
+by ``+signoff_mutant=N``, and the survivor reproduced with the binary of
+the first full pass:
+
+.. code-block:: text
+
+   first pass bench, mutant 106, +test=lane_revisit    BENCH PASS
+   new bench,        mutant 106, +test=forward_lanes   BENCH FAIL, 20 mismatches
+   new bench,        no mutant,  +test=forward_lanes   BENCH PASS
+   first pass bench, mutant 104, +test=maint_starve    BENCH PASS
+   new bench,        mutant 104, +test=sweep_pace      BENCH PASS
+   new bench,        no mutant,  +test=sweep_pace      BENCH PASS
+
+   MISMATCH 2951.9 ns [forward_lanes] unexpected plot: trunc 0 ext 0 az 48..48
+       range 133..133 count 1 ssum 1 rsum 133 asum 48
+
+The proofs ran one at a time with ``make -f Makefile -f
+tests/mutants/mutants.mk build/mutants/proofs/NAME/proof.ok``, at 2
+threads for the issue and plot former proofs and 1 thread for the others.
+The plot former proof ran with a budget of 900 s, before the budget was
+set to 600 s, and once more with ``core_reset_n`` named as its reset,
+which also ended with no answer (500 s). ``make bench-fourstate`` passed
+12 of 12 runs.
