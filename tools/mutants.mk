@@ -16,7 +16,8 @@ mutant_libs  = $(addprefix --lib ,$(SLOW_LIBS))
 mutant_boxes = $(addprefix --blackbox ,$(1))
 
 # $(1) proof, $(2) top, $(3) golden, $(4) candidate, $(5) black boxes,
-# $(6) clocks, $(7) equal or differ
+# $(6) clocks, $(7) equal or differ, $(8) reset port, low while held, if
+# the claim holds only after a reset
 define mutant_proof
 $(MUTANT_DIR)/proofs/$(1)/in/ref.v: $(call mutant_stamp,$(3)) $(RTL) tools/mutants.mk
 	@mkdir -p $$(@D)
@@ -45,6 +46,7 @@ $(MUTANT_DIR)/proofs/$(1)/proof.ok: $(MUTANT_DIR)/proofs/$(1)/in/ref.v $(MUTANT_
 	  echo "clock: $(call equiv_list,$(6))"; \
 	  $(if $(word 2,$(6)),echo "control_rule: off";) \
 	  $(if $(filter pmap pmap_slice,$(2)),echo "constants: {scan_en: 0$(equiv_comma) scan_mode: 0}";) \
+	  $(if $(8),echo "reset: {$(8): 0}"; echo "reset_cycles: 4";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(MUTANT_THREADS)"; \
 	  echo "budget_wall_s: $(MUTANT_BUDGET_S)"; \
