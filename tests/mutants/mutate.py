@@ -95,6 +95,48 @@ CUT_CLEARED = [
     ("pmap_bank_ram.sv", RAM_PORTS, RAM_PORTS_CUT),
 ]
 
+# The macro reads in every cycle, and its read data is passed on either
+# always (tied) or only in the cycle after the design's own read enable
+# (gated). Both leave the macro's pins alike in the two copies.
+RAM_READ = """\
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+"""
+
+def ram_read(gate):
+    text = """\
+    .ren_in    (1'b1),
+    .raddr_in  (read_address),
+    .rdata_out (macro_read_data),
+"""
+    declarations = """\
+  logic [WORD_W-1:0] macro_read_data;
+  logic              read_taken;
+
+  always_ff @(posedge clk) begin
+    read_taken <= read_enable;
+  end
+
+  assign read_data = %s;
+
+  fakeregfile_128x64 u_macro (
+""" % gate
+    return [
+        ("pmap_bank_ram.sv", RAM_DECLARATIONS, declarations),
+        ("pmap_bank_ram.sv", RAM_READ, text),
+    ]
+
+READ_TIED = ram_read("macro_read_data")
+READ_GATED = ram_read("read_taken ? macro_read_data : '0")
+READ_GATED_EARLY = ram_read("read_enable ? macro_read_data : '0")
+
+BANK7_READ = [
+    ("pmap_bank_xbar.sv",
+     "      bank_read_enable[b] = |read_select[b];\n",
+     "      bank_read_enable[b] = |(read_select[b] | ((b == 7) ? 4'b0100 : 4'b0000));\n"),
+]
+
 MUTANTS = {
     # Top survivors
     "issue_rank_bit28": [
@@ -130,6 +172,14 @@ MUTANTS = {
          "    .sweep_data         (sweep_data),\n",
          "    .sweep_data         (sweep_data & ~{SLICES{SWEEP_W'(1) << SWP_AZ_LSB}}),\n"),
     ],
+
+    # Slice survivor 2, bank 7 read in every cycle, over a macro that
+    # reads in every cycle
+    "read_tied": READ_TIED,
+    "read_gated": READ_GATED,
+    "read_gated_early": READ_GATED_EARLY,
+    "bank7_read_tied": READ_TIED + BANK7_READ,
+    "bank7_read_gated": READ_GATED + BANK7_READ,
 
     # Slice survivors on the stored cluster flag, each over the cut macro
     "cluster_cut": CUT,
