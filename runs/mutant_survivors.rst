@@ -132,7 +132,9 @@ are needed:
   read data cleared, so no port and no non-cluster write depends on what
   the cluster bits hold.
 
-The first claim holds for mutant 21. It ended with no answer for mutant 27,
+The copy of mutant 21 inverts the bit ahead of lane 0's term, because
+the run does not say which of the four terms the mutant took. The first
+claim holds for it. It ended with no answer for mutant 27,
 and the second claim ended with no answer too, because the lanes' result
 registers hold a detection's copy of the old flag, which the sweep output
 reads only for sweep operations. Source bit 49 in place of 48 is the
@@ -147,6 +149,20 @@ and before the scan both versions hold the same value, because a column
 of cells always has cycles before its last cell step. The proof of the
 plot former ended with no answer, with and without the reset named, so
 the mutant stays open.
+
+3.5 Read Enable of Bank 7
+-------------------------
+
+Mutant 2 reads bank 7 in every cycle. A lane takes a bank's read data only
+in the cycle after its operation was issued on that bank, when the
+original enable is high too, so the extra reads are never used. The proof
+lets the macro read in every cycle in both copies, so that its pins agree,
+and needs three claims after a reset: the RTL is equal to itself with each
+bank's read data passed only in the cycle after its own read enable, the
+mutant likewise, and the RTL equal to the mutant once the macro reads in
+every cycle. The first claim ended with no answer (591 s), because the
+registers that hold the enable a cycle have no partner, so the mutant
+stays open.
 
 4. Results
 ==========
@@ -166,7 +182,7 @@ Top     106     survived       caught           ``forward_lanes``
 Top     109     survived       survived         Proved equivalent
 Slice   0       survived       survived         Proved unseen at the block's ports;
                                                 differs at the slice's
-Slice   2       survived       survived         No proof tried; open
+Slice   2       survived       survived         No answer; open
 Slice   21      survived       survived         Half proved; open
 Slice   27      survived       survived         No answer; open
 ======= ======= ============== ================ ===================================
@@ -194,23 +210,26 @@ Proof                     Expected   Result           Time
 ``former_token_column``   equal      no answer        717 s
 ``sweep_word_field``      equal      equivalent       115 s
 ``sweep_azimuth_bit``     differ     not equivalent   508 s
+``read_gated``            equal      no answer        591 s
+``bank7_read_gated``      equal      no answer        591 s
+``bank7_read_tied``       equal      equivalent       11 s
+``read_gated_early``      differ     not equivalent   359 s
 ``cluster_read_cleared``  equal      no answer        526 s
 ``cluster_mask_bit48``    equal      equivalent       16 s
 ``cluster_source_bit48``  equal      no answer        515 s
 ``cluster_source_bit49``  differ     not equivalent   92 s
 ========================= ========== ================ =========
 
-``make mutant-proofs`` therefore fails on its three proofs without an
-answer, which stay in as listed misses.
+``make mutant-proofs`` therefore fails on its proofs without an answer,
+which stay in as listed misses.
 
 5. Open
 =======
 
-Mutants 23, 21 and 27 are equivalent by reading but not proved, and
-mutant 2 (bank 7 read in every cycle) was not taken to a proof: bank 7's
-read data is used only by a lane whose operation was issued on that bank
-in the cycle before, when the original enable is also high. Mutant 104 is
-a real difference that the ports hide. The slice run also leaves control
+Mutants 23, 21, 27 and 2 are equivalent by reading but not proved,
+because the equivalence checker finds no relation for a register that
+holds another value than the RTL's in cycles where nothing reads it.
+Mutant 104 is a real difference that the ports hide. The slice run also leaves control
 mutants 100 (``after_maint`` taken for detections) and 102 (``drained``
 held low), which were not examined. Survivor 0 differs at the slice's
 own ports, and only the top's testbench judges the slice.
@@ -252,5 +271,14 @@ tests/mutants/mutants.mk build/mutants/proofs/NAME/proof.ok``, at 2
 threads for the issue and plot former proofs and 1 thread for the others.
 The plot former proof ran with a budget of 900 s, before the budget was
 set to 600 s, and once more with ``core_reset_n`` named as its reset,
-which also ended with no answer (500 s). ``make bench-fourstate`` passed
-12 of 12 runs.
+which also ended with no answer (500 s). The read-enable proofs ran with
+``core_rst_n`` held low for four cycles, and an earlier run of
+``read_gated`` without it ended with no answer in 213 s.
+
+On the branch's base (50b11ee), ``make bench-fourstate`` passed 12 of 12
+runs in about 26 s, and ``make bench`` (Verilator) passed 12 of 12 in
+96 s. Its build at -Os and then -O1 had not ended after 50 minutes on the
+bench's 41 MB file, so the objects were compiled once by hand at -O0
+(``make -f Vpmap_tb.mk OPT_FAST=-O0 OPT_GLOBAL=-O0`` in the build folder)
+before ``make bench`` ran. The new tests add about 1 s and 2 s to their
+runs in the sign-off command's build.
