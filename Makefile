@@ -762,6 +762,14 @@ ci-strip: $(SLICE)/route.ok $(SLICE)/check.log $(SLICE)/slack.ok $(SLICE)/early.
 -include flow/handoff.mk
 
 # --------------------------------------------------------------------------
+# Mutant proofs
+# --------------------------------------------------------------------------
+
+# Mutated copies of the RTL proved equal or unequal to it at the ports,
+# for the survivors of the sign-off command's mutants check. Outside CI.
+-include tests/mutants/mutants.mk
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 

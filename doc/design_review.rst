@@ -305,11 +305,22 @@ findings.
      - Sign-off slack in shift mode at SS and FF, both levels; runs
        record Scan Enable Timing
    * - RV-3
-     - Seven mutant survivors were judged unobservable by reading only.
+     - Nine survivors of the sign-off command's mutants check (top 21, 23,
+       104, 106, 109; slice 0, 2, 21, 27) were judged unobservable by
+       reading only.
      - Medium
-     - See the runs record Mutant Survivors for each survivor's test or
-       proof.
-     - Runs record Mutant Survivors
+     - No design change. ``forward_lanes`` kills top mutant 106 with a
+       two-cycle forward on every update lane of every slice. Top 21 and
+       109 and the sweep beat's word field (slice 0) are proved equal at
+       the block's ports on mutated copies of the RTL. Mutant 104 is a
+       real difference that the 8-cycle priority and the plot former's
+       pace hide at the ports. Mutants 23, 2, 21 and 27 are equivalent by
+       reading, but their proofs ended with no answer. These five stay
+       open as a weakness.
+     - ``forward_lanes``; ``sweep_pace``; ``make mutant-proofs`` (outside
+       CI, five proofs without an answer fail it); runs record Mutant
+       Survivors. Mutants: top 28 of 30 and 18 of 20, slice 26 of 30 and
+       18 of 20
    * - RV-4
      - The 12 cycles from acceptance at the west edge to the record were
        stated by design (11 in the latency table) and never measured.

@@ -100,4 +100,5 @@ Record                         Subject
 ``latency.rst``                Detection to record latency on the RTL and netlists
 ``handoff.rst``                Hand-off views, their read-back and the pins moved
 ``bench_simulator.rst``        Testbench runs in both simulators
+``mutant_survivors.rst``       Tests and equivalence proofs for the mutant survivors
 ============================== ====================================================

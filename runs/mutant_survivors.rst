@@ -275,9 +275,10 @@ which also ended with no answer (500 s). The read-enable proofs ran with
 ``core_rst_n`` held low for four cycles, and an earlier run of
 ``read_gated`` without it ended with no answer in 213 s.
 
-On the branch's base (50b11ee), ``make bench-fourstate`` passed 12 of 12
-runs in about 26 s, and ``make bench`` (Verilator) passed 12 of 12 in
-96 s. Its build at -Os and then -O1 had not ended after 50 minutes on the
+On commit 50b11ee with the new tests, the four-state runs (then ``make
+bench-fourstate``, now ``make bench``) passed 12 of 12 in about 26 s, and
+the Verilator runs (then ``make bench``, now ``make bench-verilator``)
+passed 12 of 12 in 96 s. Its build at -Os and then -O1 had not ended after 50 minutes on the
 bench's 41 MB file, so the objects were compiled once by hand at -O0
 (``make -f Vpmap_tb.mk OPT_FAST=-O0 OPT_GLOBAL=-O0`` in the build folder)
 before ``make bench`` ran. The new tests add about 1 s and 2 s to their
