@@ -73,15 +73,24 @@ run that way.
 4. Result
 =========
 
-The whole sign-off runs of both revisions give the figures in the table
-below, with the grid of this record.
+The whole sign-off run of the base revision in ``make signoff`` from a
+clean checkout of 1140c77 gives the figures in the table below, with the
+grid of this record. The slices' own nodes dropped 0.55 to 0.85 mV on VDD
+and at most 0.96 mV on VSS, against 30 mV before, and the worst points
+are now the top's clock buffers in the spine near x = 58 um. That run
+failed the check only because the two pending rows for these items were
+still listed (``nothing fails under the pending row ... remove the row``);
+they are removed.
 
 =============== ============ ============ ================================
 Layout          VDD          VSS          Run
 =============== ============ ============ ================================
 c0e9482         4.25%        4.49%        Whole sign-off run 5
 c0e9482, cut    0.63%        not run      Analysis by hand, cut pins only
+1140c77, base   0.52%        0.50%        ``make signoff``, base revision
 =============== ============ ============ ================================
+
+The strip revision's figures are in the Whole Sign-off Runs record.
 
 The pictures give each rail's drop over the top at the same scale, from 0
 (dark blue) to 2% of 0.7 V (dark red), with each slice painted at its one
@@ -95,6 +104,14 @@ node's drop. ``scripts/ir_map.py`` makes them from a run's
 .. image:: ../doc/images/ir_vss_before.png
    :width: 480
    :alt: VSS drop over the top, layout of c0e9482, before the fix
+
+.. image:: ../doc/images/ir_vdd_base.png
+   :width: 480
+   :alt: VDD drop over the top, base revision of 1140c77, after the fix
+
+.. image:: ../doc/images/ir_vss_base.png
+   :width: 480
+   :alt: VSS drop over the top, base revision of 1140c77, after the fix
 
 5. What Is Not Checked
 ======================
