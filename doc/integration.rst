@@ -145,8 +145,8 @@ Every port in shift mode      shift      2.5 ns            2.5 ns
 
 The block routes signals and supply on M1 to M7, and crosses the slices
 only on M7. M8 and above belong to the chip. The supply pins of the block
-are its M7 straps, 1.088 um wide, VDD and VSS alternating, each net every
-5.4 um, across the block's full height. The chip's grid is assumed to
+are its M7 straps, 0.544 um wide, VDD and VSS alternating, each net every
+2.7 um, across the block's full height. The chip's grid is assumed to
 reach them through horizontal M8 straps at a 25 um pitch for each net,
 counted from the block's south edge (VDD at 12.5 um plus multiples of 25
 um, VSS at multiples of 25 um). Sign-off feeds each supply net at every

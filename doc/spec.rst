@@ -1035,11 +1035,12 @@ Slice M5       0.120 um  5.4 um     Vertical straps, 2.7 um over the banks
 Slice M6       0.288 um  5.4 um     Horizontal straps, the supply pins
 Top   M1, M2   0.018 um  0.54 um    Rails in the spine and channels
 Top   M5, M6   as slice  5.4 um     Spine and channels only
-Top   M7       1.088 um  5.4 um     Vertical straps, the block's supply pins
+Top   M7       0.544 um  2.7 um     Vertical straps, the block's supply pins
 ===== ======== ========= ========== =======================================
 
 An M7 strap meets each slice M6 pin strap of its net with a via array of 4
-by 14 cuts at a 0.078 um pitch, 0.15 ohm at 8.2 ohm a cut.
+by 7 cuts at a 0.078 um pitch, 0.29 ohm at 8.2 ohm a cut. The width table
+of M7 allows straps of at most 0.544 um.
 
 17.2 Current
 ------------
@@ -1066,31 +1067,33 @@ The drop from the feed points to a slice's M6 pins is derived over a bank
 row, where the current is densest. Sheet resistances are 0.401 ohm a square
 on M7 and 0.380 on M6.
 
-* M7. A strap of 1.088 um has 0.369 ohm/um. Over a slice each net has 21
-  straps, so a strap carries 2.5 mA over a bank row, 76.5 uA/um with the
+* M7. A strap of 0.544 um has 0.737 ohm/um. Over a slice each net has 42
+  straps, so a strap carries 1.24 mA over a bank row, 38.2 uA/um with the
   standard cells. Between two feed points 25 um apart the drop is
   w r L^2 / 8 = 2.2 mV. At the north and south edges a strap is fed from
   one end, over up to 25 um of bank row, and the drop is w r L^2 / 2 = 8.8
   mV (1.26%).
-* Vias. A crossing over a bank row carries about 0.4 mA, 0.06 mV in
-  0.15 ohm.
+* Vias. A crossing over a bank row carries about 0.2 mA, 0.06 mV in
+  0.29 ohm.
 * M6. A pin strap over a bank row carries 8.4 mA across the slice, 74
-  uA/um. Between two M7 straps of its net, 5.4 um apart, the drop is
-  0.4 mV.
+  uA/um. Between two M7 straps of its net, 2.7 um apart, the drop is
+  0.1 mV.
 
-The worst case is 9.2 mV (1.32%) at the edges and 2.6 mV (0.38%) inside,
+The worst case is 9.0 mV (1.28%) at the edges and 2.4 mV (0.34%) inside,
 against the top's share of 14 mV (2%). The spine adds 4.5 uA/um to an M7
 strap, which is small against the bank rows. The strip revision keeps the
 bank rows and the feed pitch, so the same figures hold. Its north edge
 lies 24.0 um beyond the last VDD feed and 11.5 um beyond the last VSS
 feed, within the 25 um of the derivation. At the slow corner's 0.63 V the
-same power draws 11% more current, and the worst case is 1.62% of that
+same power draws 11% more current, and the worst case is 1.59% of that
 supply.
 
 The first grid had M7 straps of 0.544 um at a 10.8 um pitch. Derived the
 same way, it dropped 35 mV (5.0%) at the edges and 8.8 mV inside, so the
-M7 straps were widened to 1.088 um and their pitch halved. They take 40% of
-M7, which the top's signals use for 33 mm of wire (5.6% of its wire).
+M7 pitch is a quarter of that, 2.7 um. Straps of 1.088 um at 5.4 um give
+the same figures, but the sign-off deck's rule M7.W.2 allows no M7 wider
+than 0.64 um, and a run with them failed it. The straps take 40% of M7,
+which the top's signals use for 33 mm of wire (5.6% of its wire).
 
 The slice's own share is judged by the slice's sign-off run, which feeds
 the slice at its M6 pins: 0.31% on VDD for the base slice of c0e9482

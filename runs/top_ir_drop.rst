@@ -61,8 +61,10 @@ Two changes, each derived in the Block Specification, section 17.
 * The derivation over a bank row, where the register files draw 94% of the
   slice's current, showed that the first M7 straps (0.544 um at 10.8 um)
   would drop 35 mV at the north and south edges, where a strap is fed from
-  one end. The M7 straps are now 1.088 um at a 5.4 um pitch (9.2 mV derived,
-  1.32%).
+  one end. The M7 straps are now 0.544 um at a 2.7 um pitch (9.0 mV
+  derived, 1.28%). A first form with straps of 1.088 um at 5.4 um, equal in
+  conductance, passed the IR check (section 4) but failed the sign-off
+  deck's M7.W.2, which allows no M7 wider than 0.64 um.
 
 A first check of the cut pins alone was run by hand on the layout of
 c0e9482, with the run's own script and power and a copy of the slice's
@@ -74,8 +76,8 @@ run that way.
 =========
 
 The whole sign-off run of the base revision in ``make signoff`` from a
-clean checkout of 1140c77 gives the figures in the table below, with the
-grid of this record. The slices' own nodes dropped 0.55 to 0.85 mV on VDD
+clean checkout of 1140c77, with the 1.088 um straps, gives the figures in
+the table below. The slices' own nodes dropped 0.55 to 0.85 mV on VDD
 and at most 0.96 mV on VSS, against 30 mV before, and the worst points
 are now the top's clock buffers in the spine near x = 58 um. That run
 failed the check only because the two pending rows for these items were
@@ -87,7 +89,8 @@ Layout          VDD          VSS          Run
 =============== ============ ============ ================================
 c0e9482         4.25%        4.49%        Whole sign-off run 5
 c0e9482, cut    0.63%        not run      Analysis by hand, cut pins only
-1140c77, base   0.52%        0.50%        ``make signoff``, base revision
+1140c77, base   0.52%        0.50%        ``make signoff``, base revision,
+                                          1.088 um straps at 5.4 um
 =============== ============ ============ ================================
 
 The strip revision's figures are in the Whole Sign-off Runs record.
@@ -107,11 +110,11 @@ node's drop. ``scripts/ir_map.py`` makes them from a run's
 
 .. image:: ../doc/images/ir_vdd_base.png
    :width: 480
-   :alt: VDD drop over the top, base revision of 1140c77, after the fix
+   :alt: VDD drop over the top, base revision of 1140c77, 1.088 um straps
 
 .. image:: ../doc/images/ir_vss_base.png
    :width: 480
-   :alt: VSS drop over the top, base revision of 1140c77, after the fix
+   :alt: VSS drop over the top, base revision of 1140c77, 1.088 um straps
 
 5. What Is Not Checked
 ======================
