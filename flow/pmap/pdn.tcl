@@ -24,13 +24,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # which keep M1 to M6 for themselves. The M7 straps are sized for the bank
 # rows, which draw most of a slice's current, fed from one end at the north
 # and south edges. M7 allows no strap wider than 0.544 um, so the pitch is
-# halved instead.
+# a quarter of the first one instead. The pitch is 42 M7 tracks, because
+# snapping a pitch off the track grid widened the last straps to 0.93 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 0.675 -snap_to_grid
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.688 -offset 0.64 -snap_to_grid
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
