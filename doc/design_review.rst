@@ -291,7 +291,7 @@ findings.
      - High
      - The slice's M6 pins are cut into shapes between its M5 straps, so
        that the analysis draws a slice's current across its width, and
-       the top's M7 straps are 0.544 um at a 2.7 um pitch, sized for the
+       the top's M7 straps are 0.544 um at a 2.688 um pitch, sized for the
        bank rows fed from one end at the edges (section 17).
      - Whole sign-off runs of both revisions; runs record Top IR Drop
    * - RV-2
@@ -405,7 +405,7 @@ strip revision. The following table gives its findings.
        um, and the strip moves the north edge 24.0 um past the last VDD
        feed: 18.1 mV (2.6%) with the plan's straps.
      - Medium
-     - The M7 pitch is cut to a quarter, 2.7 um, derived for one-end feed over
+     - The M7 pitch is cut to 2.688 um, derived for one-end feed over
        25 um of bank row (section 17.3): 9.0 mV (1.28%).
      - Section 17.3; whole sign-off runs of both revisions
    * - ST-3

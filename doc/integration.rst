@@ -85,17 +85,18 @@ core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
 The following table gives the clock arrival at the block's registers, from
-the clock reports of the routed layouts with extracted wires. The port
+the clock reports of the routed layouts of commit 5ca92a0 with extracted
+wires. The port
 registers of the detection, plot and slice interfaces are among the top's
 core registers, and the AHB registers are the fabric registers.
 
 =================== ======== ===================== =====================
 Registers           Corner   Base (ps)             Strip (ps)
 =================== ======== ===================== =====================
-Top core registers  SS       541.7 to 562.6        486.5 to 516.0
-Top core registers  FF       320.0 to 334.2        287.7 to 308.9
-Fabric registers    SS       157.9 to 161.7        179.8 to 184.2
-Fabric registers    FF       100.0 to 108.7        106.6 to 113.0
+Top core registers  SS       531.6 to 560.5        488.2 to 511.7
+Top core registers  FF       310.0 to 334.3        286.6 to 309.8
+Fabric registers    SS       156.6 to 160.6        154.5 to 158.5
+Fabric registers    FF       98.9 to 105.7         97.4 to 106.2
 =================== ======== ===================== =====================
 
 The block has 14 scan chains, all shifting at 10 ns. Chains 0 to 7 run
@@ -146,7 +147,7 @@ Every port in shift mode      shift      2.5 ns            2.5 ns
 The block routes signals and supply on M1 to M7, and crosses the slices
 only on M7. M8 and above belong to the chip. The supply pins of the block
 are its M7 straps, 0.544 um wide, VDD and VSS alternating, each net every
-2.7 um, across the block's full height. The chip's grid is assumed to
+2.688 um, across the block's full height. The chip's grid is assumed to
 reach them through horizontal M8 straps at a 25 um pitch for each net,
 counted from the block's south edge (VDD at 12.5 um plus multiples of 25
 um, VSS at multiples of 25 um). Sign-off feeds each supply net at every

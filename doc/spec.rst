@@ -831,8 +831,9 @@ is larger because of the collect FIFOs and the plot slot table.
 
 The planned size is therefore the measured one. The requirements estimate
 about 310,000 placed cells (35,000 a slice and 30,000 at the top). The
-routed base revision has 253,779 cells (8 x 24,696 in the slices and 56,211
-at the top, commit 55bfd5d) and the strip revision 252,691. Four lanes is
+routed base revision has 253,278 cells (8 x 24,696 in the slices and 55,710
+at the top, commit 5ca92a0) and the strip revision 253,129 (8 x 24,760 and
+55,049). Four lanes is
 the top of the range, the slice's logic is what its function needs, and
 the top's register clock gates took out about 17,000 cells of enable
 logic (68,613 routed top cells before them, 51,440 after).
@@ -1035,7 +1036,7 @@ Slice M5       0.120 um  5.4 um     Vertical straps, 2.7 um over the banks
 Slice M6       0.288 um  5.4 um     Horizontal straps, the supply pins
 Top   M1, M2   0.018 um  0.54 um    Rails in the spine and channels
 Top   M5, M6   as slice  5.4 um     Spine and channels only
-Top   M7       0.544 um  2.7 um     Vertical straps, the block's supply pins
+Top   M7       0.544 um  2.688 um   Vertical straps, the block's supply pins
 ===== ======== ========= ========== =======================================
 
 An M7 strap meets each slice M6 pin strap of its net with a via array of 4
@@ -1076,7 +1077,7 @@ on M7 and 0.380 on M6.
 * Vias. A crossing over a bank row carries about 0.2 mA, 0.06 mV in
   0.29 ohm.
 * M6. A pin strap over a bank row carries 8.4 mA across the slice, 74
-  uA/um. Between two M7 straps of its net, 2.7 um apart, the drop is
+  uA/um. Between two M7 straps of its net, 2.688 um apart, the drop is
   0.1 mV.
 
 The worst case is 9.0 mV (1.28%) at the edges and 2.4 mV (0.34%) inside,
@@ -1090,9 +1091,11 @@ supply.
 
 The first grid had M7 straps of 0.544 um at a 10.8 um pitch. Derived the
 same way, it dropped 35 mV (5.0%) at the edges and 8.8 mV inside, so the
-M7 pitch is a quarter of that, 2.7 um. Straps of 1.088 um at 5.4 um give
-the same figures, but the sign-off deck's rule M7.W.2 allows no M7 wider
-than 0.64 um, and a run with them failed it. The straps take 40% of M7,
+M7 pitch is about a quarter of that, 2.688 um (42 M7 tracks). Straps of
+1.088 um at 5.4 um give the same figures, but the sign-off deck's rule
+M7.W.2 allows no M7 wider than 0.64 um, and a run with them failed it. A
+pitch of 2.7 um, off the track grid, left the last straps near the east
+edge 0.93 um wide after snapping, which failed the same rule. The straps take 40% of M7,
 which the top's signals use for 33 mm of wire (5.6% of its wire).
 
 The slice's own share is judged by the slice's sign-off run, which feeds

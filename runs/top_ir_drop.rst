@@ -61,7 +61,7 @@ Two changes, each derived in the Block Specification, section 17.
 * The derivation over a bank row, where the register files draw 94% of the
   slice's current, showed that the first M7 straps (0.544 um at 10.8 um)
   would drop 35 mV at the north and south edges, where a strap is fed from
-  one end. The M7 straps are now 0.544 um at a 2.7 um pitch (9.0 mV
+  one end. The M7 straps are now 0.544 um at a 2.688 um pitch (9.0 mV
   derived, 1.28%). A first form with straps of 1.088 um at 5.4 um, equal in
   conductance, passed the IR check (section 4) but failed the sign-off
   deck's M7.W.2, which allows no M7 wider than 0.64 um.
@@ -75,14 +75,15 @@ run that way.
 4. Result
 =========
 
-The whole sign-off run of the base revision in ``make signoff`` from a
-clean checkout of 1140c77, with the 1.088 um straps, gives the figures in
-the table below. The slices' own nodes dropped 0.55 to 0.85 mV on VDD
-and at most 0.96 mV on VSS, against 30 mV before, and the worst points
-are now the top's clock buffers in the spine near x = 58 um. That run
-failed the check only because the two pending rows for these items were
-still listed (``nothing fails under the pending row ... remove the row``);
-they are removed.
+The whole sign-off runs give the figures in the table below. The run of
+the base revision in ``make signoff`` from a clean checkout of 1140c77,
+with the 1.088 um straps, failed the check only because the two pending
+rows for these items were still listed (``nothing fails under the pending
+row ... remove the row``), and they are removed. With the final straps
+(0.544 um at 2.7 um, commit 54e61b3) the slices' own nodes drop 0.51 to
+0.67 mV on VDD and 0.59 to 0.65 mV on VSS, against 30 mV before, and the
+worst points are the top's clock buffers and cells in the spine near
+x = 50 um.
 
 =============== ============ ============ ================================
 Layout          VDD          VSS          Run
@@ -91,7 +92,11 @@ c0e9482         4.25%        4.49%        Whole sign-off run 5
 c0e9482, cut    0.63%        not run      Analysis by hand, cut pins only
 1140c77, base   0.52%        0.50%        ``make signoff``, base revision,
                                           1.088 um straps at 5.4 um
-=============== ============ ============ ================================
+54e61b3, base   0.39%        0.39%        Whole run of the base top,
+                                          2.7 um pitch
+54e61b3, strip  0.41%        0.39%        Whole run of the strip top,
+                                          stopped after its IR check
+@FINALROWS@=============== ============ ============ ================================
 
 The strip revision's figures are in the Whole Sign-off Runs record.
 
@@ -110,11 +115,11 @@ node's drop. ``scripts/ir_map.py`` makes them from a run's
 
 .. image:: ../doc/images/ir_vdd_base.png
    :width: 480
-   :alt: VDD drop over the top, base revision of 1140c77, 1.088 um straps
+   :alt: VDD drop over the top, base revision of 54e61b3
 
 .. image:: ../doc/images/ir_vss_base.png
    :width: 480
-   :alt: VSS drop over the top, base revision of 1140c77, 1.088 um straps
+   :alt: VSS drop over the top, base revision of 54e61b3
 
 5. What Is Not Checked
 ======================
