@@ -19,6 +19,26 @@ pmap,setup_slack_ns,0.035445
 pmap,synth_cells,37056
 pmap,timed_endpoints,71683
 pmap,wire_length_um,593488
+pmap-base,bench_burst_detections_per_lane_kcycle,999
+pmap-base,bench_cycles,10708
+pmap-base,bench_full_end_ns,7096.1
+pmap-base,bench_full_start_ns,423.3
+pmap-base,bench_idle_end_ns,8930.9
+pmap-base,bench_idle_start_ns,7262.9
+pmap-base,bench_spread_detections_per_kcycle,4000
+pmap-base,cell_area_um2,9845.35
+pmap-base,core_area_um2,148691
+pmap-base,die_area_um2,148691
+pmap-base,excepted_endpoints,3455
+pmap-base,exceptions,16
+pmap-base,hold_slack_ns,0.007096
+pmap-base,max_delays_ns,10.833
+pmap-base,period_ns,0.833
+pmap-base,power_mw,637.409
+pmap-base,setup_slack_ns,0.008669
+pmap-base,synth_cells,37056
+pmap-base,timed_endpoints,88485
+pmap-base,wire_length_um,590996
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
 pmap_slice,bench_full_end_ns,7096.1
@@ -38,3 +58,41 @@ pmap_slice,setup_slack_ns,0.031874
 pmap_slice,synth_cells,21230
 pmap_slice,timed_endpoints,22005
 pmap_slice,wire_length_um,286953
+pmap_slice-base,bench_burst_detections_per_lane_kcycle,999
+pmap_slice-base,bench_cycles,10708
+pmap_slice-base,bench_full_end_ns,7096.1
+pmap_slice-base,bench_full_start_ns,423.3
+pmap_slice-base,bench_idle_end_ns,8930.9
+pmap_slice-base,bench_idle_start_ns,7262.9
+pmap_slice-base,bench_spread_detections_per_kcycle,4000
+pmap_slice-base,cell_area_um2,3608.84
+pmap_slice-base,core_area_um2,13622.7
+pmap_slice-base,die_area_um2,14186.5
+pmap_slice-base,excepted_endpoints,0
+pmap_slice-base,exceptions,1
+pmap_slice-base,hold_slack_ns,0.008359
+pmap_slice-base,period_ns,0.833
+pmap_slice-base,power_mw,77.8248
+pmap_slice-base,setup_slack_ns,0.031874
+pmap_slice-base,synth_cells,21230
+pmap_slice-base,timed_endpoints,25463
+pmap_slice-base,wire_length_um,286953
+pmap_slice-strip,bench_burst_detections_per_lane_kcycle,999
+pmap_slice-strip,bench_cycles,10708
+pmap_slice-strip,bench_full_end_ns,7096.1
+pmap_slice-strip,bench_full_start_ns,423.3
+pmap_slice-strip,bench_idle_end_ns,8930.9
+pmap_slice-strip,bench_idle_start_ns,7262.9
+pmap_slice-strip,bench_spread_detections_per_kcycle,4000
+pmap_slice-strip,cell_area_um2,3611.35
+pmap_slice-strip,core_area_um2,12666.8
+pmap_slice-strip,die_area_um2,13208.1
+pmap_slice-strip,excepted_endpoints,0
+pmap_slice-strip,exceptions,1
+pmap_slice-strip,hold_slack_ns,0.009468
+pmap_slice-strip,period_ns,0.833
+pmap_slice-strip,power_mw,77.7788
+pmap_slice-strip,setup_slack_ns,0.018399
+pmap_slice-strip,synth_cells,21230
+pmap_slice-strip,timed_endpoints,25463
+pmap_slice-strip,wire_length_um,292901

@@ -79,11 +79,10 @@ The whole sign-off runs give the figures in the table below. The run of
 the base revision in ``make signoff`` from a clean checkout of 1140c77,
 with the 1.088 um straps, failed the check only because the two pending
 rows for these items were still listed (``nothing fails under the pending
-row ... remove the row``), and they are removed. With the final straps
-(0.544 um at 2.7 um, commit 54e61b3) the slices' own nodes drop 0.51 to
-0.67 mV on VDD and 0.59 to 0.65 mV on VSS, against 30 mV before, and the
-worst points are the top's clock buffers and cells in the spine near
-x = 50 um.
+row ... remove the row``), and they are removed. With straps of 0.544 um
+(at 2.7 um in commit 54e61b3, at 2.688 um in 5ca92a0) the slices' own
+nodes drop about 0.5 to 0.7 mV, against 30 mV before, and the worst
+points are the top's clock buffers and cells in the spine near x = 50 um.
 
 =============== ============ ============ ================================
 Layout          VDD          VSS          Run
@@ -96,7 +95,11 @@ c0e9482, cut    0.63%        not run      Analysis by hand, cut pins only
                                           2.7 um pitch
 54e61b3, strip  0.41%        0.39%        Whole run of the strip top,
                                           stopped after its IR check
-@FINALROWS@=============== ============ ============ ================================
+5ca92a0, base   0.35%        0.33%        Whole run of the base top,
+                                          2.688 um pitch
+5ca92a0, strip  0.43%        0.36%        Whole run of the strip top,
+                                          2.688 um pitch
+=============== ============ ============ ================================
 
 The strip revision's figures are in the Whole Sign-off Runs record.
 
@@ -115,11 +118,19 @@ node's drop. ``scripts/ir_map.py`` makes them from a run's
 
 .. image:: ../doc/images/ir_vdd_base.png
    :width: 480
-   :alt: VDD drop over the top, base revision of 54e61b3
+   :alt: VDD drop over the top, base revision of 5ca92a0
 
 .. image:: ../doc/images/ir_vss_base.png
    :width: 480
-   :alt: VSS drop over the top, base revision of 54e61b3
+   :alt: VSS drop over the top, base revision of 5ca92a0
+
+.. image:: ../doc/images/ir_vdd_strip.png
+   :width: 480
+   :alt: VDD drop over the top, strip revision of 5ca92a0
+
+.. image:: ../doc/images/ir_vss_strip.png
+   :width: 480
+   :alt: VSS drop over the top, strip revision of 5ca92a0
 
 5. What Is Not Checked
 ======================
