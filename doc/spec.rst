@@ -950,21 +950,21 @@ every pin 36 nm inside the edge. The slice therefore gives up 32 rows
 
 The following table gives the outline of both revisions.
 
-============================= ================ ================
-Figure                        Base             Strip
-============================= ================ ================
-Slice die (um)                113.238 x 125.280 113.238 x 116.640
-Slice core (um)               110.646 x 123.120 110.646 x 114.480
-Slice die area (um2)          14,187           13,209
-Slice utilization at freeze   59.5%            64.0%
-Band between bank rows (um)   37.68            31.20
-Link band above banks (um)    17.16            15.00
-Bank arrangement / core       85.2%            86.0%
-Spine (um)                    54.27            53.19
-Spine y (um)                  125.28 to 179.55 116.64 to 169.83
-Outline (um)                  487.782 x 304.830 487.782 x 286.470
-Die area (um2)                148,691          139,735
-============================= ================ ================
+============================= ================== ==================
+Figure                        Base               Strip
+============================= ================== ==================
+Slice die (um)                113.238 x 125.280  113.238 x 116.640
+Slice core (um)               110.646 x 123.120  110.646 x 114.480
+Slice die area (um2)          14,187             13,209
+Slice utilization at freeze   59.5%              64.0%
+Band between bank rows (um)   37.68              31.20
+Link band above banks (um)    17.16              15.00
+Bank arrangement / core       85.2%              86.0%
+Spine (um)                    54.27              53.19
+Spine y (um)                  125.28 to 179.55   116.64 to 169.83
+Outline (um)                  487.782 x 304.830  487.782 x 286.470
+Die area (um2)                148,691            139,735
+============================= ================== ==================
 
 The slice's utilization follows from the 8,106 um2 of cells, taps and
 macros of the routed base slice in the shorter core (8,106 / 12,667). The
