@@ -63,6 +63,13 @@ Strip slice         route      +14.9 ps   0      +9.5 ps  8         0     110.6 
 Strip top           placement  +73.4 ps   0      +22.5 ps 0         --    43,967 cells, 488 x 286 um 55bfd5d
 Strip top           route      +52.6 ps   0      +6.3 ps  5         0     54,611 cells, 488 x 286 um 55bfd5d
 Strip, both levels  flat       +14.9 ps   0      +6.3 ps  --        --    54,611 + 8 x 24,760 cells  55bfd5d
+Top, M7 2.688 um    route      +8.4 ps    0      +7.2 ps  --        0     55,710 cells, 488 x 305 um 5ca92a0
+Top, M7 2.688 um    sign-off   +8.7 ps    0      +7.1 ps  --        0     55,710 cells, 488 x 305 um 5ca92a0
+Both levels         flat       +21.1 ps   0      +7.2 ps  --        --    55,710 + 8 x 24,696 cells  5ca92a0
+Strip slice         sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 x 114.5 um           54e61b3
+Strip top           route      +37.6 ps   0      +6.1 ps  --        0     55,049 cells, 488 x 286 um 5ca92a0
+Strip top           sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um 5ca92a0
+Strip, both levels  flat       +14.9 ps   0      +6.1 ps  --        --    55,049 + 8 x 24,760 cells  5ca92a0
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -39,6 +39,26 @@ pmap-base,setup_slack_ns,0.008669
 pmap-base,synth_cells,37056
 pmap-base,timed_endpoints,88485
 pmap-base,wire_length_um,590996
+pmap-strip,bench_burst_detections_per_lane_kcycle,999
+pmap-strip,bench_cycles,10708
+pmap-strip,bench_full_end_ns,7096.1
+pmap-strip,bench_full_start_ns,423.3
+pmap-strip,bench_idle_end_ns,8930.9
+pmap-strip,bench_idle_start_ns,7262.9
+pmap-strip,bench_spread_detections_per_kcycle,4000
+pmap-strip,cell_area_um2,9798.24
+pmap-strip,core_area_um2,139735
+pmap-strip,die_area_um2,139735
+pmap-strip,excepted_endpoints,3455
+pmap-strip,exceptions,16
+pmap-strip,hold_slack_ns,0.001995
+pmap-strip,max_delays_ns,10.833
+pmap-strip,period_ns,0.833
+pmap-strip,power_mw,637.425
+pmap-strip,setup_slack_ns,0.044162
+pmap-strip,synth_cells,37056
+pmap-strip,timed_endpoints,88485
+pmap-strip,wire_length_um,590428
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
 pmap_slice,bench_full_end_ns,7096.1

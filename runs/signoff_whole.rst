@@ -10,9 +10,10 @@ Whole Sign-off Runs
 =======
 
 Each run is ``signoff run signoff/NAME.toml --record`` on the build folder
-of the commit named, 8 cores, with nothing left out. The slice's layout has
-not changed since commit 13f38c3, and every run of the top reads the same
-slice views. The following table gives the runs in order.
+of the commit named, 6 or 8 cores, with nothing left out. Runs 1 to 5 are
+of the base revision before the strip revision existed; the slice's layout
+did not change from commit 13f38c3 to them. The following table gives
+runs 1 to 5, and section 6 the later ones.
 
 ===== ========== ========== ================ ===========================================
 Run   Level      Layout of  Verdict          Checks that failed
@@ -92,3 +93,60 @@ straps alone do not close it. Wider M7 straps over the slices, or M6
 straps in the slice at a finer pitch, are the next steps. The trial was
 not committed, and both rails stand in ``signoff/pending`` with these
 figures.
+
+6. Both Revisions
+=================
+
+The runs below are of the grid of the Top IR Drop record and the strip
+revision. Runs 6 and 7 are ``make signoff`` from a clean checkout of
+1140c77 with an empty build folder; its strip part was stopped once run 7
+had shown the DRC fault. The later runs are ``signoff run ... --record``
+on the working build of the commit named, which changed only the top's M7
+straps and their feed points after 1140c77. The base slice's layout is the
+same in all of them (byte-identical final DEF), so run 6 serves every
+later base top, with its GDS.
+
+===== ============ ========== ================ ===========================================
+Run   Level        Layout of  Verdict          Checks that failed
+===== ============ ========== ================ ===========================================
+6     base slice   1140c77    PASS, 28 passed  --
+7     base top     1140c77    FAIL, 27 passed  ir (two stale pending rows), drc (M7.W.2)
+8     base top     54e61b3    FAIL, 28 passed  drc (M7.W.2, 14 straps of 0.93 um)
+9     strip slice  54e61b3    PASS, 28 passed  --
+10    strip top    54e61b3    stopped          none until stopped (25 passed, IR 0.41%)
+11    base top     5ca92a0    PASS, 29 passed  --
+12    strip top    5ca92a0    PASS, 29 passed  --
+===== ============ ========== ================ ===========================================
+
+Run 7 measured 0.52% on VDD and 0.50% on VSS, and failed the IR check on
+the two pending rows of run 5, under which nothing failed any more:
+
+.. code-block:: text
+
+   fail pending/drop/VDD: nothing fails under the pending row pmap:ir:drop/VDD: remove the row
+   fail rule/M7.W.2: 177 of 'Max. horizontal width of M7 : 640nm' at (309.58, 152.41) in pmap ...
+
+The M7 straps of 1.088 um were over the layer's widest allowed shape. The
+width table of the technology LEF lists 0.544 um as the widest, so the
+straps went back to 0.544 um at about a quarter of the first pitch, which
+gives the same conductance. At a pitch of 2.7 um, which is not a multiple
+of the 0.064 um M7 track, the snapped straps near the east edge came out
+0.928 um wide and run 8 failed the same rule on 14 of them. Run 10 was
+stopped when its build was replaced. At 2.688 um (42 tracks) every strap
+is 0.544 um wide.
+
+Runs 11 and 12 give the final figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmap-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=637.41 setup_slack_ns=0.008669 hold_slack_ns=0.007096
+   SIGNOFF PASS pmap-strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=637.43 setup_slack_ns=0.044162 hold_slack_ns=0.001995
+
+The base top's setup slack is +8.7 ps, against +47.6 ps before the M7
+pitch went from 5.4 to 2.688 um: the straps take 40% of M7, and the top's
+long wires detour. Hold is +7.1 ps. The strip top has +44.2 ps of setup
+and +2.0 ps of hold. The mutants check kills 28 of 30 and
+18 of 20 at the top with the new ``forward_lanes`` test (survivors 21, 23,
+104 and 109).
