@@ -85,7 +85,7 @@ core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
 The following table gives the clock arrival at the block's registers, from
-the clock reports of the routed layouts of commit 5ca92a0 with extracted
+the clock reports of the routed layouts of commit 3193200 with extracted
 wires. The port
 registers of the detection, plot and slice interfaces are among the top's
 core registers, and the AHB registers are the fabric registers.

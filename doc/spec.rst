@@ -832,7 +832,7 @@ is larger because of the collect FIFOs and the plot slot table.
 The planned size is therefore the measured one. The requirements estimate
 about 310,000 placed cells (35,000 a slice and 30,000 at the top). The
 routed base revision has 253,278 cells (8 x 24,696 in the slices and 55,710
-at the top, commit 5ca92a0) and the strip revision 253,129 (8 x 24,760 and
+at the top, commit 3193200) and the strip revision 253,129 (8 x 24,760 and
 55,049). Four lanes is
 the top of the range, the slice's logic is what its function needs, and
 the top's register clock gates took out about 17,000 cells of enable

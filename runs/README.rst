@@ -54,22 +54,22 @@ Top, gated trees    route      +37.5 ps   0      +5.0 ps  1         0     56,324
 Top, gated trees    sign-off   +35.4 ps   0      +5.1 ps  --        0     56,324 cells, 488 x 305 um c0e9482
 Both levels         flat       +21.1 ps   0      +6.2 ps  --        --    51,440 + 8 x 24,696 cells  5ab5d66
 Both levels         flat       +21.1 ps   0      +5.0 ps  --        --    56,324 + 8 x 24,696 cells  c0e9482
-Top, wide M7        route      +49.7 ps   0      +8.2 ps  1         0     56,211 cells, 488 x 305 um 55bfd5d
-Top, shift ECO      route      +39.1 ps   0      +8.2 ps  1         0     56,896 cells, 488 x 305 um 1140c77
-Top, shift ECO      sign-off   +47.6 ps   0      +7.9 ps  --        --    slack and electrical only  1140c77
-Both levels         flat       +21.1 ps   0      +8.2 ps  --        --    56,896 + 8 x 24,696 cells  1140c77
-Strip slice         placement  +43.6 ps   0      +9.3 ps  1,056     --    63.8% of 110.6 x 114.5 um  55bfd5d
-Strip slice         route      +14.9 ps   0      +9.5 ps  8         0     110.6 x 114.5 um           55bfd5d
-Strip top           placement  +73.4 ps   0      +22.5 ps 0         --    43,967 cells, 488 x 286 um 55bfd5d
-Strip top           route      +52.6 ps   0      +6.3 ps  5         0     54,611 cells, 488 x 286 um 55bfd5d
-Strip, both levels  flat       +14.9 ps   0      +6.3 ps  --        --    54,611 + 8 x 24,760 cells  55bfd5d
-Top, M7 2.688 um    route      +8.4 ps    0      +7.2 ps  --        0     55,710 cells, 488 x 305 um 5ca92a0
-Top, M7 2.688 um    sign-off   +8.7 ps    0      +7.1 ps  --        0     55,710 cells, 488 x 305 um 5ca92a0
-Both levels         flat       +21.1 ps   0      +7.2 ps  --        --    55,710 + 8 x 24,696 cells  5ca92a0
-Strip slice         sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 x 114.5 um           54e61b3
-Strip top           route      +37.6 ps   0      +6.1 ps  --        0     55,049 cells, 488 x 286 um 5ca92a0
-Strip top           sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um 5ca92a0
-Strip, both levels  flat       +14.9 ps   0      +6.1 ps  --        --    55,049 + 8 x 24,760 cells  5ca92a0
+Top, wide M7        route      +49.7 ps   0      +8.2 ps  1         0     56,211 cells, 488 x 305 um 068941e
+Top, shift ECO      route      +39.1 ps   0      +8.2 ps  1         0     56,896 cells, 488 x 305 um 899c8ab
+Top, shift ECO      sign-off   +47.6 ps   0      +7.9 ps  --        --    slack and electrical only  899c8ab
+Both levels         flat       +21.1 ps   0      +8.2 ps  --        --    56,896 + 8 x 24,696 cells  899c8ab
+Strip slice         placement  +43.6 ps   0      +9.3 ps  1,056     --    63.8% of 110.6 x 114.5 um  068941e
+Strip slice         route      +14.9 ps   0      +9.5 ps  8         0     110.6 x 114.5 um           068941e
+Strip top           placement  +73.4 ps   0      +22.5 ps 0         --    43,967 cells, 488 x 286 um 068941e
+Strip top           route      +52.6 ps   0      +6.3 ps  5         0     54,611 cells, 488 x 286 um 068941e
+Strip, both levels  flat       +14.9 ps   0      +6.3 ps  --        --    54,611 + 8 x 24,760 cells  068941e
+Top, M7 2.688 um    route      +8.4 ps    0      +7.2 ps  --        0     55,710 cells, 488 x 305 um 3193200
+Top, M7 2.688 um    sign-off   +8.7 ps    0      +7.1 ps  --        0     55,710 cells, 488 x 305 um 3193200
+Both levels         flat       +21.1 ps   0      +7.2 ps  --        --    55,710 + 8 x 24,696 cells  3193200
+Strip slice         sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 x 114.5 um           96f1f5b
+Strip top           route      +37.6 ps   0      +6.1 ps  --        0     55,049 cells, 488 x 286 um 3193200
+Strip top           sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um 3193200
+Strip, both levels  flat       +14.9 ps   0      +6.1 ps  --        --    55,049 + 8 x 24,760 cells  3193200
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -199,6 +199,6 @@ stopped with the error "the faulty copy still meets setup and hold"
 record), which the functional pass cannot see. A second pass,
 ``eco_shift.tcl``, runs the same script on the first pass's result with
 the shift constraints, and the final stage reads its database. On the base
-top of 55bfd5d it repaired one hold miss (-18.4 ps at SS) and 29 slew
+top of 068941e it repaired one hold miss (-18.4 ps at SS) and 29 slew
 misses on the ``scan_en`` tree (685 cells inserted, 1,468 nets routed
 again, 0 router violations). The slice's shift pass found nothing.

@@ -10,7 +10,7 @@ Hand-off Views and Pins Moved Between Revisions
 ======
 
 The views were made from the routed base revision of commit c0e9482 (RTL
-frozen at 8ae805d) by the rules of ``flow/handoff.mk`` at commit 785cad1.
+frozen at 8ae805d) by the rules of ``flow/handoff.mk`` at commit 7bb03fe.
 The build folder given as ``HANDOFF_BUILD`` held links to that build's two
 level folders, so the views were written beside them and nothing was
 written into the build itself.

@@ -66,7 +66,7 @@ model is read last and replaces it, as the simulator warns. The root gates
 2. Results
 ==========
 
-The runs used the test at commit a87f046 and the netlists of the build of
+The runs used the test at commit faa74ef and the netlists of the build of
 commit c0e9482 (RTL frozen at 8ae805d), given through
 ``LATENCY_TOP_NETLIST``, ``LATENCY_SLICE_NETLIST``,
 ``LATENCY_SYNTH_TOP_NETLIST`` and ``LATENCY_SYNTH_SLICE_NETLIST``. The

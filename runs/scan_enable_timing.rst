@@ -12,7 +12,7 @@ Scan Enable Timing
 ``scan_en`` was held at 0 in the functional mode and at 1 in the shift
 mode, so its tree to about 31,000 scan flops and to the clock gates' test
 enables was not timed in any mode. The shift constraints of both levels now
-leave it free (commits e4c3cf2 and 6e4a487). At the slice it is an input
+leave it free (commits e4c3cf2 and 809554b). At the slice it is an input
 with the shift budget of every port. At the top it is timed on the core
 clock with 25% of the shift period outside the block, and its paths into
 the fabric domain are bounded by one shift period. A first form with input
@@ -24,7 +24,7 @@ bound on the paths to the fabric clock gates.
 =========
 
 The slice's sign-off slack check on the layout of c0e9482 passed with
-``scan_en`` free. The top's slack check on the base build of 55bfd5d
+``scan_en`` free. The top's slack check on the base build of 068941e
 (``signoff run signoff/pmap.toml --only slack``) failed one endpoint, the
 first branch of the ``scan_en`` tree into a link register near the port:
 

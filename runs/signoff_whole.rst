@@ -99,23 +99,23 @@ figures.
 
 The runs below are of the grid of the Top IR Drop record and the strip
 revision. Runs 6 and 7 are ``make signoff`` from a clean checkout of
-1140c77 with an empty build folder; its strip part was stopped once run 7
+899c8ab with an empty build folder; its strip part was stopped once run 7
 had shown the DRC fault. The later runs are ``signoff run ... --record``
 on the working build of the commit named, which changed only the top's M7
-straps and their feed points after 1140c77. The base slice's layout is the
+straps and their feed points after 899c8ab. The base slice's layout is the
 same in all of them (byte-identical final DEF), so run 6 serves every
 later base top, with its GDS.
 
 ===== ============ ========== ================ ===========================================
 Run   Level        Layout of  Verdict          Checks that failed
 ===== ============ ========== ================ ===========================================
-6     base slice   1140c77    PASS, 28 passed  --
-7     base top     1140c77    FAIL, 27 passed  ir (two stale pending rows), drc (M7.W.2)
-8     base top     54e61b3    FAIL, 28 passed  drc (M7.W.2, 14 straps of 0.93 um)
-9     strip slice  54e61b3    PASS, 28 passed  --
-10    strip top    54e61b3    stopped          none until stopped (25 passed, IR 0.41%)
-11    base top     5ca92a0    PASS, 29 passed  --
-12    strip top    5ca92a0    PASS, 29 passed  --
+6     base slice   899c8ab    PASS, 28 passed  --
+7     base top     899c8ab    FAIL, 27 passed  ir (two stale pending rows), drc (M7.W.2)
+8     base top     96f1f5b    FAIL, 28 passed  drc (M7.W.2, 14 straps of 0.93 um)
+9     strip slice  96f1f5b    PASS, 28 passed  --
+10    strip top    96f1f5b    stopped          none until stopped (25 passed, IR 0.41%)
+11    base top     3193200    PASS, 29 passed  --
+12    strip top    3193200    PASS, 29 passed  --
 ===== ============ ========== ================ ===========================================
 
 Run 7 measured 0.52% on VDD and 0.50% on VSS, and failed the IR check on

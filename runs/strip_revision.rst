@@ -29,7 +29,7 @@ kept on the 2.16 um grid, and the spine gave up the rest of the strip.
 2. Figures
 ==========
 
-The following table gives the strip revision's build at commit 55bfd5d
+The following table gives the strip revision's build at commit 068941e
 (``make REVISION=strip ci``) beside the base revision's build of the same
 commit. WNS is setup at SS, hold at FF, on the flow's own extraction.
 

@@ -76,11 +76,11 @@ run that way.
 =========
 
 The whole sign-off runs give the figures in the table below. The run of
-the base revision in ``make signoff`` from a clean checkout of 1140c77,
+the base revision in ``make signoff`` from a clean checkout of 899c8ab,
 with the 1.088 um straps, failed the check only because the two pending
 rows for these items were still listed (``nothing fails under the pending
 row ... remove the row``), and they are removed. With straps of 0.544 um
-(at 2.7 um in commit 54e61b3, at 2.688 um in 5ca92a0) the slices' own
+(at 2.7 um in commit 96f1f5b, at 2.688 um in 3193200) the slices' own
 nodes drop about 0.5 to 0.7 mV, against 30 mV before, and the worst
 points are the top's clock buffers and cells in the spine near x = 50 um.
 
@@ -89,15 +89,15 @@ Layout          VDD          VSS          Run
 =============== ============ ============ ================================
 c0e9482         4.25%        4.49%        Whole sign-off run 5
 c0e9482, cut    0.63%        not run      Analysis by hand, cut pins only
-1140c77, base   0.52%        0.50%        ``make signoff``, base revision,
+899c8ab, base   0.52%        0.50%        ``make signoff``, base revision,
                                           1.088 um straps at 5.4 um
-54e61b3, base   0.39%        0.39%        Whole run of the base top,
+96f1f5b, base   0.39%        0.39%        Whole run of the base top,
                                           2.7 um pitch
-54e61b3, strip  0.41%        0.39%        Whole run of the strip top,
+96f1f5b, strip  0.41%        0.39%        Whole run of the strip top,
                                           stopped after its IR check
-5ca92a0, base   0.35%        0.33%        Whole run of the base top,
+3193200, base   0.35%        0.33%        Whole run of the base top,
                                           2.688 um pitch
-5ca92a0, strip  0.43%        0.36%        Whole run of the strip top,
+3193200, strip  0.43%        0.36%        Whole run of the strip top,
                                           2.688 um pitch
 =============== ============ ============ ================================
 
@@ -118,19 +118,19 @@ node's drop. ``scripts/ir_map.py`` makes them from a run's
 
 .. image:: ../doc/images/ir_vdd_base.png
    :width: 480
-   :alt: VDD drop over the top, base revision of 5ca92a0
+   :alt: VDD drop over the top, base revision of 3193200
 
 .. image:: ../doc/images/ir_vss_base.png
    :width: 480
-   :alt: VSS drop over the top, base revision of 5ca92a0
+   :alt: VSS drop over the top, base revision of 3193200
 
 .. image:: ../doc/images/ir_vdd_strip.png
    :width: 480
-   :alt: VDD drop over the top, strip revision of 5ca92a0
+   :alt: VDD drop over the top, strip revision of 3193200
 
 .. image:: ../doc/images/ir_vss_strip.png
    :width: 480
-   :alt: VSS drop over the top, strip revision of 5ca92a0
+   :alt: VSS drop over the top, strip revision of 3193200
 
 5. What Is Not Checked
 ======================
