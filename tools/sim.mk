@@ -7,8 +7,11 @@ BENCH_FOURSTATE_SEEDS ?= 1 2 3
 
 # poppy compiles and runs in one call. The cache is keyed by the sources, so
 # only the first run compiles and a changed source compiles again.
-BENCH_SIMULATOR := poppy sim -f $(BENCH_FOURSTATE_DIR)/files.f --top pmap_tb --seed 1 \
-    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_FOURSTATE_DIR)/cache
+# $(1) file list, $(2) cache folder
+bench_simulator = poppy sim -f $(1) --top pmap_tb --seed 1 \
+    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(2)
+
+BENCH_SIMULATOR := $(call bench_simulator,$(BENCH_FOURSTATE_DIR)/files.f,$(BENCH_FOURSTATE_DIR)/cache)
 
 .PHONY: bench bench-fourstate bench-random-start
 
