@@ -18,6 +18,24 @@ $(MUTANT_DIR)/copies/%/copy.done: tests/mutants/mutate.py $(RTL)
 	@touch $@
 
 # --------------------------------------------------------------------------
+# Bench on a mutated copy
+# --------------------------------------------------------------------------
+
+# The bench runs of BENCH_RUNS on the copy named by MUTANT, for a mutant that
+# a test shows at the ports. The target fails where a run catches it.
+MUTANT_BENCH_DIR = $(MUTANT_DIR)/bench/$(MUTANT)
+
+$(MUTANT_DIR)/bench/%/files.f: $(MUTANT_DIR)/copies/%/copy.done $(BENCH_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(patsubst rtl/%,$(MUTANT_DIR)/copies/$*/%,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+.PHONY: mutant-bench
+
+mutant-bench: $(MUTANT_BENCH_DIR)/files.f
+	$(if $(MUTANT),,$(error MUTANT names no copy; see tests/mutants/mutate.py --list))
+	$(call bench_runs,$(call bench_simulator,$<,$(MUTANT_BENCH_DIR)/cache),$(MUTANT_BENCH_DIR))
+
+# --------------------------------------------------------------------------
 # Proofs
 # --------------------------------------------------------------------------
 

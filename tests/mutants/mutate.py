@@ -138,6 +138,19 @@ BANK7_READ = [
 ]
 
 MUTANTS = {
+    # Slice control survivors, for bench runs on a mutated copy. Each copy
+    # changes every slice, where the sign-off command changes slice 0 alone.
+    "issue_after_maint_lane1": [
+        ("pmap_issue.sv",
+         "        after_maint[i] = after_maint[i] | (match & (issue_op[l].kind != OP_DETECT));\n",
+         "        after_maint[i] = after_maint[i] | (match & ((issue_op[l].kind != OP_DETECT) ^ (i == 3 && l == 1)));\n"),
+    ],
+    "drained_issue_ignored": [
+        ("pmap_slice.sv",
+         "  assign drained = link_empty & ~|issue_valid & ~|lane_busy;\n",
+         "  assign drained = link_empty & ~|(issue_valid & '0) & ~|lane_busy;\n"),
+    ],
+
     # Top survivors
     "issue_rank_bit28": [
         ("pmap_issue.sv",
