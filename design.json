@@ -39,9 +39,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers,map_clear,fabric_first_write",
+      "+test=registers,map_clear,fabric_first_write,clear_drain",
       "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes,credit_double_free,forward_lanes",
-      "+test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff,sweep_pace",
+      "+test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff,sweep_pace,lane_streams",
       "+test=guard_change,guard_raise,first_marker,config_idle,late_lanes",
       "+test=blank_sector,m_of_n,forward_window,maint_starve",
       "+test=clutter_ring,wrap_slices,plot_widths,overflow,confirmed_only",

@@ -1143,6 +1143,50 @@ module pmap_tb;
     end_test();
   endtask
 
+  // Streams of one detection a cycle from every set of ingress lanes into
+  // one slice, each lane to its own word and bank. A word takes the first
+  // free update lane in ingress lane order and then stays on it, so across
+  // the sets every ingress lane is held on every update lane up to its own
+  // number. Each set must be taken at one beat a cycle, with one cycle more
+  // to load the first beat and one of margin. A word that loses its lane
+  // once in a set costs that set a few cycles.
+  task automatic test_lane_streams();
+    int          column;
+    int          beats;
+    int          cycles;
+    int          limit;
+    logic [63:0] words [4];
+    begin_test("lane_streams");
+    configure_single();
+    column = 60;
+    beats  = 64;
+    limit  = beats + 2;
+    start_before(column);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int lanes = 1; lanes < 16; lanes++) begin
+        wait_inputs();
+        wait_core(24);
+        for (int k = 0; k < beats; k++) begin
+          foreach (words[lane])
+            words[lane] = detection(32 * slice + 4 * lane + k % 4, column, k % 16, 0, amplitude_for(1));
+          push_beat(4'(lanes), words[0], words[1], words[2], words[3]);
+        end
+        cycles = 0;
+        while (beat_queue.size() > 0 || det_valid != '0) begin
+          @(posedge core_clk);
+          cycles++;
+        end
+        if (slice == 0 && lanes == 15)
+          $display("  slice 0, all four lanes: %0d beats in %0d cycles", beats, cycles);
+        if (cycles > limit)
+          fail($sformatf("stream of lanes %b into slice %0d took %0d cycles for %0d beats",
+                         4'(lanes), slice, cycles, beats));
+      end
+    end
+    close_with_token(column);
+    end_test();
+  endtask
+
   // ========================================================================
   // Sweep
   // ========================================================================
@@ -1986,6 +2030,84 @@ module pmap_tb;
     end_test();
   endtask
 
+  // A map clear, with a marker and a detection to slice 0 sent a number of
+  // cycles after the write of COMMAND.CLEAR begins. Returns the cycles for
+  // which det_ready was low, the cycle in which it fell, and whether the
+  // detection was taken in the last cycle before it fell. The model clears
+  // in the first cycle of det_ready low, when no report can be taken.
+  localparam int CLEAR_AZIMUTH = 90;
+
+  task automatic clear_window(int offset, bit traffic, output int window, output int fall, output bit last);
+    longint taken;
+
+    window = -1;
+    fall   = -1;
+    last   = 1'b0;
+    taken  = detections_accepted;
+    fork
+      register_write(REG_COMMAND, 32'h1);
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        @(negedge core_clk);
+        if (traffic && cycle == offset) begin
+          push_detection(marker(CLEAR_AZIMUTH));
+          push_detection(detection(5, CLEAR_AZIMUTH, 0, 0, amplitude_for(1)));
+        end
+        if (fall < 0 && det_ready !== 4'b1111) begin
+          fall = cycle;
+          last = traffic && detections_accepted != taken;
+          model.clear_map();
+        end else if (fall >= 0 && det_ready === 4'b1111) begin
+          window = cycle - fall;
+          break;
+        end
+        taken = detections_accepted;
+      end
+    join
+    if (window < 0)
+      fail($sformatf("map clear with offset %0d: det_ready %s", offset, fall < 0 ? "never fell" : "never rose"));
+  endtask
+
+  // A detection taken in the last cycle before det_ready falls reaches slice
+  // 0 right behind its marker and two cycles ahead of link_clear, and enters
+  // the issue register in the cycle in which the clear becomes pending. The
+  // slice must keep the clear back until the lane has written the record,
+  // three cycles on, so its clear ends at least 4 cycles after that of an
+  // idle slice. The offsets sweep the crossing of the write from the fabric
+  // clock until one clear falls in that cycle.
+  task automatic test_clear_drain();
+    int idle;
+    int fall;
+    int start;
+    int window;
+    bit last;
+    bit found;
+    begin_test("clear_drain");
+    configure_single();
+    clear_window(0, 1'b0, idle, start, last);
+    $display("  idle clear: det_ready low for %0d cycles from %0d cycles after the write began", idle, start);
+
+    found = 1'b0;
+    for (int offset = start - 10; offset <= start; offset++) begin
+      wait_core(40);
+      clear_window(offset, 1'b1, window, fall, last);
+      if (window < 0)
+        continue;
+      if (window < idle)
+        fail($sformatf("clear behind a detection took %0d cycles, an idle one %0d", window, idle));
+      if (!last)
+        continue;
+      found = 1'b1;
+      $display("  detection taken in the cycle before det_ready fell: det_ready low for %0d cycles", window);
+      if (window < idle + 4)
+        fail($sformatf("clear started before the lanes drained: %0d cycles behind a detection, %0d idle",
+                       window, idle));
+    end
+    if (!found)
+      fail("no offset put the detection in the last cycle before det_ready fell");
+    plan_reset();
+    end_test();
+  endtask
+
   // ========================================================================
   // Resets
   // ========================================================================
@@ -2390,6 +2512,8 @@ module pmap_tb;
       "maint_starve":       test_maint_starve();
       "forward_lanes":      test_forward_lanes();
       "sweep_pace":         test_sweep_pace();
+      "lane_streams":       test_lane_streams();
+      "clear_drain":        test_clear_drain();
       default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
