@@ -2030,81 +2030,75 @@ module pmap_tb;
     end_test();
   endtask
 
-  // A map clear, with a marker and a detection to slice 0 sent a number of
-  // cycles after the write of COMMAND.CLEAR begins. Returns the cycles for
-  // which det_ready was low, the cycle in which it fell, and whether the
-  // detection was taken in the last cycle before it fell. The model clears
-  // in the first cycle of det_ready low, when no report can be taken.
-  localparam int CLEAR_AZIMUTH = 90;
-
-  task automatic clear_window(int offset, bit traffic, output int window, output int fall, output bit last);
-    longint taken;
-
+  // A map clear from the register, timed from det_ready falling to rising.
+  // The model clears in the first cycle of det_ready low, when no report can
+  // be taken.
+  task automatic clear_window(output int window);
+    int fall;
     window = -1;
     fall   = -1;
-    last   = 1'b0;
-    taken  = detections_accepted;
     fork
       register_write(REG_COMMAND, 32'h1);
       for (int cycle = 0; cycle < 2000; cycle++) begin
         @(negedge core_clk);
-        if (traffic && cycle == offset) begin
-          push_detection(marker(CLEAR_AZIMUTH));
-          push_detection(detection(5, CLEAR_AZIMUTH, 0, 0, amplitude_for(1)));
-        end
         if (fall < 0 && det_ready !== 4'b1111) begin
           fall = cycle;
-          last = traffic && detections_accepted != taken;
           model.clear_map();
         end else if (fall >= 0 && det_ready === 4'b1111) begin
           window = cycle - fall;
           break;
         end
-        taken = detections_accepted;
       end
     join
     if (window < 0)
-      fail($sformatf("map clear with offset %0d: det_ready %s", offset, fall < 0 ? "never fell" : "never rose"));
+      fail($sformatf("map clear: det_ready %s", fall < 0 ? "never fell" : "never rose"));
   endtask
 
-  // A detection taken in the last cycle before det_ready falls reaches slice
-  // 0 right behind its marker and two cycles ahead of link_clear, and enters
-  // the issue register in the cycle in which the clear becomes pending. The
-  // slice must keep the clear back until the lane has written the record,
-  // three cycles on, so its clear ends at least 4 cycles after that of an
-  // idle slice. The offsets sweep the crossing of the write from the fabric
-  // clock until one clear falls in that cycle.
+  // A map clear that finds a marker waiting at the FIFO heads behind a run
+  // of blanked columns, with or without a detection to slice 0 behind the
+  // marker. The columns are swept as tokens alone, so no lane works when
+  // the clear becomes pending. Every blank bit is set again first, because
+  // a clear empties the blank map.
+  task automatic held_clear(int first, bit with_detection, output int window);
+    int waiting;
+    blank_plan = '1;
+    for (int i = 0; i < 256; i++)
+      push_marker(first + i);
+    wait_inputs();
+    wait_core(1000);
+
+    waiting = (first + 255 + 128) & 255;
+    push_marker(first + 255 + 127);
+    push_marker(waiting);
+    if (with_detection)
+      push_detection(detection(5, waiting, 0, 0, amplitude_for(1)));
+    wait_inputs();
+    wait_core(40);
+    clear_window(window);
+    blank_plan = '0;
+    plan_reset();
+  endtask
+
+  // The slices act on the waiting marker and pop it once the clear is
+  // pending, and may start their clears in the next cycle. In that cycle
+  // slice 0 issues its detection, which then stands a cycle in the issue
+  // register and three in the lane, the last one its write. Slice 0 must
+  // start its clear after the write, 5 cycles after the others, so its
+  // clear must end at least 4 cycles later than behind the marker alone.
   task automatic test_clear_drain();
     int idle;
-    int fall;
-    int start;
-    int window;
-    bit last;
-    bit found;
+    int marker_only;
+    int behind;
     begin_test("clear_drain");
     configure_single();
-    clear_window(0, 1'b0, idle, start, last);
-    $display("  idle clear: det_ready low for %0d cycles from %0d cycles after the write began", idle, start);
-
-    found = 1'b0;
-    for (int offset = start - 10; offset <= start; offset++) begin
-      wait_core(40);
-      clear_window(offset, 1'b1, window, fall, last);
-      if (window < 0)
-        continue;
-      if (window < idle)
-        fail($sformatf("clear behind a detection took %0d cycles, an idle one %0d", window, idle));
-      if (!last)
-        continue;
-      found = 1'b1;
-      $display("  detection taken in the cycle before det_ready fell: det_ready low for %0d cycles", window);
-      if (window < idle + 4)
-        fail($sformatf("clear started before the lanes drained: %0d cycles behind a detection, %0d idle",
-                       window, idle));
-    end
-    if (!found)
-      fail("no offset put the detection in the last cycle before det_ready fell");
-    plan_reset();
+    clear_window(idle);
+    held_clear(20, 1'b0, marker_only);
+    held_clear(60, 1'b1, behind);
+    $display("  det_ready low for %0d cycles for an idle clear, %0d behind a waiting marker, %0d with a detection",
+             idle, marker_only, behind);
+    if (behind < marker_only + 4)
+      fail($sformatf("clear started before the lanes drained: %0d cycles behind a detection, %0d without",
+                     behind, marker_only));
     end_test();
   endtask
 
