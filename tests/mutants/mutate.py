@@ -138,8 +138,8 @@ BANK7_READ = [
 ]
 
 MUTANTS = {
-    # Slice control survivors, for bench runs on a mutated copy. Each copy
-    # changes every slice, where the sign-off command changes slice 0 alone.
+    # Slice control survivors, for bench runs on a mutated copy. Like the
+    # sign-off command's mutants, each changes all eight slices.
     "issue_after_maint_lane1": [
         ("pmap_issue.sv",
          "        after_maint[i] = after_maint[i] | (match & (issue_op[l].kind != OP_DETECT));\n",
