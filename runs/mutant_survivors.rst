@@ -229,10 +229,10 @@ which stay in as listed misses.
 Mutants 23, 21, 27 and 2 are equivalent by reading but not proved,
 because the equivalence checker finds no relation for a register that
 holds another value than the RTL's in cycles where nothing reads it.
-Mutant 104 is a real difference that the ports hide. The slice run also leaves control
-mutants 100 (``after_maint`` taken for detections) and 102 (``drained``
-held low), which were not examined. Survivor 0 differs at the slice's
-own ports, and only the top's testbench judges the slice.
+Mutant 104 is a real difference that the ports hide. The slice run also
+left control mutants 100 and 102, which section 7 takes up. Survivor 0
+differs at the slice's own ports, and only the top's testbench judges the
+slice.
 
 6. Runs
 =======
@@ -283,3 +283,221 @@ bench's 41 MB file, so the objects were compiled once by hand at -O0
 (``make -f Vpmap_tb.mk OPT_FAST=-O0 OPT_GLOBAL=-O0`` in the build folder)
 before ``make bench`` ran. The new tests add about 1 s and 2 s to their
 runs in the sign-off command's build.
+
+7. Slice Control Survivors 100 and 102
+======================================
+
+The whole sign-off run of the base slice on the routed build of 3193200
+(RTL of 8ae805d) passed the mutants check with 26 of 30 over all modules
+and 18 of 20 in control logic. Its two control survivors had not been
+examined. The sign-off command puts a slice mutant into all eight slices
+of the top-level testbench, as the mismatch lines of its runs show. The
+following table gives the two as the run's notes state them and as its
+mutated netlist (``mutants/mutated.v``) applies them.
+
+====== ============================================= =======================================
+Number Run note                                      Change in the mutated netlist
+====== ============================================= =======================================
+100    ``pmap_issue.sv:85``, ``issue_op[l].kind !=   The mutant's select is XORed into one
+       OP_DETECT`` inverted, in ``after_maint``      of the 16 kind compares of the line,
+                                                     head 3 against update lane 1
+102    ``pmap_slice.sv:295``, ``~|issue_valid``      The OR of ``issue_valid`` is forced
+       stuck at 0, in ``drained``                    to 0, so ``drained`` is high with an
+                                                     operation in the issue register
+====== ============================================= =======================================
+
+Mutant 102 therefore does not hold ``drained`` low. It lets the slice
+find its lanes drained one cycle too early, while an operation still
+stands in the issue register.
+
+7.1 Mutant 100
+--------------
+
+``after_maint`` keeps a head out of issue for a cycle when its word stood
+in the issue register as a maintenance operation in the previous cycle
+(the Block Specification, section 7.3). Under the mutant, head 3 is kept
+out when its word stood on update lane 1 as a detection, and no longer
+when it stood there as a maintenance operation.
+
+The second half changes nothing, by reading. A column that is swept lies
+at or behind the sweep end, so every detection to it is dropped as late.
+The clear operations of an unblanked column are issued while their marker
+stands at the head of every FIFO, and the marker is popped only in the
+cycle after the last of them, so the first detection behind it is issued
+two cycles after that clear and takes its word through forwarding. This is
+not proved.
+
+The first half costs a cycle, and nothing else. The held detection issues
+one cycle later on the same lane or another, and the score add and window
+set give the same record in any order, so no plot or register differs. The
+loss shows only while a stream from ingress lane 3 holds update lane 1,
+which happens when exactly one lower ingress lane starts a stream with it.
+No test did that: single-lane streams take update lane 0 and four-lane
+beats take lanes 0 to 3 in order. The loss is also bounded, because once
+the lower lane's FIFO runs empty the word moves to update lane 0 and stays
+there.
+
+``lane_streams`` (run with ``bursts``) sends 64 beats from each of the 15
+sets of ingress lanes into each slice, every lane to its own word and bank
+at one beat a cycle. A word takes the first free update lane in ingress
+lane order and keeps it, so the sets hold every ingress lane on every
+update lane up to its own number. Each set must be taken in at most 66
+cycles (one beat a cycle, one cycle to load the first beat and one of
+margin). The unmutated design takes 65 cycles for every set. The copy
+``issue_after_maint_lane1`` takes 70 cycles for the three sets of lane 3
+with one lower lane, in every slice.
+
+7.2 Mutant 102
+--------------
+
+``drained`` starts a map clear and sets the slice's ``busy``. For ``busy``
+the mutant changes nothing: a detection in the issue register was popped
+in the cycle before, so its credit return holds ``busy`` high, and a
+maintenance operation holds it through ``job_active``. A clear, however,
+may now start with a detection in the issue register. The clear owns
+every bank write port for its 128 cycles, so the detection's write three
+cycles later is lost, and the map ends cleared as before. Only the clear
+ends earlier, and no test measured its length. The crossbar's
+own check (no lane write during a clear) fires on the mutated copy, but
+the sign-off command reads the RTL without its assertions.
+
+No run reached that case. The top sends ``link_clear`` two cycles after
+its last report, so a detection that reaches the head of its FIFO at once
+is in the lanes by the time the clear is pending. A detection must wait
+behind something that the clear releases, and the case that does this is
+a marker that waits at the FIFO heads for pending columns, which the clear
+abandons.
+
+``clear_drain`` (run with ``registers``) sets every blank bit with one lap
+of markers, schedules 127 blanked columns with one more marker, so that
+the sweep sends tokens alone and no lane works, and sends a marker behind
+them. A map clear then finds that marker waiting. The test times the
+cycles of ``det_ready`` low for this clear, once without and once with a
+detection to slice 0 behind the marker. The slices pop the marker once the
+clear is pending and may start their clears in the next cycle, in which
+slice 0 issues its detection. The detection then stands a cycle in the
+issue register and three in the lane, so slice 0 may start its clear 5
+cycles after the others, and the test requires at least 4. The following
+table gives the cycles of ``det_ready`` low.
+
+=========================================== ========== ================================
+Clear                                       Unmutated  ``drained_issue_ignored``
+=========================================== ========== ================================
+Idle                                        139        139
+Behind a waiting marker                     141        141
+Behind a waiting marker and a detection     146        142, fails
+=========================================== ========== ================================
+
+A first version of the test sent the marker and the detection at a range
+of offsets from the write of COMMAND.CLEAR, to bring the detection to the
+ingress in the last cycle before ``det_ready`` fell. It passed in the
+simulator, but in the sign-off command's build no offset reached that
+cycle, and the test failed on the unmutated RTL. The clear request crosses
+in the next free handshake of the configuration transfer, so its delay
+varies by up to a handshake and no fixed offset finds the cycle. The
+waiting marker removes the dependence on the crossing.
+
+7.3 Results
+-----------
+
+The following table gives each survivor before and after. Before is the
+whole sign-off run of section 7. After is the bench on the mutated copy,
+which changes all eight slices like the sign-off command, and the sign-off
+command's mutants check with the new tests (section 7.4).
+
+====== ========== ================================= ===========================
+Number Before     Mutated copy                      Sign-off run
+====== ========== ================================= ===========================
+100    survived   ``lane_streams`` fails, 24        caught by ``lane_streams``,
+                  mismatches (3 a slice)            24 mismatches
+102    survived   ``clear_drain`` fails (142        caught by ``clear_drain``,
+                  against 141 + 4)                  142 against 141 + 4
+====== ========== ================================= ===========================
+
+The following table gives the scores of the slice's mutants check. The
+draw is the same in both runs.
+
+============ ======================== ========================
+Draw         Before                   After
+============ ======================== ========================
+All modules  26 of 30                 26 of 30
+Control      18 of 20 (1 equivalent)  20 of 20 (1 equivalent)
+============ ======================== ========================
+
+The check now reports control mutants 103 and 107 as hung in the reset
+run, where it reported them caught by the run with ``map_clear`` before.
+That run still fails on mutant 103 (three mismatches in ``map_clear``,
+4.2 s, repeated by hand with the check's binary), and both mutants still
+count as caught.
+
+7.4 Runs
+--------
+
+The copies are written by ``tests/mutants/mutate.py`` and run with
+``make -f Makefile -f tests/mutants/mutants.mk mutant-bench MUTANT=NAME
+BENCH_RUNS=RUNS``, which fails where a run catches the mutant:
+
+.. code-block:: text
+
+   MUTANT=issue_after_maint_lane1, runs with registers and bursts
+   +test=bursts,...,sweep_pace,lane_streams                      FAIL
+   MISMATCH 74938.7 ns [lane_streams] stream of lanes 1001 into slice 0 took 70 cycles for 64 beats
+
+   MUTANT=drained_issue_ignored, run with clear_drain alone
+   +test=clear_drain                                             FAIL
+   MISMATCH 11249.0 ns [clear_drain] clear started before the lanes drained: 142 cycles behind
+       a detection, 141 without
+
+In the second run the crossbar's check at ``pmap_bank_xbar.sv`` line 103
+failed once as well.
+
+On the unmutated design, ``make bench`` passed 12 of 12 runs in 16.7 s and
+``make bench-verilator`` 12 of 12 in 69.2 s. In the Verilator build
+``lane_streams`` takes 0.4 s and ``clear_drain`` 1.9 s. The mutants check
+ran alone on commit 1d72604, whose bench run lists carry the new tests:
+
+.. code-block:: text
+
+   signoff run signoff/pmap_slice.toml -D revision=base --only mutants -j 4 --out /var/cache/pmap/mutants2/so_slice
+   PASS  mutants      2 of 2 items passed, 336 s
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+
+   mutant 100: MISMATCH 74938.7 ns [lane_streams] stream of lanes 1001 into slice 0 took 70 cycles
+       for 64 beats
+   mutant 102: MISMATCH 16221.3 ns [clear_drain] clear started before the lanes drained: 142 cycles
+       behind a detection, 141 without
+
+The survivors over all modules are 0, 2, 21 and 27, as before. The same
+check had first run on commit 54be53b with the first version of
+``clear_drain``, and failed on the unmutated RTL:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 177 s
+           error run: with no mutant on, run test=registers,map_clear,fabric_first_write,clear_drain
+           of pmap_tb does not pass on the RTL as Yosys reads it: BENCH FAIL
+   MISMATCH 7413.4 ns [clear_drain] no offset put the detection in the last cycle before det_ready fell
+
+The top's mutants check ran once on the same commit, to see that its draw
+still passes with the longer runs:
+
+.. code-block:: text
+
+   signoff run signoff/pmap.toml -D revision=base --only mutants -j 4 --out /var/cache/pmap/mutants2/so_top
+   PASS  mutants      2 of 2 items passed, 910 s
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Its survivors are 21, 23, 104 and 109, as in the whole run of the base
+top. Mutants 15 and 28 are now reported as hung where they were caught by
+a failing run before, and still count as caught.
+
+7.5 Open
+--------
+
+The maintenance half of mutant 100 is unreachable by reading only, and no
+proof was run for it. Both tests judge timing, not content: neither mutant
+changes a plot or a register value, and ``clear_drain`` rests on the
+slices' cycle counts between a pending clear and its start, so a change
+of that pipeline that the specification allows can move its figures.
