@@ -316,11 +316,15 @@ findings.
        real difference that the 8-cycle priority and the plot former's
        pace hide at the ports. Mutants 23, 2, 21 and 27 are equivalent by
        reading, but their proofs ended with no answer. These five stay
-       open as a weakness.
-     - ``forward_lanes``; ``sweep_pace``; ``make mutant-proofs`` (outside
-       CI, five proofs without an answer fail it); runs record Mutant
-       Survivors. Mutants: top 28 of 30 and 18 of 20, slice 26 of 30 and
-       18 of 20
+       open as a weakness. Slice control survivors 100 (a detection from
+       ingress lane 3 held a cycle behind its own word on update lane 1)
+       and 102 (a map clear begun with a detection still in the issue
+       register) change only timing at the ports, and ``lane_streams``
+       and ``clear_drain`` catch them.
+     - ``forward_lanes``; ``sweep_pace``; ``lane_streams``;
+       ``clear_drain``; ``make mutant-proofs`` (outside CI, five proofs
+       without an answer fail it); runs record Mutant Survivors.
+       Mutants: top 28 of 30 and 18 of 20, slice 26 of 30 and 20 of 20
    * - RV-4
      - The 12 cycles from acceptance at the west edge to the record were
        stated by design (11 in the latency table) and never measured.
