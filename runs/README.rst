@@ -70,6 +70,10 @@ Strip slice         sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 
 Strip top           route      +37.6 ps   0      +6.1 ps  --        0     55,049 cells, 488 x 286 um 3193200
 Strip top           sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um 3193200
 Strip, both levels  flat       +14.9 ps   0      +6.1 ps  --        --    55,049 + 8 x 24,760 cells  3193200
+Release base slice  sign-off   +31.9 ps   0      +8.4 ps  --        0     110.6 x 123.1 um           f1437cc
+Release base top    sign-off   +8.7 ps    0      +7.1 ps  --        0     55,710 cells, 488 x 305 um f1437cc
+Release strip slice sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 x 114.5 um           f1437cc
+Release strip top   sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um f1437cc
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -98,7 +102,7 @@ Record                         Subject
 ``scan_shift.rst``             Scan shift simulation of both final netlists, faulty slice
 ``idle_power.rst``             Idle and full-load standard-cell power of the final netlists
 ``pmap_clock_gating.rst``      Clock gates on the top's register enables
-``signoff_whole.rst``          Whole sign-off runs of both levels, the top's IR drop
+``signoff_whole.rst``          Whole sign-off runs of both levels, the release run
 ``flat_timing.rst``            Flat timing of both levels, paths across the slice edge, clocks
 ``top_ir_drop.rst``            The top's IR drop: cause in the slice abstract, grid fix
 ``scan_enable_timing.rst``     scan_en timed in shift mode, the hold miss and its repair

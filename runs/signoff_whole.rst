@@ -150,3 +150,92 @@ long wires detour. Hold is +7.1 ps. The strip top has +44.2 ps of setup
 and +2.0 ps of hold. The mutants check kills 28 of 30 and
 18 of 20 at the top with the new ``forward_lanes`` test (survivors 21, 23,
 104 and 109).
+
+7. Release Run
+==============
+
+``make signoff THREADS=8`` was run once from a fresh clone of f1437cc,
+with an empty build folder and an empty ``HOME``, from 11:46 to 14:55 UTC
+on 2026-12-26 (3 h 09 min). It built both revisions at both levels from
+the RTL to GDS, ran the project's own checks, the idle power check, flat
+timing, the clock reports and the hand-off views of each revision, ran
+the sign-off command with ``--record`` on all four configurations, and
+compared the pins of the two revisions. It ended with exit status 0. The
+final DEF of every level is byte-identical to that of the working build of
+3193200, so the figures equal those of runs 6, 9, 11 and 12.
+
+The following table gives the four runs.
+
+===== ============ ========== ================ ===========================================
+Run   Level        Commit     Verdict          Checks that failed
+===== ============ ========== ================ ===========================================
+13    base slice   f1437cc    PASS, 28 passed  --
+14    base top     f1437cc    PASS, 29 passed  --
+15    strip slice  f1437cc    PASS, 28 passed  --
+16    strip top    f1437cc    PASS, 29 passed  --
+===== ============ ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   figures: ... power_mw=77.825 period_ns=0.833 setup_slack_ns=0.031874 hold_slack_ns=0.008359
+   SIGNOFF PASS pmap_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=637.41 period_ns=0.833 setup_slack_ns=0.008669 hold_slack_ns=0.007096
+   SIGNOFF PASS pmap-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=77.779 period_ns=0.833 setup_slack_ns=0.018399 hold_slack_ns=0.009468
+   SIGNOFF PASS pmap_slice-strip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=637.43 period_ns=0.833 setup_slack_ns=0.044162 hold_slack_ns=0.001995
+   SIGNOFF PASS pmap-strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+
+The IR items of the four runs:
+
+.. code-block:: text
+
+   base slice  drop/VDD 0.30943 % (at most 1), 2.17 mV at bank_clock_driver_7 (15.714, 33.75)
+   base top    drop/VDD 0.35229 % (at most 2), 2.47 mV at clkbuf_leaf_38_clock_registers_net (68.364, 152.55)
+               drop/VSS 0.33457 % (at most 2), 2.34 mV at clkbuf_0__16765_ (42.174, 136.62)
+   strip slice drop/VSS 0.356 % (at most 1), 2.49 mV at clkbuf_3_2__f_core_clk (101.466, 91.26)
+   strip top   drop/VDD 0.431 % (at most 2), 3.02 mV at clkbuf_4_0__f_clock_registers_net (51.732, 148.23)
+               drop/VSS 0.36257 % (at most 2), 2.54 mV at clkbuf_4_0__f_clock_registers_net (51.732, 147.96)
+
+The own checks of the same run, each also run on its faulty input where it
+has one, which failed as expected:
+
+.. code-block:: text
+
+   PASS idle_power: idle 7.610 mW is 12.9% of full load 58.900 mW, limit 15%           (base)
+   PASS idle_power: idle 7.669 mW is 13.0% of full load 58.900 mW, limit 15%           (strip)
+   PASS flat_func_SS: register setup +21.1 ps, register hold +17.0 ps (with ports +13.6 ps, +17.0 ps)   (base)
+   PASS flat_func_FF: register setup +364.2 ps, register hold +7.2 ps (with ports +190.0 ps, +7.2 ps)   (base)
+   PASS flat_func_SS: register setup +14.9 ps, register hold +13.8 ps (with ports +14.9 ps, +13.8 ps)   (strip)
+   PASS flat_shift_FF: register setup +679.2 ps, register hold +6.1 ps (with ports +679.2 ps, -4.8 ps)  (strip)
+   PASS slvt_share: 13.5% of 23357 cells, 3146 SLVT, limit 28%                          (base slice)
+   PASS slvt_share: 11.1% of 23373 cells, 2589 SLVT, limit 28%                          (strip slice)
+   PASS utilization: 59.4% (base revision, at most 63%)
+   PASS utilization: 63.8% (strip revision, at most 67%)
+   PASS channel_width: widest channel 11.610 um
+   PASS handoff_check: LEF, Liberty SS, Liberty TT, Liberty FF, Liberty SS against FF, pin table, GDS, SPEF pmap, SPEF pmap_slice
+   LATENCY burst      accepted  8192 matched  8192 unmatched     0 best  11 worst  11 stall cycles 0 clock stopped 128
+   scan shift build/scan_sim/pmap: PASS, exit 0 (expected PASS), 4 s
+   build/pmap/eco.figures:PASS eco: no violation left
+
+The two thin margins were read in the run's timing reports. The base top's
+worst setup path (+8.7 ps at SS) starts at the ``plot_tready`` port with
+its budget of 420 ps after the port register's clock, and passes two hold
+buffers (42 and 34 ps) that the flow's hold repair placed for the fast
+corner, before the read pointer of the plot output FIFO. The strip top's
+worst hold path (+2.0 ps at FF, shift mode) runs from the ``scan_en`` port,
+with its input delay of 0 after the port register's clock, through two
+buffers to the scan enable of a collect FIFO flop. Both paths are port
+budgets against the top's clock tree, not paths inside the slices.
+
+The runs were made without ``--release``. By the command's help, a
+release run also fails on any open item and leaves out extra benches.
+``signoff/pending`` is empty, and the configurations list no extra bench
+and no fault for release runs only. No release run was made.
+
+Commits after f1437cc add two testbench tests (``lane_streams`` and
+``clear_drain``) and documents. They do not change the layout, and were
+not part of this run. CI runs the tests.
