@@ -20,18 +20,46 @@ FABRIC_PORTS = re.compile(r"^(ahb_\w+|irq|fabric_rst_n|scan_in\[13\]|scan_out\[1
 CLOCKS = {"core_clk", "fabric_clk"}
 
 # Ports whose arcs differ from a setup and hold arc to their clock (inputs)
-# or a clock-to-output arc (outputs) in the functional mode, with the arcs
-# that they have instead
-EXCEPTIONS = {
+# or a clock-to-output arc (outputs), with the arcs that they have instead,
+# in each mode
+EXCEPTIONS = {"func": {
     "core_rst_n": ({"setup"}, "asynchronous reset, bounded to one core period into its synchronizer; "
                               "hold is false-pathed"),
     "scan_en": (set(), "held at 0 in the functional mode; the shift mode SDC times it"),
     "scan_mode": (set(), "held at 0 in the functional mode; the shift mode SDC times it"),
     "plot_tlast": (set(), "tied high, because every plot is one beat"),
     "ahb_htrans[0]": (set(), "not read, because SEQ and NONSEQ transfers are taken alike"),
-}
+}}
 for chain in range(8, 14):
-    EXCEPTIONS["scan_out[%d]" % chain] = (set(), "gated by scan_mode, so constant 0 in the functional mode")
+    EXCEPTIONS["func"]["scan_out[%d]" % chain] = (set(), "gated by scan_mode, so constant 0 in the functional mode")
+
+# In shift mode every chain output is clocked and scan_en is timed. The
+# slices hold their own reset inactive under scan_mode, so core_rst_n reaches
+# only the top's registers and the two outputs that it gates.
+EXCEPTIONS["shift"] = {
+    "core_rst_n": ({"setup"}, "drives the synchronous resets directly, bounded to one shift period; "
+                              "hold is false-pathed"),
+    "scan_en": ({"setup", "hold"}, "timed on the core clock into the core scan flops and clock gates, "
+                                   "and against the fabric clock into the fabric ones"),
+    "scan_mode": (set(), "held at 1 in the shift mode"),
+    "plot_tlast": EXCEPTIONS["func"]["plot_tlast"],
+    "ahb_htrans[0]": EXCEPTIONS["func"]["ahb_htrans[0]"],
+}
+
+# Clocks of a port's arcs where it has more than its own. The SDC bounds
+# scan_en into the fabric domain by one shift period with -to, which the
+# model leaves out, so its arcs to fabric_clk are timed at the shift period.
+EXTRA_CLOCKS = {"func": {}, "shift": {"scan_en": {"fabric_clk"}}}
+
+# Outputs with combinational arcs, and the inputs that they come from. In
+# shift mode core_rst_n gates det_ready and plot_tvalid without its
+# synchronizer.
+COMBINATIONAL = {"func": {"ahb_hreadyout": {"fabric_rst_n"}, "ahb_hresp": {"fabric_rst_n"}}}
+COMBINATIONAL["shift"] = dict(COMBINATIONAL["func"], plot_tvalid={"core_rst_n"},
+                              **{"det_ready[%d]" % lane: {"core_rst_n"} for lane in range(4)})
+
+MODE_NAMES = {"func": "functional", "shift": "shift"}
+LIBRARY_SUFFIXES = {"func": "", "shift": "_shift"}
 
 ARC_KINDS = {
     "setup_rising": "setup", "setup_falling": "setup",
@@ -280,22 +308,29 @@ def late_clock_to_output(timing):
     return None
 
 
-def check_liberty(path, corner, design, def_pins, failures, delays):
-    view = "Liberty %s" % corner
+def liberty_view(mode, corner):
+    return "Liberty %s" % corner if mode == "func" else "Liberty %s %s" % (mode, corner)
+
+
+def check_liberty(path, mode, corner, design, def_pins, failures, delays):
+    view = liberty_view(mode, corner)
+    exceptions = EXCEPTIONS[mode]
+    combinational = COMBINATIONAL[mode]
     with open(path) as source:
         text = source.read()
     if not ESTIMATE_NOTE.search(text[:2000]):
         failures.add(view, "no note that the register file's typical view makes the figures estimates")
     library = parse_liberty(text)
-    if library[1][0] != "%s_%s" % (design, corner):
-        failures.add(view, "library %s, expected %s_%s" % (library[1][0], design, corner))
+    expected_library = "%s%s_%s" % (design, LIBRARY_SUFFIXES[mode], corner)
+    if library[1][0] != expected_library:
+        failures.add(view, "library %s, expected %s" % (library[1][0], expected_library))
     cells = [group for group in library[3] if group[0] == "cell"]
     if len(cells) != 1 or cells[0][1][0] != design:
         failures.add(view, "cells %s, expected %s alone" % ([cell[1][0] for cell in cells], design))
         return "no cell"
     pins = liberty_pins(cells[0])
 
-    counts = {"setup": 0, "hold": 0, "clock_to_output": 0, "excepted": 0}
+    counts = {"setup": 0, "hold": 0, "clock_to_output": 0, "combinational": 0, "excepted": 0}
     for pin in def_pins:
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -313,48 +348,69 @@ def check_liberty(path, corner, design, def_pins, failures, delays):
                 failures.add(view, "%s is not a clock in the model" % name)
             continue
 
-        clock = port_clock(name)
-        kinds = set()
+        clocks = [port_clock(name)] + sorted(EXTRA_CLOCKS[mode].get(name, ()))
+        arcs = set()
+        sources = set()
         for timing in group[3]:
             if timing[0] != "timing":
                 continue
             kind = ARC_KINDS.get(timing[2].get("timing_type", "combinational"))
+            related = timing[2].get("related_pin")
+            if kind is None:
+                failures.add(view, "%s has an arc of type %s, which the check does not know" % (
+                    name, timing[2].get("timing_type")))
+                continue
             if kind in ("setup", "hold", "clock_to_output"):
-                if timing[2].get("related_pin") != clock:
+                if related not in clocks:
                     failures.add(view, "%s has a %s arc to %s, its clock is %s" % (
-                        name, kind, timing[2].get("related_pin"), clock))
+                        name, kind, related, " or ".join(clocks)))
                     continue
-            if kind:
-                kinds.add(kind)
+                arcs.add((kind, related))
+            elif kind == "combinational":
+                sources.add(related)
             if kind == "clock_to_output":
                 delay = late_clock_to_output(timing)
                 if delay is not None:
                     delays[name] = max(delay, delays.get(name, delay))
 
-        if name in EXCEPTIONS:
-            expected, _ = EXCEPTIONS[name]
-            if kinds - {"combinational"} != expected:
+        expected_sources = combinational.get(name, set())
+        for source_pin in sorted(sources - expected_sources):
+            failures.add(view, "%s has a combinational arc from %s, which the %s mode does not expect" % (
+                name, source_pin, MODE_NAMES[mode]))
+        for source_pin in sorted(expected_sources - sources):
+            failures.add(view, "%s lacks its combinational arc from %s" % (name, source_pin))
+        counts["combinational"] += len(sources & expected_sources)
+
+        if name in exceptions:
+            expected = {(kind, clock) for kind in exceptions[name][0] for clock in clocks}
+            if arcs != expected:
                 failures.add(view, "%s has arcs %s, its written reason expects %s" % (
-                    name, sorted(kinds) or "none", sorted(expected) or "none"))
+                    name, arc_list(arcs), arc_list(expected)))
             counts["excepted"] += 1
             continue
         expected = {"setup", "hold"} if direction == "input" else {"clock_to_output"}
+        kinds = {kind for kind, _ in arcs}
         for kind in sorted(expected - kinds):
-            failures.add(view, "%s lacks a %s arc to %s" % (name, kind, clock))
+            failures.add(view, "%s lacks a %s arc to %s" % (name, kind, clocks[0]))
         for kind in expected & kinds:
             counts[kind] += 1
 
     extra = sorted(set(pins) - {pin["name"] for pin in def_pins})
     for name in extra:
         failures.add(view, "%s is in the model but not in the DEF" % name)
-    return "%d setup, %d hold and %d clock-to-output arcs, %d ports with a written reason" % (
-        counts["setup"], counts["hold"], counts["clock_to_output"], counts["excepted"])
+    return ("%d setup, %d hold, %d clock-to-output and %d combinational arcs, "
+            "%d ports with a written reason" % (counts["setup"], counts["hold"], counts["clock_to_output"],
+                                                counts["combinational"], counts["excepted"]))
 
 
-def check_corner_order(slow, fast, failures):
+def arc_list(arcs):
+    return " and ".join("%s to %s" % arc for arc in sorted(arcs)) or "none"
+
+
+def check_corner_order(mode, slow, fast, failures):
     """Every clock-to-output arc faster at FF than at SS. A model written with
     both corners loaded would carry the slow corner's delays in both."""
-    view = "Liberty SS against FF"
+    view = "%s against FF" % liberty_view(mode, "SS")
     common = sorted(set(slow) & set(fast))
     if not common:
         failures.add(view, "no clock-to-output arc in both models")
@@ -477,7 +533,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef")
-    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
+                        help="functional model")
+    parser.add_argument("--liberty-shift", action="append", default=[], metavar="CORNER=FILE",
+                        help="shift mode model")
     parser.add_argument("--pins")
     parser.add_argument("--gds")
     parser.add_argument("--spef", action="append", default=[], metavar="DESIGN=FILE")
@@ -486,6 +545,7 @@ def main():
 
     failures = Failures()
     results = []
+    models = {"func": arguments.liberty, "shift": arguments.liberty_shift}
     try:
         die, units, def_pins = read_def_pins(arguments.def_file)
         with open(arguments.def_file) as source:
@@ -499,14 +559,16 @@ def main():
 
         if arguments.lef:
             results.append(("LEF", check_lef(arguments.lef, design, die, def_pins, failures)))
-        delays = {}
-        for item in arguments.liberty:
-            corner, _, path = item.partition("=")
-            delays[corner] = {}
-            results.append(("Liberty %s" % corner, check_liberty(path, corner, design, def_pins, failures,
-                                                                delays[corner])))
-        if "SS" in delays and "FF" in delays:
-            results.append(("Liberty SS against FF", check_corner_order(delays["SS"], delays["FF"], failures)))
+        for mode, items in models.items():
+            delays = {}
+            for item in items:
+                corner, _, path = item.partition("=")
+                delays[corner] = {}
+                results.append((liberty_view(mode, corner),
+                                check_liberty(path, mode, corner, design, def_pins, failures, delays[corner])))
+            if "SS" in delays and "FF" in delays:
+                results.append(("%s against FF" % liberty_view(mode, "SS"),
+                                check_corner_order(mode, delays["SS"], delays["FF"], failures)))
         if arguments.pins:
             results.append(("pin table", check_pin_table(arguments.pins, arguments.def_file, failures)))
         if arguments.gds:
@@ -522,9 +584,12 @@ def main():
         failures.add("read", "no view given")
     for view, summary in results:
         print("handoff_check: %s: %s" % (view, summary))
-    if arguments.liberty:
-        for name, (kinds, reason) in EXCEPTIONS.items():
-            print("handoff_check: reason: %s has %s: %s" % (name, " and ".join(sorted(kinds)) or "no arcs", reason))
+    for mode, items in models.items():
+        if not items:
+            continue
+        for name, (kinds, reason) in EXCEPTIONS[mode].items():
+            print("handoff_check: reason, %s mode: %s has %s: %s" % (
+                MODE_NAMES[mode], name, " and ".join(sorted(kinds)) or "no arcs", reason))
     failures.report()
     if failures.lines:
         return 1

@@ -49,6 +49,14 @@ def liberty_of_other_corner(text, corner):
     return changed, "library renamed to corner %s" % corner
 
 
+def liberty_renamed(text, library):
+    """The model under another library name, as if written from the wrong mode."""
+    changed, count = re.subn(r"^library \(\w+\)", "library (%s)" % library, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("no library group in the Liberty file")
+    return changed, "library renamed to %s" % library
+
+
 def gds_without_slice(source, output, cell_name):
     import klayout.db as db
 
@@ -65,11 +73,13 @@ def gds_without_slice(source, output, cell_name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "liberty-corner", "gds-slice"])
+    parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "liberty-corner", "liberty-mode",
+                                         "gds-slice"])
     parser.add_argument("view")
     parser.add_argument("output")
     parser.add_argument("--slice-cell", default="pmap_slice")
     parser.add_argument("--corner", default="FF", help="corner that liberty-corner names")
+    parser.add_argument("--library", default="pmap_shift_SS", help="library name that liberty-mode gives")
     arguments = parser.parse_args()
 
     if arguments.kind == "gds-slice":
@@ -83,8 +93,11 @@ def main():
         elif arguments.kind == "liberty-arc":
             text, note = liberty_without_arc(text)
             header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
-        else:
+        elif arguments.kind == "liberty-corner":
             text, note = liberty_of_other_corner(text, arguments.corner)
+            header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
+        else:
+            text, note = liberty_renamed(text, arguments.library)
             header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
         with open(arguments.output, "w") as target:
             target.write(header + text)
