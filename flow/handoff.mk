@@ -58,52 +58,82 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 # LEF and Liberty
 # --------------------------------------------------------------------------
 
-# The model's SDC has no set_driving_cell, which would add the driver's
+# Each mode has its own work folder: func for the functional mode, shift
+# for the scan shift mode.
+HANDOFF_MODES := func shift
+
+handoff_model_func   = $(HANDOFF)/pmap_$(1).lib
+handoff_model_shift  = $(HANDOFF)/pmap_shift_$(1).lib
+handoff_slice_func   = $(HANDOFF_SLICE)/views/pmap_slice_$(1).lib
+handoff_slice_shift  = $(HANDOFF_WORK)/shift/pmap_slice_$(1).lib
+
+# The models' SDC has no set_driving_cell, which would add the driver's
 # delay to every arc.
-$(HANDOFF_WORK)/view.sdc: constraints/pmap_func.sdc
+define without_driving_cell
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 	@! grep -q 'set_driving_cell' $@
+endef
 
-$(HANDOFF_WORK)/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_WORK)/view.sdc \
+$(HANDOFF_WORK)/%/view.sdc: constraints/pmap_%.sdc
+	$(without_driving_cell)
+
+$(HANDOFF_WORK)/shift/slice.sdc: constraints/pmap_slice_shift.sdc
+	$(without_driving_cell)
+
+# The slice's flow writes functional views only, so the shift models take
+# shift-mode views of the slice written here, one session a corner.
+$(HANDOFF_WORK)/shift/pmap_slice_%.lib: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLICE)/final.spef \
+        $(HANDOFF_WORK)/shift/slice.sdc flow/common/views.tcl
+	@echo "shift-mode view of pmap_slice at $*"
+	@VIEW_DB=$(HANDOFF_SLICE)/final.odb VIEW_SPEF=$(HANDOFF_SLICE)/final.spef \
+	VIEW_SDC=$(HANDOFF_WORK)/shift/slice.sdc VIEW_CORNER=$* VIEW_TREE_BUILT=1 \
+	VIEW_LIBS='$(call corner_libs,$*)' VIEW_DIR=$(@D) \
+	$(LAYOUT) flow/common/views.tcl > $(@D)/slice_views_$*.log 2>&1 \
+	    || { tail -20 $(@D)/slice_views_$*.log; exit 1; }
+	@test -s $@
+
+$(HANDOFF_WORK)/%/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_WORK)/%/view.sdc \
         $(HANDOFF_SLICE)/views/pmap_slice.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/pmap/handoff.tcl flow/common/platform.tcl \
 	    scripts/parasitics.tcl tools/tools.mk)
 
-# One session a corner, with the slices as their own view of that corner.
-# FAST_LIBS stays empty, so that the session loads that corner alone. The SS
-# session also writes the abstract.
-# $(1) corner
+# One session a corner and mode, with the slices as their own view of that
+# corner and mode. FAST_LIBS stays empty, so that the session loads that
+# corner alone. The functional SS session also writes the abstract.
+# $(1) corner, $(2) mode
 define handoff_views
-$(HANDOFF)/pmap_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF)/pmap.lef) &: $(HANDOFF_WORK)/views.stamp \
-        $(HANDOFF_SLICE)/views/pmap_slice_$(1).lib
-	@echo "hand-off views of pmap at $(1)"
-	@rm -f $(HANDOFF)/pmap_$(1).lib
+$(call handoff_model_$(2),$(1)) $(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) &: \
+        $(HANDOFF_WORK)/$(2)/views.stamp $(call handoff_slice_$(2),$(1))
+	@echo "hand-off views of pmap at $(1), $(2) mode"
+	@rm -f $(call handoff_model_$(2),$(1))
 	@MACRO_LEFS=$(HANDOFF_SLICE)/views/pmap_slice.lef \
-	SLOW_LIBS='$$(call corner_libs,$(1)) $(HANDOFF_SLICE)/views/pmap_slice_$(1).lib' FAST_LIBS= \
+	SLOW_LIBS='$$(call corner_libs,$(1)) $(call handoff_slice_$(2),$(1))' FAST_LIBS= \
 	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef \
-	HANDOFF_SDC=$(HANDOFF_WORK)/view.sdc HANDOFF_CORNER=$(1) HANDOFF_LIB=$(HANDOFF)/pmap_$(1).lib \
-	HANDOFF_LEF=$(if $(filter SS,$(1)),$(HANDOFF)/pmap.lef) \
-	$$(LAYOUT) flow/pmap/handoff.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
-	    || { grep -E '^Error' $(HANDOFF_WORK)/views_$(1).log || tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
-	@test -s $(HANDOFF)/pmap_$(1).lib
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(2)/view.sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(1) \
+	HANDOFF_LIB=$(call handoff_model_$(2),$(1)) \
+	HANDOFF_LEF=$(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) \
+	$$(LAYOUT) flow/pmap/handoff.tcl > $(HANDOFF_WORK)/$(2)/views_$(1).log 2>&1 \
+	    || { grep -E '^Error' $(HANDOFF_WORK)/$(2)/views_$(1).log || tail -20 $(HANDOFF_WORK)/$(2)/views_$(1).log; exit 1; }
+	@test -s $(call handoff_model_$(2),$(1))
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner),$(mode)))))
 
 # --------------------------------------------------------------------------
 # Read-back
 # --------------------------------------------------------------------------
 
 HANDOFF_VIEWS := $(HANDOFF)/pmap.gds $(HANDOFF)/pmap.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pmap_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_$(mode),$(corner)))) \
     $(HANDOFF)/pmap.v $(HANDOFF)/pmap_slice.v $(HANDOFF)/pmap.spef $(HANDOFF)/pmap_slice.spef \
     $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC)) $(HANDOFF)/pmap_pins.csv
 
 HANDOFF_CHECK = python3 scripts/handoff_check.py --def $(HANDOFF_TOP)/final.def
 
 HANDOFF_CHECK_ALL = $(HANDOFF_CHECK) --lef $(HANDOFF)/pmap.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF)/pmap_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(call handoff_model_func,$(corner))) \
+    $(foreach corner,$(HANDOFF_CORNERS),--liberty-shift $(corner)=$(call handoff_model_shift,$(corner))) \
     --pins $(HANDOFF)/pmap_pins.csv --gds $(HANDOFF)/pmap.gds \
     --spef pmap=$(HANDOFF)/pmap.spef --spef pmap_slice=$(HANDOFF)/pmap_slice.spef
 
@@ -116,8 +146,9 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin
 # Faulty copies that the read-back must refuse, each with its own line, so
 # that a crash never counts as the refusal: the LEF without one signal pin,
 # the SS model without one setup arc, the SS model named as the FF one, the
-# pin table with one west pin moved, the GDS with the slice cell emptied and
-# the slice's SPEF given for the top
+# functional SS model named as the shift one, the pin table with one west pin
+# moved, the GDS with the slice cell emptied and the slice's SPEF given for
+# the top
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 
 $(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
@@ -131,6 +162,10 @@ $(HANDOFF_FAULTS)/pmap_SS.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
 $(HANDOFF_FAULTS)/pmap_FF.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
 	@mkdir -p $(@D)
 	@python3 scripts/handoff_faults.py liberty-corner --corner FF $< $@
+
+$(HANDOFF_FAULTS)/pmap_shift_SS.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py liberty-mode --library pmap_shift_SS $< $@
 
 $(HANDOFF_FAULTS)/pmap_pins.csv: $(HANDOFF)/pmap_pins.csv scripts/pin_faults.py
 	@mkdir -p $(@D)
@@ -155,6 +190,8 @@ $(eval $(call handoff_fault,liberty,$(HANDOFF_FAULTS)/pmap_SS.lib, \
     --liberty SS=$(HANDOFF_FAULTS)/pmap_SS.lib,setup arc to))
 $(eval $(call handoff_fault,corner,$(HANDOFF_FAULTS)/pmap_FF.lib, \
     --liberty SS=$(HANDOFF)/pmap_SS.lib --liberty FF=$(HANDOFF_FAULTS)/pmap_FF.lib,not below))
+$(eval $(call handoff_fault,mode,$(HANDOFF_FAULTS)/pmap_shift_SS.lib, \
+    --liberty-shift SS=$(HANDOFF_FAULTS)/pmap_shift_SS.lib,scan_en has arcs none))
 $(eval $(call handoff_fault,pins,$(HANDOFF_FAULTS)/pmap_pins.csv, \
     --pins $(HANDOFF_FAULTS)/pmap_pins.csv,the DEF gives))
 $(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
@@ -162,7 +199,7 @@ $(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
 $(eval $(call handoff_fault,spef,$(HANDOFF)/pmap_slice.spef, \
     --spef pmap=$(HANDOFF)/pmap_slice.spef,holds the SPEF of pmap_slice instead of pmap))
 
-HANDOFF_FAULT_CASES := lef liberty corner pins gds spef
+HANDOFF_FAULT_CASES := lef liberty corner mode pins gds spef
 
 # --------------------------------------------------------------------------
 # Hand-off folder
@@ -179,6 +216,8 @@ $(realpath $(HANDOFF_SLICE)).
   pmap.lef                  Abstract: signal pins, VDD and VSS as the M7 straps,
                             obstructions on M1 to M7
   pmap_SS.lib, _TT, _FF     Timing models of the ports, functional mode, one corner each
+  pmap_shift_SS.lib, _TT, _FF
+                            Timing models of the ports, scan shift mode, one corner each
   pmap.v, pmap_slice.v      Routed netlists of the top and of the slice
   pmap.spef, pmap_slice.spef
                             Extracted parasitics of each level, for every corner
@@ -189,14 +228,24 @@ $(realpath $(HANDOFF_SLICE)).
 
 ESTIMATES. The register file fakeregfile_128x64 has a typical timing view only.
 The slice views that the Liberty models include use it at every corner, so every
-figure of pmap_SS.lib, pmap_TT.lib and pmap_FF.lib is an estimate.
+figure of the six models is an estimate.
 
 The register file has no layout in the kit and stays an empty cell in pmap.gds.
 The kit has one set of extraction rules, so each level has one SPEF for all three
 corners. The SDC files source the sign-off command's port budget helper
 (/opt/signoff/sdc.tcl) for at_mean_arrival. The Liberty models leave out the SDC's
 exceptions with -to (the crossing bounds between the two clocks), which lie inside
-the block.
+the block. In the shift models this also drops the bound of one shift period on
+scan_en into the fabric domain, so its arcs to fabric_clk are timed against that
+clock's own edge at the same period.
+
+Each shift model is made like the functional one, from pmap_shift.sdc without
+set_driving_cell, with the slices as shift-mode views written from the slice's
+final database and SPEF with the slice's shift SDC. In shift mode scan_mode has no
+arc (it is held at 1), scan_en has setup and hold arcs to both clocks, every
+scan_out has a clock-to-output arc, and core_rst_n has a setup arc and
+combinational arcs to det_ready and plot_tvalid, which it gates without its
+synchronizer.
 
 Read-back of each view against the final DEF (scripts/handoff_check.py):
 endef
