@@ -39,23 +39,39 @@ GDS            Full layout of the block, slices merged in            --
 LEF            Abstract with signal pins, supply pins on M7 and      --
                obstructions on M1 to M7
 Liberty        Timing model of the block's ports, functional mode    SS, TT, FF
+Liberty, shift Timing model of the block's ports, scan shift mode    SS, TT, FF
 Pin placement  Edge, layer, position and size of every signal pin    --
 Netlist        Verilog of the routed top and slice, scan stitched    --
 SPEF           Parasitics of the top and of the slice                all
 SDC            Constraints of the functional and shift modes         --
 ============== ===================================================== ==========
 
-The Liberty models are written one corner to a tool session, each slice
-entering as its own view of that corner, from the functional constraints
-without a driving cell on the clock port. Their arcs count from the
-block's clock ports, so they include the block's own clock insertion
-delay (section 3). The register file has no layout in the kit and is an
-empty cell in the GDS. The kit has one set of extraction rules, so each
-level has one SPEF for all corners, and the slice's SPEF is read onto each
-of the eight slice instances. The SDC files take their port budgets from
-the mean clock arrival at the port registers through the sign-off
-command's helper (``at_mean_arrival``), which a chip flow must provide or
-replace by the arrivals of section 3.
+The Liberty models are written one corner and mode to a tool session, each
+slice entering as its own view of that corner and mode, from the
+constraints of the mode without their driving cells. The functional models
+are ``pmap_SS.lib``, ``pmap_TT.lib`` and ``pmap_FF.lib``, and the shift
+models, which time the chip's scan chains through the block, are
+``pmap_shift_SS.lib``, ``pmap_shift_TT.lib`` and ``pmap_shift_FF.lib``.
+Their arcs count from the block's clock ports, so they include the block's
+own clock insertion delay (section 3). The register file has no layout in
+the kit and is an empty cell in the GDS. The kit has one set of extraction
+rules, so each level has one SPEF for all corners, and the slice's SPEF is
+read onto each of the eight slice instances. The SDC files take their port
+budgets from the mean clock arrival at the port registers through the
+sign-off command's helper (``at_mean_arrival``), which a chip flow must
+provide or replace by the arrivals of section 3.
+
+In the shift models ``scan_mode`` has no arc, because it is held at 1, and
+``scan_en`` has setup and hold arcs to both clocks. Every ``scan_out`` has
+a clock-to-output arc. ``core_rst_n`` has a setup arc and a combinational
+arc to ``det_ready`` and ``plot_tvalid``, which it gates without its
+synchronizer in this mode. The shift SDC bounds the ``scan_en`` paths into
+the fabric domain by one shift period with an exception that a Liberty
+model cannot carry, so the model times them against ``fabric_clk`` at the
+shift period. On the strip revision the ``scan_en`` hold arcs leave 20 to
+31 ps more hold slack than the block's own shift-mode timing of the same
+path (runs record Hand-off Views and Pins Moved Between Revisions, section
+6.3), so the chip's scan timing should keep that margin at ``scan_en``.
 
 3. Clocks and Resets
 ====================

@@ -254,16 +254,187 @@ A north pin that moves along the edge but keeps its order is counted and
 passes, since the requirement asks only that the north pins keep their
 order.
 
-6. Not Checked
+6. Shift Mode Models
+====================
+
+The hand-off also holds timing models of the scan shift mode,
+``pmap_shift_SS.lib``, ``pmap_shift_TT.lib`` and ``pmap_shift_FF.lib``,
+so that the chip's scan chains can be timed through the block. Each is
+written like the functional model of its corner, in a session that loads
+that corner alone, from the top's final database and SPEF and a copy of
+``constraints/pmap_shift.sdc`` without ``set_driving_cell``. The slices
+enter as shift-mode views of the same corner. The slice's flow writes
+functional views only, so these are written in the hand-off work folder
+from the slice's final database and SPEF with a copy of
+``constraints/pmap_slice_shift.sdc`` without ``set_driving_cell``, through
+``flow/common/views.tcl``. The functional models keep their names. The
+work files of each mode are in ``handoff/work/func/`` and
+``handoff/work/shift/``, and the first lines of every model name its mode
+and keep the estimate note.
+
+6.1 Run
+-------
+
+Both revisions were run at commit ecdc606 from the routed builds of the
+layout of 3193200 (RTL frozen at 8ae805d). Each ``HANDOFF_BUILD`` folder
+held links to the two level folders of its build, so every output was
+written into its own ``handoff/`` folder and nothing was written into the
+builds.
+
+.. code-block:: sh
+
+   make handoff REVISION=base HANDOFF_BUILD=/var/cache/pmap/handoff2/base THREADS=4
+   make handoff REVISION=strip HANDOFF_BUILD=/var/cache/pmap/handoff2/strip THREADS=4
+
+From an empty hand-off folder the calls took 92 s and 95 s. The three
+slice sessions and the six top sessions take under 10 s each, and the
+read-back with its seven faulty copies takes most of the rest. A second
+call did nothing.
+
+6.2 Read-Back
+-------------
+
+``scripts/handoff_check.py`` reads the shift models back against the DEF
+as it reads the functional ones, with the arcs that each port has in the
+shift mode, and it now also compares the combinational arcs in both modes
+and fails on an arc type that it does not know. The following table gives
+the results, which were the same in both revisions.
+
+========== ======= ======= ========= ============== ======== ===================
+Models     Setup   Hold    Clock to  Combinational  Written  Result
+                           output                   reasons
+========== ======= ======= ========= ============== ======== ===================
+Functional 327     327     176       2              11       pass at SS, TT, FF
+Shift      327     327     182       7              5        pass at SS, TT, FF
+========== ======= ======= ========= ============== ======== ===================
+
+Across the 182 clock-to-output arcs of the shift models the FF delay is
+0.50 to 0.58 of the SS delay in the base revision and 0.51 to 0.58 in the
+strip revision. The following table gives the ports whose arcs in the
+shift mode differ from the rule, with the reason that the check holds.
+
+================= ================== ==============================================
+Port              Arcs               Reason
+================= ================== ==============================================
+``scan_en``       setup and hold to  Timed on the core clock into the core scan
+                  both clocks        flops and clock gates, and against the fabric
+                                     clock into the fabric ones
+``core_rst_n``    setup              Drives the synchronous resets directly,
+                                     bounded to one shift period, hold false-pathed
+``scan_mode``     none               Held at 1
+``plot_tlast``    none               Tied high, because every plot is one beat
+``ahb_htrans[0]`` none               Not read, because SEQ and NONSEQ are taken
+                                     alike
+================= ================== ==============================================
+
+``scan_out[8]`` to ``scan_out[13]``, which have no arc in the functional
+mode, have clock-to-output arcs. ``core_rst_n`` gates ``det_ready[0]`` to
+``det_ready[3]`` and ``plot_tvalid`` without its synchronizer in this
+mode, so these have a combinational arc from it, beside the arcs from
+``fabric_rst_n`` to ``ahb_hreadyout`` and ``ahb_hresp`` that both modes
+have. The slice's own shift view has no arc at ``core_rst_n``, because the
+slice holds its reset inactive while ``scan_mode`` is high, so the top's
+``core_rst_n`` reaches only the top's registers and those outputs.
+
+The new faulty copy is the functional SS model under the shift library
+name ``pmap_shift_SS``, which is what a shift session that read the
+functional SDC would give. Both revisions refused it with the expected
+line, and with lines for the five missing combinational arcs and the six
+missing clock-to-output arcs of ``scan_out[8]`` to ``scan_out[13]``. The
+six older copies were refused as before.
+
+.. code-block:: text
+
+   FAIL handoff_check: Liberty shift SS: scan_en has arcs none, its written reason expects hold to core_clk and hold to fabric_clk and setup to core_clk and setup to fabric_clk
+   FAIL handoff_check: Liberty shift SS: det_ready[0] lacks its combinational arc from core_rst_n
+
+Two more bad inputs were given once by hand on the base revision, outside
+``make``, to see the other new branches fail. The shift SS model given as
+the functional one failed, among other lines, with ``det_ready[0] has a
+combinational arc from core_rst_n, which the functional mode does not
+expect`` and ``scan_en has a setup arc to fabric_clk, its clock is
+core_clk``. A copy of the shift SS model whose first ``setup_rising`` was
+changed to ``recovery_rising`` failed with ``ahb_hready has an arc of type
+recovery_rising, which the check does not know``.
+
+6.3 Arcs
+--------
+
+The following table gives a few arcs of the base revision's models at the
+smallest input slew and load, in ps, read from the models of this run.
+Every figure is an estimate.
+
+================================= ====== ====== ====== ====== ====== ======
+Arc                               SS     SS     TT     TT     FF     FF
+                                  func   shift  func   shift  func   shift
+================================= ====== ====== ====== ====== ====== ======
+``core_clk`` minimum period       778.5  778.5  549.8  549.8  434.6  434.6
+``det_data[0]`` setup             -232.6 -232.6 -203.5 -203.5 -181.7 -181.7
+``det_data[0]`` hold              380.9  380.9  294.2  294.2  253.3  253.3
+``det_ready[0]`` clock to output  823.4  771.0  614.3  563.7  495.9  447.0
+``scan_out[0]`` clock to output   877.0  876.6  633.7  633.3  498.3  498.1
+``scan_out[8]`` clock to output   --     888.5  --     633.0  --     490.1
+``scan_out[13]`` clock to output  --     517.4  --     361.5  --     276.1
+``scan_en`` setup, ``core_clk``   --     972.3  --     617.1  --     440.5
+``scan_en`` hold, ``core_clk``    --     425.6  --     321.2  --     263.8
+``scan_en`` setup, ``fabric_clk`` --     758.6  --     499.8  --     365.6
+``scan_en`` hold, ``fabric_clk``  --     -163.2 --     -105.0 --     -69.3
+``core_rst_n`` setup              -340.0 372.7  -263.6 225.0  -216.6 144.6
+``core_rst_n`` to ``plot_tvalid`` --     602.9  --     412.6  --     304.6
+``fabric_rst_n`` to ``ahb_hresp`` 307.4  608.8  219.5  423.6  171.2  321.4
+================================= ====== ====== ====== ====== ====== ======
+
+Arcs between registers and ports that do not pass the reset or scan
+controls agree to 0.5 ps in both modes, and so does the minimum period. The functional worst ``det_ready[0]`` path starts at the
+reset synchronizer, which the shift mode bypasses, so the shift arc is
+about 50 ps shorter. Through the bypass the resets take longer paths, so
+``core_rst_n`` and ``fabric_rst_n`` have larger arcs in the shift mode.
+
+The following table sets the ``scan_en`` arcs to ``core_clk`` against the
+sign-off command's shift-mode timing of the same layouts (whole sign-off
+runs of the layout of 3193200, Whole Sign-off Runs record). The slack
+from a model is the shift period less the arc and the port's input delay
+for setup, and the input delay less the arc for hold. The input delay is
+the clock arrival at the SDC's reference register, which the sign-off
+reports give, plus 2.5 ns for setup and 0 for hold.
+
+========== ====== ===================== ================= ============
+Revision   Check  Reference arrival, ns Slack from model  Sign-off
+========== ====== ===================== ================= ============
+Base SS    setup  0.5881                5.940 ns          5.951 ns
+Base FF    setup  0.3472                6.712 ns          6.703 ns
+Strip SS   setup  0.5410                5.932 ns          5.942 ns
+Strip FF   setup  0.3196                6.701 ns          6.693 ns
+Strip SS   hold   0.4671                47.7 ps           16.5 ps
+Strip FF   hold   0.2795                22.0 ps           2.0 ps
+========== ====== ===================== ================= ============
+
+The setup figures agree to 11 ps. The hold arcs leave 20 to 31 ps more
+slack than the sign-off timing, so a chip that times the scan enable with
+these models should keep that margin on hold at ``scan_en``. The sign-off
+timing has the driving cell at the input, which the model leaves out, but
+the cause of the difference was not traced. The base revision's
+sign-off hold report has no ``scan_en`` path, so it gives no comparison.
+The one combinational path that the sign-off reports give,
+``fabric_rst_n`` to ``ahb_hresp`` at SS with 4.313 ns of slack in the base
+revision, implies 662 ps of delay against 608.8 ps in the model at the
+smallest slew and load. The sign-off timing has a 4 fF load and the
+driving cell on the input.
+
+7. Not Checked
 ==============
 
 The following items are open or were not run.
 
-* The strip revision and its views, and ``make pins-moved`` on it.
-* The Liberty models cover the functional mode only. The shift mode has
-  no model.
-* No model figure is compared with the sign-off command's own timing of
-  the block, and no chip-level tool has read the LEF or the models.
+* ``make pins-moved`` on the strip revision, whose views were made in
+  section 6.
+* The shift models are read back for their arcs only, and only the
+  ``scan_en`` and ``fabric_rst_n`` figures of section 6.3 were compared
+  with the sign-off timing. The hold arcs at ``scan_en`` are optimistic
+  by up to 31 ps against it.
+* No functional model figure is compared with the sign-off command's own
+  timing of the block, and no chip-level tool has read the LEF or the
+  models.
 * The GDS check finds the slice layout but compares no shape with the
   DEF. The netlists are copied and not read back.
 * The abstract's obstructions cover its own pins on M4, M5 and M7, and the
