@@ -413,7 +413,13 @@ The setup figures agree to 11 ps. The hold arcs leave 20 to 31 ps more
 slack than the sign-off timing, so a chip that times the scan enable with
 these models should keep that margin on hold at ``scan_en``. The sign-off
 timing has the driving cell at the input, which the model leaves out, but
-the cause of the difference was not traced. The base revision's
+the cause of the difference was not traced. One candidate was ruled
+out: a strip FF shift model written by the same rule from the shift SDC
+without its ``set_timing_derate`` lines (a scratch run outside ``make
+handoff``) had ``scan_en`` arcs to ``core_clk`` of 232.7 and 239.9 ps for
+hold and 430.9 and 448.1 ps for setup, against 250.3 and 257.5 ps and
+461.8 and 479.2 ps with them, so the models carry the SDC's 5% derates.
+The base revision's
 sign-off hold report has no ``scan_en`` path, so it gives no comparison.
 The one combinational path that the sign-off reports give,
 ``fabric_rst_n`` to ``ahb_hresp`` at SS with 4.313 ns of slack in the base
