@@ -53,7 +53,9 @@ are ``pmap_SS.lib``, ``pmap_TT.lib`` and ``pmap_FF.lib``, and the shift
 models, which time the chip's scan chains through the block, are
 ``pmap_shift_SS.lib``, ``pmap_shift_TT.lib`` and ``pmap_shift_FF.lib``.
 Their arcs count from the block's clock ports, so they include the block's
-own clock insertion delay (section 3). The register file has no layout in
+own clock insertion delay (section 3). They carry the SDC's 5% derates
+but no clock uncertainty, so the chip's timing applies its own. The
+register file has no layout in
 the kit and is an empty cell in the GDS. The kit has one set of extraction
 rules, so each level has one SPEF for all corners, and the slice's SPEF is
 read onto each of the eight slice instances. The SDC files take their port
@@ -71,7 +73,9 @@ model cannot carry, so the model times them against ``fabric_clk`` at the
 shift period. On the strip revision the ``scan_en`` hold arcs leave 20 to
 31 ps more hold slack than the block's own shift-mode timing of the same
 path (runs record Hand-off Views and Pins Moved Between Revisions, section
-6.3), so the chip's scan timing should keep that margin at ``scan_en``.
+6.3). The SDC's 10 ps of hold uncertainty, which the models leave out,
+is part of that difference. The chip's scan timing should keep the whole
+margin at ``scan_en``.
 
 3. Clocks and Resets
 ====================

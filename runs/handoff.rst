@@ -419,6 +419,12 @@ without its ``set_timing_derate`` lines (a scratch run outside ``make
 handoff``) had ``scan_en`` arcs to ``core_clk`` of 232.7 and 239.9 ps for
 hold and 430.9 and 448.1 ps for setup, against 250.3 and 257.5 ps and
 461.8 and 479.2 ps with them, so the models carry the SDC's 5% derates.
+The same model written without the SDC's ``set_clock_uncertainty`` lines
+had the same arcs to 0.01 ps, so the models carry no clock uncertainty.
+The 10 ps of hold uncertainty in the sign-off timing is therefore part of
+the difference. The rest, 10 ps at FF and 21 ps at SS, was not traced;
+the sign-off timing drives the clock and data ports through its driving
+cell, which the models leave out.
 The base revision's
 sign-off hold report has no ``scan_en`` path, so it gives no comparison.
 The one combinational path that the sign-off reports give,
