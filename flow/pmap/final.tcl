@@ -86,12 +86,16 @@ report_tns
 # Figures
 # --------------------------------------------------------------------------
 
+# Spare cells are counted apart from the design's cells.
 set cells 0
+set spares 0
 set fillers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match FILLER* $master]} {
         incr fillers
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spares
     } elseif {![[$inst getMaster] isBlock] && ![string match TAPCELL* $master]} {
         incr cells
     }
@@ -102,6 +106,7 @@ puts $figures "antenna_violations $antenna_violations"
 puts $figures "router_violations $violations"
 puts $figures "unrouted_nets $unrouted_nets"
 puts $figures "cells $cells"
+puts $figures "spare_cells $spares"
 puts $figures "fillers $fillers"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max -corner slow]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -209,6 +209,26 @@ foreach port $top_chain_outputs {
 global_placement -density 0.60 -timing_driven -incremental
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Thirty-two groups of 16 cells, about 1% of the top's cells: around the
+# registers of each unit (the bus registers at the north edge among them),
+# at the port stages of each edge and on the cells farthest from these,
+# which covers the spine and the channels between the slices.
+source $::env(FLOW_DIR)/common/spares.tcl
+place_spare_groups 32 {
+    {^u_ingress\.}          ingress
+    {^u_link_pipe\.}        link_pipe
+    {^u_collect\.}          collect
+    {^u_plot_former\.}      plot_former
+    {^u_plot_out\.}         plot_out
+    {^u_cdc\.}              crossings
+    {^u_regs\.}             registers
+    {^u_clock_ctrl\.}       clock_control
+} [spare_port_points]
+
+# --------------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------------
 
@@ -294,7 +314,7 @@ set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [spare_cell $inst]} {
         continue
     }
     incr cells
@@ -309,6 +329,9 @@ puts $figures [format "setup_tns_ps %.1f" $setup_tns]
 puts $figures [format "hold_wns_ps %.1f" $hold_wns]
 puts $figures [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
 puts $figures "cells $cells"
+dict for {name value} [spare_figures] {
+    puts $figures "$name $value"
+}
 puts $figures [format "cell_area_um2 %.1f" $cell_area]
 puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $figures "overflow_tracks $overflow"

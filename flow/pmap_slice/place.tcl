@@ -51,6 +51,25 @@ foreach port $scan_outputs {
 global_placement -density 0.62 -skip_io -timing_driven -routability_driven -incremental
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Sixteen groups of 16 cells, about 1% of the slice's cells: around the
+# registers of each lane, the issue, sweep and link units and the
+# configuration, at the port stages and on the cells farthest from these.
+source $::env(FLOW_DIR)/common/spares.tcl
+place_spare_groups 16 {
+    {^g_lane\\?\[0\\?\]\.} lane_0
+    {^g_lane\\?\[1\\?\]\.} lane_1
+    {^g_lane\\?\[2\\?\]\.} lane_2
+    {^g_lane\\?\[3\\?\]\.} lane_3
+    {^u_issue\.}      issue
+    {^u_sweep\.}      sweep
+    {^u_link\.}       link
+    {^cfg}            configuration
+} [spare_port_points]
+
+# --------------------------------------------------------------------------
 # Repair and legal placement
 # --------------------------------------------------------------------------
 
@@ -118,7 +137,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [spare_cell $inst]} {
         continue
     }
     incr cells
@@ -132,6 +151,9 @@ puts $figures [format "setup_tns_ps %.1f" $setup_tns]
 puts $figures [format "hold_wns_ps %.1f" $hold_wns]
 puts $figures [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
 puts $figures "cells $cells"
+dict for {name value} [spare_figures] {
+    puts $figures "$name $value"
+}
 puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $figures "overflow_tracks $overflow"
 close $figures
