@@ -209,10 +209,61 @@ route-check-slice: $(SLICE)/route.ok
 check-slice: $(SLICE)/check.log $(SLICE)/slack.ok
 early-slice: $(SLICE)/early.ok
 
+# Timing of a routed slice stage in one mode at one corner, in a session of
+# its own with that corner's Liberty alone
+# $(1) stage, $(2) mode, $(3) corner
+define slice_timing
+$(SLICE)/timing_$(1)_$(2)_$(3).figures: $(SLICE)/$(1).odb flow/common/timing.tcl constraints/pmap_slice_$(2).sdc
+	@echo "timing of pmap_slice at $(1), $(2) mode at $(3)"
+	@RESULTS=$(SLICE) REPORTS=$(SLICE)/reports TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
+	TIMING_SDC=constraints/pmap_slice_$(2).sdc SLOW_LIBS='$$(call corner_libs,$(3))' \
+	$$(LAYOUT) flow/common/timing.tcl > $(SLICE)/timing_$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -30 $(SLICE)/timing_$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach stage,route eco eco_shift final,$(foreach mode,func shift,$(foreach corner,SS FF, \
+    $(eval $(call slice_timing,$(stage),$(mode),$(corner))))))
+
+# Each ECO pass ends with every mode timed at SS and FF on its input and its
+# result. A pass fails on any miss left in the mode it repairs, and the last
+# pass on any miss in any mode, so that a shift-mode repair cannot take a
+# functional path below zero unseen.
+# $(1) level folder, $(2) pass, $(3) input stage, $(4) mode, $(5) --last or nothing
+define eco_modes
+$(1)/$(2).modes: $(foreach stage,$(3) $(2),$(foreach mode,func shift,$(foreach corner,SS FF, \
+        $(1)/timing_$(stage)_$(mode)_$(corner).figures))) scripts/eco_modes.py
+	@python3 scripts/eco_modes.py $(1) --pass $(2) --input $(3) --mode $(4) $(5) --output $$@.new
+	@mv $$@.new $$@
+endef
+
+$(eval $(call eco_modes,$(SLICE),eco,route,func,))
+$(eval $(call eco_modes,$(SLICE),eco_shift,eco,shift,--last))
+$(eval $(call eco_modes,$(PMAP_BUILD),eco,route,func,))
+$(eval $(call eco_modes,$(PMAP_BUILD),eco_shift,eco,shift,--last))
+$(PMAP_BUILD)/route.ok: $(PMAP_BUILD)/eco.modes $(PMAP_BUILD)/eco_shift.modes
+
+# The last pass's figures of the slice with the functional setup at SS
+# below zero, which the judgement must refuse
+ECO_MODES_FAULT := $(BUILD)/eco_modes_fault
+
+$(ECO_MODES_FAULT)/eco_shift.modes: $(SLICE)/eco_shift.modes
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp $(SLICE)/timing_eco_*_SS.figures $(SLICE)/timing_eco_*_FF.figures $(@D)/
+	@sed -i 's/^setup_wns_ps .*/setup_wns_ps -5.0/' $(@D)/timing_eco_shift_func_SS.figures
+	@! python3 scripts/eco_modes.py $(@D) --pass eco_shift --input eco --mode shift --last \
+	    --output $@.new > $(@D)/eco_modes.log
+	@grep 'FAIL eco_shift modes: func setup at SS -5.0 ps' $@.new
+	@mv $@.new $@
+
+.PHONY: eco-modes-fault
+eco-modes-fault: $(ECO_MODES_FAULT)/eco_shift.modes
+
 # Routed slice against its targets: global-route overflow within what the
 # router closes, no router violation, unrouted net or antenna violation,
-# setup met at SS and hold at FF
-$(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE)/eco_shift.odb $(SLICE)/final.odb
+# setup met at SS and hold at FF, and every ECO pass clean in every mode
+$(SLICE)/route.ok: $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE)/eco_shift.odb $(SLICE)/final.odb \
+    $(SLICE)/eco.modes $(SLICE)/eco_shift.modes
 	@awk '$$1 == "overflow_after_repair_tracks" && $$2 > 20 { bad = 1 } \
 	     $$1 ~ /^(router_violations|unrouted_nets|antenna_violations)$$/ && $$2 != 0 { bad = 1 } \
 	     $$1 ~ /^(setup_wns_ps|hold_wns_ps)$$/ && $$2 < 0 { bad = 1 } \
@@ -487,7 +538,7 @@ ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log) \
     $(if $(filter pmap,$(LEVELS)),flat-timing flat-timing-fault clock-report-slice clock-report-top \
         clock-report-fault) \
-    $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok \
+    $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok eco-modes-fault \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/latency/netlist/latency.ok $(BUILD)/latency/synth/latency.ok) \
     bench
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# timing.tcl  Top timing of one mode at one corner
+# timing.tcl  Timing of one stage in one mode at one corner
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
