@@ -50,7 +50,7 @@ $(eval $(call pmap_stage,cts,$(PMAP_BUILD)/place.def,flow/pmap/clock_arrival.tcl
 $(eval $(call pmap_stage,global_route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
 $(eval $(call pmap_stage,route,$(PMAP_BUILD)/cts.def,$(call pmap_slice_view,FF)))
 $(eval $(call pmap_stage,eco,$(PMAP_BUILD)/route.def,$(call pmap_slice_view,FF)))
-$(eval $(call pmap_stage,eco_shift,$(PMAP_BUILD)/eco.def,$(call pmap_slice_view,FF) flow/pmap/eco.tcl))
+$(eval $(call pmap_stage,eco_shift,$(PMAP_BUILD)/eco.def,$(call pmap_slice_view,FF) flow/pmap/eco.tcl tools/shift_hold_repair.tcl))
 $(eval $(call pmap_stage,final,$(PMAP_BUILD)/eco_shift.def,$(call pmap_slice_view,FF)))
 
 # The clock tree, route and ECO stages repair hold at the fast corner, and
