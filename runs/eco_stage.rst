@@ -202,3 +202,6 @@ the shift constraints, and the final stage reads its database. On the base
 top of 068941e it repaired one hold miss (-18.4 ps at SS) and 29 slew
 misses on the ``scan_en`` tree (685 cells inserted, 1,468 nets routed
 again, 0 router violations). The slice's shift pass found nothing.
+The top's shift pass now repairs only the hold ends that miss, because its
+padding of met ends had spent functional setup margin at ``plot_tready``
+(Plot Ready Hold in Shift Mode record).
