@@ -188,7 +188,7 @@ $(eval $(call layout_stage,pmap_slice,place,$(SLICE)/pdn.def,$(SLICE_SDC)))
 $(eval $(call layout_stage,pmap_slice,cts,$(SLICE)/place.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,route,$(SLICE)/cts.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,eco,$(SLICE)/route.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
-$(eval $(call layout_stage,pmap_slice,eco_shift,$(SLICE)/eco.def,$(SLICE_SDC),flow/pmap_slice/eco.tcl,FAST_LIBS='$(FAST_LIBS)'))
+$(eval $(call layout_stage,pmap_slice,eco_shift,$(SLICE)/eco.def,$(SLICE_SDC),flow/pmap_slice/eco.tcl tools/shift_hold_repair.tcl,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_stage,pmap_slice,final,$(SLICE)/eco_shift.def,$(SLICE_SDC),,FAST_LIBS='$(FAST_LIBS)'))
 $(eval $(call layout_check,pmap_slice))
 $(eval $(call slack_check,pmap_slice))
@@ -781,11 +781,15 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # checks and the idle power check, then the sign-off command on the slice
 # and on the top, which needs the slice's run. Both runs go ahead whatever
 # the first gives, and the target fails if either fails.
+# The release bars by default: nothing may stand open and the release-only
+# faults run. SIGNOFF_BARS= gives a working run.
+SIGNOFF_BARS ?= --release
+
 .PHONY: signoff signoff-revision
 signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) --record || status=1; \
+	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) --record $(SIGNOFF_BARS) || status=1; \
 	done; \
 	exit $$status
 

@@ -5,12 +5,13 @@
 set start_time [clock seconds]
 
 # The functional pass reads the routed database. The shift pass
-# (eco_shift.tcl) sets these three and runs this script on its result,
+# (eco_shift.tcl) sets these four and runs this script on its result,
 # because scan_en's change is timed in that mode only.
 if {![info exists ::eco_input]} {
     set ::eco_input route
     set ::eco_output eco
     set ::eco_sdc $::env(FUNC_SDC)
+    set ::eco_hold_options {}
 }
 
 source $::env(FLOW_DIR)/common/platform.tcl
@@ -195,7 +196,7 @@ if {$setup_failed} {
     repair_timing -setup -skip_pin_swap
 }
 if {$hold_failed} {
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 5 {*}$::eco_hold_options
 }
 
 # --------------------------------------------------------------------------

@@ -7,4 +7,9 @@
 set ::eco_input eco
 set ::eco_output eco_shift
 set ::eco_sdc $::env(SHIFT_SDC)
+# Hold is repaired only where it misses. The shift clock's long period
+# leaves nanoseconds of setup on every path, so padding met ends here would
+# spend the functional setup margin, which this pass cannot see.
+source tools/shift_hold_repair.tcl
+
 source $::env(FLOW_DIR)/pmap_slice/eco.tcl
