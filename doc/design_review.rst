@@ -477,3 +477,52 @@ strip revision. The following table gives its findings.
      - Low
      - Section 3 gives them, as the integration notes do.
      - Sign-off slack of both revisions
+
+7. Review of Release 1.0
+========================
+
+What landed up to release 1.0 and the hand-off after it (README, runs
+records, Block Specification sections 15 to 17, Integration Notes, the
+hand-off rules, constraints, layout pictures and drop maps) was reviewed
+for what a chip team would stop the hand-off for. The following table
+gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL-3
+     - The layouts held no spare cells, so every change after the base
+       layers are fixed would be an all-layer change.
+     - Medium
+     - Spare groups at both levels of both revisions, placed from queries
+       of the placed design (section 15.7).
+     - Placement figures (``spare_cells``, ``spare_reach_um``) and the
+       release 1.1 run of both revisions
+   * - RL-4
+     - The release 1.0 run was made without the sign-off command's
+       release bars.
+     - Medium
+     - ``make signoff`` runs the command with ``--release`` unless
+       ``SIGNOFF_BARS`` is set empty.
+     - The release 1.1 run
+   * - RL-6
+     - The shift-mode ECO pass timed only shift mode. On the base top it
+       put a 43 ps hold buffer at ``plot_tready`` for shift mode, and the
+       path's functional setup fell from +49.3 ps to +8.4 ps, seen only at
+       the final stage and sign-off.
+     - Medium
+     - Every ECO pass is timed in both modes at SS and FF on its input and
+       result, and the last pass fails on any miss in any mode. The cause
+       was the hold repair padding ends that already met the margin, as
+       far as shift-mode setup allowed, and ``plot_tready`` had the same
+       hold in both modes. The shift pass now repairs only the ends that
+       miss.
+     - ECO mode tables of every level (``eco.modes``,
+       ``eco_shift.modes``), their fault case with a functional miss, and
+       runs record Plot Ready Hold in Shift Mode

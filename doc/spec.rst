@@ -996,6 +996,61 @@ The strip revision has its own die-area goals in the sign-off
 configuration (at most 13,209 um2 for the slice and 139,735 um2 for the
 top), and the base revision's goals of section 15.5 hold in both.
 
+15.7 Spare Cells
+----------------
+
+Both levels of both revisions carry spare cells for a later change in the
+metal layers alone. A spare group holds the cells of the following table,
+all regular threshold voltage, so the SLVT share does not grow.
+
+=================== ======= ===================================================
+Cell                Number  Use
+=================== ======= ===================================================
+INVx2               2       Inversion, and the select of the multiplexer
+BUFx4               1       Repeater or a driver for a longer net
+NAND2x1             2       Two-input logic
+NOR2x1              2       Two-input logic
+AOI22x1             1       Complex gate
+OAI22x1             1       Complex gate
+AO22x1              1       Two-input multiplexer with one of the inverters,
+                            because the library has no multiplexer cell
+DFFHQNx1            2       Register without scan
+TIELOx1             4       Input tie, at most eight input pins each
+=================== ======= ===================================================
+
+Every input is tied low through the group's tie cells, and every output is
+left open. The flops are not on a scan chain and take no clock, so a change
+can wire them into any clock branch. The combinational spares and the tie
+cells are kept from repair (don't touch), and the flops are left free,
+because a don't-touch flop stops the clock tree builder. Instance names
+begin with ``spare_g`` and the group number, so that a query finds them. A
+group covers 6.48 um of one row pair, which is 1.75 um2.
+
+The slice has 16 groups (256 cells) and the top 32 groups (512 cells),
+about 1% of each level's cells and 0.8% and 0.6% of their cell area. A
+metal-only change usually mends one or two logic errors of a few gates
+each, so a group near every unit is worth more than a larger total. The
+eight slices give 128 groups in the slice rows.
+
+The groups are placed by the placement stage of each level, after global
+placement and before legalization, from queries of the placed design:
+
+- around the registers of each unit, split by register count and position
+  (slice: each update lane, issue, sweep, link and the configuration
+  registers; top: ingress, link pipeline, collect, plot former, plot
+  output, clock-domain crossings, the AHB-Lite registers at the north edge
+  and the clock control),
+- at the port buffers of each die edge that has ports,
+- and the rest, one at a time, on the cell farthest from every group so far.
+
+The placement figures give the greatest distance from any cell to the
+nearest group (``spare_reach_um``), which is about 30 um in the slice and
+35 um at the top. Every cell figure of the flow and the README gives the
+spare cells apart, and the size against the requirements' estimate leaves
+them out. Utilization, idle power (their leakage), the cell ceiling of the
+sign-off configuration and the equivalence proofs count them as they stand.
+The Integration Notes list the groups of each level with their places.
+
 16. Clock Structure
 ===================
 
