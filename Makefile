@@ -811,6 +811,22 @@ ci-strip: $(SLICE)/route.ok $(SLICE)/check.log $(SLICE)/slack.ok $(SLICE)/early.
     $(TOP)/check.log $(TOP)/slack.ok $(TOP)/early.ok
 
 # --------------------------------------------------------------------------
+# Spare cell lists
+# --------------------------------------------------------------------------
+
+# The spare cells of each level's final database with their places, for a
+# later metal-only change. The lists are committed under doc/, so they are
+# rewritten only on request.
+.PHONY: spare-lists
+spare-lists: $(SLICE)/final.odb $(TOP)/final.odb scripts/spare_list.tcl
+	@SPARE_DB=$(SLICE)/final.odb SPARE_LEVEL=pmap_slice SPARE_LIST=doc/spares_$(REVISION)_pmap_slice.csv \
+	$(LAYOUT) scripts/spare_list.tcl > $(SLICE)/spare_list.log 2>&1 || { tail -5 $(SLICE)/spare_list.log; exit 1; }
+	@SPARE_DB=$(TOP)/final.odb SPARE_LEVEL=pmap SPARE_LIST=doc/spares_$(REVISION)_pmap.csv \
+	MACRO_LEFS=$(PMAP_SLICE_LEF) $(LAYOUT) scripts/spare_list.tcl > $(TOP)/spare_list.log 2>&1 \
+	    || { tail -5 $(TOP)/spare_list.log; exit 1; }
+	@tail -n 1 $(SLICE)/spare_list.log $(TOP)/spare_list.log
+
+# --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
 
