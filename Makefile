@@ -213,11 +213,11 @@ early-slice: $(SLICE)/early.ok
 # its own with that corner's Liberty alone
 # $(1) stage, $(2) mode, $(3) corner
 define slice_timing
-$(SLICE)/timing_$(1)_$(2)_$(3).figures: $(SLICE)/$(1).odb flow/common/timing.tcl constraints/pmap_slice_$(2).sdc
+$(SLICE)/timing_$(1)_$(2)_$(3).figures: $(SLICE)/$(1).odb scripts/stage_timing.tcl constraints/pmap_slice_$(2).sdc
 	@echo "timing of pmap_slice at $(1), $(2) mode at $(3)"
 	@RESULTS=$(SLICE) REPORTS=$(SLICE)/reports TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
 	TIMING_SDC=constraints/pmap_slice_$(2).sdc SLOW_LIBS='$$(call corner_libs,$(3))' \
-	$$(LAYOUT) flow/common/timing.tcl > $(SLICE)/timing_$(1)_$(2)_$(3).log 2>&1 \
+	$$(LAYOUT) scripts/stage_timing.tcl > $(SLICE)/timing_$(1)_$(2)_$(3).log 2>&1 \
 	    || { tail -30 $(SLICE)/timing_$(1)_$(2)_$(3).log; exit 1; }
 endef
 

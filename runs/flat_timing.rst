@@ -107,7 +107,7 @@ are the closest crossing for hold, at +16.0 ps.
 
 The following table sets the flat figures beside each level's own timing
 of the same databases. The slice's figures are its final stage's, with
-both corners loaded. The top's come from ``flow/pmap/timing.tcl`` on its
+both corners loaded. The top's come from ``scripts/stage_timing.tcl`` on its
 final database and SPEF with the slice views, one corner a session.
 
 =============================== ============ ============ ============

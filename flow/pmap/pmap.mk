@@ -131,12 +131,12 @@ $(PMAP_BUILD)/final.spef: $(PMAP_BUILD)/final.odb
 define pmap_timing
 $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
 $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: private export SLOW_LIBS = $$(call corner_libs,$(3)) $(call pmap_slice_view,$(3))
-$(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: $(PMAP_BUILD)/$(1).odb flow/common/timing.tcl \
+$(PMAP_BUILD)/timing_$(1)_$(2)_$(3).figures: $(PMAP_BUILD)/$(1).odb scripts/stage_timing.tcl \
         flow/pmap/clock_arrival.tcl constraints/pmap_$(2).sdc $(call pmap_slice_view,$(3))
 	@echo "timing of pmap at $(1), $(2) mode at $(3)"
 	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(1) \
 	TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/pmap_$(2).sdc \
-	$$(LAYOUT) flow/common/timing.tcl > $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).log 2>&1 \
+	$$(LAYOUT) scripts/stage_timing.tcl > $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).log 2>&1 \
 	    || { tail -30 $(PMAP_BUILD)/timing_$(1)_$(2)_$(3).log; exit 1; }
 	@cat $$@
 endef

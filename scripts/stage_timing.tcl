@@ -1,5 +1,5 @@
 # ==========================================================================
-# timing.tcl  Timing of one stage in one mode at one corner
+# stage_timing.tcl  Timing of one stage in one mode at one corner
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
@@ -45,7 +45,10 @@ proc load_wires {} {
 # --------------------------------------------------------------------------
 
 # Read once for the clocks and again with the tree built, so that the port
-# delays count from the registers' mean arrival at this corner.
+# delays count from the registers' mean arrival at this corner. Every
+# stage timed here has its tree, so the slice's planned bank clock lead,
+# which its SDC sets only before the tree, is never read.
+set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 if {$wire_source eq "global_routing"} {
@@ -55,7 +58,6 @@ if {$wire_source eq "global_routing"} {
     global_route -allow_congestion
 }
 load_wires
-set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 load_wires
