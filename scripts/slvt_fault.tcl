@@ -11,6 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_SL} twin_name]} {
         continue
     }
+    # Spare cells are kept from any change.
+    if {[$inst isDoNotTouch]} continue
     set twin [[ord::get_db] findMaster $twin_name]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         incr swapped
