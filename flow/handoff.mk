@@ -11,7 +11,6 @@ HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_TOP     := $(HANDOFF_BUILD)/pmap
 HANDOFF_SLICE   := $(HANDOFF_BUILD)/pmap_slice
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_SDC     := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 
 # --------------------------------------------------------------------------
 # Copies
@@ -37,10 +36,6 @@ $(HANDOFF)/pmap.spef: $(HANDOFF_TOP)/final.spef
 	@cp $< $@
 
 $(HANDOFF)/pmap_slice.spef: $(HANDOFF_SLICE)/final.spef
-	@mkdir -p $(@D)
-	@cp $< $@
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -75,9 +70,6 @@ define without_driving_cell
 	@! grep -q 'set_driving_cell' $@
 endef
 
-$(HANDOFF_WORK)/%/view.sdc: constraints/pmap_%.sdc
-	$(without_driving_cell)
-
 $(HANDOFF_WORK)/shift/slice.sdc: constraints/pmap_slice_shift.sdc
 	$(without_driving_cell)
 
@@ -93,24 +85,44 @@ $(HANDOFF_WORK)/shift/pmap_slice_%.lib: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLI
 	    || { tail -20 $(@D)/slice_views_$*.log; exit 1; }
 	@test -s $@
 
-$(HANDOFF_WORK)/%/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_WORK)/%/view.sdc \
+$(HANDOFF_WORK)/%/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
         $(HANDOFF_SLICE)/views/pmap_slice.lef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/pmap/handoff.tcl flow/common/platform.tcl \
-	    scripts/parasitics.tcl tools/tools.mk)
+	$(call stamp,$(filter-out FORCE,$^) flow/pmap/handoff.tcl flow/pmap/handoff_sdc.tcl \
+	    flow/common/platform.tcl scripts/parasitics.tcl tools/tools.mk)
 
-# One session a corner and mode, with the slices as their own view of that
-# corner and mode. FAST_LIBS stays empty, so that the session loads that
-# corner alone. The functional SS session also writes the abstract.
+# Environment of a top session at one corner and mode, with the slices as
+# their own view of that corner and mode. FAST_LIBS stays empty, so that the
+# session loads that corner alone.
+# $(1) corner, $(2) mode
+handoff_session = MACRO_LEFS=$(HANDOFF_SLICE)/views/pmap_slice.lef \
+	SLOW_LIBS='$(call corner_libs,$(1)) $(call handoff_slice_$(2),$(1))' FAST_LIBS= \
+	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef \
+	HANDOFF_MODE=$(2) HANDOFF_CORNER=$(1)
+
+# The hand-off SDC of each mode and corner is the project's SDC as the timer
+# applies it to the routed layout, with the port budgets resolved to plain
+# delays from the clock ports, so that it reads without the sign-off helper.
+# The model of that corner and mode is written from the same SDC without its
+# driving cells. The functional SS session also writes the abstract.
 # $(1) corner, $(2) mode
 define handoff_views
+$(HANDOFF)/pmap_$(2)_$(1).sdc: $(HANDOFF_WORK)/$(2)/views.stamp constraints/pmap_$(2).sdc \
+        $(call handoff_slice_$(2),$(1))
+	@echo "hand-off SDC of pmap at $(1), $(2) mode"
+	@mkdir -p $(HANDOFF_WORK)/$(2)
+	@$(call handoff_session,$(1),$(2)) HANDOFF_SDC=constraints/pmap_$(2).sdc HANDOFF_OUT=$$@ \
+	$$(LAYOUT) flow/pmap/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)/sdc_$(1).log 2>&1 \
+	    || { grep -E '^Error' $(HANDOFF_WORK)/$(2)/sdc_$(1).log || tail -20 $(HANDOFF_WORK)/$(2)/sdc_$(1).log; exit 1; }
+	@test -s $$@
+
+$(HANDOFF_WORK)/$(2)/view_$(1).sdc: $(HANDOFF)/pmap_$(2)_$(1).sdc
+	$$(without_driving_cell)
+
 $(call handoff_model_$(2),$(1)) $(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) &: \
-        $(HANDOFF_WORK)/$(2)/views.stamp $(call handoff_slice_$(2),$(1))
+        $(HANDOFF_WORK)/$(2)/views.stamp $(HANDOFF_WORK)/$(2)/view_$(1).sdc $(call handoff_slice_$(2),$(1))
 	@echo "hand-off views of pmap at $(1), $(2) mode"
 	@rm -f $(call handoff_model_$(2),$(1))
-	@MACRO_LEFS=$(HANDOFF_SLICE)/views/pmap_slice.lef \
-	SLOW_LIBS='$$(call corner_libs,$(1)) $(call handoff_slice_$(2),$(1))' FAST_LIBS= \
-	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef \
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(2)/view.sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(1) \
+	@$(call handoff_session,$(1),$(2)) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)/view_$(1).sdc \
 	HANDOFF_LIB=$(call handoff_model_$(2),$(1)) \
 	HANDOFF_LEF=$(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) \
 	$$(LAYOUT) flow/pmap/handoff.tcl > $(HANDOFF_WORK)/$(2)/views_$(1).log 2>&1 \
@@ -124,10 +136,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # Read-back
 # --------------------------------------------------------------------------
 
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pmap_$(mode)_$(corner).sdc))
+
 HANDOFF_VIEWS := $(HANDOFF)/pmap.gds $(HANDOFF)/pmap.lef \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_$(mode),$(corner)))) \
     $(HANDOFF)/pmap.v $(HANDOFF)/pmap_slice.v $(HANDOFF)/pmap.spef $(HANDOFF)/pmap_slice.spef \
-    $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC)) $(HANDOFF)/pmap_pins.csv
+    $(HANDOFF_SDC_FILES) $(HANDOFF)/pmap_pins.csv
 
 HANDOFF_CHECK = python3 scripts/handoff_check.py --def $(HANDOFF_TOP)/final.def
 
@@ -135,7 +149,8 @@ HANDOFF_CHECK_ALL = $(HANDOFF_CHECK) --lef $(HANDOFF)/pmap.lef \
     $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(call handoff_model_func,$(corner))) \
     $(foreach corner,$(HANDOFF_CORNERS),--liberty-shift $(corner)=$(call handoff_model_shift,$(corner))) \
     --pins $(HANDOFF)/pmap_pins.csv --gds $(HANDOFF)/pmap.gds \
-    --spef pmap=$(HANDOFF)/pmap.spef --spef pmap_slice=$(HANDOFF)/pmap_slice.spef
+    --spef pmap=$(HANDOFF)/pmap.spef --spef pmap_slice=$(HANDOFF)/pmap_slice.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--sdc $(mode):$(corner)=$(HANDOFF)/pmap_$(mode)_$(corner).sdc))
 
 $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin_table.py
 	@mkdir -p $(@D)
@@ -147,8 +162,8 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin
 # that a crash never counts as the refusal: the LEF without one signal pin,
 # the SS model without one setup arc, the SS model named as the FF one, the
 # functional SS model named as the shift one, the pin table with one west pin
-# moved, the GDS with the slice cell emptied and the slice's SPEF given for
-# the top
+# moved, the GDS with the slice cell emptied, the slice's SPEF given for the
+# top, and the project's functional SDC given as the hand-off one
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 
 $(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
@@ -199,7 +214,10 @@ $(eval $(call handoff_fault,gds,$(HANDOFF_FAULTS)/pmap.gds, \
 $(eval $(call handoff_fault,spef,$(HANDOFF)/pmap_slice.spef, \
     --spef pmap=$(HANDOFF)/pmap_slice.spef,holds the SPEF of pmap_slice instead of pmap))
 
-HANDOFF_FAULT_CASES := lef liberty corner mode pins gds spef
+$(eval $(call handoff_fault,sdc,constraints/pmap_func.sdc, \
+    --sdc func:SS=constraints/pmap_func.sdc,sources /opt/signoff/sdc.tcl))
+
+HANDOFF_FAULT_CASES := lef liberty corner mode pins gds spef sdc
 
 # --------------------------------------------------------------------------
 # Hand-off folder
@@ -221,8 +239,10 @@ $(realpath $(HANDOFF_SLICE)).
   pmap.v, pmap_slice.v      Routed netlists of the top and of the slice
   pmap.spef, pmap_slice.spef
                             Extracted parasitics of each level, for every corner
-  pmap_func.sdc             Constraints of the functional mode
-  pmap_shift.sdc            Constraints of the scan shift mode
+  pmap_func_SS.sdc, _TT, _FF
+                            Constraints of the functional mode, one corner each
+  pmap_shift_SS.sdc, _TT, _FF
+                            Constraints of the scan shift mode, one corner each
   pmap_pins.csv             Signal pins: name, edge, layer, x, y, width, height in um,
                             x and y at the lower left corner
 
@@ -232,20 +252,25 @@ figure of the six models is an estimate.
 
 The register file has no layout in the kit and stays an empty cell in pmap.gds.
 The kit has one set of extraction rules, so each level has one SPEF for all three
-corners. The SDC files source the sign-off command's port budget helper
-(/opt/signoff/sdc.tcl) for at_mean_arrival. The Liberty models leave out the SDC's
+corners. The SDC files are plain SDC written by the timer from the project's
+constraints on the routed layout at each corner. Their port delays count from
+the clock's edge at its port and include the clock arrival at the reference
+register, early for input -min and output -max and late otherwise, as listed
+in the first lines of each. The Liberty models leave out the SDC's
 exceptions with -to (the crossing bounds between the two clocks), which lie inside
 the block. In the shift models this also drops the bound of one shift period on
 scan_en into the fabric domain, so its arcs to fabric_clk are timed against that
 clock's own edge at the same period.
 
-Each shift model is made like the functional one, from pmap_shift.sdc without
-set_driving_cell, with the slices as shift-mode views written from the slice's
-final database and SPEF with the slice's shift SDC. In shift mode scan_mode has no
-arc (it is held at 1), scan_en has setup and hold arcs to both clocks, every
-scan_out has a clock-to-output arc, and core_rst_n has a setup arc and
-combinational arcs to det_ready and plot_tvalid, which it gates without its
-synchronizer.
+Each model is written from the hand-off SDC of its mode and corner without
+set_driving_cell, so its arcs count from the pins.
+
+In the shift models the slices enter as shift-mode views written from the
+slice's final database and SPEF with the slice's shift SDC. In shift mode
+scan_mode has no arc (it is held at 1), scan_en has setup and hold arcs to
+both clocks, every scan_out has a clock-to-output arc, and core_rst_n has a
+setup arc and combinational arcs to det_ready and plot_tvalid, which it gates
+without its synchronizer.
 
 Read-back of each view against the final DEF (scripts/handoff_check.py):
 endef

@@ -423,6 +423,81 @@ def check_corner_order(mode, slow, fast, failures):
 
 
 # --------------------------------------------------------------------------
+# SDC
+# --------------------------------------------------------------------------
+
+# Commands that a plain hand-off SDC may hold
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_clock_latency", "set_clock_transition", "set_propagated_clock", "set_clock_groups",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_case_analysis", "set_timing_derate", "set_driving_cell",
+    "set_input_transition", "set_load", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_disable_timing", "set_clock_sense", "set_sense", "set_logic_zero", "set_logic_one",
+    "group_path", "set_ideal_network",
+}
+
+
+def sdc_commands(path):
+    """Commands of an SDC file as (line number, words), continuation lines joined."""
+    commands = []
+    pending = ""
+    first = 0
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.rstrip("\n")
+            if not pending and (not text.strip() or text.lstrip().startswith("#")):
+                continue
+            if not pending:
+                first = number
+            if text.endswith("\\"):
+                pending += text[:-1] + " "
+                continue
+            pending += text
+            # A braced or bracketed list may run over several lines
+            if pending.count("{") > pending.count("}") or pending.count("[") > pending.count("]"):
+                pending += " "
+                continue
+            for command in pending.split(";"):
+                if command.strip():
+                    commands.append((first, command.split()))
+            pending = ""
+    if pending:
+        raise ValueError("%s ends inside a continued line" % path)
+    return commands
+
+
+def check_sdc(path, mode, corner, failures):
+    view = "SDC %s %s" % (mode, corner)
+    counts = {}
+    for number, words in sdc_commands(path):
+        command = words[0]
+        if command == "source":
+            failures.add(view, "line %d sources %s, which the hand-off does not hold" % (
+                number, words[-1] if len(words) > 1 else "a file"))
+        elif command not in SDC_COMMANDS:
+            failures.add(view, "line %d uses %s, which is not an SDC command" % (number, command))
+        elif "-reference_pin" in words:
+            failures.add(view, "line %d counts from a reference pin inside the block" % number)
+        counts[command] = counts.get(command, 0) + 1
+    for needed in ("create_clock", "set_input_delay", "set_output_delay"):
+        if needed not in counts:
+            failures.add(view, "no %s" % needed)
+    loads = {}
+    for number, words in sdc_commands(path):
+        if words[0] == "set_load":
+            match = re.search(r"set_load(?: -pin_load)? (\S+) \[get_ports (?:\{([^}]+)\}|([^\s{}]+))\]$", " ".join(words))
+            if not match:
+                failures.add(view, "line %d: unparsed set_load" % number)
+                continue
+            for port in (match.group(2) or match.group(3)).split():
+                loads[port] = float(match.group(1))
+    summary = "%d commands, %d input and %d output delays, no source or reference pin" % (
+        sum(counts.values()), counts.get("set_input_delay", 0), counts.get("set_output_delay", 0))
+    return summary, loads
+
+
+# --------------------------------------------------------------------------
 # Pin table
 # --------------------------------------------------------------------------
 
@@ -541,6 +616,8 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--spef", action="append", default=[], metavar="DESIGN=FILE")
     parser.add_argument("--slice-cell", default="pmap_slice")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE:CORNER=FILE",
+                        help="hand-off SDC")
     arguments = parser.parse_args()
 
     failures = Failures()
@@ -577,7 +654,13 @@ def main():
         for item in arguments.spef:
             level, _, path = item.partition("=")
             results.append(("SPEF %s" % level, check_spef(path, level, failures)))
-    except (DefError, ValueError, OSError, IndexError, StopIteration) as error:
+        loads = {}
+        for item in arguments.sdc:
+            case, _, path = item.partition("=")
+            mode, _, corner = case.partition(":")
+            summary, loads[case] = check_sdc(path, mode, corner, failures)
+            results.append(("SDC %s %s" % (mode, corner), summary))
+    except (DefError, ValueError, OSError, IndexError, StopIteration, KeyError) as error:
         failures.add("read", "%s: %s" % (type(error).__name__, error))
 
     if not results and not failures.lines:

@@ -31,10 +31,8 @@ if {[llength $loaded]} {
 # Constraints
 # --------------------------------------------------------------------------
 
-# Read behind the extracted wires, so that the port delays count from the
-# registers' mean arrival at this corner. The copy has no set_driving_cell,
-# which would add the driver's delay to every arc of the model.
-set ::clock_tree_built 1
+# The hand-off SDC of this corner and mode without set_driving_cell, which
+# would add the driver's delay to every arc of the model
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
