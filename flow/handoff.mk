@@ -88,7 +88,8 @@ $(HANDOFF_WORK)/shift/pmap_slice_%.lib: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLI
 $(HANDOFF_WORK)/%/views.stamp: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
         $(HANDOFF_SLICE)/views/pmap_slice.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/pmap/handoff.tcl flow/pmap/handoff_sdc.tcl \
-	    flow/common/platform.tcl scripts/parasitics.tcl tools/tools.mk)
+	    flow/pmap/handoff_timing.tcl flow/common/platform.tcl scripts/parasitics.tcl \
+	    scripts/liberty_derates.py tools/tools.mk)
 
 # Environment of a top session at one corner and mode, with the slices as
 # their own view of that corner and mode. FAST_LIBS stays empty, so that the
@@ -103,7 +104,9 @@ handoff_session = MACRO_LEFS=$(HANDOFF_SLICE)/views/pmap_slice.lef \
 # applies it to the routed layout, with the port budgets resolved to plain
 # delays from the clock ports, so that it reads without the sign-off helper.
 # The model of that corner and mode is written from the same SDC without its
-# driving cells. The functional SS session also writes the abstract.
+# driving cells. The model writer derates setup and hold arcs but not
+# clock-to-output and combinational ones, so the SDC's derates are applied
+# to those afterwards. The functional SS session also writes the abstract.
 # $(1) corner, $(2) mode
 define handoff_views
 $(HANDOFF)/pmap_$(2)_$(1).sdc: $(HANDOFF_WORK)/$(2)/views.stamp constraints/pmap_$(2).sdc \
@@ -121,13 +124,23 @@ $(HANDOFF_WORK)/$(2)/view_$(1).sdc: $(HANDOFF)/pmap_$(2)_$(1).sdc
 $(call handoff_model_$(2),$(1)) $(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) &: \
         $(HANDOFF_WORK)/$(2)/views.stamp $(HANDOFF_WORK)/$(2)/view_$(1).sdc $(call handoff_slice_$(2),$(1))
 	@echo "hand-off views of pmap at $(1), $(2) mode"
-	@rm -f $(call handoff_model_$(2),$(1))
+	@rm -f $(call handoff_model_$(2),$(1)) $(call handoff_model_$(2),$(1)).new
 	@$(call handoff_session,$(1),$(2)) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)/view_$(1).sdc \
-	HANDOFF_LIB=$(call handoff_model_$(2),$(1)) \
+	HANDOFF_LIB=$(call handoff_model_$(2),$(1)).new \
 	HANDOFF_LEF=$(if $(filter SS-func,$(1)-$(2)),$(HANDOFF)/pmap.lef) \
 	$$(LAYOUT) flow/pmap/handoff.tcl > $(HANDOFF_WORK)/$(2)/views_$(1).log 2>&1 \
 	    || { grep -E '^Error' $(HANDOFF_WORK)/$(2)/views_$(1).log || tail -20 $(HANDOFF_WORK)/$(2)/views_$(1).log; exit 1; }
-	@test -s $(call handoff_model_$(2),$(1))
+	@python3 scripts/liberty_derates.py $(HANDOFF_WORK)/$(2)/view_$(1).sdc $(call handoff_model_$(2),$(1)).new \
+	    >> $(HANDOFF_WORK)/$(2)/views_$(1).log
+	@mv $(call handoff_model_$(2),$(1)).new $(call handoff_model_$(2),$(1))
+
+$(HANDOFF_WORK)/$(2)/timing_$(1).tsv: $(HANDOFF)/pmap_$(2)_$(1).sdc $(call handoff_slice_$(2),$(1)) \
+        $(HANDOFF_WORK)/$(2)/views.stamp
+	@echo "port timing of the hand-off SDC at $(1), $(2) mode"
+	@$(call handoff_session,$(1),$(2)) HANDOFF_SDC=$(HANDOFF)/pmap_$(2)_$(1).sdc HANDOFF_TIMING=$$@ \
+	$$(LAYOUT) flow/pmap/handoff_timing.tcl > $(HANDOFF_WORK)/$(2)/timing_$(1).log 2>&1 \
+	    || { grep -E '^Error' $(HANDOFF_WORK)/$(2)/timing_$(1).log || tail -20 $(HANDOFF_WORK)/$(2)/timing_$(1).log; exit 1; }
+	@test -s $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner),$(mode)))))
@@ -137,6 +150,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # --------------------------------------------------------------------------
 
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pmap_$(mode)_$(corner).sdc))
+
+# The timer's port figures are compared with the models at the two corners
+# that sign-off times.
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_TIMING_FILES   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+    $(HANDOFF_WORK)/$(mode)/timing_$(corner).tsv))
 
 HANDOFF_VIEWS := $(HANDOFF)/pmap.gds $(HANDOFF)/pmap.lef \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_$(mode),$(corner)))) \
@@ -150,9 +169,12 @@ HANDOFF_CHECK_ALL = $(HANDOFF_CHECK) --lef $(HANDOFF)/pmap.lef \
     $(foreach corner,$(HANDOFF_CORNERS),--liberty-shift $(corner)=$(call handoff_model_shift,$(corner))) \
     --pins $(HANDOFF)/pmap_pins.csv --gds $(HANDOFF)/pmap.gds \
     --spef pmap=$(HANDOFF)/pmap.spef --spef pmap_slice=$(HANDOFF)/pmap_slice.spef \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--sdc $(mode):$(corner)=$(HANDOFF)/pmap_$(mode)_$(corner).sdc))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--sdc $(mode):$(corner)=$(HANDOFF)/pmap_$(mode)_$(corner).sdc)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+        --timing $(mode):$(corner)=$(HANDOFF_WORK)/$(mode)/timing_$(corner).tsv)) \
+    --differences $(HANDOFF_WORK)/arcs.tsv
 
-$(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin_table.py
+$(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) $(HANDOFF_TIMING_FILES) scripts/handoff_check.py scripts/pin_table.py
 	@mkdir -p $(@D)
 	@$(HANDOFF_CHECK_ALL) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
@@ -163,7 +185,9 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) scripts/handoff_check.py scripts/pin
 # the SS model without one setup arc, the SS model named as the FF one, the
 # functional SS model named as the shift one, the pin table with one west pin
 # moved, the GDS with the slice cell emptied, the slice's SPEF given for the
-# top, and the project's functional SDC given as the hand-off one
+# top, the project's functional SDC given as the hand-off one, the shift FF
+# model with its scan_en hold arcs 10 ps lower, and port timing from a
+# session that had the sign-off helper
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 
 $(HANDOFF_FAULTS)/pmap.lef: $(HANDOFF)/pmap.lef scripts/handoff_faults.py
@@ -181,6 +205,18 @@ $(HANDOFF_FAULTS)/pmap_FF.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
 $(HANDOFF_FAULTS)/pmap_shift_SS.lib: $(HANDOFF)/pmap_SS.lib scripts/handoff_faults.py
 	@mkdir -p $(@D)
 	@python3 scripts/handoff_faults.py liberty-mode --library pmap_shift_SS $< $@
+
+$(HANDOFF_FAULTS)/pmap_shift_FF.lib: $(HANDOFF)/pmap_shift_FF.lib scripts/handoff_faults.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_faults.py liberty-hold --pin scan_en --offset -10 $< $@
+
+# Port timing from a session that read the project's SDC, which sources the
+# sign-off helper
+$(HANDOFF_FAULTS)/timing_helper.tsv: $(HANDOFF_WORK)/shift/views.stamp $(call handoff_slice_shift,FF)
+	@mkdir -p $(@D)
+	@$(call handoff_session,FF,shift) HANDOFF_SDC=constraints/pmap_shift.sdc HANDOFF_TIMING=$@ \
+	$(LAYOUT) flow/pmap/handoff_timing.tcl > $(@D)/timing_helper.log 2>&1 \
+	    || { tail -20 $(@D)/timing_helper.log; exit 1; }
 
 $(HANDOFF_FAULTS)/pmap_pins.csv: $(HANDOFF)/pmap_pins.csv scripts/pin_faults.py
 	@mkdir -p $(@D)
@@ -216,8 +252,15 @@ $(eval $(call handoff_fault,spef,$(HANDOFF)/pmap_slice.spef, \
 
 $(eval $(call handoff_fault,sdc,constraints/pmap_func.sdc, \
     --sdc func:SS=constraints/pmap_func.sdc,sources /opt/signoff/sdc.tcl))
+$(eval $(call handoff_fault,arcs,$(HANDOFF_FAULTS)/pmap_shift_FF.lib, \
+    --liberty-shift FF=$(HANDOFF_FAULTS)/pmap_shift_FF.lib --sdc shift:FF=$(HANDOFF)/pmap_shift_FF.sdc \
+    --timing shift:FF=$(HANDOFF_WORK)/shift/timing_FF.tsv,scan_en hold arc to core_clk))
 
-HANDOFF_FAULT_CASES := lef liberty corner mode pins gds spef sdc
+$(eval $(call handoff_fault,helper,$(HANDOFF_FAULTS)/timing_helper.tsv, \
+    --liberty-shift FF=$(HANDOFF)/pmap_shift_FF.lib --sdc shift:FF=$(HANDOFF)/pmap_shift_FF.sdc \
+    --timing shift:FF=$(HANDOFF_FAULTS)/timing_helper.tsv,the timer session had the sign-off helper))
+
+HANDOFF_FAULT_CASES := lef liberty corner mode pins gds spef sdc arcs helper
 
 # --------------------------------------------------------------------------
 # Hand-off folder
@@ -263,7 +306,12 @@ scan_en into the fabric domain, so its arcs to fabric_clk are timed against that
 clock's own edge at the same period.
 
 Each model is written from the hand-off SDC of its mode and corner without
-set_driving_cell, so its arcs count from the pins.
+set_driving_cell, so its arcs count from the pins. Every arc carries the SDC's
+derates (the clock-to-output and combinational delays through
+scripts/liberty_derates.py, as each model's first lines say) and none carries
+clock uncertainty, which the chip applies. The read-back compares every setup,
+hold, clock-to-output and combinational arc at SS and FF, read at the ports'
+slews and loads, with the timer's own paths on the hand-off SDC, within 3 ps.
 
 In the shift models the slices enter as shift-mode views written from the
 slice's final database and SPEF with the slice's shift SDC. In shift mode

@@ -13,6 +13,7 @@ SUPPLY_LAYER = "M7"
 OBSTRUCTION_LAYERS = ["M%d" % number for number in range(1, 8)]
 CHIP_LAYERS = ["M8", "M9", "Pad"]
 ESTIMATE_NOTE = re.compile(r"typical timing view only.*estimate", re.S)
+DERATE_NOTE = "derates applied by scripts/liberty_derates.py"
 
 # Ports timed by the fabric clock. Every other port but the clocks is timed
 # by the core clock.
@@ -320,6 +321,8 @@ def check_liberty(path, mode, corner, design, def_pins, failures, delays):
         text = source.read()
     if not ESTIMATE_NOTE.search(text[:2000]):
         failures.add(view, "no note that the register file's typical view makes the figures estimates")
+    if DERATE_NOTE not in text[:2000]:
+        failures.add(view, "no note that the SDC's derates were applied to the delay arcs")
     library = parse_liberty(text)
     expected_library = "%s%s_%s" % (design, LIBRARY_SUFFIXES[mode], corner)
     if library[1][0] != expected_library:
@@ -420,6 +423,219 @@ def check_corner_order(mode, slow, fast, failures):
     ratios = [fast[name] / slow[name] for name in common if slow[name] > 0]
     return "%d clock-to-output arcs, FF at %.2f to %.2f of SS" % (
         len(common), min(ratios, default=0), max(ratios, default=0))
+
+
+# --------------------------------------------------------------------------
+# Arcs against the timer
+# --------------------------------------------------------------------------
+
+# Largest difference allowed between a model arc, read at the port's slews,
+# and the timer's figure for the same port, in ps (Integration Notes,
+# section 2)
+ARC_TOLERANCE = 3.0
+
+# Arcs of a model that the hand-off SDC does not time as a check, with the
+# reason. The model leaves out exceptions with -to, so these arcs stand in it.
+MODEL_ONLY = {"func": {}, "shift": {
+    ("scan_en", "setup", "fabric_clk"): "bounded by one shift period with set_max_delay -to fabric_clk",
+    ("scan_en", "hold", "fabric_clk"): "false-pathed for hold from core_clk to fabric_clk",
+}}
+for mode in MODE_NAMES:
+    MODEL_ONLY[mode][("core_rst_n", "setup", "core_clk")] = "bounded with set_max_delay -from core_rst_n"
+for output in ["det_ready[%d]" % lane for lane in range(4)] + ["plot_tvalid"]:
+    MODEL_ONLY["shift"][(output, "early", "core_rst_n")] = "false-pathed for hold from core_rst_n"
+
+CHECK_KINDS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
+
+
+def table_axes(table, templates):
+    """Variables and indices of a table, its own indices first."""
+    template = templates.get(table[1][0] if table[1] else "", {})
+    axes = []
+    for number in ("1", "2"):
+        variable = template.get("variable_" + number)
+        index = table[2].get("index_" + number, template.get("index_" + number))
+        if variable is None:
+            break
+        if index is None:
+            raise ValueError("table %s has no index_%s" % (table[0], number))
+        axes.append((variable, [float(value) for value in ",".join(index).split(",")]))
+    return axes
+
+
+def interpolate(points, values, x):
+    """Linear interpolation, extrapolated from the end segments"""
+    if len(points) == 1:
+        return values[0]
+    for position in range(len(points) - 1):
+        if x <= points[position + 1] or position == len(points) - 2:
+            low, high = points[position], points[position + 1]
+            weight = (x - low) / (high - low)
+            return values[position] + weight * (values[position + 1] - values[position])
+
+
+def table_value(table, templates, variables):
+    """A table of a model read at the given value of each of its variables."""
+    axes = table_axes(table, templates)
+    rows = [[float(value) for value in row.split(",")] for row in table[2]["values"]]
+    if len(axes) == 1:
+        return interpolate(axes[0][1], rows[0], variables[axes[0][0]])
+    if len(axes) != 2:
+        raise ValueError("table %s with %d axes" % (table[0], len(axes)))
+    (first, first_index), (second, second_index) = axes
+    column = [interpolate(second_index, row, variables[second]) for row in rows]
+    return interpolate(first_index, column, variables[first])
+
+
+def liberty_templates(library):
+    templates = {}
+    for kind, arguments, attributes, _ in library[3]:
+        if kind == "lu_table_template":
+            templates[arguments[0]] = attributes
+    return templates
+
+
+def read_timer_figures(path):
+    """Figures of the read-back timer session, worst of the two transitions"""
+    figures = {"check": {}, "output": {}, "combinational": {}, "bounded": set(), "helper": None}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            try:
+                if kind == "helper" and len(fields) == 2:
+                    figures["helper"] = fields[1]
+                elif kind == "bounded" and len(fields) == 4:
+                    figures["bounded"].add((fields[1], fields[2]))
+                elif kind == "check" and len(fields) == 8:
+                    port, check, clock, transition = fields[1:5]
+                    arc, data_slew, clock_slew = (float(value) for value in fields[5:8])
+                    figures["check"].setdefault((port, check, clock), []).append(
+                        (arc, transition, {"constrained_pin_transition": data_slew,
+                                           "related_pin_transition": clock_slew}))
+                elif kind == "output" and len(fields) == 7:
+                    port, side, clock, transition = fields[1:5]
+                    figures["output"].setdefault((port, side, clock), []).append(
+                        (float(fields[5]), transition, {"input_net_transition": float(fields[6])}))
+                elif kind == "combinational" and len(fields) == 7:
+                    source_port, port, side, transition = fields[1:5]
+                    figures["combinational"].setdefault((port, side, source_port), []).append(
+                        (float(fields[5]), transition, {"input_net_transition": float(fields[6])}))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError("%s:%d: unparsed line %r" % (path, number, line.rstrip()))
+    return figures
+
+
+def model_arcs(library):
+    """Timing groups of the model as {(port, kind, related): [(side, group)]}."""
+    cells = [group for group in library[3] if group[0] == "cell"]
+    arcs = {}
+    for name, group in liberty_pins(cells[0]).items():
+        for timing in group[3]:
+            if timing[0] != "timing":
+                continue
+            timing_type = timing[2].get("timing_type", "combinational")
+            related = timing[2].get("related_pin")
+            early = "sdf_cond" in timing[2]
+            if timing_type in CHECK_KINDS:
+                arcs.setdefault((name, CHECK_KINDS[timing_type], related), []).append(("check", timing))
+            elif timing_type in ("rising_edge", "falling_edge"):
+                arcs.setdefault((name, "early" if early else "late", related), []).append(("output", timing))
+            elif timing_type == "combinational":
+                arcs.setdefault((name, "early" if early else "late", related), []).append(("combinational", timing))
+    return arcs
+
+
+def pin_capacitances(library):
+    """Capacitance of each pin of the model, which an output's load axis includes."""
+    cells = [group for group in library[3] if group[0] == "cell"]
+    return {name: float(group[2].get("capacitance", 0.0)) for name, group in liberty_pins(cells[0]).items()}
+
+
+def model_figure(timings, templates, transition, variables, loads, port):
+    """The model's arc for one data transition, read at the timer's slews and load. The
+    load axis is the output's whole net, its own pin capacitance included."""
+    found = []
+    for kind, timing in timings:
+        if kind == "check":
+            names = ["%s_constraint" % transition]
+        else:
+            names = ["cell_%s" % transition]
+        for table in timing[3]:
+            if table[0] in names:
+                if kind != "check" and port not in loads:
+                    raise ValueError("the SDC sets no load on %s" % port)
+                values = dict(variables, total_output_net_capacitance=loads.get(port, 0.0))
+                found.append(table_value(table, templates, values))
+    return found
+
+
+def check_against_timer(path, timing_path, mode, corner, loads, failures, differences):
+    view = "%s against the timer" % liberty_view(mode, corner)
+    with open(path) as source:
+        library = parse_liberty(source.read())
+    templates = liberty_templates(library)
+    arcs = model_arcs(library)
+    capacitances = pin_capacitances(library)
+    loads = {port: load + capacitances.get(port, 0.0) for port, load in loads.items()}
+    figures = read_timer_figures(timing_path)
+    if figures["helper"] != "absent":
+        failures.add(view, "the timer session had the sign-off helper (%s)" % figures["helper"])
+
+    compared = {"check": 0, "output": 0, "combinational": 0}
+    worst = (0.0, "")
+    timer_keys = set()
+    for group in ("check", "output", "combinational"):
+        for key, entries in sorted(figures[group].items()):
+            port, kind, related = key
+            timer_keys.add(key)
+            timings = arcs.get(key)
+            if not timings:
+                failures.add(view, "%s has a %s %s figure from %s in the timer and no such arc in the model" % (
+                    port, kind, group, related))
+                continue
+            late = kind in ("setup", "hold", "late")
+            pick = max if late else min
+            timer_worst = None
+            model_worst = None
+            for arc, transition, variables in entries:
+                values = model_figure(timings, templates, transition, variables, loads, port)
+                if not values:
+                    failures.add(view, "%s %s to %s has no %s table in the model" % (port, kind, related, transition))
+                    continue
+                timer_worst = arc if timer_worst is None else pick(timer_worst, arc)
+                model_worst = pick(values) if model_worst is None else pick(model_worst, pick(values))
+            if timer_worst is None:
+                continue
+            compared[group] += 1
+            difference = model_worst - timer_worst
+            differences.append((mode, corner, group, kind, port, related, model_worst, timer_worst))
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, "%s %s from %s" % (port, kind, related))
+            if abs(difference) > ARC_TOLERANCE:
+                failures.add(view, "%s %s arc %s %s is %.2f in the model and %.2f in the timer, %+.2f ps "
+                             "beyond the tolerance of %.1f" % (
+                                 port, kind, "from" if group == "combinational" else "to", related,
+                                 model_worst, timer_worst, difference, ARC_TOLERANCE))
+
+    model_only = 0
+    for key in sorted(set(arcs) - timer_keys):
+        port, kind, related = key
+        reason = MODEL_ONLY[mode].get(key)
+        if reason is None and (port, kind) in figures["bounded"]:
+            reason = "bounded by set_max_delay in the SDC"
+        if reason is None:
+            failures.add(view, "%s has a %s arc with %s in the model that the timer does not time" % (
+                port, kind, related))
+        model_only += 1
+    return ("%d setup and hold, %d clock-to-output and %d combinational arcs within %.1f ps, "
+            "largest difference %+.2f ps (%s), %d model arcs with a written reason" % (
+                compared["check"], compared["output"], compared["combinational"], ARC_TOLERANCE,
+                worst[0], worst[1] or "none", model_only))
 
 
 # --------------------------------------------------------------------------
@@ -618,6 +834,9 @@ def main():
     parser.add_argument("--slice-cell", default="pmap_slice")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE:CORNER=FILE",
                         help="hand-off SDC")
+    parser.add_argument("--timing", action="append", default=[], metavar="MODE:CORNER=FILE",
+                        help="port timing of the hand-off SDC, against the model of that mode and corner")
+    parser.add_argument("--differences", help="table of every arc compared with the timer")
     arguments = parser.parse_args()
 
     failures = Failures()
@@ -660,6 +879,26 @@ def main():
             mode, _, corner = case.partition(":")
             summary, loads[case] = check_sdc(path, mode, corner, failures)
             results.append(("SDC %s %s" % (mode, corner), summary))
+        differences = []
+        for item in arguments.timing:
+            case, _, path = item.partition("=")
+            mode, _, corner = case.partition(":")
+            model = dict(entry.partition("=")[::2] for entry in models[mode]).get(corner)
+            if model is None:
+                failures.add("read", "timing of %s %s given without its model" % (mode, corner))
+                continue
+            if case not in loads:
+                failures.add("read", "timing of %s %s given without its SDC" % (mode, corner))
+                continue
+            results.append(("%s against the timer" % liberty_view(mode, corner),
+                            check_against_timer(model, path, mode, corner, loads[case], failures, differences)))
+        if arguments.differences:
+            with open(arguments.differences, "w") as table:
+                table.write("mode\tcorner\tgroup\tkind\tport\trelated\tmodel\ttimer\tdifference\n")
+                for mode, corner, group, kind, port, related, model_value, timer_value in differences:
+                    table.write("%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%+.3f\n" % (
+                        mode, corner, group, kind, port, related, model_value, timer_value,
+                        model_value - timer_value))
     except (DefError, ValueError, OSError, IndexError, StopIteration, KeyError) as error:
         failures.add("read", "%s: %s" % (type(error).__name__, error))
 
@@ -673,6 +912,10 @@ def main():
         for name, (kinds, reason) in EXCEPTIONS[mode].items():
             print("handoff_check: reason, %s mode: %s has %s: %s" % (
                 MODE_NAMES[mode], name, " and ".join(sorted(kinds)) or "no arcs", reason))
+    for mode in sorted({item.partition(":")[0] for item in arguments.timing}):
+        for (port, kind, related), reason in sorted(MODEL_ONLY[mode].items()):
+            print("handoff_check: reason, %s mode: %s %s arc with %s is not compared: %s" % (
+                MODE_NAMES[mode], port, kind, related, reason))
     failures.report()
     if failures.lines:
         return 1

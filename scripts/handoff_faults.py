@@ -57,6 +57,32 @@ def liberty_renamed(text, library):
     return changed, "library renamed to %s" % library
 
 
+def liberty_hold_moved(text, pin, offset):
+    """The model with every hold arc value of one pin moved by offset ps."""
+    start = text.find('pin("%s")' % pin)
+    if start < 0:
+        start = text.find("pin(%s)" % pin)
+    if start < 0:
+        sys.exit("no pin %s in the Liberty file" % pin)
+    end = closing_brace(text, start)
+    block = text[start:end]
+    moved = 0
+    for match in reversed(list(re.finditer(r"timing_type : hold_(rising|falling);", block))):
+        group_start = block.rfind("timing()", 0, match.start())
+        group_end = closing_brace(block, group_start)
+        group = block[group_start:group_end]
+        group = re.sub(r"values\(([^;]*)\);",
+                       lambda values: "values(%s);" % re.sub(
+                           r"-?\d+(?:\.\d+)?(?:e-?\d+)?",
+                           lambda number: "%.2f" % (float(number.group(0)) + offset), values.group(1)),
+                       group)
+        block = block[:group_start] + group + block[group_end:]
+        moved += 1
+    if not moved:
+        sys.exit("no hold arc at %s" % pin)
+    return text[:start] + block + text[end:], "%d hold arcs of %s moved by %+g ps" % (moved, pin, offset)
+
+
 def gds_without_slice(source, output, cell_name):
     import klayout.db as db
 
@@ -74,12 +100,14 @@ def gds_without_slice(source, output, cell_name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["lef-pin", "liberty-arc", "liberty-corner", "liberty-mode",
-                                         "gds-slice"])
+                                         "gds-slice", "liberty-hold"])
     parser.add_argument("view")
     parser.add_argument("output")
     parser.add_argument("--slice-cell", default="pmap_slice")
     parser.add_argument("--corner", default="FF", help="corner that liberty-corner names")
     parser.add_argument("--library", default="pmap_shift_SS", help="library name that liberty-mode gives")
+    parser.add_argument("--pin", default="scan_en", help="pin whose hold arcs liberty-hold moves")
+    parser.add_argument("--offset", type=float, default=-10.0, help="ps that liberty-hold adds")
     arguments = parser.parse_args()
 
     if arguments.kind == "gds-slice":
@@ -95,6 +123,9 @@ def main():
             header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
         elif arguments.kind == "liberty-corner":
             text, note = liberty_of_other_corner(text, arguments.corner)
+            header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
+        elif arguments.kind == "liberty-hold":
+            text, note = liberty_hold_moved(text, arguments.pin, arguments.offset)
             header = "/* Faulty copy by scripts/handoff_faults.py: %s */\n" % note
         else:
             text, note = liberty_renamed(text, arguments.library)
