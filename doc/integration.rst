@@ -43,39 +43,111 @@ Liberty, shift Timing model of the block's ports, scan shift mode    SS, TT, FF
 Pin placement  Edge, layer, position and size of every signal pin    --
 Netlist        Verilog of the routed top and slice, scan stitched    --
 SPEF           Parasitics of the top and of the slice                all
-SDC            Constraints of the functional and shift modes         --
+SDC            Plain constraints of the functional and shift modes   SS, TT, FF
 ============== ===================================================== ==========
 
+The register file has no layout in the kit and is an empty cell in the
+GDS. The kit has one set of extraction rules, so each level has one SPEF
+for all corners, and the slice's SPEF is read onto each of the eight
+slice instances.
+
+2.1 Constraints
+---------------
+
+The hand-off SDC is plain SDC, one file for each mode and corner
+(``pmap_func_SS.sdc`` to ``pmap_shift_FF.sdc``). Each is written by the
+timer from the project's constraints of that mode, applied to the routed
+layout and its parasitics at that corner, and sources no file. Times are in
+ps and capacitance in fF.
+
+The port budgets of section 4 count from a reference register of the
+port's clock, the register whose clock arrival is nearest the mean arrival
+at that clock's registers at the corner. A budget takes that register's
+early arrival for hold and its late arrival for setup. In the hand-off SDC
+every port delay is a plain delay from the clock's edge at its port, ahead
+of the port's driving cell, with the reference arrival already in it: the
+early arrival is added to an input's ``-min`` delay and taken from an
+output's ``-max`` delay, and the late arrival serves the other two. The
+first lines of each file name the reference registers and give their
+arrivals.
+
+Timed on the block's final database and SPEF, the hand-off SDC gives the
+same slack at every input as the project's constraints. It differs in two
+cases. At an output it gives up to 28.5 ps (FF) and 59.5 ps (SS)
+less slack, because a reference pin inside the block shares the clock tree
+with the launching register and earns clock reconvergence credit, which a
+capturing register outside the block cannot share. The paths from
+``core_rst_n`` to ``det_ready`` and ``plot_tvalid`` in shift mode, which are
+bounded with ``set_max_delay -ignore_clock_latency``, get up to 508 ps
+more slack, because that option leaves the reference arrival out of the
+project's output delay. They keep more than 6.8 ns of slack.
+
+2.2 Timing Models
+-----------------
+
 The Liberty models are written one corner and mode to a tool session, each
-slice entering as its own view of that corner and mode, from the
-constraints of the mode without their driving cells. The functional models
-are ``pmap_SS.lib``, ``pmap_TT.lib`` and ``pmap_FF.lib``, and the shift
-models, which time the chip's scan chains through the block, are
+slice entering as its own view of that corner and mode, from the hand-off
+SDC of that corner and mode without its driving cells. The functional
+models are ``pmap_SS.lib``, ``pmap_TT.lib`` and ``pmap_FF.lib``, and the
+shift models, which time the chip's scan chains through the block, are
 ``pmap_shift_SS.lib``, ``pmap_shift_TT.lib`` and ``pmap_shift_FF.lib``.
-Their arcs count from the block's clock ports, so they include the block's
-own clock insertion delay (section 3). They carry the SDC's 5% derates
-but no clock uncertainty, so the chip's timing applies its own. The
-register file has no layout in
-the kit and is an empty cell in the GDS. The kit has one set of extraction
-rules, so each level has one SPEF for all corners, and the slice's SPEF is
-read onto each of the eight slice instances. The SDC files take their port
-budgets from the mean clock arrival at the port registers through the
-sign-off command's helper (``at_mean_arrival``), which a chip flow must
-provide or replace by the arrivals of section 3.
+
+Every arc counts from the block's pins. A clock arc starts at the clock's
+arrival at ``core_clk`` or ``fabric_clk`` and includes the block's own
+clock insertion delay (section 3), and a data arc starts at the data's
+arrival at its port. The chip's clock arrival at the clock port adds to
+every arc, and its slews at the pins index the tables. The load of an
+output includes the port's own pin capacitance in the model. Every arc
+carries the SDC's 5% derates. The model writer applies them to setup and
+hold arcs only, so the clock-to-output and combinational delays are
+multiplied by 1.05 (late) and 0.95 (early) after writing, as the first
+lines of each model say. No arc carries clock uncertainty or clock
+reconvergence credit. The chip applies its own uncertainty (the block's
+own timing uses 25 ps for setup and 10 ps for hold) and its own credit.
+
+The models leave out the SDC's exceptions with ``-to``. Where the hand-off
+SDC bounds a path with ``set_max_delay`` or makes it false for hold, the
+model still has a setup or hold arc, which the chip must treat as the SDC
+does: ``core_rst_n`` in both modes, ``scan_en`` to ``fabric_clk`` and the
+early arcs from ``core_rst_n`` to ``det_ready`` and ``plot_tvalid`` in
+shift mode.
 
 In the shift models ``scan_mode`` has no arc, because it is held at 1, and
 ``scan_en`` has setup and hold arcs to both clocks. Every ``scan_out`` has
 a clock-to-output arc. ``core_rst_n`` has a setup arc and a combinational
 arc to ``det_ready`` and ``plot_tvalid``, which it gates without its
 synchronizer in this mode. The shift SDC bounds the ``scan_en`` paths into
-the fabric domain by one shift period with an exception that a Liberty
-model cannot carry, so the model times them against ``fabric_clk`` at the
-shift period. On the strip revision the ``scan_en`` hold arcs leave 20 to
-31 ps more hold slack than the block's own shift-mode timing of the same
-path (runs record Hand-off Views and Pins Moved Between Revisions, section
-6.3). The SDC's 10 ps of hold uncertainty, which the models leave out,
-is part of that difference. The chip's scan timing should keep the whole
-margin at ``scan_en``.
+the fabric domain by one shift period, so the model times them against
+``fabric_clk`` at the shift period.
+
+2.3 Model Accuracy
+------------------
+
+``make handoff`` compares every model arc at SS and FF, in both modes, with
+the timer's own paths on the final database and the hand-off SDC, driving
+cells included. For each port the worst path of each kind (setup and hold
+at an input, late and early clock to output, late and early combinational
+delay) is turned into an arc from the pins: the clock's arrival at its
+port, the data's arrival at its port, the clock uncertainty and the
+reconvergence credit are taken out. The model is read at the slews that the
+timer has at those pins and at the output's load. The two must agree
+within 3 ps.
+
+The tolerance covers three terms. The model's values are rounded to 0.01
+ps. Linear interpolation between the table points differs from a quadratic
+through the nearest three by less than 0.2 ps at the ports' slews. The
+largest term is the edge at a driven port, which is not the linear ramp of
+the same slew that the tables are made with. It moves an arc by up to
+2.3 ps at SS, where the driving cells give slews up to 51 ps. With ideal
+edges at the ports the model and the timer agree within 0.3 ps.
+
+The ``scan_en`` hold arcs agree with the block's own shift timing of the
+same paths once both count from the pins. Of the 20 to 31 ps that release
+1.0 recorded, 10 ps is the hold uncertainty and most of the rest is the
+driving cell at ``core_clk``, whose delay the sign-off reference arrival
+holds and an arc from the pin does not. The slews at the pins and the
+sign-off command's own extraction give the last few ps (runs record
+Hand-off Views and Pins Moved Between Revisions, section 7.3).
 
 3. Clocks and Resets
 ====================
@@ -148,7 +220,8 @@ South  ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
 ====== =============================================================
 
 The port budgets below are the delays outside the block, counted from the
-mean clock arrival at the block's port registers. Every input is driven by
+reference register of the port's clock, the one nearest the mean clock
+arrival at the block's registers (section 2.1). Every input is driven by
 a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 
 ============================= ========== ================= ==================
