@@ -424,7 +424,7 @@ had the same arcs to 0.01 ps, so the models carry no clock uncertainty.
 The 10 ps of hold uncertainty in the sign-off timing is therefore part of
 the difference. The rest, 10 ps at FF and 21 ps at SS, was not traced;
 the sign-off timing drives the clock and data ports through its driving
-cell, which the models leave out.
+cell, which the models leave out. Section 7.3 traces it.
 The base revision's
 sign-off hold report has no ``scan_en`` path, so it gives no comparison.
 The one combinational path that the sign-off reports give,
@@ -433,20 +433,238 @@ revision, implies 662 ps of delay against 608.8 ps in the model at the
 smallest slew and load. The sign-off timing has a 4 fF load and the
 driving cell on the input.
 
-7. Not Checked
+7. Release 1.1: Plain SDC and Models Against the Timer
+======================================================
+
+7.1 Run
+-------
+
+Both revisions were run at commit 4bfdc1d on the routed layouts of
+release 1.0 (f1437cc). The build folder held copies of the final
+database, DEF, SPEF, netlist and GDS of both levels and the slice's views,
+taken from the clean release build, and make was given those files with
+``-o``, so that no layout stage could be redone from them.
+
+.. code-block:: sh
+
+   make handoff REVISION=base THREADS=4
+   make handoff REVISION=strip THREADS=4
+
+From empty hand-off folders, with the two calls side by side, ``make
+handoff`` took 142 s (base) and 145 s (strip). A session of the timer
+takes under 10 s. Each revision runs 20 sessions: six hand-off SDC files,
+three shift views of the slice, six models, four timing read-backs and one
+for a faulty copy. The GDS faulty copy takes most of the rest. Both revisions passed, and every
+one of the ten faulty copies was refused with its expected line.
+
+7.2 Hand-off SDC
+----------------
+
+The failing case of release 1.0 was run on the strip revision's routed
+netlist and SPEF with ``pmap_shift.sdc`` as it was handed off, its helper
+path pointing at a file that does not exist, as on a machine without the
+sign-off command. The read stopped at the ``source`` line.
+
+.. code-block:: text
+
+   READ FAILED: Error: pmap_shift_1.0_nohelper.sdc, 71 couldn't read file "/nonexistent/signoff/sdc.tcl": no such file or directory
+
+``flow/pmap/handoff_sdc.tcl`` now writes one plain SDC for each mode and
+corner. It reads the project's SDC on the final database and SPEF with the
+clocks propagated, writes the constraints out as the timer holds them, and
+turns every port delay with a reference pin into a plain delay from the
+clock's edge at its port. The reference register's early arrival is added
+to an input's ``-min`` delay and taken from an output's ``-max`` delay,
+and its late arrival serves the other two. The same session on the strip
+revision's netlist read ``pmap_shift_FF.sdc`` without the helper and gave
+the same 4.780 ps of hold slack at ``scan_en`` as the project's SDC with
+the helper on the final database.
+
+The following table sets the worst slack of every port under the hand-off
+SDC against the project's SDC, both timed on the final database and SPEF,
+in ps (hand-off less project). The inputs agree in every case.
+
+========== ====== ======================= ======================= ======================
+Revision   Corner Outputs, functional     Outputs, shift          ``core_rst_n`` paths
+========== ====== ======================= ======================= ======================
+Base       FF     -28.5 to 0              -28.5 to 0              up to +301.6
+Base       SS     -59.5 to 0              -55.0 to 0              up to +507.8
+Strip      FF     -24.5 to 0              -24.5 to 0              up to +277.1
+Strip      SS     -47.7 to 0              -47.7 to 0              up to +464.1
+========== ====== ======================= ======================= ======================
+
+At an output the project's reference pin shares the clock tree with the
+launching register, and the timer credits their common path as clock
+reconvergence pessimism. ``plot_tdata[126]`` at FF in the strip revision
+loses 24.53 ps of slack, and the project's path had 24.53 ps of credit. A
+capturing register in the chip never shares the block's tree, so the
+hand-off SDC keeps the plain figure. The ``core_rst_n`` column is the shift
+mode's paths from ``core_rst_n`` to ``det_ready`` and ``plot_tvalid``,
+bounded with ``set_max_delay -ignore_clock_latency``. That option drops the
+reference arrival from the project's output delay but not from a plain
+one. These paths keep more than 6.8 ns of slack. No port has negative
+slack under the hand-off SDC. The worst hold slack of the base revision
+moves from 19.2 ps at ``ahb_haddr[10]`` to 7.1 ps at ``plot_tdata[71]`` at
+FF, and 33.2 ps at SS, both outputs. The strip revision's worst, 4.8 ps at
+``scan_en`` at FF, does not move.
+
+The read-back now checks each hand-off SDC as text: every command must be
+an SDC command, and a ``source`` or a reference pin fails. The project's
+functional SDC, given as a hand-off SDC, is refused with 19 lines, among
+them the expected one:
+
+.. code-block:: text
+
+   FAIL handoff_check: SDC func SS: line 80 sources /opt/signoff/sdc.tcl, which the hand-off does not hold
+
+7.3 The ``scan_en`` Hold Arc
+----------------------------
+
+Section 6.3 left 10 ps at FF and 21 ps at SS of the difference at
+``scan_en`` untraced. The path was traced in the strip revision, from
+``scan_en`` to ``u_collect.g_fifo[5].storage[1][4]$_DFFE_PP_/SE``, the
+worst hold path of the sign-off shift timing, on the final database and
+SPEF at each corner.
+
+On the model's own SDC, where no port has a driving cell, the timer's path
+gives the model's arc exactly. At FF the capture clock reaches the flop at
+309.98 ps (late derate), the library hold time is 2.59 ps and the data
+takes 55.04 ps from the pin, so the arc is 257.54 ps, and the model's
+``fall_constraint`` at ideal edges is 257.54 ps. At SS the same terms give
+419.40 ps, and so does the model. No clock reconvergence credit applies to
+an input path, and the capture clock carries the late derate in both.
+
+The 1.0 comparison took the reference arrival from the sign-off report and
+subtracted the arc at ideal edges. That arrival includes the
+``BUFx4_ASAP7_75t_R`` that drives ``core_clk`` in the SDC, while an arc
+counts from the pin. The following table splits the difference, in ps of
+hold slack. The sign-off figures are those of the whole sign-off run of
+release 1.0.
+
+==================================================== ====== ======
+Term                                                 FF     SS
+==================================================== ====== ======
+Slack from the model, 1.0 comparison                 22.0   47.7
+Hold uncertainty, which the chip applies             -10.0  -10.0
+Driving cell at ``core_clk``, late                   -9.8   -18.3
+Driving cell at ``scan_en``, which delays the data   +2.7   +5.1
+Arc read at the pins' slews in place of ideal edges  -1.0   -4.2
+Sign-off extraction and delay calculation            -1.8   -3.8
+Sign-off slack                                       2.0    16.5
+==================================================== ====== ======
+
+The sign-off slews at the pins were 18.8 ps at ``core_clk`` and 9.0 ps at
+``scan_en`` at FF, and 38.8 and 19.4 ps at SS. Its own extraction and
+delay calculation make its arc from the pins 260.3 ps at FF and 427.4 ps
+at SS, against 258.5 and 423.6 ps from the model at the same slews. With
+the project's final SPEF and the driving cells, the timer's arc from the
+pins is 258.75 ps at FF and 423.20 ps at SS, against 258.33 and 423.04 ps
+from the model at its slews.
+
+The ``scan_en`` arcs were therefore right, and nothing in the model's
+generation caused the difference. Its inputs are now the plain SDC of
+section 7.2, whose delays hold the reference arrival as numbers, and the
+read-back of section 7.5 compares every arc from the pins.
+
+7.4 Delay Arcs Without Derates
+------------------------------
+
+The comparison of section 7.5 found that the clock-to-output and
+combinational arcs of every model lacked the SDC's 5% derates, while the
+setup and hold arcs had them. A strip FF shift model written from the SDC
+without its ``set_timing_derate`` lines had the same clock-to-output arcs,
+and they agreed within 0.8 ps with the timer's paths without derates. The
+models are now written as before, and ``scripts/liberty_derates.py`` then
+multiplies the ``cell_rise`` and ``cell_fall`` tables of those arcs by the
+SDC's late (1.05) or early (0.95) factor. The writer marks the early arc of
+each pair with ``sdf_cond``. The script stops on a derate that differs
+between cells and nets, or one on checks or on the clock or data alone,
+which one factor could not stand for. The read-back fails a model whose
+first lines do not name it.
+
+The following table gives the model's arc less the timer's, in ps, over
+both modes, before (models of commit f490342) and after (4bfdc1d).
+
+======================= ======== ================ ================ ============= =============
+Arcs                    Revision Before, FF       Before, SS       After, FF     After, SS
+======================= ======== ================ ================ ============= =============
+Late clock to output    Base     -27.7 to -11.1   -52.0 to -20.7   -0.1 to +0.6  0.0 to +1.4
+Early clock to output   Base     +10.7 to +26.7   +18.9 to +50.2   -0.7 to 0.0   -0.7 to 0.0
+Late combinational      Base     -16.1 to -8.1    -30.6 to -14.2   +0.1 to +0.7  +0.3 to +1.2
+Early combinational     Base     +7.0 to +8.9     +12.3 to +16.0   +0.2 to +0.4  +0.2 to +0.4
+Late clock to output    Strip    -33.5 to -11.4   -62.0 to -21.0   0.0 to +0.5   -0.1 to +1.2
+Early clock to output   Strip    +10.5 to +31.7   +18.4 to +60.0   -0.8 to 0.0   -0.7 to 0.0
+Late combinational      Strip    -18.8 to -7.1    -37.5 to -13.1   0.0 to +0.6   +0.2 to +0.8
+Early combinational     Strip    +6.1 to +7.7     +11.2 to +14.6   +0.2 to +0.3  +0.2 to +0.3
+======================= ======== ================ ================ ============= =============
+
+Before the fix a chip timing the block's outputs with these models would
+have seen them up to 62 ps early for setup at SS and up to 32 ps late for
+hold at FF. The setup and hold arcs did not change.
+
+7.5 Read-Back Against the Timer
+-------------------------------
+
+``flow/pmap/handoff_timing.tcl`` reads the hand-off SDC of each mode at SS
+and FF in a session where the sign-off helper is not sourced, and writes
+the worst path of every port: setup and hold for each input and clock,
+late and early clock to output for each output and clock, and late and
+early combinational delay for each pair of ports. Each path is turned into
+an arc from the pins, without the clock's arrival at its port, the data's
+arrival at its port, the uncertainty and the reconvergence credit, and
+with the slews at both pins. ``scripts/handoff_check.py`` reads the model
+at those slews and at the output's load and fails beyond 3 ps (Integration
+Notes, section 2.3). It also fails on a model arc that the timer does not
+time, unless the SDC bounds that path with ``set_max_delay`` or makes it
+false for hold, which it lists with its reason.
+
+The following table gives the arcs compared in each revision, the same at
+SS and FF.
+
+========== ============= =============== ============== ========================
+Mode       Setup, hold   Clock to output Combinational  Model arcs with a reason
+========== ============= =============== ============== ========================
+Functional 654           352             4              1
+Shift      656           364             9              8
+========== ============= =============== ============== ========================
+
+The largest difference was +1.86 ps in the base revision and +2.33 ps in
+the strip revision, both the setup arc of a detection input at SS
+(``det_data[236]`` and ``det_data[183]``). At FF it was -1.25 and -1.52 ps,
+the hold arc of the same inputs. The ``scan_en`` hold arc of the strip
+shift FF model was 258.33 ps against 258.75 ps.
+
+Two new faulty copies are refused in both revisions: the shift FF model
+with its ``scan_en`` hold tables 10 ps lower, and timing from a session
+that read the project's shift SDC, which sources the helper.
+
+.. code-block:: text
+
+   FAIL handoff_check: Liberty shift FF against the timer: scan_en hold arc to core_clk is 248.33 in the model and 258.75 in the timer, -10.41 ps beyond the tolerance of 3.0
+   FAIL handoff_check: Liberty shift FF against the timer: the timer session had the sign-off helper (present)
+
+The check that every model names its derates was seen to fail once by
+hand, on a strip FF shift model written before ``liberty_derates.py``,
+with ``no note that the SDC's derates were applied to the delay arcs``.
+
+8. Not Checked
 ==============
 
 The following items are open or were not run.
 
 * ``make pins-moved`` on the strip revision, whose views were made in
   section 6.
-* The shift models are read back for their arcs only, and only the
-  ``scan_en`` and ``fabric_rst_n`` figures of section 6.3 were compared
-  with the sign-off timing. The hold arcs at ``scan_en`` are optimistic
-  by up to 31 ps against it.
-* No functional model figure is compared with the sign-off command's own
-  timing of the block, and no chip-level tool has read the LEF or the
-  models.
+* The hand-off SDC was read on the routed netlist once by hand (section
+  7.2). The read-back reads it on the final database, which holds the same
+  netlist. No chip-level tool has read the SDC, the LEF or the models.
+* The models are compared with the timer at SS and FF, not at TT, and
+  only their worst arc of each kind for each port and clock. The tables'
+  other slews and loads are compared only where the driving cells and the
+  4 fF loads put them. The minimum period, pulse width and clock tree
+  path arcs are not compared.
+* The comparison uses the flow's own timer and extracted parasitics. The
+  sign-off command extracts afresh and calculates delays its own way,
+  which moved the ``scan_en`` arc by 1.8 ps at FF and 3.8 ps at SS.
 * The GDS check finds the slice layout but compares no shape with the
   DEF. The netlists are copied and not read back.
 * The abstract's obstructions cover its own pins on M4, M5 and M7, and the
