@@ -496,6 +496,42 @@ gives its findings.
      - Severity
      - Fix
      - Covered by
+   * - RL-1
+     - The hand-off SDC files were the project's own, which source the
+       sign-off installation's helper for ``at_mean_arrival``. A timer
+       session on the block's netlist without that file stops at the
+       ``source`` line, and behind the clock tree the helper names
+       internal reference pins of its own choosing.
+     - High
+     - The timer writes one plain SDC for each mode and corner from the
+       project's constraints on the routed layout. Each port delay is
+       resolved to a delay from the clock's edge at its port, with the
+       reference register's early or late arrival at that corner added
+       (Integration Notes, section 2). The project's constraints keep the
+       helper.
+     - ``make handoff`` of both revisions: the read-back fails on a
+       ``source``, a command that is not SDC or a reference pin, and
+       refuses the project's functional SDC; the timer sessions of the
+       read-back read the hand-off SDC without the helper. Runs record
+       Hand-off Views and Pins Moved Between Revisions, section 7.2
+   * - RL-2
+     - The shift models' ``scan_en`` hold arcs left 20 to 31 ps more slack
+       than the block's own shift timing of the same path, 10 to 21 ps of
+       it untraced. The clock-to-output and combinational arcs of every
+       model lacked the SDC's derates: late clock-to-output delays were 11
+       to 34 ps short at FF and 21 to 62 ps at SS, and early ones 11 to 32
+       ps and 18 to 60 ps too long.
+     - Medium
+     - The ``scan_en`` arcs were right. The untraced part is mostly the
+       driving cell at ``core_clk``, which the sign-off reference arrival
+       holds and an arc from the pin does not. The models are written from
+       the plain SDC, and the SDC's derates are applied to their delay arcs
+       after writing (Integration Notes, section 2.2).
+     - ``make handoff`` of both revisions: every setup, hold,
+       clock-to-output and combinational arc at SS and FF, in both modes,
+       within 3 ps of the timer's own paths, and a shift FF model with
+       its ``scan_en`` hold arcs 10 ps lower refused. Runs record Hand-off
+       Views and Pins Moved Between Revisions, sections 7.3 to 7.5
    * - RL-3
      - The layouts held no spare cells, so every change after the base
        layers are fixed would be an all-layer change.
