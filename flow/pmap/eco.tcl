@@ -54,10 +54,16 @@ proc violation_count {report} {
 }
 
 # Extraction as in the final stage, so that both stages give the same slack
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the clock wires are extracted, as
+# sign-off reads them. Read before, they left the strip top's worst port
+# hold 3.7 ps better than a session of its own found it.
 proc extract {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+    read_sdc $::eco_sdc
+    set_propagated_clock [all_clocks]
 }
 
 # Signal nets with two or more pins and no wire
@@ -141,8 +147,13 @@ set before [closure_figures $::env(RESULTS)/$::eco_output.before.drc.rpt]
 set found [failures $before]
 puts "violations before the ECO: [expr {$found eq {} ? {none} : $found}]"
 
+# Hold below the repair margin is repaired as well, because extraction and
+# sign-off's own delay calculation take a few picoseconds from it.
+set hold_margin 5
+set hold_thin [expr {min([dict get $before hold_wns_ps], [dict get $before slow_hold_wns_ps]) < $hold_margin}]
+
 # A clean top passes through unchanged.
-if {$found eq {}} {
+if {$found eq {} && !$hold_thin} {
     file copy -force $::env(RESULTS)/$::eco_input.odb $::env(RESULTS)/$::eco_output.odb
     file copy -force $::env(RESULTS)/$::eco_input.def $::env(RESULTS)/$::eco_output.def
 
@@ -191,12 +202,11 @@ if {[dict get $before slew_violations] + [dict get $before capacitance_violation
 }
 
 set setup_failed [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before fast_setup_wns_ps] < 0}]
-set hold_failed [expr {[dict get $before hold_wns_ps] < 0 || [dict get $before slow_hold_wns_ps] < 0}]
 if {$setup_failed} {
     repair_timing -setup -skip_pin_swap
 }
-if {$hold_failed} {
-    repair_timing -hold -hold_margin 5 {*}$::eco_hold_options
+if {$hold_thin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_options
 }
 
 # --------------------------------------------------------------------------
