@@ -276,7 +276,29 @@ the edge by 18.36 um and keep their order and x positions.
 budgets, supply pins and feed assumption are the same in both. The change
 awaits approval, so both revisions are delivered and kept in step.
 
-7. Status
+7. Spare Cells
+==============
+
+Each level of both revisions carries spare groups for a change in the
+metal layers alone (Block Specification, section 15.7): 16 groups in each
+slice and 32 at the top, 16 cells each. Every spare input is tied low
+through the group's ``TIELOx1`` cells (nets ``spare_gNN_low_K``), every
+output is open, and the flops take no clock and no scan. The
+combinational spares and tie cells are marked don't touch in the
+databases. To use a spare, disconnect the inputs it needs from its tie net,
+connect them and its output to the changed nets, and route those nets
+alone.
+
+The lists ``doc/spares_REVISION_LEVEL.csv`` give every spare cell of each
+level with its cell, lower-left corner in um, orientation and the nets on
+its pins, as written by ``make spare-lists`` from the final database of
+the release run. A slice's list is in the slice's own coordinates, and the
+slice instances of the top place it (section 2). The groups stand around
+the registers of every unit, at the port stages of each edge and on the
+cells farthest from these, so that no cell of either level is more than
+about 35 um from a group.
+
+8. Status
 =========
 
 The README gives the sign-off status of both revisions and the run that
