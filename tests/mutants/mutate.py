@@ -168,6 +168,25 @@ MUTANTS = {
          "      bank_taken = bank_taken | (selected[i] & (head_bank[i] == maint_bank));\n",
          "      bank_taken = bank_taken | (selected[i] & 1'b1);\n"),
     ],
+    # The same mutant in slice 3 alone, as the sign-off command's top run
+    # placed it
+    "issue_bank_taken_slice3": [
+        ("pmap_issue.sv",
+         "module pmap_issue\n  import pmap_pkg::*;\n(\n",
+         "module pmap_issue\n  import pmap_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n)\n(\n"),
+        ("pmap_issue.sv",
+         "      bank_taken = bank_taken | (selected[i] & (head_bank[i] == maint_bank));\n",
+         "      bank_taken = bank_taken | (selected[i] & ((head_bank[i] == maint_bank) | MUTANT));\n"),
+        ("pmap_slice.sv",
+         "module pmap_slice\n  import pmap_pkg::*;\n(\n",
+         "module pmap_slice\n  import pmap_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n)\n(\n"),
+        ("pmap_slice.sv",
+         "  pmap_issue u_issue (\n",
+         "  pmap_issue #(.MUTANT(MUTANT)) u_issue (\n"),
+        ("pmap.sv",
+         "    pmap_slice u_slice (\n",
+         "    pmap_slice #(.MUTANT(k == 3)) u_slice (\n"),
+    ],
     "former_token_column": [
         ("pmap_plot_former.sv", FORMER_COLUMN_END, FORMER_COLUMN_END_MUTANT),
     ],
