@@ -43,7 +43,7 @@
       "+test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes,credit_double_free,forward_lanes",
       "+test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff,sweep_pace,lane_streams",
       "+test=guard_change,guard_raise,first_marker,config_idle,late_lanes",
-      "+test=blank_sector,m_of_n,forward_window,maint_starve",
+      "+test=blank_sector,m_of_n,forward_window,maint_starve,marker_pace",
       "+test=clutter_ring,wrap_slices,plot_widths,overflow,confirmed_only",
       "+test=reset_core,reset_fabric,reset_both,reset_idle,reset_in_traffic",
       "+test=reset_sweep_core,reset_sweep_fabric",
