@@ -13,6 +13,11 @@ bench_simulator = poppy sim -f $(1) --top pmap_tb --seed 1 \
 
 BENCH_SIMULATOR := $(call bench_simulator,$(BENCH_FOURSTATE_DIR)/files.f,$(BENCH_FOURSTATE_DIR)/cache)
 
+# The lockstep bench of a mutated copy beside the RTL
+# $(1) file list, $(2) cache folder, $(3) seed
+lockstep_simulator = poppy sim -f $(1) --top lockstep_tb --seed $(3) \
+    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(2)
+
 .PHONY: bench bench-fourstate bench-random-start
 
 $(BENCH_FOURSTATE_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
