@@ -36,6 +36,93 @@ mutant-bench: $(MUTANT_BENCH_DIR)/files.f
 	$(call bench_runs,$(call bench_simulator,$<,$(MUTANT_BENCH_DIR)/cache),$(MUTANT_BENCH_DIR))
 
 # --------------------------------------------------------------------------
+# Lockstep simulation
+# --------------------------------------------------------------------------
+
+# The copy named by MUTANT, its modules renamed, runs beside the RTL on
+# random traffic, and every top port and slice output is compared in every
+# cycle. A seed that finds a difference shows the mutant at the ports and
+# fails the target. Seeds without one decide nothing.
+LOCKSTEP_SEEDS  ?= 1 2 3 4
+LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_DIR     = $(MUTANT_DIR)/lockstep/$(MUTANT)
+
+$(MUTANT_DIR)/lockstep/%/files.f: tests/mutants/mutate.py tests/mutants/lockstep_tb.sv $(RTL) $(BENCH_MODELS)
+	@rm -rf $(@D)/copy
+	@mkdir -p $(@D)
+	@python3 tests/mutants/mutate.py $* --prefix m_ --out $(@D)/copy
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) \
+	    $(patsubst rtl/%,$(@D)/copy/%,$(filter-out rtl/pmap_pkg.sv,$(BENCH_RTL))) tests/mutants/lockstep_tb.sv > $@
+
+.PHONY: mutant-lockstep
+
+mutant-lockstep: $(LOCKSTEP_DIR)/files.f
+	$(if $(MUTANT),,$(error MUTANT names no copy; see tests/mutants/mutate.py --list))
+	@passed=0; failed=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  $(call lockstep_simulator,$<,$(LOCKSTEP_DIR)/cache,$$seed) +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) \
+	    > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf 'seed %-4s %s %5d s  %s\n' $$seed $$result $$(( $$(date +%s) - start )) \
+	    "$$(grep -E '^LOCKSTEP' $$log | cut -d' ' -f2- || echo 'no summary line')"; \
+	  grep -m 1 MISMATCH $$log || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# --------------------------------------------------------------------------
+# Induction
+# --------------------------------------------------------------------------
+
+# The plot former with a shadow of top mutant 23 is proved by k-induction
+# in SymbiYosys. The shadow that loses the token's set is the control, and
+# it must fail. A proof that ends in any other way fails the target.
+INDUCTION_DEPTH  := 4
+INDUCTION_LIMIT  := 900
+INDUCTION_PROOFS := former_token_shadow:pass former_token_shadow_lost:fail
+
+$(MUTANT_DIR)/induction/%/status: $(MUTANT_DIR)/copies/%/copy.done
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@{ echo "[options]"; echo "mode prove"; echo "depth $(INDUCTION_DEPTH)"; echo; \
+	   echo "[engines]"; echo "smtbmc yices"; echo; \
+	   echo "[script]"; echo "read_slang pmap_pkg.sv pmap_plot_former.sv --top pmap_plot_former"; \
+	   echo "prep -top pmap_plot_former"; echo; \
+	   echo "[files]"; \
+	   echo "$(abspath $(MUTANT_DIR)/copies/$*/pmap_pkg.sv)"; \
+	   echo "$(abspath $(MUTANT_DIR)/copies/$*/pmap_plot_former.sv)"; } > $(@D)/proof.sby
+	@cd $(@D) && { status=0; timeout $(INDUCTION_LIMIT) sby -f proof.sby > sby.log 2>&1 || status=$$?; echo $$status > status; }
+
+.PHONY: mutant-induction
+
+mutant-induction: $(foreach proof,$(INDUCTION_PROOFS),$(MUTANT_DIR)/induction/$(word 1,$(subst :, ,$(proof)))/status)
+	@passed=0; failed=0; \
+	for proof in $(INDUCTION_PROOFS); do \
+	  name=$${proof%%:*}; expected=$${proof##*:}; \
+	  folder=$(MUTANT_DIR)/induction/$$name; \
+	  status=$$(cat $$folder/status); \
+	  case "$$status:$$(grep -o 'DONE ([A-Z]*' $$folder/sby.log | tail -n 1)" in \
+	    "0:DONE (PASS") outcome=pass ;; \
+	    "2:DONE (FAIL") outcome=fail ;; \
+	    *) outcome=none ;; \
+	  esac; \
+	  if [ $$outcome = $$expected ]; then passed=$$((passed + 1)); result=PASS; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  printf '%-28s %-4s %-5s (expected %s)  %s\n' $$name $$result $$outcome $$expected \
+	    "$$(grep -E 'summary: (successful|engine_0)' $$folder/sby.log | tail -n 1 | sed 's/.*summary: //')"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# --------------------------------------------------------------------------
 # Proofs
 # --------------------------------------------------------------------------
 

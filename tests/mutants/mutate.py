@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -137,6 +138,55 @@ BANK7_READ = [
      "      bank_read_enable[b] = |(read_select[b] | ((b == 7) ? 4'b0100 : 4'b0000));\n"),
 ]
 
+# Mutant 23 beside the plot former as a shadow register. token_column is
+# read only in FORM_SCAN, so the mutant changes no output if the shadow
+# equals it there. The other claims make the property inductive.
+def former_shadow(token_value):
+    return [("pmap_plot_former.sv", "endmodule\n", """\
+  // Shadow of mutant 23's token_column
+  logic token_mutant;
+  logic started = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || map_clear) begin
+      token_mutant <= 1'b0;
+    end else if (form_state == FORM_CELLS) begin
+      if (held && held_token) begin
+        token_mutant <= 1'b%d;
+      end else if (!(beat_done && held_last)) begin
+        token_mutant <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      started <= 1'b1;
+    end
+  end
+
+  // Claims from the first reset on
+  always_comb begin
+    if (!started) begin
+      assume (!core_reset_n);
+    end else begin
+      assert (form_state != FORM_SCAN || token_mutant == token_column);
+      assert (form_state == FORM_CELLS || token_mutant == token_column);
+      assert (form_state == FORM_CELLS || !held);
+      assert (!(form_state == FORM_CELLS && held) || !token_mutant);
+    end
+  end
+
+endmodule
+""" % token_value)]
+
+# Bit 48 of bank 1's write mask inverted ahead of lane 0's term
+WRITE_MASK_BIT48 = (
+    "pmap_bank_xbar.sv",
+    "        write_mask = write_mask | (write_select[b][l] ? lane_write_mask[l] : '0);\n",
+    "        write_mask = (write_mask ^ ((b == 1 && l == 0) ? WORD_W'(1) << 48 : WORD_W'(0)))\n"
+    "                   | (write_select[b][l] ? lane_write_mask[l] : '0);\n")
+
 MUTANTS = {
     # Slice control survivors, for bench runs on a mutated copy. Like the
     # sign-off command's mutants, each changes all eight slices.
@@ -190,6 +240,10 @@ MUTANTS = {
     "former_token_column": [
         ("pmap_plot_former.sv", FORMER_COLUMN_END, FORMER_COLUMN_END_MUTANT),
     ],
+    "former_token_shadow": former_shadow(1),
+
+    # A shadow that misses the token's set; a control of the induction
+    "former_token_shadow_lost": former_shadow(0),
 
     # Word field of every slice's sweep beat cleared where the top takes it
     "sweep_word_field": [
@@ -213,15 +267,20 @@ MUTANTS = {
     "bank7_read_tied": READ_TIED + BANK7_READ,
     "bank7_read_gated": READ_GATED + BANK7_READ,
 
+    # Slice survivors 2, 21 and 27 as the sign-off command's run has them,
+    # for simulation beside the RTL
+    "bank7_read_always": BANK7_READ,
+    "write_mask_bit48": [WRITE_MASK_BIT48],
+    "source_bit48": source_stuck(48),
+
+    # Score bit 0 of record 3 through the same two paths; controls
+    "write_mask_bit49": [(WRITE_MASK_BIT48[0], WRITE_MASK_BIT48[1], WRITE_MASK_BIT48[2].replace("<< 48", "<< 49"))],
+    "source_bit49": source_stuck(49),
+
     # Slice survivors on the stored cluster flag, each over the cut macro
     "cluster_cut": CUT,
     "cluster_cut_cleared": CUT_CLEARED,
-    "cluster_mask_bit48": CUT + [
-        ("pmap_bank_xbar.sv",
-         "        write_mask = write_mask | (write_select[b][l] ? lane_write_mask[l] : '0);\n",
-         "        write_mask = (write_mask ^ ((b == 1 && l == 0) ? WORD_W'(1) << 48 : WORD_W'(0)))\n"
-         "                   | (write_select[b][l] ? lane_write_mask[l] : '0);\n"),
-    ],
+    "cluster_mask_bit48": CUT + [WRITE_MASK_BIT48],
     "cluster_source_bit48": CUT + source_stuck(48),
 
     # Score bit 0 of record 3 through the same path; a control
@@ -232,7 +291,7 @@ MUTANTS = {
 # Copy
 # --------------------------------------------------------------------------
 
-def write_copy(name, out):
+def write_copy(name, out, prefix=""):
     sources = {path.name: path.read_text() for path in sorted((ROOT / "rtl").glob("*.sv"))}
     touched = set()
     for file, text, replacement in MUTANTS[name]:
@@ -241,6 +300,15 @@ def write_copy(name, out):
             sys.exit("mutate.py: %s: expected text found %d times in rtl/%s" % (name, count, file))
         sources[file] = sources[file].replace(text, replacement)
         touched.add(file)
+
+    # Renamed modules let the copy stand beside the RTL in one simulation.
+    # The package is left out, because both share it.
+    if prefix:
+        modules = [found for text in sources.values() for found in re.findall(r"^module\s+(\w+)", text, re.M)]
+        pattern = re.compile(r"\b(%s)\b" % "|".join(sorted(modules, key=len, reverse=True)))
+        sources = {file: pattern.sub(prefix + r"\1", text) for file, text in sources.items()
+                   if re.search(r"^module\s", text, re.M)}
+        touched = set(sources)
 
     folder = pathlib.Path(out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -254,6 +322,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a mutated copy of the RTL")
     parser.add_argument("name", nargs="?", choices=sorted(MUTANTS))
     parser.add_argument("--out", help="folder for the copy of rtl/")
+    parser.add_argument("--prefix", default="", help="prefix for every module name of the copy")
     parser.add_argument("--list", action="store_true", help="print the mutant names")
     arguments = parser.parse_args()
 
@@ -262,7 +331,7 @@ def main():
         return
     if not arguments.name or not arguments.out:
         parser.error("a mutant name and --out are needed")
-    write_copy(arguments.name, arguments.out)
+    write_copy(arguments.name, arguments.out, arguments.prefix)
 
 
 if __name__ == "__main__":
