@@ -1848,6 +1848,63 @@ module pmap_tb;
     end_test();
   endtask
 
+  // Cycles from a marker to the plots of the column it sweeps, as in
+  // pace_round, with the marker behind a full queue of detections to one
+  // bank of slice k, which delays slice k's sweep against slice 0's. The
+  // stream beside the sweep must still leave the plots on time. Each queued
+  // detection has a word of its own, and the map clear removes them.
+  task automatic lead_round(int column, int slice, bit stream, output int cycles);
+    longint      markers_before;
+    int          clear_cycles;
+    logic [63:0] words [4];
+    blank_plan[column + 1] = 1'b1;
+    start_before(column);
+    for (int w = 0; w < 8; w++)
+      push_detection(detection(32 * slice + 4 * w + w % 4, column, 0, 0, amplitude_for(2)), w % 4);
+    settle();
+
+    for (int k = 0; k < 24; k++) begin
+      foreach (words[lane])
+        words[lane] = detection(32 * slice + 12 + lane, column + 3 + 2 * ((4 * k + lane) % 60), 0, 0,
+                                amplitude_for(1));
+      push_beat(4'b1111, words[0], words[1], words[2], words[3]);
+    end
+    markers_before = markers_accepted;
+    push_marker(column + 3);
+    if (stream)
+      for (int k = 0; k < 400; k++)
+        push_detection(detection(32 * slice + 8 + k % 4, column + 3, k % 16, 0, amplitude_for(1)), 1);
+    while (markers_accepted == markers_before)
+      @(posedge core_clk);
+    cycles = 0;
+    while (model.expected.size() > 0 && cycles < 5000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    wait_inputs();
+    wait_core(100);
+    clear_window(clear_cycles);
+    blank_plan = '0;
+    plan_reset();
+  endtask
+
+  task automatic test_plot_lead();
+    int quiet;
+    int loaded;
+    begin_test("plot_lead");
+    configure_single();
+    for (int slice = 0; slice < 8; slice++) begin
+      lead_round(20 + 16 * slice, slice, 1'b0, quiet);
+      lead_round(28 + 16 * slice, slice, 1'b1, loaded);
+      $display("  slice %0d: plots %0d cycles after a queued marker alone, %0d beside a stream",
+               slice, quiet, loaded);
+      if (loaded > quiet + 2)
+        fail($sformatf("plots of slice %0d late by %0d cycles beside a stream on the other bank half",
+                       slice, loaded - quiet));
+    end
+    end_test();
+  endtask
+
   // Cycles to take a stream into one slice, four lanes to one bank, which
   // issues one detection a cycle, with a marker ahead of every 16
   // detections that schedules the next column. Each part of the stream
@@ -2570,6 +2627,7 @@ module pmap_tb;
       "lane_streams":       test_lane_streams();
       "clear_drain":        test_clear_drain();
       "marker_pace":        test_marker_pace();
+      "plot_lead":          test_plot_lead();
       default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
