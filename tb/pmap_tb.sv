@@ -1905,19 +1905,19 @@ module pmap_tb;
     end_test();
   endtask
 
-  // Cycles to take a stream into one slice, four lanes to one bank, which
-  // issues one detection a cycle, with a marker ahead of every 16
-  // detections that schedules the next column. Each part of the stream
-  // lies in the other bank half from the column swept beside it and takes
-  // one update lane, so the column's 8 sweep operations issue in the first
-  // cycles behind their marker, and the next marker finds the column done
-  // when it reaches the FIFO heads. A sweep that the stream holds back
-  // holds back that marker and, through the full FIFOs, det_ready. Two
-  // columns use both sweep credits, so the third marker ends the round.
-  task automatic marker_round(int column, int slice, bit blanked, output int cycles);
-    int          clear_cycles;
-    int          beats;
-    logic [63:0] words [4];
+  // Cycles to take a stream on one ingress lane into one slice, one
+  // detection a cycle, with a marker ahead of every 16 detections that
+  // schedules the next column. Each part of the stream lies in the other
+  // bank half from the column swept beside it and takes one update lane, so
+  // the column's 8 sweep operations issue in the first cycles behind their
+  // marker, and the next marker finds the column done when it reaches the
+  // FIFO heads. A sweep that the stream holds back holds back that marker,
+  // and the detections that wait behind it use up the lane's credits, so
+  // det_ready falls. Two columns use both sweep credits, so the third
+  // marker ends the round.
+  task automatic marker_round(int column, int slice, int lane, bit blanked, output int cycles);
+    int clear_cycles;
+    int count;
     blank_plan[column]     = blanked;
     blank_plan[column + 1] = blanked;
     push_marker(column);
@@ -1926,13 +1926,9 @@ module pmap_tb;
 
     for (int m = 0; m < 3; m++) begin
       push_marker(column + 2 + m);
-      beats = (m < 2) ? 4 : 20;
-      for (int k = 0; k < beats; k++) begin
-        foreach (words[lane])
-          words[lane] = detection(32 * slice + 12 + lane, column + m + 5 + 2 * ((4 * k + lane) % 60), 0, 0,
-                                  amplitude_for(1));
-        push_beat(4'b1111, words[0], words[1], words[2], words[3]);
-      end
+      count = (m < 2) ? 16 : 30;
+      for (int k = 0; k < count; k++)
+        push_detection(detection(32 * slice + 12 + k % 4, column + m + 5 + 2 * k, 0, 0, amplitude_for(1)), lane);
     end
     cycles = 0;
     while (beat_queue.size() > 0 || det_valid != '0) begin
@@ -1948,20 +1944,24 @@ module pmap_tb;
   endtask
 
   // Blanked columns have no sweep operations, so the same stream behind
-  // them is the reference. The limit allows one cycle a marker.
+  // them is the reference. Every ingress lane takes a turn, because issue
+  // weighs each FIFO head on its own. The limit allows one cycle a marker.
   task automatic test_marker_pace();
     int blanked;
     int swept;
     begin_test("marker_pace");
     configure_single();
     for (int slice = 0; slice < 8; slice++) begin
-      marker_round(40, slice, 1'b1, blanked);
-      marker_round(40, slice, 1'b0, swept);
-      $display("  slice %0d: stream taken in %0d cycles behind blanked columns, %0d behind swept columns",
-               slice, blanked, swept);
-      if (swept > blanked + 2)
-        fail($sformatf("sweep of slice %0d held back its markers by %0d cycles beside a stream on the other bank half",
-                       slice, swept - blanked));
+      for (int lane = 0; lane < 4; lane++) begin
+        marker_round(40, slice, lane, 1'b1, blanked);
+        marker_round(40, slice, lane, 1'b0, swept);
+        if (lane == 0 || swept != blanked)
+          $display("  slice %0d, lane %0d: stream taken in %0d cycles behind blanked columns, %0d behind swept columns",
+                   slice, lane, blanked, swept);
+        if (swept > blanked + 2)
+          fail($sformatf("sweep of slice %0d held back its markers by %0d cycles beside a stream on lane %0d",
+                         slice, swept - blanked, lane));
+      end
     end
     end_test();
   endtask
