@@ -180,6 +180,51 @@ def former_shadow(token_value):
 endmodule
 """ % token_value)]
 
+# Claims on the RTL for slice mutant 2: a lane takes a bank's read data
+# only in the cycle after that bank's read enable. The macros are cut out,
+# so that their read data is free.
+RAM_INSTANCE = """\
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+"""
+
+def read_taken_shadow(same_cycle):
+    return [
+        ("pmap_bank_ram.sv", RAM_INSTANCE, ""),
+        ("pmap_slice.sv", "endmodule\n", """\
+  // Read enables of the cycle before, against the read data the lanes take
+  logic [BANKS-1:0] read_enabled;
+  logic             started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    read_enabled <= bank_read_enable;
+    if (reset) begin
+      started <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (!(g_lane[0].u_lane.r_valid && g_lane[0].u_lane.r_from_bank) || %s[read_bank[0]]);
+      assert (!(g_lane[1].u_lane.r_valid && g_lane[1].u_lane.r_from_bank) || %s[read_bank[1]]);
+      assert (!(g_lane[2].u_lane.r_valid && g_lane[2].u_lane.r_from_bank) || %s[read_bank[2]]);
+      assert (!(g_lane[3].u_lane.r_valid && g_lane[3].u_lane.r_from_bank) || %s[read_bank[3]]);
+    end
+  end
+
+endmodule
+""" % ((("bank_read_enable" if same_cycle else "read_enabled"),) * 4)),
+    ]
+
 # Bit 48 of bank 1's write mask inverted ahead of lane 0's term
 WRITE_MASK_BIT48 = (
     "pmap_bank_xbar.sv",
@@ -237,10 +282,31 @@ MUTANTS = {
          "    pmap_slice u_slice (\n",
          "    pmap_slice #(.MUTANT(k == 3)) u_slice (\n"),
     ],
+    "issue_bank_taken_head1": [
+        ("pmap_issue.sv",
+         "module pmap_issue\n  import pmap_pkg::*;\n(\n",
+         "module pmap_issue\n  import pmap_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n)\n(\n"),
+        ("pmap_issue.sv",
+         "      bank_taken = bank_taken | (selected[i] & (head_bank[i] == maint_bank));\n",
+         "      bank_taken = bank_taken | (selected[i] & ((head_bank[i] == maint_bank) | (MUTANT && i == 1)));\n"),
+        ("pmap_slice.sv",
+         "module pmap_slice\n  import pmap_pkg::*;\n(\n",
+         "module pmap_slice\n  import pmap_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n)\n(\n"),
+        ("pmap_slice.sv",
+         "  pmap_issue u_issue (\n",
+         "  pmap_issue #(.MUTANT(MUTANT)) u_issue (\n"),
+        ("pmap.sv",
+         "    pmap_slice u_slice (\n",
+         "    pmap_slice #(.MUTANT(k == 3)) u_slice (\n"),
+    ],
     "former_token_column": [
         ("pmap_plot_former.sv", FORMER_COLUMN_END, FORMER_COLUMN_END_MUTANT),
     ],
     "former_token_shadow": former_shadow(1),
+    "read_taken_shadow": read_taken_shadow(False),
+
+    # The same claims against the enables of the same cycle; a control
+    "read_taken_shadow_early": read_taken_shadow(True),
 
     # A shadow that misses the token's set; a control of the induction
     "former_token_shadow_lost": former_shadow(0),
