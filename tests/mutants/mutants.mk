@@ -82,23 +82,41 @@ mutant-lockstep: $(LOCKSTEP_DIR)/files.f
 # Induction
 # --------------------------------------------------------------------------
 
-# The plot former with a shadow of top mutant 23 is proved by k-induction
-# in SymbiYosys. The shadow that loses the token's set is the control, and
-# it must fail. A proof that ends in any other way fails the target.
-INDUCTION_DEPTH  := 4
+# Shadow copies carry claims that show a mutant unseen at the ports, and
+# SymbiYosys proves them by k-induction: top mutant 23 as a shadow of
+# token_column in the plot former, and slice mutant 2 as claims on the read
+# data that the lanes take. The design's own checks assume inputs that keep
+# its protocol and are removed, so that only the claims in the top's file
+# count. A control of each must fail, and a proof that ends in any other way
+# fails the target.
+# Each entry is proof:top:expected
+INDUCTION_DEPTH  := 8
 INDUCTION_LIMIT  := 900
-INDUCTION_PROOFS := former_token_shadow:pass former_token_shadow_lost:fail
+INDUCTION_PROOFS := former_token_shadow:pmap_plot_former:pass \
+                    former_token_shadow_lost:pmap_plot_former:fail \
+                    read_taken_shadow:pmap_slice:pass \
+                    read_taken_shadow_early:pmap_slice:fail
+
+induction_files_pmap_plot_former := pmap_pkg.sv pmap_plot_former.sv
+induction_files_pmap_slice       := pmap_pkg.sv pmap_bank_ram.sv pmap_slice_link.sv pmap_issue.sv \
+                                    pmap_update_lane.sv pmap_bank_xbar.sv pmap_sweep.sv pmap_slice.sv
+
+induction_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(INDUCTION_PROOFS))))
 
 $(MUTANT_DIR)/induction/%/status: $(MUTANT_DIR)/copies/%/copy.done
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@{ echo "[options]"; echo "mode prove"; echo "depth $(INDUCTION_DEPTH)"; echo; \
-	   echo "[engines]"; echo "smtbmc yices"; echo; \
-	   echo "[script]"; echo "read_slang pmap_pkg.sv pmap_plot_former.sv --top pmap_plot_former"; \
-	   echo "prep -top pmap_plot_former"; echo; \
-	   echo "[files]"; \
-	   echo "$(abspath $(MUTANT_DIR)/copies/$*/pmap_pkg.sv)"; \
-	   echo "$(abspath $(MUTANT_DIR)/copies/$*/pmap_plot_former.sv)"; } > $(@D)/proof.sby
+	@top=$(call induction_field,$*,2); \
+	case $$top in \
+	  pmap_plot_former) files="$(induction_files_pmap_plot_former)" ;; \
+	  *) files="$(induction_files_pmap_slice)" ;; \
+	esac; \
+	{ echo "[options]"; echo "mode prove"; echo "depth $(INDUCTION_DEPTH)"; echo; \
+	  echo "[engines]"; echo "smtbmc yices"; echo; \
+	  echo "[script]"; echo "read_slang $$files --top $$top"; echo "prep -top $$top"; \
+	  echo "chformal -remove t:\$$check a:src=$$top.sv* %d"; echo; \
+	  echo "[files]"; for file in $$files; do echo "$(abspath $(MUTANT_DIR)/copies/$*)/$$file"; done; \
+	} > $(@D)/proof.sby
 	@cd $(@D) && { status=0; timeout $(INDUCTION_LIMIT) sby -f proof.sby > sby.log 2>&1 || status=$$?; echo $$status > status; }
 
 .PHONY: mutant-induction
