@@ -547,6 +547,27 @@ gives its findings.
      - ``make signoff`` runs the command with ``--release`` unless
        ``SIGNOFF_BARS`` is set empty.
      - The release 1.1 run
+   * - RL-5
+     - Top mutant 104 lets a maintenance operation issue only in a cycle
+       in which no detection issues, unless it has waited 8 cycles. It
+       changes what the block does, but no test saw it, because one slow
+       column stays inside the plot former's lead over slice 3.
+     - Low
+     - No design change. The lag cannot reach the plots: a full queue
+       ahead of the marker delays slice 3 by 52 cycles, 2 short of what
+       the mutant needs, and over many columns the plot former (256
+       cycles a column) is slower than the mutant's sweep (at most 72).
+       The held sweep holds back the next marker instead (section 8.1),
+       and with it ``det_ready``. ``marker_pace`` times a stream on each
+       ingress lane behind two swept columns against the same stream
+       behind blanked ones, and kills 104, which holds the sweep only
+       while the head of lane 1 issues (10 cycles). Top mutant 23 and
+       slice mutant 2 are proved equivalent by induction. Slice mutants
+       21 and 27 stay open as a weakness.
+     - ``marker_pace`` (run with ``maint_starve``); ``plot_lead``
+       (outside the runs); ``make mutant-bench``, ``mutant-induction``
+       and ``mutant-lockstep``; runs record Mutant Survivors, section 8.
+       Mutants: top 28 of 30 and 19 of 20
    * - RL-6
      - The shift-mode ECO pass timed only shift mode. On the base top it
        put a 43 ps hold buffer at ``plot_tready`` for shift mode, and the

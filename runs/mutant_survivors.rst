@@ -501,3 +501,298 @@ proof was run for it. Both tests judge timing, not content: neither mutant
 changes a plot or a register value, and ``clear_drain`` rests on the
 slices' cycle counts between a pending clear and its start, so a change
 of that pipeline that the specification allows can move its figures.
+
+8. Release 1.0 Review: Survivors 104, 23, 2, 21 and 27
+======================================================
+
+A review of release 1.0 (finding RL-5) asked for a test in which the lag
+of top mutant 104 adds up until an output differs, and for a method other
+than the equivalence checker for top mutant 23 and slice mutants 2, 21
+and 27. The mutant copies, tests and make targets of this section are
+those of commit 144b306, whose testbench is that of 5371dba.
+
+8.1 Mutant 104 at the Plots
+---------------------------
+
+The lag of mutant 104 never reaches the plots, within the specification's
+own limits. The plot former takes one cell a cycle (Block Specification,
+section 9.2), so it takes a slice's 8 beats of a column in 32 cycles and
+needs slice 3's first beat 96 cycles after slice 0's. Beside a stream,
+every operation of the mutant's sweep waits the 8 cycles of its section 7.3
+and issues in the ninth, so the column's last beat comes about 64 cycles
+late, of which the plot former's own 28 cycles over the slice's beats
+take back part. On the copy mutated in every slice the plots of slice 0
+move by 42 cycles. The plots of slice 3 can therefore move only if slice
+3 starts its sweep more than 96 - 42 = 54 cycles after slice 0.
+
+A slice starts the sweep when the marker stands at the head of its four
+FIFOs (its section 8.1), and only detections to that slice can stand ahead of
+the marker there. At most 15 fit in each FIFO of 16, because the marker
+needs a credit, and 60 that share a bank issue at one a cycle. The
+marker enters once the slice has returned a credit on each of its lanes,
+and over the credit round trip of 11 cycles (its section 13) the FIFOs drain
+further. ``plot_lead`` (outside the bench runs) puts 24 beats of four
+detections to one bank of the slice ahead of the marker. The marker then
+waits 52 cycles (the plots of slice 0 come 367 cycles after it instead of
+315), and the mutant's slice 3 stays 2 cycles inside the lead.
+
+The lag does not add up over columns either. A column costs the plot
+former 256 cycles and its scan of about 20, and the mutant sweeps a
+column in at most 8 x 9 = 72 cycles. With markers at the shortest
+spacing the slices run ahead of the plot former until their two sweep
+credits (its section 8.3) are used, and from then on each column waits for
+its credit. A column that waits for its credit starts while the next
+marker stands at the FIFO heads, because that marker waits for the
+column, so no detection competes with its operations.
+
+8.2 Mutant 104 at det_ready
+---------------------------
+
+A marker acts only when the columns of earlier markers are swept (P = E, Block
+Specification, section 8.1), so a sweep that a stream holds back holds back the next
+marker too. The detections behind that marker then use up their lane's
+credits, and ``det_ready`` falls.
+
+The sign-off command's mutant 104 forces one of the four compares of
+``bank_taken``, that of the head of ingress lane 1, in slice 3 (the run's
+netlist ORs the mutant's select into the second term of the chain). The
+maintenance operation is then held back in every cycle in which that
+head issues, on any bank, and only then.
+
+``marker_pace`` (run with ``maint_starve``) sends into each slice, on
+each ingress lane in turn, a stream of one detection a cycle with a
+marker ahead of every 16 detections that schedules the next column. Each
+part of the stream lies in the other bank half from the column swept
+beside it and takes one update lane, so the specification (section 7.3) lets the column's 8
+operations issue in the first cycles behind their marker, and the next
+marker finds the column done. The test times the stream behind two such
+columns against the same stream behind blanked columns, which have no
+sweep operations, and allows 2 cycles (one a marker). Under the mutant
+only the first operation issues while the 16 detections pass, at its
+priority in the ninth cycle, and the other 7 follow them, so each marker
+waits 7 cycles. The third marker's column waits for a sweep credit in
+both cases, which ends the round. The following table gives the cycles
+taken for the stream.
+
+=============================== ======== ======================== ==================
+Copy                            Blanked  Swept                    Result
+=============================== ======== ======================== ==================
+RTL                             66       66, every slice and lane Pass
+``issue_bank_taken_head1``      66       76 in slice 3 on lane 1, Fails, slice 3,
+                                         66 elsewhere             lane 1, 10 cycles
+``issue_bank_taken``            66       76, every slice and lane Fails everywhere
+=============================== ======== ======================== ==================
+
+The copy ``issue_bank_taken_head1`` changes the compare of lane 1's head
+in slice 3 alone, as the sign-off run has it, and ``issue_bank_taken``
+every compare in every slice. ``plot_lead`` passes on the first with
+every plot on time, and fails on the second in slices 0 to 2 (42, 43 and
+30 cycles late).
+
+The first version of ``marker_pace`` (commit 722bc9d) sent the stream on
+all four lanes to one bank. It failed on ``issue_bank_taken`` by 14
+cycles, but the round-robin pointer let lane 1's head issue in only one
+cycle of four, so the sign-off command's mutant lost nothing, and its
+top run on commit d55da70 reported mutant 104 as a survivor again
+(section 8.6).
+
+8.3 Top Mutant 23 by Induction
+------------------------------
+
+The mutant is modelled as a shadow register beside the plot former's own
+``token_column``, with the mutant's next-state logic and the same inputs
+(copy ``former_token_shadow``). ``token_column`` is read only in
+``FORM_SCAN``: by the close and extent decisions of the scan, the slot
+updates and ``prev_valid``, each gated by ``scan_step`` or the state. The
+mutant therefore changes no output if the shadow equals ``token_column``
+whenever the former is in ``FORM_SCAN``. Three further claims make this
+inductive:
+
+* outside ``FORM_CELLS`` the shadow equals ``token_column``;
+* outside ``FORM_CELLS`` no beat is held;
+* in ``FORM_CELLS`` with a beat held, the shadow is 0.
+
+All four claims hold from the first reset on. SymbiYosys proved them by
+k-induction at depth 8 (yices) in 3 s, and in a first run at depth 4 a
+second engine, ``abc pdr``, proved them as well in 236 s. The control
+``former_token_shadow_lost``, whose shadow a token does not set, fails in
+the base case at step 3. Mutant 23 is therefore equivalent.
+
+8.4 Slice Survivors 2, 21 and 27 in Lockstep
+--------------------------------------------
+
+``tests/mutants/lockstep_tb.sv`` runs a mutated copy, its modules renamed,
+beside the RTL on the same inputs, and compares every top port and each
+slice's sweep beat, credit returns and ``busy`` in every cycle. The
+traffic has a marker for each azimuth in turn with a blanked sector of 12
+columns, 10 to 120 beats between markers at a random load, half the hits
+on 24 persistent targets near the antenna and some late ones, new sweep
+and plot settings now and then (M and N up to 4, score threshold 1 to 4,
+decay 0 or 1, guard 2 to 5), a map clear about every thousandth column,
+and ``plot_tready`` high 85% of the time. The copies are those of the
+sign-off run in every slice: ``bank7_read_always`` (mutant 2),
+``write_mask_bit48`` (mutant 21, inverted ahead of lane 0's term) and
+``source_bit48`` (mutant 27). Each ran with ``make mutant-lockstep
+MUTANT=NAME``, seeds 1 to 4 of 1,000,000 core cycles each, with about
+3,800 markers (15 laps), 520,000 detections and 6,700 to 9,500 plots a
+seed, in 10 to 16 s a seed. The controls ran one seed of 300,000 cycles.
+The following table gives the runs.
+
+========================== ======= ======================== ========================
+Copy                       Seeds   Differences              Answer
+========================== ======= ======================== ========================
+``bank7_read_always``      1 to 4  none                     Proved, section 8.5
+``write_mask_bit48``       1 to 4  none                     Undecided
+``source_bit48``           1 to 4  none                     Undecided
+``former_token_column``    1 to 4  none                     Proved, section 8.3
+``issue_bank_taken``       1       slice 7 sweep beat,      Differs (control)
+                                   220 ns
+``sweep_azimuth_bit``      1       top ports, 69,250 ns     Differs (control)
+``source_bit49``           1       slice 5 sweep beat,      Differs (control)
+                                   124,995 ns
+``read_gated_early``       1       slice 0 sweep beat,      Differs (control)
+                                   220 ns
+``write_mask_bit49``       1       none in 300,000 cycles   Equivalent by reading
+========================== ======= ======================== ========================
+
+A run without a difference decides nothing. ``write_mask_bit49`` was
+meant as a control and found none. By reading it changes nothing even in
+the macro: the inverted bit makes bank 1 write record 3's bit on every
+write, and an update writes back the word it read (forwarded where a
+write is in flight) with only its hit records changed, so the extra bit
+written is the one stored. Mutant 21 is the same case for bit 48, so by
+reading it does not even change what bank 1 holds, which is more than
+section 3.3 claimed.
+
+8.5 Slice Mutant 2 by Induction
+-------------------------------
+
+Mutant 2 changes only the read enable of bank 7, which is then high in
+every cycle. The read address and every write pin are the same as the
+RTL's, so both copies of the bank hold the same words, and in the cycle
+after one in which the RTL reads bank 7 both macros return the same
+word. A lane takes read data from the crossbar only into its read-data
+register, in a cycle in which its R stage is valid and takes the word
+from the bank (``r_valid`` and ``r_from_bank``). The copy
+``read_taken_shadow`` claims for every lane that the bank its R stage
+names had its read enable high in the cycle before, with the macros cut
+out so that their read data is free, and with the design's own checks
+removed, since they assume inputs that keep the protocol. SymbiYosys
+proved the four claims by k-induction at depth 8 in 4 s. The control
+``read_taken_shadow_early``, which claims the same against the enables
+of the same cycle, fails in the base case at step 5. With the claims, no
+lane ever takes a word that the extra reads changed, so mutant 2 is
+equivalent, which the sign-off command's rule for reads that no output
+uses also covers.
+
+8.6 Results
+-----------
+
+The following table gives each survivor before and after. Before gives
+the top and slice runs of section 7.4, and after the top run on commit
+a34b132 (section 8.7) and the methods of this section.
+
+======= ======= ============ ============ ==========================================
+Level   Number  Before       After        Answer
+======= ======= ============ ============ ==========================================
+Top     104     survived     caught       ``marker_pace``, 10 cycles on lane 1 in
+                                          slice 3
+Top     23      survived     survived     Proved equivalent, section 8.3
+Slice   2       survived     not rerun    Proved equivalent, section 8.5
+Slice   21      survived     not rerun    No difference in 4,000,000 cycles;
+                                          undecided
+Slice   27      survived     not rerun    No difference in 4,000,000 cycles;
+                                          undecided
+======= ======= ============ ============ ==========================================
+
+The following table gives the scores of the top's mutants check. The
+draw is the same in all three runs, because the RTL did not change.
+
+============ ======================== ======================== ========================
+Draw         Commit 1d72604           Commit d55da70           Commit a34b132
+============ ======================== ======================== ========================
+All modules  28 of 30                 28 of 30                 28 of 30
+Control      18 of 20 (3 equivalent)  18 of 20 (3 equivalent)  19 of 20 (3 equivalent)
+============ ======================== ======================== ========================
+
+The following table gives the induction proofs (``make
+mutant-induction``, 16 s in all).
+
+============================ ======== ================================== =====
+Proof                        Expected Result                             Time
+============================ ======== ================================== =====
+``former_token_shadow``      pass     proved by k-induction              3 s
+``former_token_shadow_lost`` fail     fails in the base case, step 3     2 s
+``read_taken_shadow``        pass     proved by k-induction              4 s
+``read_taken_shadow_early``  fail     fails in the base case, step 5     4 s
+============================ ======== ================================== =====
+
+8.7 Runs
+--------
+
+The figures of this section come from the following commands on commit
+144b306 (the testbench of 5371dba), the bench runs in the four-state
+simulator:
+
+.. code-block:: text
+
+   make bench
+   make mutant-bench MUTANT=issue_bank_taken_head1 BENCH_RUNS=test=marker_pace
+   make mutant-bench MUTANT=issue_bank_taken BENCH_RUNS=test=marker_pace
+   make bench BENCH_RUNS=test=plot_lead
+   make mutant-bench MUTANT=issue_bank_taken_head1 BENCH_RUNS=test=plot_lead
+   make mutant-bench MUTANT=issue_bank_taken BENCH_RUNS=test=plot_lead
+   make mutant-bench MUTANT=issue_bank_taken BENCH_RUNS=test=sweep_pace
+   make mutant-induction
+   make mutant-lockstep MUTANT=NAME
+
+``make bench`` passed 12 of 12 runs in 19.4 s. The run with
+``marker_pace`` took 3.5 s against 2.3 s without it, and in the sign-off
+command's build 2.6 s against 1.7 s. The mutated copy with lane 1's
+compare fails as follows:
+
+.. code-block:: text
+
+   +test=marker_pace                                                      FAIL   2.70 s
+     slice 3, lane 1: stream taken in 66 cycles behind blanked columns, 76 behind swept columns
+   MISMATCH 40675.8 ns [marker_pace] sweep of slice 3 held back its markers by 10 cycles beside a stream on lane 1
+
+The sign-off command's bench check passed at both levels on the same
+tree, and its mutants check of the top now catches mutant 104:
+
+.. code-block:: text
+
+   signoff run signoff/pmap.toml --only bench -j 2 --out /var/cache/pmap/mutants3/bench_top
+   PASS  bench        16 of 16 items passed, 145 s
+   signoff run signoff/pmap_slice.toml --only bench -j 2 --out /var/cache/pmap/mutants3/bench_slice
+   PASS  bench        15 of 15 items passed, 148 s
+   signoff run signoff/pmap.toml --only mutants -j 4 --out /var/cache/pmap/mutants3/so_top2
+   PASS  mutants      2 of 2 items passed, 943 s
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+   104,control,caught,"test=blank_sector,m_of_n,forward_window,maint_starve,marker_pace"
+   MISMATCH 203523.5 ns [marker_pace] sweep of slice 3 held back its markers by 10 cycles beside a stream on lane 1
+
+Its survivors are top 21, 23 and 109. The same check on commit d55da70,
+with the first version of ``marker_pace``, had passed with mutant 104 a
+survivor (``--out /var/cache/pmap/mutants3/so_top``, 1010 s, control 18
+of 20). ``marker_pace`` takes 94 us of simulated time (23 us in its
+first version), and in the sign-off command's bench check all runs
+together took 11.2 s of simulation at the top and 12.3 s at the slice.
+The slice's mutants check was not rerun.
+
+8.8 Open
+--------
+
+Slice mutants 21 and 27 stay open. By reading, the cluster flag (bit 0
+of a record) flows only into the cluster flags of later words: a
+detection copies it, and the sweep and its beat compute it from the
+declared flags. Mutant 21 makes bank 1 write record 3's flag on every
+write, with the value it already holds (section 8.4), and mutant 27
+clears the flag that lane 0 copies. Neither the earlier proofs nor the
+lockstep runs decided them, and the lockstep bench can only show a
+difference. ``marker_pace`` judges timing, not content: mutant 104
+changes no plot or register, and the test rests on the cycles that the
+issue stage and the marker take, so a change of that pipeline that the
+specification allows can move its figures. ``plot_lead`` is kept outside
+the runs, because it catches nothing that the runs do not.
