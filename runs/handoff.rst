@@ -439,7 +439,7 @@ driving cell on the input.
 7.1 Run
 -------
 
-Both revisions were run at commit 0ed65d0 on the routed layouts of
+Both revisions were run at commit fcd8bf8 on the routed layouts of
 release 1.0 (f1437cc). The build folder held copies of the final
 database, DEF, SPEF, netlist and GDS of both levels and the slice's views,
 taken from the clean release build, and make was given those files with
@@ -583,7 +583,7 @@ which one factor could not stand for. The read-back fails a model whose
 first lines do not name it.
 
 The following table gives the model's arc less the timer's, in ps, over
-both modes, before (models of commit e4f7058) and after (0ed65d0).
+both modes, before (models of commit 4180409) and after (fcd8bf8).
 
 ======================= ======== ================ ================ ============= =============
 Arcs                    Revision Before, FF       Before, SS       After, FF     After, SS

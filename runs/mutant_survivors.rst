@@ -509,7 +509,7 @@ A review of release 1.0 (finding RL-5) asked for a test in which the lag
 of top mutant 104 adds up until an output differs, and for a method other
 than the equivalence checker for top mutant 23 and slice mutants 2, 21
 and 27. The mutant copies, tests and make targets of this section are
-those of commit 2c9b841, whose testbench is that of 6852df0. The runs
+those of commit ac4c066, whose testbench is that of 7c182b6. The runs
 were made before these commits were rebased onto the hand-off and spare
 cell work, which changes no RTL, testbench or mutant file.
 
@@ -591,11 +591,11 @@ every compare in every slice. ``plot_lead`` passes on the first with
 every plot on time, and fails on the second in slices 0 to 2 (42, 43 and
 30 cycles late).
 
-The first version of ``marker_pace`` (commit 6093b21) sent the stream on
+The first version of ``marker_pace`` (commit f9b537d) sent the stream on
 all four lanes to one bank. It failed on ``issue_bank_taken`` by 14
 cycles, but the round-robin pointer let lane 1's head issue in only one
 cycle of four, so the sign-off command's mutant lost nothing, and its
-top run on commit da575d0 reported mutant 104 as a survivor again
+top run on commit 8a617a7 reported mutant 104 as a survivor again
 (section 8.6).
 
 8.3 Top Mutant 23 by Induction
@@ -692,7 +692,7 @@ uses also covers.
 
 The following table gives each survivor before and after. Before gives
 the top and slice runs of section 7.4, and after the top run on commit
-3bdd6a5 (section 8.7) and the methods of this section.
+b68cac9 (section 8.7) and the methods of this section.
 
 ======= ======= ============ ============ ==========================================
 Level   Number  Before       After        Answer
@@ -711,7 +711,7 @@ The following table gives the scores of the top's mutants check. The
 draw is the same in all three runs, because the RTL did not change.
 
 ============ ======================== ======================== ========================
-Draw         Commit 1d72604           Commit da575d0           Commit 3bdd6a5
+Draw         Commit 1d72604           Commit 8a617a7           Commit b68cac9
 ============ ======================== ======================== ========================
 All modules  28 of 30                 28 of 30                 28 of 30
 Control      18 of 20 (3 equivalent)  18 of 20 (3 equivalent)  19 of 20 (3 equivalent)
@@ -733,7 +733,7 @@ Proof                        Expected Result                             Time
 --------
 
 The figures of this section come from the following commands on commit
-2c9b841 (the testbench of 6852df0), the bench runs in the four-state
+ac4c066 (the testbench of 7c182b6), the bench runs in the four-state
 simulator:
 
 .. code-block:: text
@@ -775,7 +775,7 @@ tree, and its mutants check of the top now catches mutant 104:
    104,control,caught,"test=blank_sector,m_of_n,forward_window,maint_starve,marker_pace"
    MISMATCH 203523.5 ns [marker_pace] sweep of slice 3 held back its markers by 10 cycles beside a stream on lane 1
 
-Its survivors are top 21, 23 and 109. The same check on commit da575d0,
+Its survivors are top 21, 23 and 109. The same check on commit 8a617a7,
 with the first version of ``marker_pace``, had passed with mutant 104 a
 survivor (``--out /var/cache/pmap/mutants3/so_top``, 1010 s, control 18
 of 20). ``marker_pace`` takes 94 us of simulated time (23 us in its
