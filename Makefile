@@ -781,15 +781,18 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # checks and the idle power check, then the sign-off command on the slice
 # and on the top, which needs the slice's run. Both runs go ahead whatever
 # the first gives, and the target fails if either fails.
-# The release bars by default: nothing may stand open and the release-only
-# faults run. SIGNOFF_BARS= gives a working run.
-SIGNOFF_BARS ?= --release
+# The release bars by default: nothing may stand open, the release-only
+# faults run and the figures are compared with runs/signoff.csv, which a
+# release run may not write. SIGNOFF_BARS= gives a working run that
+# renews the record.
+SIGNOFF_BARS   ?= --release
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 
 .PHONY: signoff signoff-revision
 signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) --record $(SIGNOFF_BARS) || status=1; \
+	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) || status=1; \
 	done; \
 	exit $$status
 
