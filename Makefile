@@ -829,6 +829,15 @@ spare-lists: $(SLICE)/final.odb $(TOP)/final.odb scripts/spare_list.tcl
 	    || { tail -5 $(TOP)/spare_list.log; exit 1; }
 	@tail -n 1 $(SLICE)/spare_list.log $(TOP)/spare_list.log
 
+# A map of the groups of both levels from the lists and the final DEFs
+.PHONY: spare-picture
+spare-picture: doc/images/spares_$(REVISION).svg
+doc/images/spares_$(REVISION).svg: doc/spares_$(REVISION)_pmap.csv doc/spares_$(REVISION)_pmap_slice.csv \
+        $(TOP)/final.def $(SLICE)/final.def scripts/spare_picture.py
+	@python3 scripts/spare_picture.py --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def \
+	    --top-spares doc/spares_$(REVISION)_pmap.csv --slice-spares doc/spares_$(REVISION)_pmap_slice.csv \
+	    --title "Spare groups, $(REVISION) revision" --output $@
+
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
