@@ -792,17 +792,21 @@ SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) || status=1; \
+	  flock build/signoff.lock signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
+	      $(SIGNOFF_RECORD) $(SIGNOFF_BARS) || status=1; \
 	done; \
 	exit $$status
 
-# Both revisions, one after the other, since a top's run takes most of the
-# machine's memory
+# Both revisions side by side, each line marked with its revision. The
+# sign-off command's runs take turns on a lock, since a top's run takes
+# much of the machine's memory.
 signoff:
+	@mkdir -p build
 	@status=0; \
-	for revision in base strip; do \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
-	done; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision 2>&1 | sed -u 's/^/base  /' & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=strip signoff-revision 2>&1 | sed -u 's/^/strip /' & strip=$$!; \
+	wait $$base || status=1; \
+	wait $$strip || status=1; \
 	$(MAKE) --no-print-directory pins-moved || status=1; \
 	exit $$status
 

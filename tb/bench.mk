@@ -2,7 +2,7 @@
 # bench.mk  Build and run the top-level testbench
 # ==========================================================================
 
-BENCH_DIR     := build/bench
+BENCH_DIR     := $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD  := 0.833
 
