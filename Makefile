@@ -792,13 +792,14 @@ SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
 	@status=0; \
 	for level in pmap_slice pmap; do \
-	  flock build/signoff.lock signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
+	  lock=""; if [ $$level = pmap ]; then lock="flock build/signoff.lock"; fi; \
+	  $$lock signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
 	      $(SIGNOFF_RECORD) $(SIGNOFF_BARS) || status=1; \
 	done; \
 	exit $$status
 
 # Both revisions side by side, each line marked with its revision. The
-# sign-off command's runs take turns on a lock, since a top's run takes
+# sign-off command's top runs take turns on a lock, since a top's run takes
 # much of the machine's memory.
 signoff:
 	@mkdir -p build
