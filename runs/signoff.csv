@@ -26,19 +26,19 @@ pmap-base,bench_full_start_ns,423.3
 pmap-base,bench_idle_end_ns,8930.9
 pmap-base,bench_idle_start_ns,7262.9
 pmap-base,bench_spread_detections_per_kcycle,4000
-pmap-base,cell_area_um2,9845.35
+pmap-base,cell_area_um2,9965.44
 pmap-base,core_area_um2,148691
 pmap-base,die_area_um2,148691
 pmap-base,excepted_endpoints,3455
 pmap-base,exceptions,16
-pmap-base,hold_slack_ns,0.007096
+pmap-base,hold_slack_ns,0.006556
 pmap-base,max_delays_ns,10.833
 pmap-base,period_ns,0.833
 pmap-base,power_mw,637.409
-pmap-base,setup_slack_ns,0.008669
+pmap-base,setup_slack_ns,0.021889
 pmap-base,synth_cells,37056
 pmap-base,timed_endpoints,88485
-pmap-base,wire_length_um,590996
+pmap-base,wire_length_um,588163
 pmap-strip,bench_burst_detections_per_lane_kcycle,999
 pmap-strip,bench_cycles,10708
 pmap-strip,bench_full_end_ns,7096.1
@@ -46,19 +46,19 @@ pmap-strip,bench_full_start_ns,423.3
 pmap-strip,bench_idle_end_ns,8930.9
 pmap-strip,bench_idle_start_ns,7262.9
 pmap-strip,bench_spread_detections_per_kcycle,4000
-pmap-strip,cell_area_um2,9798.24
+pmap-strip,cell_area_um2,9992.46
 pmap-strip,core_area_um2,139735
 pmap-strip,die_area_um2,139735
 pmap-strip,excepted_endpoints,3455
 pmap-strip,exceptions,16
-pmap-strip,hold_slack_ns,0.001995
+pmap-strip,hold_slack_ns,0.008888
 pmap-strip,max_delays_ns,10.833
 pmap-strip,period_ns,0.833
 pmap-strip,power_mw,637.425
-pmap-strip,setup_slack_ns,0.044162
+pmap-strip,setup_slack_ns,0.032159
 pmap-strip,synth_cells,37056
 pmap-strip,timed_endpoints,88485
-pmap-strip,wire_length_um,590428
+pmap-strip,wire_length_um,591887
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
 pmap_slice,bench_full_end_ns,7096.1
@@ -85,18 +85,18 @@ pmap_slice-base,bench_full_start_ns,423.3
 pmap_slice-base,bench_idle_end_ns,8930.9
 pmap_slice-base,bench_idle_start_ns,7262.9
 pmap_slice-base,bench_spread_detections_per_kcycle,4000
-pmap_slice-base,cell_area_um2,3608.84
+pmap_slice-base,cell_area_um2,3642.45
 pmap_slice-base,core_area_um2,13622.7
 pmap_slice-base,die_area_um2,14186.5
 pmap_slice-base,excepted_endpoints,0
 pmap_slice-base,exceptions,1
-pmap_slice-base,hold_slack_ns,0.008359
+pmap_slice-base,hold_slack_ns,0.006484
 pmap_slice-base,period_ns,0.833
 pmap_slice-base,power_mw,77.8248
-pmap_slice-base,setup_slack_ns,0.031874
+pmap_slice-base,setup_slack_ns,0.033663
 pmap_slice-base,synth_cells,21230
 pmap_slice-base,timed_endpoints,25463
-pmap_slice-base,wire_length_um,286953
+pmap_slice-base,wire_length_um,286609
 pmap_slice-strip,bench_burst_detections_per_lane_kcycle,999
 pmap_slice-strip,bench_cycles,10708
 pmap_slice-strip,bench_full_end_ns,7096.1
@@ -104,15 +104,15 @@ pmap_slice-strip,bench_full_start_ns,423.3
 pmap_slice-strip,bench_idle_end_ns,8930.9
 pmap_slice-strip,bench_idle_start_ns,7262.9
 pmap_slice-strip,bench_spread_detections_per_kcycle,4000
-pmap_slice-strip,cell_area_um2,3611.35
+pmap_slice-strip,cell_area_um2,3615.72
 pmap_slice-strip,core_area_um2,12666.8
 pmap_slice-strip,die_area_um2,13208.1
 pmap_slice-strip,excepted_endpoints,0
 pmap_slice-strip,exceptions,1
-pmap_slice-strip,hold_slack_ns,0.009468
+pmap_slice-strip,hold_slack_ns,0.007117
 pmap_slice-strip,period_ns,0.833
 pmap_slice-strip,power_mw,77.7788
-pmap_slice-strip,setup_slack_ns,0.018399
+pmap_slice-strip,setup_slack_ns,0.02578
 pmap_slice-strip,synth_cells,21230
 pmap_slice-strip,timed_endpoints,25463
-pmap_slice-strip,wire_length_um,292901
+pmap_slice-strip,wire_length_um,292246
