@@ -205,3 +205,68 @@ again, 0 router violations). The slice's shift pass found nothing.
 The top's shift pass now repairs only the hold ends that miss, because its
 padding of met ends had spent functional setup margin at ``plot_tready``
 (Plot Ready Hold in Shift Mode record).
+
+8. Every Mode at Each Pass
+==========================
+
+Each pass repaired and judged only its own mode, so a shift-mode repair
+that took a functional path below zero would pass the ECO stage and fail
+only at the final stage or sign-off. Each pass is now followed by timing
+of its input and its result in both modes at SS and FF, one session a
+mode and corner (``scripts/stage_timing.tcl``), judged by
+``scripts/eco_modes.py`` into ``eco.modes`` and ``eco_shift.modes``. The
+functional pass fails on a functional miss, and lists shift-mode misses
+for the shift pass. The shift pass, the last, fails on any miss in any
+mode. The routed-level check of each level requires both tables to pass.
+The judgement refuses a copy of the slice's figures whose functional
+setup at SS after the shift pass is -5.0 ps (``make eco-modes-fault``, in
+``make ci``).
+
+On the base top of release 1.0 the tables show the finding at once. The
+following table gives its figures in ps.
+
+====== ====== ============ =========== =========== ==========
+Mode   Corner Setup before Setup after Hold before Hold after
+====== ====== ============ =========== =========== ==========
+func   SS     51.0         8.2         17.0        17.0
+func   FF     202.3        184.5       6.9         7.2
+shift  SS     523.8        522.0       -12.6       17.0
+shift  FF     689.8        689.1       -14.0       7.2
+====== ====== ============ =========== =========== ==========
+
+The shift pass took functional setup from +51.0 to +8.2 ps. Its hold
+repair also padded ends that already met the margin, as far as shift-mode
+setup allowed, and ``plot_tready`` was one of them (Plot Ready Hold in
+Shift Mode record). The shift pass of both levels now repairs only the
+ends that miss.
+
+The slice's first tables read -240.4 ps of functional setup where the
+pass itself read +21.6 ps. The timing session read the slice SDC once
+before setting the tree flag, so the planned 60 ps bank clock lead stayed
+on the macro pins. The session now sets the flag before its first read.
+
+The tables also showed that a pass judged port budgets on other clock
+arrivals than a session of its own. The pass read its constraints before
+extraction, so ``at_mean_arrival`` took the registers' mean arrival
+without the clock wires, and the strip top's worst port hold read +4.5 ps
+in the pass against +0.8 ps in the tables. The pass now reads its
+constraints again after extraction, as sign-off does, and repairs hold
+below the 5 ps repair margin, not only below zero. On the strip top the
+functional pass then read +0.6 ps, inserted 1,071 hold buffers and left
++8.8 ps. Sign-off reads +8.9 ps (README, section 1). The following table
+gives each level's shift pass in the release 1.1 run, in ps.
+
+=========== ============ ========== =========== =========
+Level       Setup SS     Hold FF    Setup SS    Hold FF
+            (func)       (func)     (shift)     (shift)
+=========== ============ ========== =========== =========
+Base slice  +21.6        +6.6       +7,050.0    +6.6
+Base top    +20.6        +6.4       +531.7      +6.4
+Strip slice +23.6        +7.3       +7,015.6    +7.3
+Strip top   +28.4        +8.8       +497.5      +8.8
+=========== ============ ========== =========== =========
+
+The base top's shift pass repaired the ``scan_en`` hold miss (-21.8 ps at
+FF) and 32 slew misses with 44 inserted and 23 resized cells and 107 nets
+routed again, against 685 inserted cells in the first shift pass (section
+7).
