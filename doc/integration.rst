@@ -296,7 +296,7 @@ the release run. A slice's list is in the slice's own coordinates, and the
 slice instances of the top place it (section 2). The groups stand around
 the registers of every unit, at the port stages of each edge and on the
 cells farthest from these, so that no cell of either level is more than
-about 35 um from a group.
+about 36 um from a group (runs record Spare Cells).
 
 8. Status
 =========

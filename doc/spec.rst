@@ -1045,7 +1045,7 @@ placement and before legalization, from queries of the placed design:
 
 The placement figures give the greatest distance from any cell to the
 nearest group (``spare_reach_um``), which is about 30 um in the slice and
-35 um at the top. Every cell figure of the flow and the README gives the
+36 um at the top. Every cell figure of the flow and the README gives the
 spare cells apart, and the size against the requirements' estimate leaves
 them out. Utilization, idle power (their leakage), the cell ceiling of the
 sign-off configuration and the equivalence proofs count them as they stand.
