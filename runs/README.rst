@@ -74,6 +74,16 @@ Release base slice  sign-off   +31.9 ps   0      +8.4 ps  --        0     110.6 
 Release base top    sign-off   +8.7 ps    0      +7.1 ps  --        0     55,710 cells, 488 x 305 um f1437cc
 Release strip slice sign-off   +18.4 ps   0      +9.5 ps  --        0     110.6 x 114.5 um           f1437cc
 Release strip top   sign-off   +44.2 ps   0      +2.0 ps  --        0     55,049 cells, 488 x 286 um f1437cc
+Slice, spares       placement  +31.4 ps   0      +14.8 ps 853       --    59.6% of 110.6 x 123.1 um  e71513a
+Slice, spares       route      +21.6 ps   0      +6.6 ps  1         0     24,288 + 256 spare cells   e71513a
+Top, spares         placement  +21.3 ps   0      +20.9 ps 0         --    43,962 + 512 spare cells   e71513a
+Top, spares         route      +26.6 ps   0      +6.4 ps  3         0     56,463 + 512 spare cells   e71513a
+Both levels, spares flat       +21.6 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  e71513a
+Strip slice, spares placement  +49.3 ps   0      +9.4 ps  779       --    64.1% of 110.6 x 114.5 um  e71513a
+Strip slice, spares route      +25.9 ps   0      +7.3 ps  5         0     24,582 + 256 spare cells   e71513a
+Strip top, spares   placement  +32.7 ps   0      +23.7 ps 0         --    43,976 + 512 spare cells   e71513a
+Strip top, spares   route      +28.4 ps   0      +4.5 ps  5         0     56,531 + 512 spare cells   e71513a
+Strip, spares       flat       +28.4 ps   0      +7.3 ps  --        --    56,531 + 8 x 24,582 cells  e71513a
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -112,4 +122,6 @@ Record                         Subject
 ``handoff.rst``                Hand-off views, their read-back and the pins moved
 ``bench_simulator.rst``        Testbench runs in both simulators
 ``mutant_survivors.rst``       Tests and equivalence proofs for the mutant survivors
+``plot_tready_shift.rst``      plot_tready hold buffer of the shift pass and its cause
+``spare_cells.rst``            Spare cell groups at both levels
 ============================== ====================================================
