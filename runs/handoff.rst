@@ -647,6 +647,21 @@ The check that every model names its derates was seen to fail once by
 hand, on a strip FF shift model written before ``liberty_derates.py``,
 with ``no note that the SDC's derates were applied to the delay arcs``.
 
+7.6 Release 1.1 Layouts
+-----------------------
+
+The release 1.1 run of e71513a (Whole Sign-off Runs record, section 8)
+ran ``make handoff`` on the new layouts of both revisions, with spare
+cells. Both passed with every faulty copy refused. The largest difference
+against the timer was +1.46 ps and -1.06 ps in the base revision
+(``det_data[248]``) and +1.97 ps and -1.40 ps in the strip revision
+(``det_data[185]``), setup at SS and hold at FF.
+
+.. code-block:: text
+
+   handoff_check: Liberty SS against the timer: 654 setup and hold, 352 clock-to-output and 4 combinational arcs within 3.0 ps, largest difference +1.97 ps (det_data[185] setup from core_clk), 1 model arcs with a written reason
+   handoff_check: Liberty shift FF against the timer: 656 setup and hold, 364 clock-to-output and 9 combinational arcs within 3.0 ps, largest difference -1.40 ps (det_data[185] hold from core_clk), 8 model arcs with a written reason
+
 8. Not Checked
 ==============
 
