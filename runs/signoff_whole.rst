@@ -239,3 +239,103 @@ and no fault for release runs only. No release run was made.
 Commits after f1437cc add two testbench tests (``lane_streams`` and
 ``clear_drain``) and documents. They do not change the layout, and were
 not part of this run. CI runs the tests.
+
+8. Release 1.1 Run
+==================
+
+``make signoff THREADS=6`` was run once from a fresh clone of e71513a,
+with an empty build folder and an empty ``HOME``, from 21:22 UTC on
+2026-12-26 to 01:37 UTC on 2026-12-27 (4 h 15 min). It built both
+revisions side by side at both
+levels from the RTL to GDS, ran the project's own checks, the idle power
+check, flat timing, the clock reports and the hand-off views of each
+revision, ran the sign-off command with ``--release`` on all four
+configurations (the two top runs one after the other), and compared the
+pins of the two revisions. It ended with exit status 0. The final
+DEF of every level is byte-identical to that of the working build from
+which the sign-off record was renewed and the spare lists were written.
+CI was rehearsed from another fresh clone of the same commit beside it
+(README, section 4).
+
+The following table gives the four runs.
+
+===== ============ ========== ================ ===========================================
+Run   Level        Commit     Verdict          Checks that failed
+===== ============ ========== ================ ===========================================
+17    base slice   e71513a    PASS, 29 passed  --
+18    base top     e71513a    PASS, 30 passed  --
+19    strip slice  e71513a    PASS, 29 passed  --
+20    strip top    e71513a    PASS, 30 passed  --
+===== ============ ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   base  figures: ... power_mw=77.887 setup_slack_ns=0.033663 hold_slack_ns=0.006484
+   base  SIGNOFF PASS pmap_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   base  figures: ... power_mw=638.06 setup_slack_ns=0.021889 hold_slack_ns=0.006556
+   base  SIGNOFF PASS pmap-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   strip figures: ... power_mw=77.819 setup_slack_ns=0.02578 hold_slack_ns=0.007117
+   strip SIGNOFF PASS pmap_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip figures: ... power_mw=637.95 setup_slack_ns=0.032159 hold_slack_ns=0.008888
+   strip SIGNOFF PASS pmap-strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The IR items of the four runs:
+
+.. code-block:: text
+
+   base slice  drop/VDD 0.30943 % (at most 1), 2.17 mV at bank_clock_driver_7 (15.714, 33.75)
+   base slice  drop/VSS 0.30929 % (at most 1), 2.17 mV at bank_clock_driver_0 (13.986, 104.76)
+   base top    drop/VDD 0.40743 % (at most 2), 2.85 mV at clkbuf_leaf_5_clock_registers_net (48.222, 149.31)
+   base top    drop/VSS 0.35286 % (at most 2), 2.47 mV at clkbuf_0__16747_ (52.542, 142.02)
+   strip slice drop/VDD 0.31014 % (at most 1), 2.17 mV at bank_clock_driver_7 (15.714, 33.75)
+   strip slice drop/VSS 0.30271 % (at most 1), 2.12 mV at g_bank[10].u_ram.u_macro (33.129, 18.72)
+   strip top   drop/VDD 0.40229 % (at most 2), 2.82 mV at clkbuf_0__16753_ (57.132, 147.15)
+   strip top   drop/VSS 0.40829 % (at most 2), 2.86 mV at clkbuf_0__16748_ (40.338, 138.24)
+
+The own checks of the same run, each also run on its faulty input where it
+has one, which failed as expected:
+
+.. code-block:: text
+
+   PASS idle_power: idle 7.770 mW is 13.0% of full load 59.590 mW, limit 15%           (base)
+   PASS idle_power: idle 7.788 mW is 13.1% of full load 59.470 mW, limit 15%           (strip)
+   PASS flat_func_SS: register setup +21.6 ps, register hold +20.8 ps (with ports +10.3 ps, +20.8 ps)   (base)
+   PASS flat_func_FF: register setup +357.7 ps, register hold +6.4 ps (with ports +162.6 ps, -9.6 ps)   (base)
+   PASS flat_func_SS: register setup +28.4 ps, register hold +23.7 ps (with ports +28.4 ps, +23.7 ps)   (strip)
+   PASS flat_func_FF: register setup +366.1 ps, register hold +7.3 ps (with ports +190.3 ps, +7.3 ps)   (strip)
+   PASS slvt_share: 10.7% of 23485 cells, 2509 SLVT, limit 28%                          (base slice)
+   PASS slvt_share: 10.4% of 23576 cells, 2462 SLVT, limit 28%                          (strip slice)
+   PASS utilization: 59.6% (base revision, at most 63%)
+   PASS utilization: 64.1% (strip revision, at most 67%)
+   PASS channel_width: widest channel 11.610 um
+   PASS eco_shift modes: no violation left in any mode                                   (all four levels)
+   handoff_check: Liberty SS against the timer: 654 setup and hold, 352 clock-to-output and 4 combinational
+     arcs within 3.0 ps, largest difference +1.97 ps (det_data[185] setup from core_clk)  (strip)
+   PASS handoff_check: LEF, Liberty SS, Liberty TT, Liberty FF, ..., Liberty shift FF against the timer   (both)
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+   FAIL pins_moved: det_valid[0] (west) moved from (0.000, 134.928) to (0.000, 134.976) um   (faulty pin table)
+   FAIL pins_moved: north order changed: ahb_haddr[0] stands where ahb_hsel stood
+   FAIL pins_moved: north order changed: ahb_hsel stands where ahb_haddr[0] stood
+
+The release bars ran every check, compared the figures with
+``runs/signoff.csv`` without writing it, and found nothing open. The
+record check, which a recording run leaves out, now passes, so each level
+counts one check more than in release 1.0.
+``signoff/pending`` is empty. The configurations list no fault for
+release runs only, so the faults check had nothing to run (N/A).
+
+The two thin margins of release 1.0 were read again in the new layouts.
+The base top's worst setup path (+21.9 ps at SS) still starts at the
+``plot_tready`` port with its 420 ps budget and ends at the plot output
+FIFO's read pointer, now through one hold buffer (38 ps) that the clock
+tree stage's hold repair placed for the fast corner. The shift pass no
+longer adds one there (Plot Ready Hold in Shift Mode record), which won
+back 13 ps. The strip top's worst hold path (+8.9 ps at FF) is now
+register to register in the crossing's configuration copy
+(``u_cdc.core_slice_config``). Before the ECO passes the thinnest port
+hold of the new strip top was ``det_data[62]`` into an ingress skid
+register (+0.8 ps at FF in both modes). The functional pass, which now
+reads its port references after extraction, repaired it with every other
+end below its 5 ps margin (ECO Stage record, section 8).
