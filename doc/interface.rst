@@ -22,6 +22,11 @@ interrupt.
 This document gives everything that can be seen at the ports and
 registers. The internal structure is given in the Block Specification.
 
+Release 1.2 adds one interrupt source, ``CLEAR_DONE`` (sections 7.2, 7.5
+and 9). Everything else is as in release 1.1. Software tells the two
+apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back: release 1.1
+reads 0, release 1.2 reads 1. ``ID`` is the same in both.
+
 2. Ports
 ========
 
@@ -370,8 +375,8 @@ Offset  Name              Access Fields (reset value)
 0x000   ID                RO     [31:0] 0x504D4150
 0x004   COMMAND           WO     [0] CLEAR, write 1 to start a map clear, reads 0
 0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
-0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0)
-0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0)
+0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
+0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
 0x014   OVERFLOW_COUNT    RO     [15:0] plots lost, saturating at 0xFFFF (0)
 0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
 0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
@@ -382,6 +387,9 @@ Offset  Name              Access Fields (reset value)
 0x034   PLOT_CFG          RW     [6:0] EXTENT_LIMIT (32),
                                  [8] CONFIRMED_ONLY (0)
 ======= ================= ====== =========================================================
+
+The CLEAR_DONE bits are from release 1.2; in release 1.1 bit 1 of both
+registers reads 0 and ignores writes.
 
 A value written outside its range is stored clamped, and the core uses
 exactly the value that reads back. The following table gives the clamps.
@@ -418,12 +426,50 @@ either reset ends.
 7.5 Interrupt
 -------------
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, driven from a register.
+``irq`` is the OR over both bits of ``IRQ_STATUS & IRQ_ENABLE``, driven
+from a register: it follows the bits one fabric cycle later.
 ``IRQ_STATUS.PLOT_OVERFLOW`` is set when a transferred overflow count
 differs from the one before and is not zero. The first count after a fabric
 reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
 reset sets nothing. The bit is cleared by writing 1 to it, and a new
 overflow in the same cycle leaves it set.
+
+From release 1.2, ``IRQ_STATUS.CLEAR_DONE`` is set when
+``STATUS.CLEAR_BUSY`` falls from 1 to 0, so that software need not poll
+``STATUS`` after ``COMMAND.CLEAR``. If a read of ``STATUS`` in fabric
+cycle t would return CLEAR_BUSY = 1 and one in cycle t + 1 would return 0,
+a read of ``IRQ_STATUS`` returns CLEAR_DONE = 1 from cycle t + 2, and
+``irq`` rises in cycle t + 3 if ``IRQ_ENABLE.CLEAR_DONE`` is 1. Every fall
+sets it, whatever made CLEAR_BUSY 1: a clear commanded by
+``COMMAND.CLEAR``, the map clear after a core reset (section 3.2), or both
+at once, which give one fall. The bit is cleared by writing 1 to it; a
+fall in the cycle of that write's data phase leaves it set. Writing 1
+while CLEAR_BUSY is still 1 clears the bit, and the coming fall sets it
+again. ``IRQ_ENABLE.CLEAR_DONE`` is read and written like
+``IRQ_ENABLE.PLOT_OVERFLOW``.
+
+The resets act on the CLEAR_DONE bits as follows.
+
+* A fabric reset sets both CLEAR_DONE bits to 0 from its first fabric edge,
+  like every register, and a fall of CLEAR_BUSY while ``fabric_rst_n`` is
+  low sets nothing. CLEAR_BUSY reads 0 in the first cycle after the
+  release. If the core is still clearing the map then (a fabric reset in
+  the middle of a commanded clear, or of the map clear after a core
+  reset), CLEAR_BUSY reads 1 again once the next status transfer arrives
+  (section 7.4), and CLEAR_DONE is set when it falls at the end of that
+  clear. If the clear ended while the fabric was in reset, CLEAR_DONE stays
+  0.
+* A core reset alone leaves both bits as they are. The map clear after it
+  makes CLEAR_BUSY 1 from the first status transfer after the reset is
+  asserted, and CLEAR_DONE is set when it falls at the end of the map
+  clear. A core reset in the middle of a commanded clear gives one fall, at
+  the end of the map clear after the reset, and so one setting of
+  CLEAR_DONE.
+* With both resets, the fabric reset acts first as above, and CLEAR_DONE is
+  set at the end of the core's map clear if the fabric's release comes
+  before that end.
+* A transfer in the first cycle after either release reads and writes the
+  CLEAR_DONE bits like the other bits (section 3.2).
 
 8. Scan
 =======
@@ -483,6 +529,20 @@ one address or resource.
        plot.
    * - A W1C write to ``IRQ_STATUS`` and a new overflow
      - The new overflow wins and the bit stays set.
+   * - A W1C write to ``IRQ_STATUS.CLEAR_DONE`` and a fall of
+       ``STATUS.CLEAR_BUSY`` in the same cycle (from release 1.2)
+     - The fall wins and the bit stays set.
+   * - ``COMMAND.CLEAR`` while a clear is running (from release 1.2)
+     - CLEAR_BUSY stays 1 until every requested clear has ended, so
+       CLEAR_DONE is set once, at that end, unless CLEAR_BUSY fell in
+       between.
+   * - A core reset and a commanded clear (from release 1.2)
+     - One fall of CLEAR_BUSY, at the end of the map clear after the reset,
+       sets CLEAR_DONE once.
+   * - A fabric reset and a running clear (from release 1.2)
+     - Both CLEAR_DONE bits are 0 after the reset. CLEAR_DONE is set at the
+       end of the clear if the core is still clearing after the release,
+       and stays 0 if the clear ended during the reset.
    * - Reset of both domains at once
      - Each domain resets as in section 3.2, and the release order is
        free.
