@@ -23,9 +23,11 @@ This document gives everything that can be seen at the ports and
 registers. The internal structure is given in the Block Specification.
 
 Release 1.2 adds one interrupt source, ``CLEAR_DONE`` (sections 7.2, 7.5
-and 9). Everything else is as in release 1.1. Software tells the two
-apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back: release 1.1
-reads 0, release 1.2 reads 1. ``ID`` is the same in both.
+and 9). Everything else is as in release 1.1, and ``ID`` is the same in
+both. Software tells them apart with ``irq`` masked at its interrupt
+controller: it reads ``IRQ_ENABLE``, writes the value read with bit 1 set,
+reads it back (bit 1 reads 0 in release 1.1 and 1 in release 1.2), writes
+the first value again and then writes 2 to ``IRQ_STATUS``.
 
 2. Ports
 ========
@@ -442,39 +444,50 @@ a read of ``IRQ_STATUS`` returns CLEAR_DONE = 1 from cycle t + 2, and
 ``irq`` rises in cycle t + 3 if ``IRQ_ENABLE.CLEAR_DONE`` is 1. Every fall
 sets it, whatever made CLEAR_BUSY 1: a clear commanded by
 ``COMMAND.CLEAR``, the map clear after a core reset (section 3.2), or both
-at once, which give one fall. The bit is cleared by writing 1 to it; a
-fall in the cycle of that write's data phase leaves it set. Writing 1
-while CLEAR_BUSY is still 1 clears the bit, and the coming fall sets it
-again. ``IRQ_ENABLE.CLEAR_DONE`` is read and written like
-``IRQ_ENABLE.PLOT_OVERFLOW``.
+at once. The bit is cleared by writing 1 to it. A W1C write whose data
+phase is in cycle t + 1 leaves it set, and one in cycle t + 2 or later
+clears it. Writing 1 while CLEAR_BUSY is still 1 clears the bit, and the
+coming fall sets it again. ``IRQ_ENABLE.CLEAR_DONE`` is read and written
+like ``IRQ_ENABLE.PLOT_OVERFLOW``.
 
-The resets act on the CLEAR_DONE bits as follows.
+CLEAR_BUSY follows the status words transferred from the core
+(section 7.4), so it falls up to one status transfer time after the core's
+clear has ended. The map clear after power-up normally sets CLEAR_DONE, so
+software writes 2 to ``IRQ_STATUS`` before it sets
+``IRQ_ENABLE.CLEAR_DONE``.
+
+The resets act on the CLEAR_DONE bits as follows. A status transfer time
+is the time of section 7.4 for a status word to cross.
 
 * A fabric reset sets both CLEAR_DONE bits to 0 from its first fabric edge,
-  like every register, and a fall of CLEAR_BUSY while ``fabric_rst_n`` is
-  low sets nothing. CLEAR_BUSY reads 0 in the first cycle after the
-  release. If the core is still clearing the map then (a fabric reset in
-  the middle of a commanded clear, or of the map clear after a core
-  reset), CLEAR_BUSY reads 1 again once the next status transfer arrives
-  (section 7.4), and CLEAR_DONE is set when it falls at the end of that
-  clear. If the clear ended while the fabric was in reset, CLEAR_DONE stays
-  0.
+  like every register, and a fall of CLEAR_BUSY while the register file is
+  in reset sets nothing. The first status word after the release is the
+  one that the core latched when the reset was asserted. CLEAR_BUSY
+  therefore reads the core's state at the assertion for up to one status
+  transfer time after the release, and then its present state, and
+  CLEAR_DONE is set when it falls. So a fabric reset during a clear, or a
+  clear that ends during a fabric reset, gives CLEAR_DONE = 1 at the end of
+  the clear or shortly after the release. CLEAR_DONE stays 0 only where the
+  core was not clearing at the assertion and is not clearing after the
+  release.
 * A core reset alone leaves both bits as they are. The map clear after it
-  makes CLEAR_BUSY 1 from the first status transfer after the reset is
-  asserted, and CLEAR_DONE is set when it falls at the end of the map
-  clear. A core reset in the middle of a commanded clear gives one fall, at
-  the end of the map clear after the reset, and so one setting of
-  CLEAR_DONE.
-* With both resets, the fabric reset acts first as above, and CLEAR_DONE is
-  set at the end of the core's map clear if the fabric's release comes
-  before that end.
+  makes CLEAR_BUSY 1 from the first status word that the core latches
+  after the reset is asserted, and CLEAR_DONE is set when it falls at the
+  end of the map clear. A core reset during a commanded clear gives one
+  fall, at the end of the map clear after the reset. A core reset within
+  one status transfer time after the end of a commanded clear can give two
+  falls, one for each clear, so CLEAR_DONE may be set twice.
+* With both resets, the fabric reset acts as above. CLEAR_DONE is set at
+  the end of the core's map clear, or, where that clear ended before the
+  fabric's release, shortly after the release.
 * A transfer in the first cycle after either release reads and writes the
   CLEAR_DONE bits like the other bits (section 3.2).
 
 8. Scan
 =======
 
-Full scan covers both domains, with no chain crossing a domain. Chain k
+Full scan covers both domains, with no chain crossing a domain. The three
+registers of CLEAR_DONE (release 1.2) are on no chain. Chain k
 for k = 0 to 7 runs from ``scan_in[k]`` through the four chains of slice k
 to ``scan_out[k]``. Chains 8 to 12 hold the top's core-domain registers in
 five parts that differ by at most one register, and chain 13 holds its
@@ -514,8 +527,9 @@ one address or resource.
    * - ``COMMAND.CLEAR`` and detection traffic
      - ``det_ready`` falls when the request reaches the core. Every report
        accepted before that is applied and then cleared, so the map is
-       empty when ``STATUS.CLEAR_BUSY`` falls. No report is accepted until
-       the clear is done. Open plots and columns not yet formed are
+       empty when the core's clear ends. ``det_ready`` rises then, up to one
+       status transfer time before ``STATUS.CLEAR_BUSY`` falls, so reports
+       accepted in that time may already be applied when it falls. Open plots and columns not yet formed are
        discarded, and plots already waiting at the plot port are sent.
    * - A write to ``SWEEP_CFG`` and a column in progress
      - GUARD is taken when each marker acts. DECAY, M, N and SCORE_THR are
@@ -530,19 +544,20 @@ one address or resource.
    * - A W1C write to ``IRQ_STATUS`` and a new overflow
      - The new overflow wins and the bit stays set.
    * - A W1C write to ``IRQ_STATUS.CLEAR_DONE`` and a fall of
-       ``STATUS.CLEAR_BUSY`` in the same cycle (from release 1.2)
-     - The fall wins and the bit stays set.
+       ``STATUS.CLEAR_BUSY`` (from release 1.2)
+     - A write whose data phase is in the first cycle in which ``STATUS``
+       reads CLEAR_BUSY = 0 leaves the bit set. A later write clears it.
    * - ``COMMAND.CLEAR`` while a clear is running (from release 1.2)
-     - CLEAR_BUSY stays 1 until every requested clear has ended, so
-       CLEAR_DONE is set once, at that end, unless CLEAR_BUSY fell in
-       between.
+     - CLEAR_BUSY stays 1 until both clears have ended, and CLEAR_DONE is
+       set once, at that end.
    * - A core reset and a commanded clear (from release 1.2)
-     - One fall of CLEAR_BUSY, at the end of the map clear after the reset,
-       sets CLEAR_DONE once.
-   * - A fabric reset and a running clear (from release 1.2)
+     - A core reset during the clear gives one fall, at the end of the map
+       clear after the reset. A core reset within one status transfer time
+       after the end of the clear can give two falls.
+   * - A fabric reset and a clear (from release 1.2)
      - Both CLEAR_DONE bits are 0 after the reset. CLEAR_DONE is set at the
-       end of the clear if the core is still clearing after the release,
-       and stays 0 if the clear ended during the reset.
+       end of the clear, or shortly after the release if the clear ended
+       during the reset (section 7.5).
    * - Reset of both domains at once
      - Each domain resets as in section 3.2, and the release order is
        free.
