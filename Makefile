@@ -850,6 +850,13 @@ doc/images/spares_$(REVISION).svg: doc/spares_$(REVISION)_pmap.csv doc/spares_$(
 -include flow/handoff.mk
 
 # --------------------------------------------------------------------------
+# Release 1.2 change
+# --------------------------------------------------------------------------
+
+# CLEAR_DONE on spare cells of the routed release 1.1 top
+-include eco/clear_done/clear_done.mk
+
+# --------------------------------------------------------------------------
 # Mutant proofs
 # --------------------------------------------------------------------------
 

@@ -1,0 +1,129 @@
+# ==========================================================================
+# clear_done.mk  Release 1.2 change: CLEAR_DONE on spare cells
+# ==========================================================================
+
+# The release 1.1 sources and layout stay as they are. The change's RTL,
+# model and testbench are patches applied to a copy, and its layout is a
+# stage on the routed release 1.1 top. Everything lands in $(CHANGE).
+CHANGE           := $(BUILD)/clear_done
+CHANGE_SRC       := $(CHANGE)/src
+CHANGE_TOP       := $(CHANGE)/pmap
+CHANGE_PATCHES   := $(sort $(wildcard eco/clear_done/*.patch))
+CHANGE_TOP_LAYER ?= M4
+
+# --------------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------------
+
+# A fresh copy of rtl/, tb/ and model/ with every patch applied; a patch
+# that does not apply cleanly stops the build.
+$(CHANGE_SRC)/patched.stamp: $(RTL) $(wildcard tb/*) $(wildcard model/*) $(CHANGE_PATCHES)
+	@rm -rf $(CHANGE_SRC)
+	@mkdir -p $(CHANGE_SRC)
+	@cp -r rtl tb model $(CHANGE_SRC)/
+	@for patch in $(CHANGE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(CHANGE_SRC) < $$patch > /dev/null || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# The sign-off design file of the changed top: the patched copies, and the
+# bench's register run with the new test
+$(CHANGE)/design.json: design.json $(CHANGE_SRC)/patched.stamp eco/clear_done/design.py
+	@python3 eco/clear_done/design.py $< $(CHANGE_SRC) $@
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------------------
+
+# The equivalence reference of the changed netlist, with the settings of
+# the release 1.1 top
+$(CHANGE_TOP)/synth.stamp: $(CHANGE_SRC)/patched.stamp FORCE
+	$(call stamp,$(addprefix $(CHANGE_SRC)/,$(RTL)) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP) $(SYNTHESIS_CLOCK_GATE_TOP))
+
+$(CHANGE_TOP)/synth.v: $(CHANGE_TOP)/synth.stamp
+	$(call synthesize,pmap,$(word 1,$(TOP_SDC)),$(SYNTHESIS_DONT_USE_TOP),pmap_slice,$(addprefix $(CHANGE_SRC)/,$(RTL)),$(SYNTHESIS_CLOCK_GATE_TOP))
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# Nets of the change, found by function in the release 1.1 netlist
+$(CHANGE_TOP)/nets.tcl: $(TOP)/final.v scripts/eco_nets.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_nets.py $< $@ $(call corner_libs,TT) > $(@D)/nets.log 2>&1 || { cat $(@D)/nets.log; exit 1; }
+	@cat $(@D)/nets.log
+
+$(CHANGE_TOP)/final.stamp: $(TOP)/final.odb $(CHANGE_TOP)/nets.tcl FORCE
+	$(call stamp,$(TOP)/final.odb $(CHANGE_TOP)/nets.tcl flow/pmap/clear_done.tcl $(FLOW_COMMON) $(PMAP_SDC) $(PMAP_SLICE_LEF) $(PMAP_SLICE_LIB) tools/tools.mk,$(CHANGE_TOP_LAYER))
+
+$(eval $(call pmap_views,$(CHANGE_TOP)/final.odb))
+$(CHANGE_TOP)/final.odb: private export FAST_LIBS = $(call corner_libs,FF) $(call pmap_slice_view,FF)
+$(CHANGE_TOP)/final.odb: $(CHANGE_TOP)/final.stamp
+	@echo "CLEAR_DONE change of pmap"
+	@RESULTS=$(CHANGE_TOP) CHANGE_INPUT=$(TOP)/final.odb CHANGE_NETS=$(CHANGE_TOP)/nets.tcl \
+	CHANGE_TOP_LAYER=$(CHANGE_TOP_LAYER) FUNC_SDC=$(word 1,$(PMAP_SDC)) \
+	$(LAYOUT) flow/pmap/clear_done.tcl > $(CHANGE_TOP)/clear_done.log 2>&1 || { tail -30 $(CHANGE_TOP)/clear_done.log; exit 1; }
+	@cat $(CHANGE_TOP)/final.figures
+
+$(CHANGE_TOP)/final.def $(CHANGE_TOP)/final.spef $(CHANGE_TOP)/final.figures: $(CHANGE_TOP)/final.odb
+
+$(eval $(call pmap_views,$(CHANGE_TOP)/final.v))
+$(CHANGE_TOP)/final.v: $(CHANGE_TOP)/final.odb scripts/netlist.tcl
+	@NETLIST_DB=$< NETLIST=$@ $(LAYOUT) scripts/netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(CHANGE_TOP)/klayout.lyt: $(PMAP_SLICE_LEF)
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $(PMAP_SLICE_LEF)) --reference-dir $$(realpath $(CHANGE_TOP))
+
+$(CHANGE_TOP)/final.gds: $(CHANGE_TOP)/final.def $(CHANGE_TOP)/klayout.lyt $(PMAP_SLICE_GDS)
+	@echo "GDS of the changed pmap"
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=pmap -rd in_def=$< \
+	    -rd in_files='$(PMAP_CELL_GDS) $(PMAP_SLICE_GDS)' -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(CHANGE_TOP)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Layers whose shapes differ from release 1.1, from the two DEFs
+$(CHANGE_TOP)/layers.figures: $(TOP)/final.def $(CHANGE_TOP)/final.def scripts/def_layers.py
+	@python3 scripts/def_layers.py $(TECH_LEF) $(TOP)/final.def $(CHANGE_TOP)/final.def > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The slice is unchanged, so the changed top's hand-off and flat timing
+# find it beside the top as in the release 1.1 build.
+$(CHANGE)/pmap_slice:
+	@mkdir -p $(CHANGE)
+	@ln -sfn $(abspath $(SLICE)) $@
+
+# --------------------------------------------------------------------------
+# Timing
+# --------------------------------------------------------------------------
+
+# $(1) mode, $(2) corner
+define change_timing
+$(CHANGE_TOP)/timing_final_$(1)_$(2).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(CHANGE_TOP)/timing_final_$(1)_$(2).figures: private export SLOW_LIBS = $$(call corner_libs,$(2)) $(call pmap_slice_view,$(2))
+$(CHANGE_TOP)/timing_final_$(1)_$(2).figures: $(CHANGE_TOP)/final.odb scripts/stage_timing.tcl \
+        flow/pmap/clock_arrival.tcl constraints/pmap_$(1).sdc $(call pmap_slice_view,$(2))
+	@echo "timing of the changed pmap, $(1) mode at $(2)"
+	@RESULTS=$(CHANGE_TOP) REPORTS=$(CHANGE_TOP)/reports TIMING_STAGE=final \
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/pmap_$(1).sdc \
+	$$(LAYOUT) scripts/stage_timing.tcl > $(CHANGE_TOP)/timing_final_$(1)_$(2).log 2>&1 \
+	    || { tail -30 $(CHANGE_TOP)/timing_final_$(1)_$(2).log; exit 1; }
+	@cat $$@
+endef
+
+$(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(eval $(call change_timing,$(mode),$(corner)))))
+
+CHANGE_TIMING := $(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS),$(CHANGE_TOP)/timing_final_$(mode)_$(corner).figures))
+
+# Layout, netlist, GDS, layers and timing of the change, with the
+# change's figures held to their goals
+.PHONY: clear-done clear-done-src clear-done-synth
+clear-done-src: $(CHANGE_SRC)/patched.stamp $(CHANGE)/design.json
+clear-done-synth: $(CHANGE_TOP)/synth.v
+clear-done: $(CHANGE_TOP)/final.v $(CHANGE_TOP)/final.gds $(CHANGE_TOP)/layers.figures $(CHANGE_TIMING) $(CHANGE)/pmap_slice
+	@awk '$$1 ~ /^cells_(added|removed|moved|resized)$$/ && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /^(router_violations|unrouted_nets)$$/ && $$2 != 0 { bad = 1 } \
+	     $$1 ~ /_wns_ps$$/ && $$2 < 0 { bad = 1 } \
+	     { print FILENAME ": " $$0 } END { exit bad }' $(CHANGE_TOP)/final.figures $(CHANGE_TIMING) \
+	    || { echo "FAIL clear_done: the change misses its targets"; exit 1; }
