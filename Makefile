@@ -672,26 +672,40 @@ idle-power-fault: $(POWER)/idle_power_fault.ok
 
 # Both levels' final netlists and extracted parasitics timed as one design,
 # the slice's SPEF read onto each of its eight instances, in a session of
-# its own for each mode and corner. The clock reports read each level's
-# final database and SPEF. Another build's final files can be given on the
-# command line.
+# its own for each mode and corner. Each session reads the revision's
+# hand-off SDC of that mode and corner, so the port paths are timed with
+# the plain delays that the chip is given. The clock reports read each
+# level's final database and SPEF. Another build's final files can be
+# given on the command line, with FLAT_BUILD for the folder of the results
+# and FLAT_HANDOFF for the hand-off SDC. The hand-off rules build that SDC
+# when FLAT_HANDOFF is their own folder (HANDOFF_BUILD/handoff).
 FINAL_TOP    ?= $(TOP)
 FINAL_SLICE  ?= $(SLICE)
-FLAT         := $(BUILD)/flat_timing
-CLOCKS       := $(BUILD)/clock_report
+FLAT_BUILD   ?= $(BUILD)
+FLAT_HANDOFF ?= $(FLAT_BUILD)/handoff
+FLAT         := $(FLAT_BUILD)/flat_timing
+CLOCKS       := $(FLAT_BUILD)/clock_report
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 
+flat_sdc = $(FLAT_HANDOFF)/pmap_$(1)_$(2).sdc
+
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run, \
-    $(FLAT)/flat_$(mode)_$(corner).figures,$(mode),$(corner),constraints/pmap_$(mode).sdc, \
+    $(FLAT)/flat_$(mode)_$(corner).figures,$(mode),$(corner),$(call flat_sdc,$(mode),$(corner)), \
     $(FINAL_SLICE)/final.spef,PASS))))
 
-# Three faulty inputs that flat timing must refuse: the core period cut to
-# 700 ps, the top's SPEF given for the slices, and the slice's SPEF cut
-# after its first net
-$(FLAT)/fault/period.sdc: constraints/pmap_func.sdc
+# Faulty inputs that flat timing must refuse: the core period cut to 700 ps,
+# the top's SPEF given for the slices, the slice's SPEF cut after its first
+# net, the project's SDC in place of the hand-off one, and one output delay
+# of plot_tvalid raised to 900 ps, above the period
+$(FLAT)/fault/period.sdc: $(call flat_sdc,func,SS)
 	@mkdir -p $(@D)
-	@sed 's/^set core_period 833$$/set core_period 700/' $< > $@
+	@sed 's/^\(create_clock -name core_clk -period\) 833\.0000 /\1 700.0000 /' $< > $@
+	@! cmp -s $< $@
+
+$(FLAT)/fault/output.sdc: $(call flat_sdc,func,SS)
+	@mkdir -p $(@D)
+	@sed 's/^set_output_delay -\?[0-9.]* \(.* -max \[get_ports {plot_tvalid}\]\)$$/set_output_delay 900.0000 \1/' $< > $@
 	@! cmp -s $< $@
 
 $(FLAT)/fault/one_net.spef: $(FINAL_SLICE)/final.spef
@@ -700,18 +714,24 @@ $(FLAT)/fault/one_net.spef: $(FINAL_SLICE)/final.spef
 
 $(eval $(call flat_timing_run,$(FLAT)/fault/period.ok,func,SS,$(FLAT)/fault/period.sdc, \
     $(FINAL_SLICE)/final.spef,FAIL,FAIL flat_func_SS: register setup))
-$(eval $(call flat_timing_run,$(FLAT)/fault/level.ok,func,SS,constraints/pmap_func.sdc, \
+$(eval $(call flat_timing_run,$(FLAT)/fault/level.ok,func,SS,$(call flat_sdc,func,SS), \
     $(FINAL_TOP)/final.spef,FAIL,holds the SPEF of pmap instead of pmap_slice))
-$(eval $(call flat_timing_run,$(FLAT)/fault/one_net.ok,func,SS,constraints/pmap_func.sdc, \
+$(eval $(call flat_timing_run,$(FLAT)/fault/one_net.ok,func,SS,$(call flat_sdc,func,SS), \
     $(FLAT)/fault/one_net.spef,FAIL,loaded drivers without parasitics))
+$(eval $(call flat_timing_run,$(FLAT)/fault/project_sdc.ok,func,SS,constraints/pmap_func.sdc, \
+    $(FINAL_SLICE)/final.spef,FAIL,sources another file))
+$(eval $(call flat_timing_run,$(FLAT)/fault/output.ok,func,SS,$(FLAT)/fault/output.sdc, \
+    $(FINAL_SLICE)/final.spef,FAIL,FAIL flat_func_SS: output setup))
 
 FLAT_FIGURES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).figures))
+FLAT_FAULTS  := $(foreach fault,period level one_net project_sdc output,$(FLAT)/fault/$(fault).ok)
 
 .PHONY: flat-timing flat-timing-fault
 flat-timing: $(FLAT_FIGURES)
-	@awk '$$1 ~ /^(setup|hold)_wns_ps$$|_slices_|^facing_balance_ps$$/ { print FILENAME ": " $$0 }' $^
+	@awk '$$1 ~ /^(setup|hold)_wns_ps$$|^(register|input|output)_(setup|hold)_wns_ps$$|_slices_|^facing_balance_ps$$/ \
+	    { print FILENAME ": " $$0 }' $^
 
-flat-timing-fault: $(FLAT)/fault/period.ok $(FLAT)/fault/level.ok $(FLAT)/fault/one_net.ok
+flat-timing-fault: $(FLAT_FAULTS)
 
 # Slice clock report at one corner: bank branch against the register tree,
 # insertion delay and skew at the registers

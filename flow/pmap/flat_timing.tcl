@@ -17,6 +17,15 @@ foreach variable {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SDC} {
     }
 }
 
+# The port delays must be the plain ones of the hand-off, so an SDC that
+# still computes them through a sourced helper is refused.
+set channel [open $::env(FLAT_SDC)]
+set sdc_text [read $channel]
+close $channel
+if {[regexp -line {^\s*source\s} $sdc_text]} {
+    error "$::env(FLAT_SDC) sources another file, and flat timing takes the plain hand-off SDC"
+}
+
 source scripts/parasitics.tcl
 require_spef_of $::env(FLAT_TOP_SPEF) pmap
 require_spef_of $::env(FLAT_SLICE_SPEF) pmap_slice
@@ -53,16 +62,10 @@ proc read_parasitics {} {
 # Constraints
 # --------------------------------------------------------------------------
 
-# As in the top's own timing: once for the clocks, and again with the tree
-# built, so that the port delays count from the registers' mean arrival.
-# The parasitics are read again after it, because a port load set after
-# them is timed wrongly until then.
+# The hand-off SDC of this mode and corner, whose port delays count from
+# the clock's edge at its port. The parasitics are read after it, because
+# a port load set after them is timed wrongly until then.
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 
 # The top's SDC knows no register file. The slices' own SDC gives its
 # typical-only view 10%, and the same derate is set here.
@@ -101,6 +104,24 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
     -format end -digits 1 > ${reports}_hold_ends.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > ${reports}_hold.rpt
 
+# Port paths, with the clock network of both ends expanded
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set port_paths [list input "from the inputs" [list -from $inputs] \
+                     output "to the outputs" [list -to $outputs]]
+set channel [open ${reports}_ports.rpt w]
+foreach {direction label selection} $port_paths {
+    foreach {delay check} {max setup min hold} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay {*}$selection -group_path_count 3 -endpoint_path_count 1 \
+                -sort_by_slack -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+        }
+        puts $channel "Paths $label, $check"
+        puts $channel $text
+    }
+}
+close $channel
+
 set channel [open ${reports}_unannotated.rpt w]
 foreach {label pins} [list "Top, loaded" $unannotated_top "Slices, loaded" $unannotated_slice \
         "Without load" $unloaded] {
@@ -128,13 +149,17 @@ set crossings [list \
     into "into the slices" [list -from $top_registers -through $slice_inputs -to $slice_registers] \
     out_of "out of the slices" [list -from $slice_registers -through $slice_outputs -to $top_registers]]
 
-# Worst slack of the paths that the options select, in ps
-proc path_slack {delay args} {
+# Worst path of those that the options select, and its slack in ps
+proc worst_path {delay args} {
     set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         error "no $delay path for $args"
     }
-    sta::time_sta_ui [[lindex $paths 0] slack]
+    lindex $paths 0
+}
+
+proc path_slack {delay args} {
+    sta::time_sta_ui [[worst_path $delay {*}$args] slack]
 }
 
 set boundary [open ${reports}_boundary.rpt w]
@@ -222,10 +247,27 @@ foreach {direction label selection} $crossings {
         puts $figures [format "${direction}_slices_${check}_wns_ps %.1f" [path_slack $delay {*}$selection]]
     }
 }
-# Register to register alone, since the port budgets count from a reference
-# register that differs from the top's own timing
 foreach {delay check} {max setup min hold} {
     puts $figures [format "register_${check}_wns_ps %.1f" [path_slack $delay -from $registers -to $registers]]
+}
+
+# Port paths, each with the port of its worst path
+set port_slack {}
+set port_name {}
+foreach {direction label selection} $port_paths {
+    foreach {delay check} {max setup min hold} {
+        set path [worst_path $delay {*}$selection]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$direction eq "input"} {
+            set port [get_full_name [get_property $path startpoint]]
+        } else {
+            set port [get_full_name [get_property $path endpoint]]
+        }
+        dict set port_slack "$direction $check" $slack
+        dict set port_name "$direction $check" $port
+        puts $figures [format "${direction}_${check}_wns_ps %.1f" $slack]
+        puts $figures "${direction}_${check}_worst_port $port"
+    }
 }
 
 # By the level of the path's end
@@ -249,12 +291,9 @@ close $figures
 # Verdict
 # --------------------------------------------------------------------------
 
-# Register-to-register paths are judged here, across the slice edge and
-# within each level. A port's budget counts from the register nearest the
-# mean clock arrival of all registers loaded, which in the flat design is
-# a slice register, while the top's own timing and views take a top
-# register. Port paths are therefore judged by each level's sign-off, and
-# the flat figures above only report them.
+# Register paths, across the slice edge and within each level, and the
+# port paths against the hand-off delays. Any other negative slack is
+# reported as the whole design's.
 set register_setup [path_slack max -from $registers -to $registers]
 set register_hold [path_slack min -from $registers -to $registers]
 set faults {}
@@ -264,6 +303,19 @@ if {$register_setup < 0} {
 if {$register_hold < 0} {
     lappend faults [format "register hold %.1f ps" $register_hold]
 }
+dict for {kind slack} $port_slack {
+    if {$slack < 0} {
+        lappend faults [format "%s %.1f ps at %s" $kind $slack [dict get $port_name $kind]]
+    }
+}
+if {![llength $faults]} {
+    foreach {delay check} {max setup min hold} {
+        set slack [sta::worst_slack -$delay]
+        if {$slack < 0} {
+            lappend faults [format "%s %.1f ps" $check $slack]
+        }
+    }
+}
 set unannotated [expr {[llength $unannotated_top] + [llength $unannotated_slice]}]
 if {$unannotated > 0} {
     lappend faults "$unannotated loaded drivers without parasitics"
@@ -272,5 +324,6 @@ if {[llength $faults]} {
     puts "FAIL $name: [join $faults {, }]"
     exit 1
 }
-puts [format "PASS %s: register setup %+.1f ps, register hold %+.1f ps (with ports %+.1f ps, %+.1f ps)" \
-    $name $register_setup $register_hold [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "PASS %s: register setup %+.1f ps, hold %+.1f ps, input setup %+.1f ps, hold %+.1f ps,\
+ output setup %+.1f ps, hold %+.1f ps" $name $register_setup $register_hold \
+    {*}[dict values $port_slack]]
