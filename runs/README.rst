@@ -17,7 +17,8 @@ quarter of each layer kept back, except in the slice route with its banks
 moved, which keeps back 30% of M2 and 5% of the layers above. DRC counts
 are the router's own. The sign-off row gives the sign-off command's own
 slack on extracted wires, and the flat row the final netlists of both
-levels timed as one design on the flow's own SPEF.
+levels timed as one design on the flow's own SPEF. The flat rows named
+for ports include the port paths, timed against the hand-off SDC.
 
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 Run                 Stage      WNS        TNS    Hold     Overflow  DRC   Area                       Commit
@@ -84,6 +85,8 @@ Strip slice, spares route      +25.9 ps   0      +7.3 ps  5         0     24,582
 Strip top, spares   placement  +32.7 ps   0      +23.7 ps 0         --    43,976 + 512 spare cells   e71513a
 Strip top, spares   route      +28.4 ps   0      +4.5 ps  5         0     56,531 + 512 spare cells   e71513a
 Strip, spares       flat       +28.4 ps   0      +7.3 ps  --        --    56,531 + 8 x 24,582 cells  e71513a
+Both levels, ports  flat       +17.4 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  9777d53
+Strip, ports        flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  9777d53
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -14,21 +14,23 @@ design. The top's ``final.v`` and the slice's ``final.v`` are linked from
 the kit's Liberty alone, so that each slice stays an instance of the
 hierarchy. The top's ``final.spef`` is read first and the slice's
 ``final.spef`` is then read onto each of the eight instances
-(``read_spef -path g_slice[k].u_slice``). Each mode (``pmap_func.sdc`` and
-``pmap_shift.sdc``) is timed at SS and at FF, every pair in a session of
-its own with only that corner's Liberty loaded, so that no corner can
-take another's delays.
+(``read_spef -path g_slice[k].u_slice``). Each mode is timed at SS and at
+FF, every pair in a session of its own with only that corner's Liberty
+loaded, so that no corner can take another's delays.
 
-The SDC is read twice, as in the top's own timing. The first read sets the
-clocks. The second, with the tree taken as built, sets the port delays
-from the registers' mean clock arrival, and the SPEF files are then read
-again. The 5% early and late derates on cells and nets come from the SDC.
-The top's SDC knows no register file, so the session gives the register
-files the slices' own 10% derate. ASAP7 has one set of RC rules, so both
-corners read the same SPEF.
+Since section 10, each session reads the revision's hand-off SDC of its
+mode and corner (``pmap_func_SS.sdc`` and the like in the hand-off
+folder) once, before the SPEF files. Its port delays are plain delays
+from the clock's edge at the port, as the chip is given them. Sections 2
+to 9 were run on the project's SDC, read twice, whose port budgets count
+from the registers' mean clock arrival. The 5% early and late derates on
+cells and nets come from the SDC. The top's SDC knows no register file,
+so the session gives the register files the slices' own 10% derate.
+ASAP7 has one set of RC rules, so both corners read the same SPEF.
 
-A run fails on negative setup or hold slack, on a missing input, on a
-SPEF whose header names the wrong level, on any loaded driver without
+A run fails on negative setup or hold slack of a register path or a port
+path, on a missing input, on an SDC that sources another file, on a SPEF
+whose header names the wrong level, on any loaded driver without
 parasitics, or on any warning or error in its log apart from the note
 that the design is linked without LEF. A constraint that matches nothing
 in the netlists is such a warning. Outputs without a load (62 spare adder
@@ -286,10 +288,144 @@ The port column gives setup and hold with the port paths included. The
 behind clock gates and arrive about 70 ps after the flat reference
 register at FF.
 
-10. Not Checked
+10. Port Paths Against the Hand-off SDC
+=======================================
+
+10.1 Cause
+----------
+
+The runs of section 9 judged register paths alone. On the release 1.1
+databases of e71513a the base revision passed flat timing while its port
+paths read -9.6 ps of hold at FF in functional mode and -11.8 ps in shift
+mode, with 13 and 14 ends failing::
+
+    u_plot_out.count[2]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  377.7  368.1   -9.6 (VIOLATED)
+    u_link_pipe.link_valid[28]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  377.4  365.6  -11.8 (VIOLATED)
+
+The first is ``plot_tready`` in both modes and the second is ``scan_en``
+in shift mode. The other ends were ``plot_tready``, bits of lanes 2 and 3
+of ``det_data`` and one ``scan_in`` path. Each budget counted from the
+register nearest the mean clock arrival of all registers loaded. Flat,
+that is a slice register whose early arrival at FF is 292.8 ps, while the
+top's own timing and its hand-off take ``u_ingress.skid[1][120]`` at
+318.7 ps. A port path that missed hold in the assembled block against the
+chip's numbers would never have failed the run.
+
+10.2 Fix
+--------
+
+Flat timing now reads the hand-off SDC of the revision, which the
+Integration Notes, sections 2.1 to 2.3, give to the chip. Port paths are
+judged as register paths are. A session fails on negative setup or hold
+slack of any path from an input or to an output, and the line names the
+port, for example ``output setup -999.7 ps at plot_tvalid``. Any other
+negative slack fails it as well. The hand-off SDC of each mode and corner
+is a prerequisite of its session, so make writes it first when
+``FLAT_HANDOFF`` is the hand-off rules' own folder. ``FLAT_BUILD`` sets
+the folder of the results, and ``FINAL_TOP`` and ``FINAL_SLICE`` still
+name the final files, so another top can be timed with its own hand-off
+into its own folder. Each session also writes the worst port paths with
+both clock networks expanded (``*_ports.rpt``).
+
+The reference register times the same in both designs. In the base
+functional FF session ``u_ingress.skid[1][120]$_DFFE_PP_/CLK`` arrives at
+318.68 ps early and 365.71 ps late, the figures in the hand-off SDC's
+header.
+
+10.3 Results
+------------
+
+Both revisions were timed by the scripts of 9777d53 on the release 1.1
+databases, read in place, with the hand-off SDC of that build. The following table gives the worst
+slack in ps of each kind of path.
+
+======== ===== ====== ======== ======== ======== ======== ======== ========
+Revision Mode  Corner Register Register Input    Input    Output   Output
+                      setup    hold     setup    hold     setup    hold
+======== ===== ====== ======== ======== ======== ======== ======== ========
+Base     func  SS     +21.6    +20.8    +20.6    +44.9    +17.4    +37.3
+Base     func  FF     +357.7   +6.4     +190.5   +16.3    +180.1   +10.5
+Base     shift SS     +531.7   +20.8    +4363.7  +43.5    +4363.7  +37.3
+Base     shift FF     +693.3   +6.4     +4650.2  +14.1    +4650.2  +10.5
+Strip    func  SS     +28.4    +23.7    +57.6    +46.1    +35.1    +37.4
+Strip    func  FF     +366.1   +7.3     +203.0   +14.3    +191.3   +5.7
+Strip    shift SS     +497.5   +23.7    +4277.4  +46.1    +4277.4  +37.4
+Strip    shift FF     +676.3   +7.3     +4610.7  +14.3    +4610.7  +5.7
+======== ===== ====== ======== ======== ======== ======== ======== ========
+
+Every session passed, and no end fails in any of them. The worst input
+setup is ``plot_tready`` in functional mode and ``fabric_rst_n`` to
+``ahb_hreadyout`` in shift mode. The worst output setup is
+``plot_tvalid`` in functional mode. The worst base input hold is
+``plot_tready`` in functional mode and ``scan_en`` in shift mode, and the
+strip's is ``ahb_haddr[1]`` at FF. The thinnest port margin is the
+strip's output hold at FF, +5.7 ps at ``plot_tdata[54]``, whose flop
+takes its clock at 272.7 ps behind a clock gate against the reference's
+late 320.6 ps.
+
+The following table gives the base revision's worst ``plot_tready``
+hold path at FF in functional mode before and after the change, in ps.
+The end is ``u_plot_out.count[2]`` in both.
+
+=================================== ============= =============
+Figure                              Project SDC   Hand-off SDC
+=================================== ============= =============
+Input delay (reference, early)      292.8         318.7
+Data arrival                        368.1         394.0
+Capture clock arrival (late)        362.9         362.9
+Uncertainty and hold time           14.8          14.8
+Data required                       377.7         377.7
+Slack                               -9.6          +16.3
+=================================== ============= =============
+
+Only the input delay moves, by 25.9 ps, and ``scan_en`` to
+``u_link_pipe.link_valid[28]`` moves from -11.8 ps to +14.1 ps with it.
+The ``slice_end_setup_wns_ps`` figure at FF falls from +319.7 to
++290.1 ps for the same reason, since its worst path starts at a
+``scan_in`` port whose setup budget now counts from the later reference.
+Register paths are unchanged to 0.1 ps.
+
+10.4 Faulty Inputs
+------------------
+
+``make flat-timing-fault`` ran five faulty inputs in each revision, and
+every one failed with its expected line. The following table gives the
+lines seen in the base revision. The strip revision failed on the same
+items with its own figures, for example ``output setup -912.0 ps at
+plot_tvalid``.
+
+=================================== ===================================================================
+Input                               Line
+=================================== ===================================================================
+Core period cut to 700 ps           ``FAIL flat_func_SS: register setup -111.4 ps, input setup -112.4 ps
+                                    at plot_tready, output setup -115.6 ps at plot_tvalid``
+Top SPEF given for the slices       ``... final.spef holds the SPEF of pmap instead of pmap_slice``
+Slice SPEF cut after its first net  ``FAIL flat_func_SS: register setup -19.9 ps, register hold -102.2 ps,
+                                    204456 loaded drivers without parasitics``
+Project SDC given for the hand-off  ``constraints/pmap_func.sdc sources another file, and flat timing
+                                    takes the plain hand-off SDC``
+``plot_tvalid`` output at 900 ps    ``FAIL flat_func_SS: output setup -999.7 ps at plot_tvalid``
+=================================== ===================================================================
+
+10.5 Runs
+---------
+
+Every session ran with 2 threads, three at a time, and took 16 to 21 s.
+The four base sessions took 36 s together, and the strip's sessions with
+its faults 58 s. The hand-off SDC files were read from the release build
+and not written again, so the prerequisite that writes them was seen to
+resolve in a dry run of make only. In a build without a hand-off, flat
+timing now waits for four hand-off SDC sessions and the slice's two
+shift-mode views, whose time was not measured here.
+
+11. Not Checked
 ===============
 
 * TT was not timed. Flat timing covers SS and FF.
+* The hand-off SDC was read from the release build, so its writing ahead
+  of flat timing was checked only by a dry run of make.
+* The strip revision's output hold at FF (+5.7 ps at ``plot_tdata[54]``)
+  passes, but with the least margin of any port path.
 * The sign-off command's own extraction was not used. Flat timing reads
   the flow's SPEF of each level.
 * Crosstalk is not modelled.
