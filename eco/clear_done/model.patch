@@ -1,8 +1,8 @@
 diff --git a/tb/pmap_model.sv b/tb/pmap_model.sv
-index 40f775c..cbf8fd8 100644
+index 40f775c..80bbe42 100644
 --- a/tb/pmap_model.sv
 +++ b/tb/pmap_model.sv
-@@ -528,4 +528,259 @@ package pmap_model_pkg;
+@@ -528,4 +528,297 @@ package pmap_model_pkg;
  
    endclass
  
@@ -24,12 +24,15 @@ index 40f775c..cbf8fd8 100644
 +    bit       irq_unknown;
 +    bit       in_reset;
 +
-+    // Clear window: from a clear request to its one fall of CLEAR_BUSY
++    // Clear window: from a clear request to its fall of CLEAR_BUSY
 +    bit       fall_due;
 +    bit       busy_rose;
 +    longint   ruled_out;
 +    longint   deadline;
-+    bit       cancel_at_release;
++    bit       deadline_at_release;
++    bit       fall_optional;
++    bit       refall_allowed;
++    int       transfer_cycles;
 +    bit       cleared_in_window;
 +    bit       nofall_value;
 +    bit       nofall_unknown;
@@ -55,7 +58,10 @@ index 40f775c..cbf8fd8 100644
 +      busy_rose      = 1'b0;
 +      ruled_out      = 0;
 +      deadline       = -1;
-+      cancel_at_release = 1'b0;
++      deadline_at_release = 1'b0;
++      fall_optional  = 1'b0;
++      refall_allowed = 1'b0;
++      transfer_cycles = 30;
 +      cleared_in_window = 1'b0;
 +      nofall_value   = 1'b0;
 +      nofall_unknown = 1'b0;
@@ -77,26 +83,34 @@ index 40f775c..cbf8fd8 100644
 +        cleared_in_window = 1'b0;
 +        nofall_value      = status[1];
 +        nofall_unknown    = status_unknown[1];
++        fall_optional     = 1'b0;
++        refall_allowed    = 1'b0;
 +      end else if (first_safe > ruled_out && ruled_out >= cycle - 1) begin
 +        ruled_out = first_safe;
 +      end
-+      deadline          = -1;
-+      cancel_at_release = 1'b0;
++      deadline            = -1;
++      deadline_at_release = 1'b0;
 +    endfunction
 +
++    // A core reset after the end of a clear whose fall is still on its way
++    // can give that fall and then the map clear's own.
 +    function void core_reset_asserted();
++      if (fall_due && deadline >= 0 && !in_reset)
++        refall_allowed = 1'b1;
 +      open_window(cycle);
 +    endfunction
 +
 +    // The core clear has ended, seen at the ports. Its fall reaches the
-+    // fabric within one status transfer, unless the fabric is in reset.
-+    function void core_clear_ended(int transfer_cycles);
++    // fabric within one status transfer, or within one status transfer of
++    // the release where the fabric is in reset.
++    function void core_clear_ended(int cycles);
++      transfer_cycles = cycles;
 +      if (!fall_due)
 +        return;
 +      if (in_reset)
-+        cancel_at_release = 1'b1;
++        deadline_at_release = 1'b1;
 +      else if (deadline < 0)
-+        deadline = cycle + transfer_cycles;
++        deadline = cycle + cycles;
 +    endfunction
 +
 +    function void overflow_moved();
@@ -174,6 +188,14 @@ index 40f775c..cbf8fd8 100644
 +      bit       close_window;
 +
 +      if (reset_low) begin
++        // A clear that had ended before the assertion may or may not show
++        // its fall after the release, depending on the word the core latched.
++        if (!in_reset && fall_due && deadline >= 0) begin
++          fall_optional       = 1'b1;
++          deadline            = -1;
++          deadline_at_release = 1'b1;
++        end
++        refall_allowed = 1'b0;
 +        if (fall_due && busy_rose)
 +          busy_rose = 1'b0;
 +        status            = '0;
@@ -193,10 +215,9 @@ index 40f775c..cbf8fd8 100644
 +      end
 +      if (in_reset) begin
 +        in_reset = 1'b0;
-+        if (cancel_at_release) begin
-+          fall_due          = 1'b0;
-+          cancel_at_release = 1'b0;
-+        end
++        if (deadline_at_release && fall_due)
++          deadline = cycle + transfer_cycles;
++        deadline_at_release = 1'b0;
 +      end
 +
 +      // CLEAR_DONE set
@@ -206,7 +227,11 @@ index 40f775c..cbf8fd8 100644
 +      if (fall_due) begin
 +        if (fell) begin
 +          set_value[1] = 1'b1;
++          close_window = !refall_allowed;
++        end else if (deadline >= 0 && cycle >= deadline && fall_optional && !busy_rose) begin
 +          close_window = 1'b1;
++          if (ruled_out < cycle)
++            set_unknown[1] = 1'b1;
 +        end else if (deadline >= 0 && cycle >= deadline && ruled_out < cycle) begin
 +          close_window = 1'b1;
 +          if (cleared_in_window)
@@ -241,8 +266,21 @@ index 40f775c..cbf8fd8 100644
 +      status         = next_value;
 +      status_unknown = next_unknown;
 +      if (close_window) begin
-+        fall_due   = 1'b0;
-+        fall_cycle = cycle;
++        fall_due       = 1'b0;
++        fall_cycle     = cycle;
++        refall_allowed = 1'b0;
++        fall_optional  = 1'b0;
++        falls++;
++      end else if (fell && fall_due) begin
++        // First of two possible falls: the window stays open for the second
++        busy_rose         = 1'b0;
++        ruled_out         = cycle;
++        refall_allowed    = 1'b0;
++        fall_optional     = 1'b1;
++        cleared_in_window = 1'b0;
++        nofall_value      = 1'b1;
++        nofall_unknown    = 1'b0;
++        fall_cycle        = cycle;
 +        falls++;
 +      end
 +

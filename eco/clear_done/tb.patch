@@ -12,10 +12,10 @@ index fc753b6..9b5439e 100644
    test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff,sweep_pace,lane_streams \
    test=guard_change,guard_raise,first_marker,config_idle,late_lanes \
 diff --git a/tb/pmap_tb.sv b/tb/pmap_tb.sv
-index e3cbf8f..ca47713 100644
+index e3cbf8f..94d3685 100644
 --- a/tb/pmap_tb.sv
 +++ b/tb/pmap_tb.sv
-@@ -334,6 +334,147 @@ module pmap_tb;
+@@ -334,6 +334,151 @@ module pmap_tb;
      end
    endtask
  
@@ -37,6 +37,7 @@ index e3cbf8f..ca47713 100644
 +  int unsigned   watch_overflow_count = 0;
 +  int            ready_low_run = 0;
 +  int            irq_differs = 0;
++  longint        irq_high_cycles = 0;
 +
 +  // CLEAR_BUSY of a recorded pass by fabric cycle, and its replay
 +  longint        trace_start = 0;
@@ -65,6 +66,9 @@ index e3cbf8f..ca47713 100644
 +    observed     = 1'b0;
 +    busy         = 1'b0;
 +    fell         = 1'b0;
++
++    if (irq === 1'b1)
++      irq_high_cycles++;
 +
 +    // One report for each stretch of cycles in which irq differs
 +    if (armed && !irq_model.irq_unknown && irq !== irq_model.irq) begin
@@ -163,7 +167,7 @@ index e3cbf8f..ca47713 100644
    // ========================================================================
    // Registers
    // ========================================================================
-@@ -375,7 +516,7 @@ module pmap_tb;
+@@ -375,7 +520,7 @@ module pmap_tb;
      bit [31:0] value;
      value = '0;
      case (address)
@@ -172,7 +176,7 @@ index e3cbf8f..ca47713 100644
        REG_AMP_THR01:    value = data;
        REG_AMP_THR2:     value = data & 32'hFFFF;
        REG_DOPPLER_MASK: value = data;
-@@ -634,12 +775,14 @@ module pmap_tb;
+@@ -634,12 +779,14 @@ module pmap_tb;
      end
    endtask
  
@@ -190,7 +194,7 @@ index e3cbf8f..ca47713 100644
      model.reset_core();
      plan_reset();
      beat_queue.delete();
-@@ -664,8 +807,8 @@ module pmap_tb;
+@@ -664,8 +811,8 @@ module pmap_tb;
        fail($sformatf("det_ready rose %0d cycles after core reset", low_cycles));
    endtask
  
@@ -201,7 +205,7 @@ index e3cbf8f..ca47713 100644
      fabric_rst_n = 1'b0;
      shadow_reset();
      repeat (cycles) @(posedge fabric_clk);
-@@ -1516,7 +1659,7 @@ module pmap_tb;
+@@ -1516,7 +1663,7 @@ module pmap_tb;
      wait_fabric(40);
  
      register_expect(REG_OVERFLOW_COUNT, model.overflow_count);
@@ -210,7 +214,7 @@ index e3cbf8f..ca47713 100644
      if (irq !== 1'b0)
        fail("irq high while disabled");
      register_write(REG_IRQ_ENABLE, 32'h1);
-@@ -1524,9 +1667,9 @@ module pmap_tb;
+@@ -1524,9 +1671,9 @@ module pmap_tb;
      if (irq !== 1'b1)
        fail("irq low with status and enable set");
      register_write(REG_IRQ_STATUS, 32'h0);
@@ -222,7 +226,7 @@ index e3cbf8f..ca47713 100644
      wait_fabric(3);
      if (irq !== 1'b0)
        fail("irq high after its status was cleared");
-@@ -1539,7 +1682,7 @@ module pmap_tb;
+@@ -1539,7 +1686,7 @@ module pmap_tb;
      drain();
      wait_fabric(40);
      register_expect(REG_OVERFLOW_COUNT, model.overflow_count);
@@ -231,7 +235,7 @@ index e3cbf8f..ca47713 100644
      wait_fabric(3);
      if (irq !== 1'b1)
        fail("irq low after a second overflow");
-@@ -1996,7 +2139,7 @@ module pmap_tb;
+@@ -1996,7 +2143,7 @@ module pmap_tb;
        if (shadow.exists(addresses[i]))
          register_expect(addresses[i], shadow[addresses[i]]);
      register_expect(REG_STATUS, 32'h0);
@@ -240,7 +244,7 @@ index e3cbf8f..ca47713 100644
      register_expect(REG_OVERFLOW_COUNT, 32'h0);
  
      // Read and write, with the unlisted bits and clamps
-@@ -2220,6 +2363,405 @@ module pmap_tb;
+@@ -2220,6 +2367,590 @@ module pmap_tb;
      end_test();
    endtask
  
@@ -346,6 +350,41 @@ index e3cbf8f..ca47713 100644
 +      fail($sformatf("irq %b %s", irq, what));
 +  endtask
 +
++  // After a fabric release CLEAR_BUSY may show the word that the core
++  // latched at the assertion for one status transfer, 20 fabric cycles plus
++  // 10 core cycles. The core part is rounded up to whole fabric cycles,
++  // which gives 24 fabric edges at the nominal clocks.
++  function automatic int release_busy_edges();
++    return 20 + int'($ceil(10.0 * core_period / fabric_period));
++  endfunction
++
++  // Last fabric edge after the release, counted from 1, whose register value
++  // a STATUS read of the queue returned with CLEAR_BUSY = 1, or 0 if none.
++  // The queue must have started in the first cycle after the release.
++  function automatic int last_busy_edge();
++    int edge_number;
++    int last;
++    edge_number = 0;
++    last        = 0;
++    foreach (ahb_ops[i]) begin
++      edge_number += 1 + ahb_ops[i].waits;
++      if (!ahb_ops[i].write && ahb_ops[i].address == REG_STATUS && ahb_ops[i].rdata[0])
++        last = edge_number;
++    end
++    return last;
++  endfunction
++
++  task automatic wait_clear_started(string what);
++    int cycles;
++    cycles = 0;
++    while (det_ready === 4'b1111 && cycles < 200) begin
++      @(posedge core_clk);
++      cycles++;
++    end
++    if (det_ready === 4'b1111)
++      fail($sformatf("%s: det_ready never fell after COMMAND.CLEAR", what));
++  endtask
++
 +  // One pass: both resets from a fixed clock phase, then COMMAND.CLEAR with
 +  // STATUS read in every fabric cycle until well after the fall. A pass
 +  // may put other transfers in place of reads, from index replace_at on.
@@ -361,6 +400,7 @@ index e3cbf8f..ca47713 100644
 +    model.cfg = reset_config();
 +    wait_fabric(60);
 +    ahb_ops.delete();
++    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
 +    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_STATUS, CLEAR_DONE_MASK));
 +    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, enable_value));
 +    ahb_ops.push_back(ahb_op(1'b1, REG_COMMAND, 32'h1));
@@ -373,6 +413,7 @@ index e3cbf8f..ca47713 100644
 +    foreach (ahb_ops[i])
 +      if (ahb_ops[i].error || ahb_ops[i].waits != 0)
 +        fail($sformatf("pass transfer %0d: error %0d, %0d waits", i, ahb_ops[i].error, ahb_ops[i].waits));
++    expect_op(0, CLEAR_DONE_MASK, '1, "IRQ_STATUS after the map clear of both resets");
 +    wait_ready();
 +    model.clear_map();
 +    plan_reset();
@@ -416,6 +457,138 @@ index e3cbf8f..ca47713 100644
 +    expect_irq(1'b1, {"low after ", what});
 +  endtask
 +
++  // A clear that ended while the fabric was in reset, seen from the first
++  // fabric cycle after the release. CLEAR_BUSY can read the reset value,
++  // then the word latched at the assertion, then the present state, so it
++  // may rise once and must fall once, and CLEAR_DONE is set by that fall.
++  task automatic clear_over_release(string what);
++    int first_index;
++    int falls;
++    int last_edge;
++    ahb_ops.delete();
++    queue_reads(REG_STATUS, 40);
++    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, CLEAR_DONE_MASK));
++    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
++    ahb_execute(1'b1);
++    shadow[REG_IRQ_ENABLE] = CLEAR_DONE_MASK;
++    foreach (ahb_ops[i])
++      if (ahb_ops[i].error)
++        fail($sformatf("%s: transfer %0d got ERROR", what, i));
++    falls     = busy_falls(first_index);
++    last_edge = last_busy_edge();
++    $display("  %s: CLEAR_BUSY last read 1 from fabric edge %0d after the release", what, last_edge);
++    if (falls != 1 || busy_rises() > 1)
++      fail($sformatf("%s: %0d falls and %0d rises of CLEAR_BUSY, one fall expected", what, falls,
++                     busy_rises()));
++    if (last_edge > release_busy_edges())
++      fail($sformatf("%s: CLEAR_BUSY read 1 from fabric edge %0d after the release, limit %0d", what,
++                     last_edge, release_busy_edges()));
++    expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, {what, ", IRQ_STATUS"});
++    expect_irq(1'b1, {"low after ", what});
++  endtask
++
++  // A second COMMAND.CLEAR while the first clear runs, gap_reads STATUS
++  // reads after the first: one fall, and CLEAR_DONE set once.
++  task automatic double_clear(int gap_reads, string what);
++    int first_index;
++    int falls;
++    register_write(REG_IRQ_STATUS, CLEAR_DONE_MASK);
++    ahb_ops.delete();
++    ahb_ops.push_back(ahb_op(1'b1, REG_COMMAND, 32'h1));
++    queue_reads(REG_STATUS, gap_reads);
++    ahb_ops.push_back(ahb_op(1'b1, REG_COMMAND, 32'h1));
++    queue_reads(REG_STATUS, 2 * CLEAR_POLL);
++    ahb_execute();
++    falls = busy_falls(first_index);
++    if (falls != 1 || busy_rises() != 0)
++      fail($sformatf("%s: %0d falls and %0d rises of CLEAR_BUSY, one fall expected", what, falls,
++                     busy_rises()));
++    if (gap_reads > 0 && !ahb_ops[gap_reads].rdata[0])
++      fail($sformatf("%s: CLEAR_BUSY 0 before the second COMMAND.CLEAR", what));
++    if (!ahb_ops[gap_reads + 2].rdata[0])
++      fail($sformatf("%s: CLEAR_BUSY 0 after the second COMMAND.CLEAR", what));
++    wait_ready();
++    register_expect(REG_IRQ_STATUS, CLEAR_DONE_MASK);
++    expect_irq(1'b1, {"low after ", what});
++    register_write(REG_IRQ_STATUS, CLEAR_DONE_MASK);
++    wait_fabric(2 * release_busy_edges());
++    register_expect(REG_IRQ_STATUS, 32'h0);
++    expect_irq(1'b0, {"high after CLEAR_DONE cleared, ", what});
++    model.clear_map();
++    plan_reset();
++  endtask
++
++  // A core reset delay_cycles core cycles after det_ready rises at the end
++  // of a commanded clear, well within one status transfer of that end
++  task automatic reset_after_clear(int delay_cycles);
++    string what;
++    int    first_index;
++    int    falls;
++    int    cycles;
++    what = $sformatf("core reset %0d core cycles after a clear", delay_cycles);
++    register_write(REG_IRQ_STATUS, CLEAR_DONE_MASK);
++    ahb_ops.delete();
++    ahb_ops.push_back(ahb_op(1'b1, REG_COMMAND, 32'h1));
++    queue_reads(REG_STATUS, 2 * CLEAR_POLL);
++    fork
++      ahb_execute();
++      begin
++        wait_clear_started(what);
++        cycles = 0;
++        while (det_ready !== 4'b1111 && cycles < 400) begin
++          @(posedge core_clk);
++          cycles++;
++        end
++        wait_core(delay_cycles);
++        core_reset(16);
++      end
++    join
++    falls = busy_falls(first_index);
++    $display("  %s: %0d falls of CLEAR_BUSY", what, falls);
++    if (falls < 1 || falls > 2 || busy_rises() != falls - 1)
++      fail($sformatf("%s: %0d falls and %0d rises of CLEAR_BUSY, one or two falls expected", what, falls,
++                     busy_rises()));
++    if (ahb_ops[ahb_ops.size() - 1].rdata[0])
++      fail($sformatf("%s: CLEAR_BUSY still 1 at the end", what));
++    register_expect(REG_IRQ_STATUS, CLEAR_DONE_MASK);
++    expect_irq(1'b1, {"low after ", what});
++  endtask
++
++  // The software probe of the release with irq masked at the interrupt
++  // controller: IRQ_ENABLE read, written with bit 1 set, read back, written
++  // back, then CLEAR_DONE cleared. irq may pulse inside the sequence.
++  task automatic release_probe(bit [31:0] enable_value, bit done_before);
++    string  what;
++    longint high_before;
++    what = $sformatf("probe with IRQ_ENABLE %0d and CLEAR_DONE %0d", enable_value, done_before);
++    register_write(REG_IRQ_STATUS, '1);
++    register_write(REG_IRQ_ENABLE, enable_value);
++    if (done_before)
++      polled_clear();
++    register_expect(REG_IRQ_STATUS, done_before ? CLEAR_DONE_MASK : 32'h0);
++    expect_irq(1'b0, {"high before the ", what});
++    high_before = irq_high_cycles;
++    ahb_ops.delete();
++    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_ENABLE));
++    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, enable_value | CLEAR_DONE_MASK));
++    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_ENABLE));
++    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, enable_value));
++    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_STATUS, CLEAR_DONE_MASK));
++    ahb_execute();
++    shadow[REG_IRQ_ENABLE] = enable_value;
++    expect_op(0, enable_value, '1, {what, ", first read"});
++    expect_op(2, enable_value | CLEAR_DONE_MASK, '1, {what, ", read back"});
++    if (!done_before && irq_high_cycles != high_before)
++      fail($sformatf("%s: irq high for %0d cycles", what, irq_high_cycles - high_before));
++    wait_fabric(3);
++    high_before = irq_high_cycles;
++    register_expect(REG_IRQ_ENABLE, enable_value);
++    register_expect(REG_IRQ_STATUS, 32'h0);
++    wait_fabric(20);
++    if (irq_high_cycles != high_before)
++      fail($sformatf("%s: irq high for %0d cycles after the sequence", what, irq_high_cycles - high_before));
++  endtask
++
 +  task automatic test_clear_done();
 +    ahb_op_t   ops [$];
 +    int        fall;
@@ -439,9 +612,9 @@ index e3cbf8f..ca47713 100644
 +    replay_trace = busy_trace;
 +    falls = busy_falls(fall);
 +    $display("  commanded clear: CLEAR_BUSY first read 0 at transfer %0d of the pass", fall);
-+    if (falls != 1 || busy_rises() != 0 || fall < 4)
++    if (falls != 1 || busy_rises() != 0 || fall < 5)
 +      fail($sformatf("recorded pass: %0d falls, %0d rises of CLEAR_BUSY", falls, busy_rises()));
-+    if (!ahb_ops[3].rdata[0])
++    if (!ahb_ops[4].rdata[0])
 +      fail("STATUS.CLEAR_BUSY clear in the cycle after COMMAND.CLEAR");
 +    expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "recorded pass, disabled");
 +    expect_irq(1'b0, "with CLEAR_DONE disabled");
@@ -450,33 +623,34 @@ index e3cbf8f..ca47713 100644
 +    register_write(REG_IRQ_STATUS, CLEAR_DONE_MASK);
 +    expect_irq(1'b0, "after CLEAR_DONE cleared");
 +
-+    if (falls == 1 && fall >= 4) begin
++    if (falls == 1 && fall >= 5) begin
 +      replay_active = 1'b1;
 +
-+      // IRQ_STATUS read in the cycle of the fall and in the next
++      // IRQ_STATUS read in cycles t + 1 and t + 2, where STATUS last reads
++      // CLEAR_BUSY = 1 in cycle t
 +      ops.delete();
 +      ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
 +      ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
 +      clear_pass(CLEAR_DONE_MASK, fall, ops);
-+      expect_op(fall, 32'h0, CLEAR_DONE_MASK, "IRQ_STATUS in the cycle CLEAR_BUSY reads 0");
-+      expect_op(fall + 1, CLEAR_DONE_MASK, CLEAR_DONE_MASK, "IRQ_STATUS one cycle after CLEAR_BUSY reads 0");
++      expect_op(fall, 32'h0, CLEAR_DONE_MASK, "IRQ_STATUS in cycle t + 1");
++      expect_op(fall + 1, CLEAR_DONE_MASK, CLEAR_DONE_MASK, "IRQ_STATUS in cycle t + 2");
 +      expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "IRQ_STATUS after the clear");
 +
-+      // W1C in the cycle of the fall: the fall wins
++      // W1C in cycle t + 1 leaves the bit set
 +      ops.delete();
 +      ops.push_back(ahb_op(1'b1, REG_IRQ_STATUS, CLEAR_DONE_MASK));
 +      clear_pass(CLEAR_DONE_MASK, fall, ops);
-+      expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "W1C in the cycle of the fall");
-+      expect_irq(1'b1, "after W1C in the cycle of the fall");
++      expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "W1C in cycle t + 1");
++      expect_irq(1'b1, "after W1C in cycle t + 1");
 +
-+      // W1C one cycle before, while CLEAR_BUSY is still 1
++      // W1C in cycle t, while CLEAR_BUSY is still 1
 +      clear_pass(CLEAR_DONE_MASK, fall - 1, ops);
-+      expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "W1C in the last busy cycle");
++      expect_op(ahb_ops.size() - 1, CLEAR_DONE_MASK, '1, "W1C in cycle t");
 +
-+      // W1C one cycle after, in the first cycle the bit reads 1
++      // W1C in cycle t + 2 clears it
 +      clear_pass(CLEAR_DONE_MASK, fall + 1, ops);
-+      expect_op(ahb_ops.size() - 1, 32'h0, '1, "W1C one cycle after the fall");
-+      expect_irq(1'b0, "after W1C one cycle after the fall");
++      expect_op(ahb_ops.size() - 1, 32'h0, '1, "W1C in cycle t + 2");
++      expect_irq(1'b0, "after W1C in cycle t + 2");
 +
 +      replay_active = 1'b0;
 +    end
@@ -582,32 +756,33 @@ index e3cbf8f..ca47713 100644
 +    wait_ready();
 +    model.clear_map();
 +    plan_reset();
-+    expect_op(0, 32'h0, 32'h1, "STATUS in the first cycle after a fabric reset in a clear");
 +
-+    // Fabric reset over the end of a commanded clear: CLEAR_DONE stays 0
++    // Fabric reset held across the end of a commanded clear. The clear has
++    // reached the core before the assertion and has ended at the release.
 +    ahb_ops.delete();
 +    ahb_ops.push_back(ahb_op(1'b1, REG_COMMAND, 32'h1));
 +    queue_reads(REG_STATUS, 4);
 +    ahb_execute();
++    wait_clear_started("fabric reset across the end of a clear");
 +    fabric_reset(120);
-+    ahb_ops.delete();
-+    ahb_ops.push_back(ahb_op(1'b1, REG_IRQ_ENABLE, CLEAR_DONE_MASK));
-+    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
-+    queue_reads(REG_STATUS, 40);
-+    ahb_ops.push_back(ahb_op(1'b0, REG_IRQ_STATUS));
-+    ahb_execute(1'b1);
-+    shadow[REG_IRQ_ENABLE] = CLEAR_DONE_MASK;
-+    falls = 0;
-+    for (int i = 2; i < ahb_ops.size() - 1; i++)
-+      falls += ahb_ops[i].rdata[0];
-+    if (falls != 0)
-+      fail($sformatf("STATUS.CLEAR_BUSY read 1 in %0d of %0d reads after a clear ended in a fabric reset", falls,
-+                     ahb_ops.size() - 3));
-+    expect_op(ahb_ops.size() - 1, 32'h0, '1, "IRQ_STATUS after a clear ended in a fabric reset");
-+    expect_irq(1'b0, "after a clear ended in a fabric reset");
++    if (det_ready !== 4'b1111)
++      fail("commanded clear still running at the fabric release");
++    clear_over_release("clear ended in a fabric reset");
 +    wait_ready();
 +    model.clear_map();
 +    plan_reset();
++
++    // Both resets, the core released first and the fabric well after the
++    // end of the map clear
++    register_write(REG_IRQ_STATUS, '1);
++    fork
++      core_reset(16, 1'b0);
++      fabric_reset(200);
++    join
++    $display("  both resets, fabric released after the map clear: det_ready %b at the release", det_ready);
++    clear_over_release("map clear ended in a fabric reset");
++    wait_ready();
++    model.cfg = reset_config();
 +
 +    // Both resets in the middle of a commanded clear
 +    ahb_ops.delete();
@@ -629,7 +804,21 @@ index e3cbf8f..ca47713 100644
 +    fabric_reset(8);
 +    clear_after_release(32'h0, "fabric reset in the map clear of a core reset");
 +    wait_ready();
-+    expect_op(0, 32'h0, 32'h1, "STATUS in the first cycle after a fabric reset in a map clear");
++
++    // Two clear requests
++    register_write(REG_IRQ_ENABLE, CLEAR_DONE_MASK);
++    double_clear(0, "COMMAND.CLEAR twice back to back");
++    double_clear(20, "COMMAND.CLEAR again in a running clear");
++
++    // Core reset just after the end of a commanded clear: one or two falls
++    reset_after_clear(2);
++    reset_after_clear(40);
++
++    // Software probe of the release
++    release_probe(32'h1, 1'b1);
++    release_probe(32'h0, 1'b1);
++    release_probe(32'h1, 1'b0);
++    polled_clear();
 +
 +    // W1C of a bit that is clear, and of unlisted bits
 +    register_write(REG_IRQ_STATUS, 32'hFFFF_FFFC);
@@ -646,7 +835,7 @@ index e3cbf8f..ca47713 100644
    // ========================================================================
    // Resets
    // ========================================================================
-@@ -2626,6 +3168,7 @@ module pmap_tb;
+@@ -2626,6 +3357,7 @@ module pmap_tb;
        "sweep_pace":         test_sweep_pace();
        "lane_streams":       test_lane_streams();
        "clear_drain":        test_clear_drain();
@@ -654,7 +843,7 @@ index e3cbf8f..ca47713 100644
        "marker_pace":        test_marker_pace();
        "plot_lead":          test_plot_lead();
        default:              fail($sformatf("unknown test %s", name));
-@@ -2664,6 +3207,7 @@ module pmap_tb;
+@@ -2664,6 +3396,7 @@ module pmap_tb;
      core_rst_n   = 1'b0;
      fabric_rst_n = 1'b0;
      core_in_reset = 1'b1;
