@@ -14,15 +14,18 @@ EQUIV_BUDGET_S := 1800
 
 # The RTL of one level as flat word-level cells, without the scan outputs,
 # which the RTL ties off and the layout drives from the chains.
-# $(1) level, $(2) black boxes
+# $(1) level, $(2) black boxes, and for a changed design $(3) its folder
+# (default $(BUILD)/LEVEL) and $(4) its sources (default the RTL)
+equiv_folder = $(if $(1),$(1),$(BUILD)/$(2))
+
 define equiv_reference
-$(BUILD)/$(1)/equiv/ref.v: $(RTL) $(SLOW_LIBS) tools/equiv.mk
+$(call equiv_folder,$(3),$(1))/equiv/ref.v: $(if $(4),$(4),$(RTL)) $(SLOW_LIBS) tools/equiv.mk
 	@mkdir -p $$(@D)
 	@gatesyn ref --top $(1) $$(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --blackbox ,$(2)) \
 	    --remove-port scan_out --findings $$(@D)/ref.findings --threads $$(THREADS) \
-	    -o $$@ $(RTL) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+	    -o $$@ $(if $(4),$(4),$(RTL)) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
 
-$(BUILD)/$(1)/equiv/ref.v.boxes: $(BUILD)/$(1)/equiv/ref.v
+$(call equiv_folder,$(3),$(1))/equiv/ref.v.boxes: $(call equiv_folder,$(3),$(1))/equiv/ref.v
 endef
 
 # --------------------------------------------------------------------------
@@ -64,20 +67,21 @@ endef
 # the level's synthesis as hints. Only exit 0 is equivalence, and 2 (no
 # answer) can hide a real fault, so a check that expects a difference
 # passes on exit 1 alone.
-# $(1) level, $(2) check name, $(3) netlist, $(4) clocks, $(5) expected exit
+# $(1) level, $(2) check name, $(3) netlist, $(4) clocks, $(5) expected exit,
+# $(6) folder of a changed design (default $(BUILD)/LEVEL)
 define equiv_check
-$(BUILD)/$(1)/equiv/$(2)/in/netlist.v: $(3) scripts/drop_ports.py
+$(call equiv_folder,$(6),$(1))/equiv/$(2)/in/netlist.v: $(3) scripts/drop_ports.py
 	@mkdir -p $$(@D)
 	@python3 scripts/drop_ports.py $$< $$@ --top $(1) --port scan_out
 
-$(BUILD)/$(1)/equiv/$(2)/equiv.ok: $(BUILD)/$(1)/equiv/$(2)/in/netlist.v $(BUILD)/$(1)/equiv/ref.v \
-    $(BUILD)/$(1)/synth.v tools/equiv.mk
+$(call equiv_folder,$(6),$(1))/equiv/$(2)/equiv.ok: $(call equiv_folder,$(6),$(1))/equiv/$(2)/in/netlist.v $(call equiv_folder,$(6),$(1))/equiv/ref.v \
+    $(call equiv_folder,$(6),$(1))/synth.v tools/equiv.mk
 	@echo "equivalence of $(1) $(2)"
 	@rm -f $$@
-	@folder=$$$$(realpath $(BUILD)/$(1)/equiv/$(2)); \
-	cp $(BUILD)/$(1)/equiv/ref.v $(BUILD)/$(1)/equiv/ref.v.boxes $$$$folder/in/; \
+	@folder=$$$$(realpath $(call equiv_folder,$(6),$(1))/equiv/$(2)); \
+	cp $(call equiv_folder,$(6),$(1))/equiv/ref.v $(call equiv_folder,$(6),$(1))/equiv/ref.v.boxes $$$$folder/in/; \
 	rm -rf $$$$folder/in/stages; \
-	cp -r $(BUILD)/$(1)/synth_stages $$$$folder/in/stages; \
+	cp -r $(call equiv_folder,$(6),$(1))/synth_stages $$$$folder/in/stages; \
 	$(call equiv_job,$(1),$(4)) > $$$$folder/job.yaml; \
 	cd $$$$folder; \
 	start=$$$$(date +%s); \
