@@ -321,6 +321,16 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE)/views/pmap_slice_$(corner
 TOP     := $(BUILD)/pmap
 TOP_SDC := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 
+# The release 1.2 top: release 1.1's with CLEAR_DONE wired from its spare
+# cells (eco/clear_done). RELEASE=1.1 signs off the release 1.1 tops.
+RELEASE    ?= 1.2
+CHANGE     := $(BUILD)/clear_done
+CHANGE_SRC := $(CHANGE)/src
+CHANGE_TOP := $(CHANGE)/pmap
+ifeq ($(filter 1.1 1.2,$(RELEASE)),)
+$(error RELEASE must be 1.1 or 1.2, not $(RELEASE))
+endif
+
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP) $(SYNTHESIS_CLOCK_GATE_TOP))
 
@@ -418,6 +428,11 @@ $(RESET_X_CELLS) &: $(RESET_X_KIT_CELLS)
 RESET_X_NETLIST := $(RESET_X_CELLS) models/fakeregfile_128x64.sv $(SLICE)/place.v $(TOP)/place.v \
     rtl/pmap_pkg.sv tests/reset_x_tb.sv
 $(eval $(call reset_x_run,netlist,$(RESET_X_NETLIST),PASS,netlist,reset_x_netlist))
+
+# The release 1.2 top's final netlist, whose CLEAR_DONE registers take
+# their reset through their data inputs
+$(eval $(call reset_x_run,clear_done,$(RESET_X_CELLS) models/fakeregfile_128x64.sv $(SLICE)/final.v \
+    $(CHANGE_TOP)/final.v rtl/pmap_pkg.sv tests/reset_x_tb.sv,PASS,netlist))
 
 .PHONY: xcheck xcheck-fault xcheck-netlist
 xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
@@ -805,14 +820,19 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # faults run and the figures are compared with runs/signoff.csv, which a
 # release run may not write. SIGNOFF_BARS= gives a working run that
 # renews the record.
+# Release 1.2 signs off the changed top in place of release 1.1's, after
+# the project's checks of both and the change's own.
 SIGNOFF_BARS   ?= --release
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
+SIGNOFF_TOP    := $(if $(filter 1.1,$(RELEASE)),pmap,pmap_clear_done)
+SIGNOFF_CHECKS := ci idle-power flat-timing clock-report-slice clock-report-top handoff \
+    $(if $(filter 1.2,$(RELEASE)),clear-done-checks)
 
 .PHONY: signoff signoff-revision
-signoff-revision: ci idle-power flat-timing clock-report-slice clock-report-top handoff
+signoff-revision: $(SIGNOFF_CHECKS)
 	@status=0; \
-	for level in pmap_slice pmap; do \
-	  lock=""; if [ $$level = pmap ]; then lock="flock build/signoff.lock"; fi; \
+	for level in pmap_slice $(SIGNOFF_TOP); do \
+	  lock=""; if [ $$level != pmap_slice ]; then lock="flock build/signoff.lock"; fi; \
 	  $$lock signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
 	      $(SIGNOFF_RECORD) $(SIGNOFF_BARS) || status=1; \
 	done; \

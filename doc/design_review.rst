@@ -583,3 +583,151 @@ gives its findings.
      - ECO mode tables of every level (``eco.modes``,
        ``eco_shift.modes``), their fault case with a functional miss, and
        runs record Plot Ready Hold in Shift Mode
+
+8. Review of Release 1.1 and the CLEAR_DONE Change
+==================================================
+
+What landed up to release 1.1 was reviewed once more (RL-7), and the
+plan of the release 1.2 change (the CLEAR_DONE logic, the nets and spare
+cells it uses, its clock connection, timing and tests) was given, with
+the requirements, to a reviewer who had no part in it. The reviewer
+worked cases through it on the patched register block, its transfer
+block and a stand-in for the core side. The following table gives the
+findings. The change's record is the runs record CLEAR_DONE Change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL-7
+     - Flat timing did not judge its port paths. It passed while the base
+       revision's flat hold at FF read -9.6 ps at ``plot_tready``
+       (functional) and -11.8 ps at ``scan_en`` (shift), because its port
+       budgets counted from a reference register that differs in the flat
+       design. A port path that misses in the assembled block while each
+       level passes its own sign-off was never reported.
+     - Medium
+     - Flat timing reads the revision's hand-off SDC of each mode and
+       corner, the numbers the chip gets, and fails on negative slack of
+       port paths as of register paths. With it the worst port hold is
+       +16.3 ps at ``plot_tready`` (base, func FF) and +14.1 ps at
+       ``scan_en`` (shift FF). No layout change was needed.
+     - ``make flat-timing`` and ``flat-timing-fault`` (five faulty inputs,
+       among them the project's SDC in place of the hand-off SDC and an
+       output delay above the period); runs record Flat Timing, section 10
+   * - CD-1
+     - The plan named the base revision's spare groups. In the strip
+       revision the groups lie elsewhere and are numbered differently
+       (``spare_g22`` is on the north edge in one and the south edge in
+       the other), so a change carried over by name would reach across
+       the block.
+     - High
+     - The layout script picks the groups, nets and clock leaf by query
+       in each revision's own database, and both revisions are changed,
+       timed and signed off with their own figures.
+     - ``make clear-done`` of both revisions; runs record CLEAR_DONE
+       Change, section 3
+   * - CD-2
+     - After a fabric reset the first status word is the one that the
+       core latched when the reset was asserted. A fabric reset across the
+       end of a clear, or both resets with the fabric released after the
+       map clear, gave CLEAR_BUSY = 1 for one transfer after the release
+       and set CLEAR_DONE, where the first Interface text said it stays 0.
+       The first testbench, written from that text, failed on the same
+       case.
+     - Medium
+     - The Interface text states the behaviour (sections 7.5 and 9). A
+       fourth spare flop that ignores the first word after a fabric
+       release was not taken, to keep the metal-only change small.
+     - ``clear_done`` test (fabric reset across a clear's end, both
+       resets with a late fabric release); testbench patch record
+   * - CD-3
+     - CLEAR_DONE reads 1 after every power-up, since the map clear after
+       the core reset sets it. The first software probe (write 1 to
+       ``IRQ_ENABLE[1]`` and read it back) then raised ``irq`` on a
+       release 1.2 part, and a plain write of 2 cleared the PLOT_OVERFLOW
+       enable.
+     - Medium
+     - Interface section 1 gives the probe as a sequence with ``irq``
+       masked, the old enable restored and CLEAR_DONE cleared. Section 7.5
+       says that the first map clear sets the bit.
+     - ``clear_done`` test (the probe three ways, ``irq`` stays low)
+   * - CD-4
+     - The plan's test list named no directed cases. A mutant that lets
+       the W1C write win over the fall would survive a random bench, since
+       the fall comes from the core's clock.
+     - Medium
+     - The test finds the fall cycle from a first pass and repeats the
+       same stimulus with the W1C write one cycle before, in and after it,
+       and adds the reset, back-to-back clear and probe cases.
+     - ``clear_done`` test; fault patches ``w1c_wins`` and
+       ``irq_bit0_only`` fail the register run
+   * - CD-5
+     - A core reset within one status transfer after the end of a
+       commanded clear gives two falls, where the first text said one.
+     - Low
+     - Interface sections 7.5 and 9 say that two falls can come.
+     - ``clear_done`` test (core reset 2 and 40 core cycles after a
+       clear's end: one and two falls)
+   * - CD-6
+     - Four sentences of the first text could not be verified: the first
+       status word after a core reset, the cycle of the W1C write, which
+       release a reset bullet meant, and "the map is empty when
+       CLEAR_BUSY falls", which is early by up to one status transfer.
+     - Low
+     - The text was rewritten at each of the four.
+     - ``clear_done`` test
+   * - CD-7
+     - The plan gave the change no sign-off configuration of its own, no
+       electrical, DRC or LVS check of the new nets, no frozen comparison
+       and no new hand-off views.
+     - Medium
+     - Sign-off configuration of the changed top with the same limits, a
+       frozen comparison against the rebuilt release 1.1 top and goals of
+       no cell added, removed, moved or resized; hand-off views of both
+       changed revisions compared with release 1.1's.
+     - Sign-off of the changed tops; ``make clear-done-checks``
+   * - CD-8
+     - The plan took each spare flop to the nearest fabric leaf and
+       checked neither the leaf's slew nor the layers of its new branch.
+     - Low
+     - All three flops join the irq register's leaf, which runs on M1 to
+       M3, so the new registers and ``irq`` are clocked alike. The
+       sign-off clocks and electrical checks read that leaf.
+     - Sign-off of the changed tops; runs record CLEAR_DONE Change,
+       section 4
+   * - CD-9
+     - Nets picked by simulation over 4,096 random states are a sample. A
+       write-enable net without the stall term after a fabric release
+       would pass it.
+     - Low
+     - The equivalence check proves the changed netlist against the
+       resynthesised patched RTL, so a wrong pick fails there, and the
+       same netlist against the release 1.1 RTL must fail.
+     - ``make clear-done-equiv``; sign-off equivalence of the changed
+       tops
+   * - CD-10
+     - The documents said full scan and gave the release 1.1 registers
+       only, and the project's chain walk counts scan flops alone, so it
+       would not report flops off the chains.
+     - Low
+     - Interface sections 7.2, 7.5 and 8, the Block Specification's
+       register, interrupt and scan sections and the Integration Notes
+       give the change; the scan coverage cost is stated.
+     - Scan shift simulation of the changed netlists
+   * - CD-11
+     - Found while working the change, present since release 1.0: a core
+       reset clears the status request at the first core edge, and the
+       core side then loads a new status word one or two core cycles
+       later. If the fabric side captures the word in that window, it can
+       take a mixed overflow count and set PLOT_OVERFLOW falsely.
+     - Low
+     - None in this release. The window was found by reasoning and not
+       simulated; CLEAR_BUSY is 1 before and after such a reset, so
+       CLEAR_DONE is not affected.
+     - Not covered (listed as open in the README)

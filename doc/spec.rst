@@ -681,8 +681,8 @@ Offset  Name              Access Fields (reset value)
 0x000   ID                RO     [31:0] 0x504D4150
 0x004   COMMAND           WO     [0] CLEAR: writing 1 starts a map clear; reads 0
 0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
-0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0)
-0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0)
+0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
+0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
 0x014   OVERFLOW_COUNT    RO     [15:0] plots dropped, saturating at 0xFFFF (0)
 0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
 0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
@@ -697,7 +697,9 @@ Offset  Name              Access Fields (reset value)
 Unlisted bits read 0 and ignore writes. A value written outside its range
 is stored clamped: GUARD below 2 as 2, M and N of 0 as 1 and above 8 as 8,
 EXTENT_LIMIT of 0 as 1. The core uses exactly the values that read back.
-``irq`` is ``IRQ_STATUS & IRQ_ENABLE``, OR-reduced, from a register.
+``irq`` is ``IRQ_STATUS & IRQ_ENABLE``, OR-reduced, from a register. The
+CLEAR_DONE bits are from release 1.2 (section 19); in release 1.1 bit 1
+of both registers reads 0.
 
 10.3 Transfer Between Clocks
 ----------------------------
@@ -719,6 +721,15 @@ transferred overflow count differs from the previous one and is not zero.
 The first status word after a fabric reset only loads the count. When a
 new overflow and a write of 1 to IRQ_STATUS.PLOT_OVERFLOW fall in one
 cycle, the bit stays set.
+
+From release 1.2, IRQ_STATUS.CLEAR_DONE is set in the cycle after
+CLEAR_BUSY falls, and a write of 1 in the cycle of the fall leaves it
+set. CLEAR_BUSY is the OR of the fabric side's clear request, the clear in
+flight, the wait for the second status word and the transferred core
+flag, and a register holds its last value. The status word that the core
+latched when a fabric reset was asserted is the first after the release,
+so CLEAR_BUSY can read 1 for one transfer after a fabric reset and then
+fall, which sets CLEAR_DONE (Interface, section 7.5).
 
 A register write and a column in progress meet as follows: the slices take
 G at each marker, and the other sweep settings at each sweep operation, so a
@@ -759,8 +770,12 @@ enables are joined to ``scan_en`` when the scan flops are swapped in.
 12. Scan
 ========
 
-Full scan covers both domains, with no chain crossing a domain. Each slice
-has 4 chains on its own scan ports. The top's ``scan_in[k]`` for k = 0 to 7
+Full scan covers both domains, with no chain crossing a domain. The three
+CLEAR_DONE registers of release 1.2 (section 19) are spare flops without
+scan and are on no chain: 3 of the top's 15,820 registers (0.02%), or 3
+of the block's 43,484 (0.007%), are not scanned, and the logic between
+them and the register file is tested only through the registers around
+it. Each slice has 4 chains on its own scan ports. The top's ``scan_in[k]`` for k = 0 to 7
 feeds slice k's chains in series (chain 0 to 3) to ``scan_out[k]``, about
 3,460 registers. The top's core registers, about 15,500, would make one
 chain four and a half times as long, and the longest chain sets the test
@@ -1051,6 +1066,11 @@ them out. Utilization, idle power (their leakage), the cell ceiling of the
 sign-off configuration and the equivalence proofs count them as they stand.
 The Integration Notes list the groups of each level with their places.
 
+Release 1.2 uses 16 cells of the top-level groups nearest the register
+file's ``irq`` register (section 19): of three groups in the base
+revision and two in the strip revision. The rest of those groups, the
+other top groups and every slice group are still free.
+
 16. Clock Structure
 ===================
 
@@ -1190,3 +1210,83 @@ put in by synthesis and need no RTL change.
 After the freeze an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and the reason is recorded with the run
 that shows it.
+
+19. Release 1.2: CLEAR_DONE
+===========================
+
+Release 1.2 adds the end-of-clear interrupt of the Interface document
+(sections 7.2, 7.5 and 9) as a change in the metal layers of the routed
+release 1.1 top, on its spare cells (section 15.7). The slices, the RTL,
+testbench and model of release 1.1 and every layout stage stay as they
+are, so the release 1.1 databases still build. The RTL, model and
+testbench of release 1.2 are patches of the release 1.1 sources, and the
+change is a layout stage that runs on the final top of each revision.
+
+19.1 Logic
+----------
+
+The register block gains three registers and two changed paths. The
+spare flops have only an inverted output and no reset, so each takes the
+register file's synchronous reset through its data input, as the other
+registers of the block do.
+
+=================== ======================================================
+Register or path    Function
+=================== ======================================================
+clear_busy_last     CLEAR_BUSY of the cycle before, 0 in reset
+clear_done          Set when clear_busy_last is 1 and CLEAR_BUSY is 0,
+                    else cleared by a write of 1 to IRQ_STATUS[1], 0 in
+                    reset
+clear_done_enable   Loaded from HWDATA[1] by a write to IRQ_ENABLE, 0 in
+                    reset
+``irq``             (PLOT_OVERFLOW and its enable) or (CLEAR_DONE and its
+                    enable), 0 in reset, from its own register
+Read data bit 1     Ored with CLEAR_DONE at IRQ_STATUS and with its enable
+                    at IRQ_ENABLE, at the first buffer after the read
+                    multiplexer
+=================== ======================================================
+
+The following table gives the spare cells that carry it, with the
+existing nets found by function in the release 1.1 netlist
+(``scripts/eco_nets.py``: every net's value over 4,096 random register
+states, compared with the wanted function). The equivalence proof of the
+changed netlist against the resynthesised patched RTL confirms every
+choice.
+
+=============== ============================================== ============
+Spare           Function                                       Group
+=============== ============================================== ============
+INVx2           CLEAR_BUSY from the existing inverted net      nearest
+NOR2x1          D of clear_busy_last: reset_n and CLEAR_BUSY   nearest
+DFFHQNx1        clear_busy_last, output inverted               nearest
+NOR2x1          Fall: clear_busy_last and not CLEAR_BUSY       nearest
+NAND2x1         Not (write enable and IRQ_STATUS decode)       nearest
+INVx2           Not HWDATA[1]                                  nearest
+AO22x1          Hold: clear_done and no W1C of bit 1           nearest
+OAI22x1         Inverted D of clear_done: reset_n and          nearest
+                (fall or hold)
+DFFHQNx1        clear_done                                     nearest
+AOI22x1         Inverted read term of bit 1                    nearest
+NOR2x1          reset_n and HWDATA[1]                          second
+AOI22x1         Inverted D of clear_done_enable: the enable    second
+                register's existing load and its inverse
+DFFHQNx1        clear_done_enable                              second
+AO22x1          Both interrupt terms, into the AND gate ahead  second
+                of the ``irq`` register in place of the first
+INVx2, NAND2x1  Read data bit 1 ored with the read term        by distance
+=============== ============================================== ============
+
+The three flops take the clock leaf of the ``irq`` register on the free
+fabric tree, so the new registers and ``irq`` are clocked alike. The
+inputs of the used spares leave their tie nets; no cell is added,
+removed, moved or resized.
+
+19.2 Layers and Timing
+----------------------
+
+The change's nets are guided onto M2 to M4. Every net whose pins change
+is routed anew in full, and the detailed router takes a few of them up to
+M7 near the register file, so the change differs from release 1.1 on M2
+to M7 and V1 to V6: 12 masks, with M1, M8, M9, V7 and V8 and every base
+layer unchanged. The runs record CLEAR_DONE Change gives the nets, layers,
+timing and clock figures of each revision.

@@ -8,7 +8,9 @@ the metal and cut layers on which any wire or via differs, with the nets
 whose routing changed. A metal-only change costs one mask for each layer
 listed.
 
-    def_layers.py TECH_LEF BEFORE.def AFTER.def
+    def_layers.py TECH_LEF BEFORE.def AFTER.def [NETS.txt]
+
+NETS.txt, if given, receives the names of the nets whose routing changed.
 """
 
 import collections
@@ -89,6 +91,9 @@ def main():
     print(f'masks_changed {len(metals) + len(vias)}')
     for layer in metals + vias:
         print(f'layer {layer} {len(changed[layer])} nets')
+    if len(sys.argv) > 4:
+        with open(sys.argv[4], 'w') as handle:
+            handle.write(''.join(name + '\n' for name in nets))
     unknown = [layer for layer in changed if not layer.startswith(('M', 'V'))]
     if unknown:
         print(f'FAIL def_layers: unknown layers {" ".join(unknown)}')

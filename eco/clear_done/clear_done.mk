@@ -5,9 +5,7 @@
 # The release 1.1 sources and layout stay as they are. The change's RTL,
 # model and testbench are patches applied to a copy, and its layout is a
 # stage on the routed release 1.1 top. Everything lands in $(CHANGE).
-CHANGE           := $(BUILD)/clear_done
-CHANGE_SRC       := $(CHANGE)/src
-CHANGE_TOP       := $(CHANGE)/pmap
+# $(CHANGE), $(CHANGE_SRC) and $(CHANGE_TOP) are set in the Makefile.
 CHANGE_PATCHES   := $(sort $(wildcard eco/clear_done/*.patch))
 CHANGE_TOP_LAYER ?= M4
 
@@ -17,7 +15,10 @@ CHANGE_TOP_LAYER ?= M4
 
 # A fresh copy of rtl/, tb/ and model/ with every patch applied; a patch
 # that does not apply cleanly stops the build.
-$(CHANGE_SRC)/patched.stamp: $(RTL) $(wildcard tb/*) $(wildcard model/*) $(CHANGE_PATCHES)
+$(CHANGE)/src.stamp: FORCE
+	$(call stamp,$(RTL) $(wildcard tb/*) $(wildcard model/*) $(CHANGE_PATCHES),)
+
+$(CHANGE_SRC)/patched.stamp: $(CHANGE)/src.stamp
 	@rm -rf $(CHANGE_SRC)
 	@mkdir -p $(CHANGE_SRC)
 	@cp -r rtl tb model $(CHANGE_SRC)/
@@ -127,3 +128,55 @@ clear-done: $(CHANGE_TOP)/final.v $(CHANGE_TOP)/final.gds $(CHANGE_TOP)/layers.f
 	     $$1 ~ /_wns_ps$$/ && $$2 < 0 { bad = 1 } \
 	     { print FILENAME ": " $$0 } END { exit bad }' $(CHANGE_TOP)/final.figures $(CHANGE_TIMING) \
 	    || { echo "FAIL clear_done: the change misses its targets"; exit 1; }
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# The patched sources stand behind the copy's stamp.
+$(addprefix $(CHANGE_SRC)/,$(RTL)): $(CHANGE_SRC)/patched.stamp ;
+
+# The changed netlist against the patched RTL, with the resynthesis's
+# stages as hints, and against the release 1.1 RTL, which must fail
+$(eval $(call equiv_reference,pmap,pmap_slice,$(CHANGE_TOP),$(addprefix $(CHANGE_SRC)/,$(RTL))))
+$(eval $(call equiv_check,pmap,final,$(CHANGE_TOP)/final.v,core_clk fabric_clk,0,$(CHANGE_TOP)))
+$(eval $(call equiv_check,pmap,clear_done_unpatched,$(CHANGE_TOP)/final.v,core_clk fabric_clk,1))
+
+.PHONY: clear-done-equiv
+clear-done-equiv: $(CHANGE_TOP)/equiv/final/equiv.ok $(TOP)/equiv/clear_done_unpatched/equiv.ok
+
+# --------------------------------------------------------------------------
+# Own checks of the changed top
+# --------------------------------------------------------------------------
+
+# The project's checks of a final top, run again on the changed one with
+# their results in $(CHANGE). The idle power check runs the release 1.1
+# bench's workload, which does not touch the interrupt registers.
+CHANGE_CHECK_SETTINGS := FINAL_TOP=$(CHANGE_TOP) FLAT_BUILD=$(CHANGE) HANDOFF_BUILD=$(CHANGE) \
+    POWER=$(CHANGE)/power POWER_TOP=$(CHANGE_TOP) SCAN_SIM=$(CHANGE)/scan_sim \
+    SCAN_SIM_TOP_NETLIST=$(CHANGE_TOP)/final.v LATENCY_DIR=$(CHANGE)/latency \
+    LATENCY_TOP_NETLIST=$(CHANGE_TOP)/final.v
+
+# Hand-off of the changed top against release 1.1's: LEF and pins equal,
+# and the Liberty arcs that changed listed
+$(CHANGE)/handoff/compare.log: $(CHANGE)/handoff/README.txt $(BUILD)/handoff/README.txt scripts/liberty_arcs.py
+	@{ for file in pmap.lef pmap_pins.csv; do \
+	     if cmp -s $(BUILD)/handoff/$$file $(CHANGE)/handoff/$$file; then echo "PASS $$file equal to release 1.1"; \
+	     else echo "FAIL $$file differs from release 1.1"; fi; \
+	   done; \
+	   for view in $(foreach corner,SS TT FF,pmap_$(corner) pmap_shift_$(corner)); do \
+	     python3 scripts/liberty_arcs.py $(BUILD)/handoff/$$view.lib $(CHANGE)/handoff/$$view.lib --name $$view; \
+	   done; } > $@.new
+	@mv $@.new $@
+	@cat $@
+	@! grep -q '^FAIL' $@
+
+$(CHANGE)/handoff/README.txt: $(CHANGE)/pmap_slice
+
+.PHONY: clear-done-checks
+clear-done-checks: clear-done clear-done-equiv $(BUILD)/xcheck/clear_done/xcheck.ok $(CHANGE)/pmap_slice
+	@$(MAKE) --no-print-directory $(CHANGE_CHECK_SETTINGS) idle-power flat-timing flat-timing-fault \
+	    clock-report-slice clock-report-top handoff $(CHANGE)/scan_sim/pmap/scan.ok \
+	    $(CHANGE)/latency/netlist/latency.ok
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory $(CHANGE)/handoff/compare.log
