@@ -86,8 +86,17 @@ $(CHANGE_TOP)/final.gds: $(CHANGE_TOP)/final.def $(CHANGE_TOP)/klayout.lyt $(PMA
 
 # Layers whose shapes differ from release 1.1, from the two DEFs
 $(CHANGE_TOP)/layers.figures: $(TOP)/final.def $(CHANGE_TOP)/final.def scripts/def_layers.py
-	@python3 scripts/def_layers.py $(TECH_LEF) $(TOP)/final.def $(CHANGE_TOP)/final.def > $@ || { cat $@; exit 1; }
+	@python3 scripts/def_layers.py $(TECH_LEF) $(TOP)/final.def $(CHANGE_TOP)/final.def $(CHANGE_TOP)/nets.txt \
+	    > $@ || { cat $@; exit 1; }
 	@cat $@
+
+$(CHANGE_TOP)/nets.txt: $(CHANGE_TOP)/layers.figures
+
+# Picture of the changed area, committed under doc/images on request
+.PHONY: clear-done-picture
+clear-done-picture: $(CHANGE_TOP)/nets.txt scripts/change_picture.py
+	@python3 scripts/change_picture.py $(CHANGE_TOP)/final.def $(CHANGE_TOP)/nets.txt \
+	    doc/images/clear_done_$(REVISION).svg --title "CLEAR_DONE change, $(REVISION) revision"
 
 # The slice is unchanged, so the changed top's hand-off and flat timing
 # find it beside the top as in the release 1.1 build.
