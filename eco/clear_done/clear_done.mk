@@ -189,3 +189,39 @@ clear-done-checks: clear-done clear-done-equiv $(BUILD)/xcheck/clear_done/xcheck
 	    $(CHANGE)/latency/netlist/latency.ok
 	@$(MAKE) --no-print-directory handoff
 	@$(MAKE) --no-print-directory $(CHANGE)/handoff/compare.log
+
+# --------------------------------------------------------------------------
+# Register run of the patched bench, and its faults
+# --------------------------------------------------------------------------
+
+# The bench's register run with the clear_done test, on the patched copy
+# and on copies with a fault patch of the register block added, which it
+# must fail after reaching its verdict
+CHANGE_RUN    := +test=registers,map_clear,fabric_first_write,clear_drain,clear_done +period_ns=$(BENCH_PERIOD)
+CHANGE_FAULTS := $(patsubst eco/clear_done/faults/%.patch,%,$(wildcard eco/clear_done/faults/*.patch))
+
+# $(1) run name, $(2) fault patch or none, $(3) expected verdict
+define change_bench
+$(CHANGE)/bench/$(1)/bench.ok: $(CHANGE_SRC)/patched.stamp $(2) eco/clear_done/clear_done.mk
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@cp -r $(CHANGE_SRC) $$(@D)/src
+	@$(if $(2),patch -p1 --no-backup-if-mismatch -d $$(@D)/src < $(2) > /dev/null)
+	@printf '%s\n' $$(addprefix $$(@D)/src/,$(BENCH_RTL)) $(BENCH_MODELS) \
+	    $$(addprefix $$(@D)/src/,$(BENCH_FILES)) > $$(@D)/files.f
+	@status=0; \
+	$$(call bench_simulator,$$(@D)/files.f,$$(@D)/cache) $(CHANGE_RUN) > $$(@D)/run.log 2>&1 || status=$$$$?; \
+	verdict=$$$$(grep -E '^BENCH (PASS|FAIL)$$$$' $$(@D)/run.log | tail -n 1 | cut -d' ' -f2); \
+	echo "clear_done register run $(1): $$$${verdict:-no verdict}, exit $$$$status (expected $(3))"; \
+	case $(3) in \
+	  PASS) [ $$$$status -eq 0 ] && [ "$$$$verdict" = PASS ] ;; \
+	  FAIL) [ $$$$status -ne 0 ] && [ "$$$$verdict" = FAIL ] ;; \
+	esac || { grep -m 5 -E 'ERROR|MISMATCH|%Error' $$(@D)/run.log | cut -c1-200; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call change_bench,patched,,PASS))
+$(foreach fault,$(CHANGE_FAULTS),$(eval $(call change_bench,$(fault),eco/clear_done/faults/$(fault).patch,FAIL)))
+
+.PHONY: clear-done-bench
+clear-done-bench: $(CHANGE)/bench/patched/bench.ok $(foreach fault,$(CHANGE_FAULTS),$(CHANGE)/bench/$(fault)/bench.ok)
