@@ -1286,7 +1286,7 @@ removed, moved or resized.
 
 The change's nets are guided onto M2 to M4. Every net whose pins change
 is routed anew in full, and the detailed router takes a few of them up to
-M7 near the register file, so the change differs from release 1.1 on M2
-to M7 and V1 to V6: 12 masks, with M1, M8, M9, V7 and V8 and every base
-layer unchanged. The runs record CLEAR_DONE Change gives the nets, layers,
+M7 near the register file. The change therefore differs from release 1.1
+on M1 (the landings of the new V1 vias on the cells' pins), M2 to M7 and
+V1 to V6, 13 masks, with M8, M9, V7, V8 and every base layer unchanged. The runs record CLEAR_DONE Change gives the nets, layers,
 timing and clock figures of each revision.

@@ -4,9 +4,9 @@
 # ==========================================================================
 
 """Compares the routing of every net in two DEFs of one design and lists
-the metal and cut layers on which any wire or via differs, with the nets
-whose routing changed. A metal-only change costs one mask for each layer
-listed.
+the metal and cut layers on which any wire or via differs, a via counting
+on its cut and on both its metal layers, with the nets whose routing
+changed. A metal-only change costs one mask for each layer listed.
 
     def_layers.py TECH_LEF BEFORE.def AFTER.def [NETS.txt]
 
@@ -24,20 +24,18 @@ def via_cuts(lef_path, def_text):
         lef = handle.read()
     for match in re.finditer(r'^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1', lef, re.S | re.M):
         layers = re.findall(r'^\s*LAYER\s+(\S+)\s*;', match.group(2), re.M)
-        cut = [layer for layer in layers if layer.startswith('V')]
-        if cut:
-            cuts[match.group(1)] = cut[0]
+        if any(layer.startswith('V') for layer in layers):
+            cuts[match.group(1)] = sorted(set(layers))
     section = re.search(r'^VIAS\s+\d+\s*;(.*?)^END VIAS', def_text, re.S | re.M)
     if section:
         for match in re.finditer(r'-\s+(\S+)(.*?);', section.group(1), re.S):
             layers = re.search(r'\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)', match.group(2))
             if layers:
-                cuts[match.group(1)] = layers.group(2)
+                cuts[match.group(1)] = sorted(set(layers.groups()))
             else:
-                rects = re.findall(r'\+\s*RECT\s+(\S+)', match.group(2))
-                cut = [layer for layer in rects if layer.startswith('V')]
-                if cut:
-                    cuts[match.group(1)] = cut[0]
+                rects = sorted(set(re.findall(r'\+\s*RECT\s+(\S+)', match.group(2))))
+                if any(layer.startswith('V') for layer in rects):
+                    cuts[match.group(1)] = rects
     return cuts
 
 
@@ -59,7 +57,8 @@ def routes(def_text, cuts):
             if '(' in wire and wire.count('(') >= 2:
                 shapes[(layer, wire)] += 1
             for via in vias:
-                shapes[(cuts[via], rest)] += 1
+                for via_layer in cuts[via]:
+                    shapes[(via_layer, rest)] += 1
         nets[name] = shapes
     return nets
 

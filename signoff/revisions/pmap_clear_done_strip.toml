@@ -26,7 +26,7 @@ report = "build/signoff/pmap_slice-strip/report.json"
 [frozen]
 start  = "build/strip/pmap/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["spare_g*_flop_*"]
 reason = "the three spare flops of CLEAR_DONE join the irq register's leaf of the fabric tree"
 # --------------------------------------------------------------------------
