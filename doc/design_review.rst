@@ -702,15 +702,21 @@ findings. The change's record is the runs record CLEAR_DONE Change.
      - Sign-off of the changed tops; runs record CLEAR_DONE Change,
        section 4
    * - CD-9
-     - Nets picked by simulation over 4,096 random states are a sample. A
-       write-enable net without the stall term after a fabric release
-       would pass it.
-     - Low
-     - The equivalence check proves the changed netlist against the
-       resynthesised patched RTL, so a wrong pick fails there, and the
-       same netlist against the release 1.1 RTL must fail.
-     - ``make clear-done-equiv``; sign-off equivalence of the changed
-       tops
+     - Nets picked by simulation over random states are a sample. A net
+       equal to the wanted one on the samples but not everywhere would
+       pass it. This happened: the first query, with addresses biased to
+       the interrupt registers, took a load-enable net of another
+       register, (write and that register's decode) or reset, for the
+       register file's reset, since no sample hit that offset. The
+       sign-off command's equivalence and gate simulation of the changed
+       netlist then failed (CLEAR_DONE never set).
+     - Medium
+     - The query now takes every address value in half of its samples and
+       the interrupt offsets in the other half, and takes the reset and
+       HWDATA[1] only from the buffer and inverter chains of their source
+       nets. The equivalence checks prove the choice afterwards.
+     - Sign-off equivalence and gate simulation of the changed tops;
+       ``make clear-done-equiv``; runs record CLEAR_DONE Change, section 2
    * - CD-10
      - The documents said full scan and gave the release 1.1 registers
        only, and the project's chain walk counts scan flops alone, so it

@@ -8,10 +8,15 @@ nets whose value equals each function that the CLEAR_DONE change needs.
 
 Registers and macro outputs are free variables; every other net is
 computed from the cells' Liberty functions. The address register takes
-the two interrupt registers' offsets and STATUS more often than chance,
-so that the decodes are exercised. A net whose value equals a function on
-every pattern is listed as a candidate for it; the layout script picks
-among candidates by place. A function without a candidate stops the run.
+every one of its 4,096 values twice in the first half of the patterns, so
+that no decode of another register's offset can pass for a function that
+only meets it there, and the two interrupt registers' offsets in the
+second half, so that their writes are exercised. The
+reset and HWDATA[1] are taken only from the buffer and inverter chains of
+their source nets, where a net equal on the samples is equal by
+construction. A net whose value equals a function on every pattern is
+listed as a candidate for it; the layout script picks among candidates by
+place. A function without a candidate stops the run.
 
     eco_nets.py NETLIST OUT.tcl LIBERTY...
 """
@@ -22,7 +27,7 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+PATTERNS = 16384
 ALL = (1 << PATTERNS) - 1
 
 REG_STATUS = 0x008
@@ -124,8 +129,10 @@ class Simulator:
     def set_address(self, name, width, favoured):
         bits = [0] * width
         for pattern in range(PATTERNS):
-            choice = self.random.randrange(len(favoured) + 1)
-            value = favoured[choice] if choice < len(favoured) else self.random.getrandbits(width)
+            if pattern < PATTERNS // 2:
+                value = pattern % (1 << width)
+            else:
+                value = favoured[pattern % len(favoured)]
             for bit in range(width):
                 if value >> bit & 1:
                     bits[bit] |= 1 << pattern
@@ -201,8 +208,7 @@ def main():
     instances, drivers, loads = read_netlist(netlist, functions)
     simulator = Simulator(instances, drivers, functions)
 
-    address = simulator.set_address('u_regs.data_address', 12,
-                                    [REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_STATUS])
+    address = simulator.set_address('u_regs.data_address', 12, [REG_IRQ_STATUS, REG_IRQ_ENABLE])
 
     def decode(offset):
         value = ALL
@@ -249,6 +255,24 @@ def main():
         'irq_enable': (register('irq_enable'), ALL),
     }
 
+    # Nets reached from a source through buffers and inverters alone
+    def chain(source):
+        reached = {source}
+        frontier = [source]
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in loads.get(net, []):
+                cell, pins = instances[instance]
+                if cell.startswith(('BUF', 'INV', 'HB')) and 'Y' in pins and pins['Y'] not in reached:
+                    reached.add(pins['Y'])
+                    frontier.append(pins['Y'])
+        return reached
+
+    hwdata_source = next(net for net, (name, pin) in drivers.items()
+                         if name != 'assign' and instances[name][1].get('A') == 'ahb_hwdata[1]')
+    allowed = {'reset_n': chain(reset_net), 'reset': chain(reset_net),
+               'hwdata1': chain(hwdata_source) | {hwdata_source}}
+
     for net in list(drivers):
         simulator.value(net)
     candidates = {name: [] for name in wanted}
@@ -256,6 +280,8 @@ def main():
         if net not in drivers or drivers[net][0] == 'assign':
             continue
         for name, (function, care) in wanted.items():
+            if name in allowed and net not in allowed[name]:
+                continue
             if (value ^ function) & care == 0:
                 candidates[name].append(net)
 

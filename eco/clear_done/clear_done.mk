@@ -145,14 +145,28 @@ clear-done: $(CHANGE_TOP)/final.v $(CHANGE_TOP)/final.gds $(CHANGE_TOP)/layers.f
 # The patched sources stand behind the copy's stamp.
 $(addprefix $(CHANGE_SRC)/,$(RTL)): $(CHANGE_SRC)/patched.stamp ;
 
-# The changed netlist against the patched RTL, with the resynthesis's
-# stages as hints, and against the release 1.1 RTL, which must fail
+# The changed netlist is proved equal to the resynthesised patched RTL by
+# the sign-off command's equivalence check (files.synth of the change's
+# configuration). Here the resynthesis is proved equal to the patched RTL,
+# with its stages as hints, and the release 1.1 synthesis must differ from
+# it. The changed netlist against the patched RTL in one proof found no
+# pairing of its registers with the resynthesis's stages as hints and
+# ended without a valid answer, so it is not run.
 $(eval $(call equiv_reference,pmap,pmap_slice,$(CHANGE_TOP),$(addprefix $(CHANGE_SRC)/,$(RTL))))
-$(eval $(call equiv_check,pmap,final,$(CHANGE_TOP)/final.v,core_clk fabric_clk,0,$(CHANGE_TOP)))
-$(eval $(call equiv_check,pmap,clear_done_unpatched,$(CHANGE_TOP)/final.v,core_clk fabric_clk,1))
+$(eval $(call equiv_check,pmap,synth,$(CHANGE_TOP)/synth.v,core_clk fabric_clk,0,$(CHANGE_TOP)))
+$(eval $(call equiv_check,pmap,release11,$(TOP)/synth.v,core_clk fabric_clk,1,$(CHANGE_TOP)))
+
+# The sign-off command's equivalence of the changed netlist and the
+# resynthesis, alone
+$(CHANGE)/signoff_equiv.ok: $(CHANGE_TOP)/final.def $(CHANGE_TOP)/final.gds $(CHANGE_TOP)/synth.v $(CHANGE)/design.json
+	@rm -f $@
+	@signoff run signoff/pmap_clear_done.toml -D revision=$(REVISION) -j $(THREADS) --only equiv \
+	    --out $(CHANGE)/signoff_equiv > $(CHANGE)/signoff_equiv.log 2>&1 || { cat $(CHANGE)/signoff_equiv.log; exit 1; }
+	@grep -E '^(PASS|FAIL) +equiv' $(CHANGE)/signoff_equiv.log
+	@touch $@
 
 .PHONY: clear-done-equiv
-clear-done-equiv: $(CHANGE_TOP)/equiv/final/equiv.ok $(TOP)/equiv/clear_done_unpatched/equiv.ok
+clear-done-equiv: $(CHANGE_TOP)/equiv/synth/equiv.ok $(CHANGE_TOP)/equiv/release11/equiv.ok $(CHANGE)/signoff_equiv.ok
 
 # --------------------------------------------------------------------------
 # Own checks of the changed top
