@@ -42,7 +42,7 @@ equiv_list   = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %
 # glitches and crossings to sign-off. The scan enable and scan mode are held
 # low, so the swapped flops compare in functional mode. X values of the RTL
 # (default arms of unique selects) are don't-cares, as synthesis takes them.
-# $(1) level, $(2) clocks, $(3) register polarity (same by default)
+# $(1) level, $(2) clocks
 define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -56,7 +56,6 @@ define equiv_job
 	  echo "clock: $(call equiv_list,$(2))"; \
 	  $(if $(word 2,$(2)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
-	  $(if $(3),echo "polarity: $(3)";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
@@ -69,8 +68,7 @@ endef
 # answer) can hide a real fault, so a check that expects a difference
 # passes on exit 1 alone.
 # $(1) level, $(2) check name, $(3) netlist, $(4) clocks, $(5) expected exit,
-# $(6) folder of a changed design (default $(BUILD)/LEVEL), $(7) register
-# polarity: either where spare flops hold a register's complement
+# $(6) folder of a changed design (default $(BUILD)/LEVEL)
 define equiv_check
 $(call equiv_folder,$(6),$(1))/equiv/$(2)/in/netlist.v: $(3) scripts/drop_ports.py
 	@mkdir -p $$(@D)
@@ -84,7 +82,7 @@ $(call equiv_folder,$(6),$(1))/equiv/$(2)/equiv.ok: $(call equiv_folder,$(6),$(1
 	cp $(call equiv_folder,$(6),$(1))/equiv/ref.v $(call equiv_folder,$(6),$(1))/equiv/ref.v.boxes $$$$folder/in/; \
 	rm -rf $$$$folder/in/stages; \
 	cp -r $(call equiv_folder,$(6),$(1))/synth_stages $$$$folder/in/stages; \
-	$(call equiv_job,$(1),$(4),$(7)) > $$$$folder/job.yaml; \
+	$(call equiv_job,$(1),$(4)) > $$$$folder/job.yaml; \
 	cd $$$$folder; \
 	start=$$$$(date +%s); \
 	status=0; \
