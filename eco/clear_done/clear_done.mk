@@ -180,11 +180,13 @@ CHANGE_CHECK_SETTINGS := FINAL_TOP=$(CHANGE_TOP) FLAT_BUILD=$(CHANGE) HANDOFF_BU
     SCAN_SIM_TOP_NETLIST=$(CHANGE_TOP)/final.v LATENCY_DIR=$(CHANGE)/latency \
     LATENCY_TOP_NETLIST=$(CHANGE_TOP)/final.v
 
-# Hand-off of the changed top against release 1.1's: LEF and pins equal,
-# and the Liberty arcs that changed listed
+# Hand-off of the changed top against release 1.1's: LEF and pins equal
+# but for the comment naming their source, and the Liberty arcs that
+# changed by more than 0.1 ps listed
 $(CHANGE)/handoff/compare.log: $(CHANGE)/handoff/README.txt $(BUILD)/handoff/README.txt scripts/liberty_arcs.py
 	@{ for file in pmap.lef pmap_pins.csv; do \
-	     if cmp -s $(BUILD)/handoff/$$file $(CHANGE)/handoff/$$file; then echo "PASS $$file equal to release 1.1"; \
+	     if cmp -s <(grep -v '^#' $(BUILD)/handoff/$$file) <(grep -v '^#' $(CHANGE)/handoff/$$file); then \
+	       echo "PASS $$file equal to release 1.1 (comment lines aside)"; \
 	     else echo "FAIL $$file differs from release 1.1"; fi; \
 	   done; \
 	   for view in $(foreach corner,SS TT FF,pmap_$(corner) pmap_shift_$(corner)); do \
