@@ -461,11 +461,12 @@ is the time of section 7.4 for a status word to cross.
 
 * A fabric reset sets both CLEAR_DONE bits to 0 from its first fabric edge,
   like every register, and a fall of CLEAR_BUSY while the register file is
-  in reset sets nothing. The first status word after the release is the
-  one that the core latched when the reset was asserted. CLEAR_BUSY
-  therefore reads the core's state at the assertion for up to one status
-  transfer time after the release, and then its present state, and
-  CLEAR_DONE is set when it falls. So a fabric reset during a clear, or a
+  in reset sets nothing. CLEAR_BUSY reads 0 after the release until the
+  first status word arrives, and that word is the one that the core
+  latched when the reset was asserted. CLEAR_BUSY therefore reads the
+  core's state at the assertion until up to one status transfer time
+  after the release, and then its present state, and CLEAR_DONE is set
+  when it falls. So a fabric reset during a clear, or a
   clear that ends during a fabric reset, gives CLEAR_DONE = 1 at the end of
   the clear or shortly after the release. CLEAR_DONE stays 0 only where the
   core was not clearing at the assertion and is not clearing after the

@@ -85,8 +85,13 @@ Strip slice, spares route      +25.9 ps   0      +7.3 ps  5         0     24,582
 Strip top, spares   placement  +32.7 ps   0      +23.7 ps 0         --    43,976 + 512 spare cells   e71513a
 Strip top, spares   route      +28.4 ps   0      +4.5 ps  5         0     56,531 + 512 spare cells   e71513a
 Strip, spares       flat       +28.4 ps   0      +7.3 ps  --        --    56,531 + 8 x 24,582 cells  e71513a
-Both levels, ports  flat       +17.4 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  9777d53
-Strip, ports        flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  9777d53
+Both levels, ports  flat       +17.4 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  0e2f9a3
+Strip, ports        flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  0e2f9a3
+CLEAR_DONE, 1st     change     +20.6 ps   0      +6.4 ps  --        0     16 spares, equiv failed    0d04a90
+Top, CLEAR_DONE     change     +20.6 ps   0      +6.4 ps  --        0     16 spares, 40 nets         1414b7c
+Strip, CLEAR_DONE   change     +28.4 ps   0      +8.8 ps  --        0     16 spares, 38 nets         1414b7c
+Both, CLEAR_DONE    flat       +17.4 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  1414b7c
+Strip, CLEAR_DONE   flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  1414b7c
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records
@@ -127,4 +132,5 @@ Record                         Subject
 ``mutant_survivors.rst``       Tests and equivalence proofs for the mutant survivors
 ``plot_tready_shift.rst``      plot_tready hold buffer of the shift pass and its cause
 ``spare_cells.rst``            Spare cell groups at both levels
+``clear_done.rst``             CLEAR_DONE interrupt on spare cells (release 1.2)
 ============================== ====================================================

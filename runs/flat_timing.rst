@@ -335,7 +335,7 @@ header.
 10.3 Results
 ------------
 
-Both revisions were timed by the scripts of 9777d53 on the release 1.1
+Both revisions were timed by the scripts of 0e2f9a3 on the release 1.1
 databases, read in place, with the hand-off SDC of that build. The following table gives the worst
 slack in ps of each kind of path.
 
