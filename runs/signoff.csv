@@ -39,6 +39,26 @@ pmap-base,setup_slack_ns,0.021889
 pmap-base,synth_cells,37056
 pmap-base,timed_endpoints,88485
 pmap-base,wire_length_um,588163
+pmap-clear_done-base,bench_burst_detections_per_lane_kcycle,999
+pmap-clear_done-base,bench_cycles,10708
+pmap-clear_done-base,bench_full_end_ns,7096.1
+pmap-clear_done-base,bench_full_start_ns,423.3
+pmap-clear_done-base,bench_idle_end_ns,8930.9
+pmap-clear_done-base,bench_idle_start_ns,7262.9
+pmap-clear_done-base,bench_spread_detections_per_kcycle,4000
+pmap-clear_done-base,cell_area_um2,9965.44
+pmap-clear_done-base,core_area_um2,148691
+pmap-clear_done-base,die_area_um2,148691
+pmap-clear_done-base,excepted_endpoints,3455
+pmap-clear_done-base,exceptions,16
+pmap-clear_done-base,hold_slack_ns,0.006556
+pmap-clear_done-base,max_delays_ns,10.833
+pmap-clear_done-base,period_ns,0.833
+pmap-clear_done-base,power_mw,14.9664
+pmap-clear_done-base,setup_slack_ns,0.021889
+pmap-clear_done-base,synth_cells,37090
+pmap-clear_done-base,timed_endpoints,88491
+pmap-clear_done-base,wire_length_um,588677
 pmap-strip,bench_burst_detections_per_lane_kcycle,999
 pmap-strip,bench_cycles,10708
 pmap-strip,bench_full_end_ns,7096.1
@@ -92,7 +112,7 @@ pmap_slice-base,excepted_endpoints,0
 pmap_slice-base,exceptions,1
 pmap_slice-base,hold_slack_ns,0.006484
 pmap_slice-base,period_ns,0.833
-pmap_slice-base,power_mw,77.8248
+pmap_slice-base,power_mw,77.8871
 pmap_slice-base,setup_slack_ns,0.033663
 pmap_slice-base,synth_cells,21230
 pmap_slice-base,timed_endpoints,25463
@@ -111,7 +131,7 @@ pmap_slice-strip,excepted_endpoints,0
 pmap_slice-strip,exceptions,1
 pmap_slice-strip,hold_slack_ns,0.007117
 pmap_slice-strip,period_ns,0.833
-pmap_slice-strip,power_mw,77.7788
+pmap_slice-strip,power_mw,77.8194
 pmap_slice-strip,setup_slack_ns,0.02578
 pmap_slice-strip,synth_cells,21230
 pmap_slice-strip,timed_endpoints,25463
