@@ -299,7 +299,7 @@ cells farthest from these, so that no cell of either level is more than
 about 36 um from a group (runs record Spare Cells).
 
 7.1 Spares Used by Release 1.2
------------------------------
+------------------------------
 
 Release 1.2 wires 16 top-level spare cells into the CLEAR_DONE interrupt
 (Block Specification, section 19). The spare lists of ``doc/`` describe

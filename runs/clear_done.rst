@@ -118,3 +118,100 @@ strip revision the same figures are +1,072.0, +1,036.3, +33.5 and
 +83.2 ps (the last from ``irq_enable``), and +417.5 ps. No hold repair was needed. The new flops' clock
 arrives at 155.5 ps at SS in the base revision and 160.5 ps in the strip
 revision, on the ``irq`` register's leaf.
+
+The fabric tree's spread at its registers grew with the three new sinks
+and the rerouted leaf: in the base revision from 3.5 to 10.1 ps at SS and
+from 8.4 to 12.2 ps at FF, and in the strip revision from 4.2 to 8.0 ps
+and from 6.0 to 8.4 ps (clock reports of the release 1.1 and changed
+tops). The insertion delay of the fabric registers moved by 0.4 to 0.6 ps.
+
+5. Sign-off
+===========
+
+The changed tops were signed off in working runs (``signoff run
+signoff/pmap_clear_done.toml -D revision=REVISION --record``) on the
+layouts of commit 1414b7c. The strip revision's run was killed twice by
+the machine's memory limit while other runs went beside it (a top run
+takes about 14 GB), and its third run had not ended at landing. The first layout's run (base revision, commit
+0d04a90) failed ``frozen`` on M1, which the configuration then listed as
+changed (V1 landings), ``equiv`` (``ahb_hrdata[1]`` and the ``irq``
+register against the resynthesis) and ``gatesim`` (register and overflow
+runs), as section 2 gives. The following table gives the runs of the
+corrected layouts.
+
+================== ============================================ ============================================
+Item               Base revision                                Strip revision
+================== ============================================ ============================================
+Verdict            SIGNOFF FAIL: 29 passed, failed ``levels``   still running at landing: 27 passed, none failed; ``drc``, ``levels`` and ``goals`` not reached
+Setup, hold        +21.9 ps (func SS), +6.6 ps (FF)             ``slack`` 48 of 48 passed (timer: +28.4 ps SS, +8.8 ps FF)
+Frozen             10 of 10 (clock tree: 3 flops excepted)      10 of 10
+Equivalence        6 of 6 against the resynthesis               6 of 6 against the resynthesis
+RTL, gate          rtl 7 of 7; gatesim 24 of 24; bench 16 of    rtl 7 of 7; gatesim 24 of 24; bench 16 of 16; coverage 3 of 3; mutants 2 of 2
+simulation, bench  16; coverage 3 of 3; mutants 2 of 2
+IR drop            0.41%                                        2 of 2 passed
+DRC, LVS           3 of 3, 7 of 7                               DRC not reached; LVS 7 of 7
+Goals              7 of 7 (no cell added, removed, moved or     not reached
+                   resized)
+================== ============================================ ============================================
+
+The base run's one failure, ``levels``, says that no run of the slice's
+own had judged the slice GDS of this build: the slice's last run in this
+build folder predates the release 1.1 rebuild of the slice. The slice's
+own run on this build then gave SIGNOFF PASS (28 checks), and a run of
+``levels`` alone on the changed base top passed, so every check of the
+changed base top has passed, though not in one run.
+
+6. Own Checks
+=============
+
+The project's checks of a final top ran on both changed tops in their
+own folders (``make clear-done-checks``), with these results:
+
+=============================== ======================================= =======================================
+Check                           Base revision                           Strip revision
+=============================== ======================================= =======================================
+Equivalence, resynthesis to     equivalent, 30 s                        same netlist as the base revision's
+patched RTL
+Release 1.1 synthesis to        not equivalent (as it must be), 336 s   --
+patched RTL
+Reset check of the netlist      pass                                    pass
+Scan shift of every chain       pass, 9 s                               pass, 6 s
+Detection to record latency     pass (11 cycles)                        pass (11 cycles)
+Idle power (TT)                 13.0%: 7.773 of 59.600 mW               13.1%: 7.790 of 59.470 mW
+Flat timing, registers and      setup +17.4 ps (output, SS), hold       setup +28.4 ps (SS), hold +5.7 ps
+ports                           +6.4 ps (FF); 5 faulty inputs refused   (output, FF); 5 faulty inputs refused
+Hand-off read-back              pass, faulty copies refused             pass, faulty copies refused
+LEF and pins against 1.1        equal                                   equal
+Liberty arcs moved over 0.1 ps  136 to 150 of 841 to 857 per view       141 to 147 per view
+=============================== ======================================= =======================================
+
+The Liberty arcs that moved most are those of the change's own ports:
+the clock-to-output arc of ``ahb_hrdata[1]`` (up to 102.7 ps later at TT
+and 83.0 ps at FF, for the NAND added behind the read multiplexer) and
+the setup and hold arcs of ``ahb_hwdata[1]`` (up to 38.0 ps, for its new
+loads). About 30 to 57 arcs a view moved by more than 1 ps, most of them
+bus inputs whose wires were moved by the reroute; ``compare.log`` of each
+changed hand-off lists every one. The idle power is that of the release
+1.1 bench's workload on the changed netlists, which does not touch the
+interrupt registers.
+
+7. Not Checked
+==============
+
+* The clean ``make signoff`` run of release 1.2 from a fresh clone has not
+  been made; every figure here is from working runs on the build of the
+  commits named.
+* The direct proof of the changed netlist against the patched RTL in the
+  project's own equivalence tool was not obtained. On the first layout it
+  found the difference at ``ahb_hrdata[1]``; on the corrected layout it
+  ended without an answer after 30 minutes, with the resets named and
+  without, finding no relation for about 1,200 registers (the clock
+  gates among them) with the resynthesis's stages as hints. The proof is
+  therefore split: the sign-off command's equivalence of the changed
+  netlist to the resynthesis, and the project's proof of the
+  resynthesis to the patched RTL.
+* The three new registers are on no scan chain, so the logic between
+  them is not covered by scan test.
+* The new registers are on the ``irq`` register's leaf; the leaf's slew
+  is judged by the sign-off clocks and electrical checks, not by an own
+  report.
