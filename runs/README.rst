@@ -92,6 +92,8 @@ Top, CLEAR_DONE     change     +20.6 ps   0      +6.4 ps  --        0     16 spa
 Strip, CLEAR_DONE   change     +28.4 ps   0      +8.8 ps  --        0     16 spares, 38 nets         1414b7c
 Both, CLEAR_DONE    flat       +17.4 ps   0      +6.4 ps  --        --    56,463 + 8 x 24,288 cells  1414b7c
 Strip, CLEAR_DONE   flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  1414b7c
+Top, CLEAR_DONE     sign-off   +21.9 ps   0      +6.6 ps  --        0     56,463 + 512 spare cells   1414b7c
+Strip, CLEAR_DONE   sign-off   +32.2 ps   0      +8.9 ps  --        0     56,531 + 512 spare cells   1414b7c
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -132,7 +132,7 @@ The changed tops were signed off in working runs (``signoff run
 signoff/pmap_clear_done.toml -D revision=REVISION --record``) on the
 layouts of commit 1414b7c. The strip revision's run was killed twice by
 the machine's memory limit while other runs went beside it (a top run
-takes about 14 GB), and its third run had not ended at landing. The first layout's run (base revision, commit
+takes about 14 GB), and its third run passed. The first layout's run (base revision, commit
 0d04a90) failed ``frozen`` on M1, which the configuration then listed as
 changed (V1 landings), ``equiv`` (``ahb_hrdata[1]`` and the ``irq``
 register against the resynthesis) and ``gatesim`` (register and overflow
@@ -142,15 +142,15 @@ corrected layouts.
 ================== ============================================ ============================================
 Item               Base revision                                Strip revision
 ================== ============================================ ============================================
-Verdict            SIGNOFF FAIL: 29 passed, failed ``levels``   still running at landing: 27 passed, none failed; ``drc``, ``levels`` and ``goals`` not reached
-Setup, hold        +21.9 ps (func SS), +6.6 ps (FF)             ``slack`` 48 of 48 passed (timer: +28.4 ps SS, +8.8 ps FF)
+Verdict            SIGNOFF FAIL: 29 passed, failed ``levels``   SIGNOFF PASS: 30 passed
+Setup, hold        +21.9 ps (func SS), +6.6 ps (FF)             +32.2 ps (func SS), +8.9 ps (FF)
 Frozen             10 of 10 (clock tree: 3 flops excepted)      10 of 10
 Equivalence        6 of 6 against the resynthesis               6 of 6 against the resynthesis
 RTL, gate          rtl 7 of 7; gatesim 24 of 24; bench 16 of    rtl 7 of 7; gatesim 24 of 24; bench 16 of 16; coverage 3 of 3; mutants 2 of 2
 simulation, bench  16; coverage 3 of 3; mutants 2 of 2
-IR drop            0.41%                                        2 of 2 passed
-DRC, LVS           3 of 3, 7 of 7                               DRC not reached; LVS 7 of 7
-Goals              7 of 7 (no cell added, removed, moved or     not reached
+IR drop            0.41%                                        0.41%
+DRC, LVS           3 of 3, 7 of 7                               3 of 3, 7 of 7
+Goals              7 of 7 (no cell added, removed, moved or     8 of 8 (the same and the strip outline)
                    resized)
 ================== ============================================ ============================================
 

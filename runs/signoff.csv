@@ -59,6 +59,26 @@ pmap-clear_done-base,setup_slack_ns,0.021889
 pmap-clear_done-base,synth_cells,37090
 pmap-clear_done-base,timed_endpoints,88491
 pmap-clear_done-base,wire_length_um,588677
+pmap-clear_done-strip,bench_burst_detections_per_lane_kcycle,999
+pmap-clear_done-strip,bench_cycles,10708
+pmap-clear_done-strip,bench_full_end_ns,7096.1
+pmap-clear_done-strip,bench_full_start_ns,423.3
+pmap-clear_done-strip,bench_idle_end_ns,8930.9
+pmap-clear_done-strip,bench_idle_start_ns,7262.9
+pmap-clear_done-strip,bench_spread_detections_per_kcycle,4000
+pmap-clear_done-strip,cell_area_um2,9992.46
+pmap-clear_done-strip,core_area_um2,139735
+pmap-clear_done-strip,die_area_um2,139735
+pmap-clear_done-strip,excepted_endpoints,3455
+pmap-clear_done-strip,exceptions,16
+pmap-clear_done-strip,hold_slack_ns,0.008888
+pmap-clear_done-strip,max_delays_ns,10.833
+pmap-clear_done-strip,period_ns,0.833
+pmap-clear_done-strip,power_mw,637.953
+pmap-clear_done-strip,setup_slack_ns,0.032159
+pmap-clear_done-strip,synth_cells,37090
+pmap-clear_done-strip,timed_endpoints,88491
+pmap-clear_done-strip,wire_length_um,592305
 pmap-strip,bench_burst_detections_per_lane_kcycle,999
 pmap-strip,bench_cycles,10708
 pmap-strip,bench_full_end_ns,7096.1
