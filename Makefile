@@ -29,6 +29,7 @@ export REVISION STRIP_ROWS STRIP_SPINE_ROWS
 include tools/tools.mk
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/cdc.mk
 include tools/scan_sim.mk
 include tools/power.mk
 include tools/timing.mk
@@ -438,6 +439,32 @@ $(eval $(call reset_x_run,clear_done,$(RESET_X_CELLS) models/fakeregfile_128x64.
 xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
 xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
 xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
+
+# --------------------------------------------------------------------------
+# Handshake words under reset
+# --------------------------------------------------------------------------
+
+# The clock-crossing unit alone: at every take, the held word must be the
+# one loaded when the request rose. The controls (no resets) must pass and
+# the faults (the bench loads the held word again inside the window) must
+# fail. The status word under core resets fails on the design: a core reset
+# reloads the held word while the fabric may still take the request in
+# flight (a listed miss, outside CI and make signoff). The configuration
+# word under fabric resets is the same check the other way.
+$(CDC_RESET_DIR)/files.f: rtl/pmap_pkg.sv rtl/pmap_sync.sv rtl/pmap_cdc.sv tests/cdc_reset_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $^ > $@
+
+$(eval $(call cdc_reset_run,status_control,+side=status,PASS))
+$(eval $(call cdc_reset_run,status_fault,+side=status +fault=1,FAIL))
+$(eval $(call cdc_reset_run,config_control,+side=config,PASS))
+$(eval $(call cdc_reset_run,config_fault,+side=config +fault=1,FAIL))
+$(eval $(call cdc_reset_run,config_reset,+side=config +resets=2000,PASS))
+$(eval $(call cdc_reset_run,status_reset,+side=status +resets=500,PASS))
+
+.PHONY: cdc-reset
+cdc-reset: $(foreach run,status_control status_fault config_control config_fault config_reset status_reset, \
+    $(CDC_RESET_DIR)/$(run).ok)
 
 # --------------------------------------------------------------------------
 # Detection to record latency
