@@ -733,7 +733,14 @@ findings. The change's record is the runs record CLEAR_DONE Change.
        later. If the fabric side captures the word in that window, it can
        take a mixed overflow count and set PLOT_OVERFLOW falsely.
      - Low
-     - None in this release. The window was found by reasoning and not
-       simulated; CLEAR_BUSY is 1 before and after such a reset, so
-       CLEAR_DONE is not affected.
-     - Not covered (listed as open in the README)
+     - None in this release: the mend is a change of the handshake's RTL,
+       beyond a metal-only change. The Interface, section 7.5, gives
+       software's handling (clear PLOT_OVERFLOW after the map clear that
+       follows a core reset alone). CLEAR_BUSY is one bit and 1 during
+       the map clear after the reset, so CLEAR_DONE is not affected.
+     - ``make cdc-reset`` (runs record Handshake Words Under Reset): the
+       held status word was reloaded before 166 of 3,009 fabric takes in
+       500 core resets, as late as 1 ps before the take; the check fails
+       on this case (a listed miss) and on the bench's own faulty reload,
+       and passes both controls and 2,000 fabric resets of the
+       configuration word

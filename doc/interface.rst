@@ -436,6 +436,16 @@ reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
 reset sets nothing. The bit is cleared by writing 1 to it, and a new
 overflow in the same cycle leaves it set.
 
+A core reset alone can set ``IRQ_STATUS.PLOT_OVERFLOW`` although no plot
+was lost: the status word in flight when the core reset is asserted can
+be reloaded while the fabric side takes it, so the fabric side can take a
+count that is neither the old count nor zero (releases 1.0 to 1.2). After
+a core reset alone, software waits for the end of the map clear
+(``STATUS.CLEAR_BUSY`` 0, or ``IRQ_STATUS.CLEAR_DONE`` from release 1.2),
+then writes 1 to ``IRQ_STATUS.PLOT_OVERFLOW`` and reads
+``OVERFLOW_COUNT`` afresh before it trusts the bit. A fabric reset, alone
+or with a core reset, clears the bit and is not affected.
+
 From release 1.2, ``IRQ_STATUS.CLEAR_DONE`` is set when
 ``STATUS.CLEAR_BUSY`` falls from 1 to 0, so that software need not poll
 ``STATUS`` after ``COMMAND.CLEAR``. If a read of ``STATUS`` in fabric

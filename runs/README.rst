@@ -135,4 +135,5 @@ Record                         Subject
 ``plot_tready_shift.rst``      plot_tready hold buffer of the shift pass and its cause
 ``spare_cells.rst``            Spare cell groups at both levels
 ``clear_done.rst``             CLEAR_DONE interrupt on spare cells (release 1.2)
+``cdc_reset.rst``              Clock-crossing words under their sender's reset
 ============================== ====================================================
