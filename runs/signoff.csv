@@ -54,7 +54,7 @@ pmap-clear_done-base,exceptions,16
 pmap-clear_done-base,hold_slack_ns,0.006556
 pmap-clear_done-base,max_delays_ns,10.833
 pmap-clear_done-base,period_ns,0.833
-pmap-clear_done-base,power_mw,14.9664
+pmap-clear_done-base,power_mw,638.063
 pmap-clear_done-base,setup_slack_ns,0.021889
 pmap-clear_done-base,synth_cells,37090
 pmap-clear_done-base,timed_endpoints,88491
