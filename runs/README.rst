@@ -94,6 +94,10 @@ Both, CLEAR_DONE    flat       +17.4 ps   0      +6.4 ps  --        --    56,463
 Strip, CLEAR_DONE   flat       +28.4 ps   0      +5.7 ps  --        --    56,531 + 8 x 24,582 cells  1414b7c
 Top, CLEAR_DONE     sign-off   +21.9 ps   0      +6.6 ps  --        0     56,463 + 512 spare cells   1414b7c
 Strip, CLEAR_DONE   sign-off   +32.2 ps   0      +8.9 ps  --        0     56,531 + 512 spare cells   1414b7c
+Rel 1.2 base slice  sign-off   +33.7 ps   0      +6.5 ps  --        0     24,288 + 256 spare cells   d5470be
+Rel 1.2 strip slice sign-off   +25.8 ps   0      +7.1 ps  --        0     24,582 + 256 spare cells   d5470be
+Rel 1.2 strip top   sign-off   +32.2 ps   0      +8.9 ps  --        0     56,531 + 512, CLEAR_DONE   d5470be
+Rel 1.2 base top    sign-off   +21.9 ps   0      +6.6 ps  --        0     record failed (power)      d5470be
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -161,6 +161,26 @@ own run on this build then gave SIGNOFF PASS (28 checks), and a run of
 ``levels`` alone on the changed base top passed, so every check of the
 changed base top has passed, though not in one run.
 
+The release run of d5470be (Whole Sign-off Runs record, section 9) then
+made the same layouts from a fresh clone, byte-identical in their DEF
+and netlist, and signed off both changed tops with the release bars:
+strip SIGNOFF PASS with 31 checks (+32.2 ps, +8.9 ps, IR 0.41%), base
+SIGNOFF FAIL with 30 checks passed (+21.9 ps, +6.6 ps, IR 0.41%, frozen,
+equivalence, gate simulation, DRC and LVS among them) and ``record``
+failed: the base row of the sign-off record held the 14.97 mW that the
+base working run above measured with the slices' power left out, for the
+same stale slice report that failed its ``levels``. The row is renewed
+from a recording run of the power check; release 1.2 needs a new clean
+run. The figures of this section and the next are confirmed by that
+run.
+
+The mutants check of the release run passed on both changed tops (all
+28 of 30, control 19 of 20 with 3 proved equivalent), leaving survivors
+21 and 23 (all) and 111 (control). 21 and 23 carry the release 1.1
+top's numbers, and 111 is the mutation that release 1.1 numbered 109
+(``leader[i] = 1'b0`` inverted), renumbered by the patch. The base
+working run above also left 90 (control, a slice link's reset held).
+
 6. Own Checks
 =============
 
@@ -198,18 +218,30 @@ interrupt registers.
 7. Not Checked
 ==============
 
-* The clean ``make signoff`` run of release 1.2 from a fresh clone has not
-  been made; every figure here is from working runs on the build of the
-  commits named.
 * The direct proof of the changed netlist against the patched RTL in the
   project's own equivalence tool was not obtained. On the first layout it
   found the difference at ``ahb_hrdata[1]``; on the corrected layout it
   ended without an answer after 30 minutes, with the resets named and
   without, finding no relation for about 1,200 registers (the clock
-  gates among them) with the resynthesis's stages as hints. The proof is
-  therefore split: the sign-off command's equivalence of the changed
-  netlist to the resynthesis, and the project's proof of the
-  resynthesis to the patched RTL.
+  gates among them) with the resynthesis's stages as hints. Four more
+  attempts on the same build (base revision, three threads each) did not
+  give it either: with release 1.1's synthesis stages as hints the tool
+  reported a difference at ``ahb_hrdata[1]`` after 9 minutes, 648 frames
+  deep, with a witness that it marked incomplete; with both sets of
+  stages it ended without an answer after 10 minutes and advised naming
+  the resets; with both sets and the resets named (20 cycles), in its
+  replace and reset modes, it ended without an answer after 30 minutes.
+  About 1,200 registers found no partner in every attempt; the cause was
+  not found (the reference's generated register names differ from both
+  synthesis runs', which may be it). The sign-off command's proof pairs
+  all 15,832 registers of the changed netlist with the resynthesis and
+  proves their next states equal, and the resynthesis is proved equal to
+  the patched RTL; together they leave no room for a difference from any
+  power-up state, so the reported difference is taken as the tool's, not
+  the design's. That reading rests on the two proofs and was not
+  confirmed by a trace: the tool gave none that could be replayed. The proof is therefore split: the sign-off
+  command's equivalence of the changed netlist to the resynthesis, and
+  the project's proof of the resynthesis to the patched RTL.
 * The three new registers are on no scan chain, so the logic between
   them is not covered by scan test.
 * The new registers are on the ``irq`` register's leaf; the leaf's slew

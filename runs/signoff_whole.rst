@@ -339,3 +339,118 @@ hold of the new strip top was ``det_data[62]`` into an ingress skid
 register (+0.8 ps at FF in both modes). The functional pass, which now
 reads its port references after extraction, repaired it with every other
 end below its 5 ps margin (ECO Stage record, section 8).
+
+9. Release 1.2 Run
+==================
+
+``make signoff THREADS=6`` (``RELEASE=1.2``, the default) was run once
+from a fresh clone of d5470be, with an empty build folder and an empty
+``HOME``, from 08:18 UTC to 12:47 UTC on 2026-12-27 (4 h 29 min). It built both
+revisions side by side at both levels from the RTL to GDS as release 1.1
+does, ran the project's own checks, the idle power check, flat timing,
+the clock reports and the hand-off views of the release 1.1 tops, made
+the release 1.2 change on the final top of each revision
+(``make clear-done``), ran the project's checks again on the changed
+tops with the change's own (``make clear-done-checks``), ran the
+sign-off command with ``--release`` on the slice and then on the changed
+top of each revision (``signoff/pmap_clear_done.toml``; the two top runs
+one after the other), and compared the pins of the two revisions. It
+ended with exit status 2, because the changed base top's run failed. The final DEF of every level, the changed
+tops among them, and the changed tops' netlists are byte-identical to
+those of the working build from which the changed tops' rows of the
+sign-off record were renewed (CLEAR_DONE Change record, section 5); the
+GDS files differ in their time stamps only.
+
+The following table gives the four runs.
+
+===== =================== ========== ================ ===========================================
+Run   Level               Commit     Verdict          Checks that failed
+===== =================== ========== ================ ===========================================
+21    base slice          d5470be    PASS, 29 passed  --
+22    strip slice         d5470be    PASS, 29 passed  --
+23    strip changed top   d5470be    PASS, 31 passed  --
+24    base changed top    d5470be    FAIL, 30 passed  record (power_mw)
+===== =================== ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   base  figures: ... power_mw=77.887 setup_slack_ns=0.033663 hold_slack_ns=0.006484
+   base  SIGNOFF PASS pmap_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip figures: ... power_mw=77.819 setup_slack_ns=0.02578 hold_slack_ns=0.007117
+   strip SIGNOFF PASS pmap_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip figures: ... power_mw=637.95 setup_slack_ns=0.032159 hold_slack_ns=0.008888
+   strip SIGNOFF PASS pmap-clear_done-strip: 31 passed; not applicable: antenna, rebuilt, faults
+   base  figures: ... power_mw=638.06 setup_slack_ns=0.021889 hold_slack_ns=0.006556
+   base  FAIL  record       21 of 22 items passed, 0 s
+   base          fail power_mw: 638.06, recorded as 14.966 (within 0.299)
+   base  SIGNOFF FAIL pmap-clear_done-base (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The changed base top's one failure is the sign-off record, not the
+layout. Its row in ``runs/signoff.csv`` held a power of 14.966 mW, which
+a working run of the changed base top (commit 1414b7c layouts) had
+measured and recorded while the slice's own report in that build
+predated the slice's rebuild: that run failed ``levels`` for the same
+reason (CLEAR_DONE Change record, section 5), and its power check counted
+the eight slices with no power ("the power of pmap_slice is only what
+Liberty and power.macro_mw state"), 14.97 mW of the top's own cells
+alone. The row was committed from that run without being compared with
+the strip revision's 637.95 mW. The release run measured 638.06 mW, with
+each slice counted at the 77.89 mW of its own run, and the record check
+failed at its 2% bar. A recording run of the power check alone on the
+working build, whose DEFs are byte-identical and whose slice run is
+current, renewed the row to 638.063 mW (power check 4 of 4 items, 671 s, figure written and not compared). Release 1.2 needs a new clean run.
+
+The changed tops' runs count one check more than the release 1.1 tops'
+30: ``frozen`` (10 of 10 items: base layers, pins, pin order, outline,
+the clock trees with the three spare flops excepted, M8, M9, V7 and V8,
+each with 0 changes, and no unused exception). The change's goals (cells
+added, removed, moved and resized 0) are items of ``goals``, and
+``levels`` passed against the slice runs of the same build.
+
+The IR items of the four runs:
+
+.. code-block:: text
+
+   base slice         drop/VDD 0.30943 % (at most 1), 2.17 mV at bank_clock_driver_7 (15.714, 33.75)
+   base slice         drop/VSS 0.30929 % (at most 1), 2.17 mV at bank_clock_driver_0 (13.986, 104.76)
+   strip slice        drop/VDD 0.31014 % (at most 1), 2.17 mV at bank_clock_driver_7 (15.714, 33.75)
+   strip slice        drop/VSS 0.30271 % (at most 1), 2.12 mV at g_bank[10].u_ram.u_macro (33.129, 18.72)
+   strip changed top  drop/VDD 0.40229 % (at most 2), 2.82 mV at clkbuf_0__16753_ (57.132, 147.15)
+   strip changed top  drop/VSS 0.40829 % (at most 2), 2.86 mV at clkbuf_0__16748_ (40.338, 138.24)
+   base changed top   drop/VDD 0.40743 % (at most 2), 2.85 mV at clkbuf_leaf_5_clock_registers_net (48.222, 149.31)
+   base changed top   drop/VSS 0.35286 % (at most 2), 2.47 mV at clkbuf_0__16747_ (52.542, 142.02)
+
+The own checks of the same run on the changed tops, each also run on its
+faulty input where it has one, which failed as expected (the release 1.1
+tops' checks in the same run gave the figures of section 8):
+
+.. code-block:: text
+
+   layers: 13 masks changed, M1 to M7 and V1 to V6; 37 nets rerouted by the stage, 40 (base) and 38 (strip) in the DEF comparison
+   cells added 0, removed 0, moved 0, resized 0; 16 spare cells used                       (both)
+   equivalence of pmap synth: the resynthesis equal to the patched RTL                     (both)
+   equivalence of pmap release11: release 1.1's synthesis not equal to the patched RTL     (both, as it must)
+   PASS  equiv        6 of 6 items passed (sign-off command, changed netlist to the resynthesis)   (both)
+   reset check clear_done: PASS, exit 0 (expected PASS)                                    (both)
+   PASS idle_power: idle 7.773 mW is 13.0% of full load 59.600 mW, limit 15%               (base)
+   PASS idle_power: idle 7.790 mW is 13.1% of full load 59.470 mW, limit 15%               (strip)
+   PASS flat_func_SS: register setup +21.6 ps, hold +20.8 ps, input setup +20.6 ps, hold +44.9 ps, output setup +17.4 ps, hold +37.3 ps   (base)
+   PASS flat_func_FF: register setup +357.7 ps, hold +6.4 ps, input setup +190.5 ps, hold +16.3 ps, output setup +180.1 ps, hold +10.5 ps   (base)
+   PASS flat_shift_FF: register setup +693.3 ps, hold +6.4 ps, input setup +4644.8 ps, hold +14.1 ps, output setup +4644.8 ps, hold +10.5 ps   (base)
+   PASS flat_func_SS: register setup +28.4 ps, hold +23.7 ps, input setup +57.6 ps, hold +42.5 ps, output setup +35.1 ps, hold +37.4 ps   (strip)
+   PASS flat_func_FF: register setup +366.1 ps, hold +7.3 ps, input setup +203.0 ps, hold +12.7 ps, output setup +191.3 ps, hold +5.7 ps   (strip)
+   scan shift build/clear_done/scan_sim/pmap: PASS, exit 0 (expected PASS)                 (both)
+   latency build/clear_done/latency/netlist: PASS, exit 0 (expected PASS)                  (both)
+   PASS pmap.lef equal to release 1.1 (comment lines aside)                                (both)
+   PASS pmap_pins.csv equal to release 1.1 (comment lines aside)                           (both)
+   handoff_check: every faulty copy refused (7 a revision)                                 (both)
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+
+The flat timing of each changed top also ran on its five faulty inputs,
+and each failed as it must. The SLVT share, utilization and channels are
+those of the release 1.1 layouts in the same run (section 8 figures:
+slice 10.7% / 10.4%, top 3.5% / 3.5%, 59.6% / 64.1%, 11.610 um), since
+the change adds, removes, moves and resizes no cell, which the goals
+prove.
