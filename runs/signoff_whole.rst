@@ -400,7 +400,25 @@ the strip revision's 637.95 mW. The release run measured 638.06 mW, with
 each slice counted at the 77.89 mW of its own run, and the record check
 failed at its 2% bar. A recording run of the power check alone on the
 working build, whose DEFs are byte-identical and whose slice run is
-current, renewed the row to 638.063 mW (power check 4 of 4 items, 671 s, figure written and not compared). Release 1.2 needs a new clean run.
+current, renewed the row to 638.063 mW (power check 4 of 4 items, 671 s, figure written and not compared; commit f0ba0ac).
+
+The release clone was then moved to 617aa9b, which adds the renewed row
+and documents and changes no input of the build, and the sign-off
+command was run again on the changed base top alone, with the same
+command as ``make signoff`` but 14 cores
+(``signoff run signoff/pmap_clear_done.toml -D revision=base -j 14
+--release``), in the release run's build folder, from 13:00 to 13:49 UTC:
+
+.. code-block:: text
+
+   figures: ... power_mw=638.06 setup_slack_ns=0.021889 hold_slack_ns=0.006556
+   PASS  drc          3 of 3 items passed, 2905 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pmap-clear_done-base: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level of release 1.2 has so passed with the release bars on the
+release run's layouts, but not in one clean ``make signoff``, which
+release 1.2 still needs.
 
 The changed tops' runs count one check more than the release 1.1 tops'
 30: ``frozen`` (10 of 10 items: base layers, pins, pin order, outline,
