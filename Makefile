@@ -466,6 +466,30 @@ $(eval $(call cdc_reset_run,status_reset,+side=status +resets=500,PASS))
 cdc-reset: $(foreach run,status_control status_fault config_control config_fault config_reset status_reset, \
     $(CDC_RESET_DIR)/$(run).ok)
 
+# The same six cases on a copy of the unit with eco/cdc_reset/rtl.patch, a
+# candidate for a later RTL release. Here the status word under core resets
+# must pass as well.
+CDC_MEND_DIR := $(BUILD)/cdc_reset_mend
+
+$(CDC_MEND_DIR)/rtl/pmap_cdc.sv: rtl/pmap_cdc.sv eco/cdc_reset/rtl.patch
+	@mkdir -p $(@D)
+	@cp rtl/pmap_cdc.sv $@
+	@patch -p1 --batch --no-backup-if-mismatch -d $(CDC_MEND_DIR) < eco/cdc_reset/rtl.patch > /dev/null
+
+$(CDC_MEND_DIR)/files.f: rtl/pmap_pkg.sv rtl/pmap_sync.sv $(CDC_MEND_DIR)/rtl/pmap_cdc.sv tests/cdc_reset_tb.sv
+	@printf '%s\n' $^ > $@
+
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_control,+side=status,PASS))
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_fault,+side=status +fault=1,FAIL))
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_control,+side=config,PASS))
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_fault,+side=config +fault=1,FAIL))
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_reset,+side=config +resets=2000,PASS))
+$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_reset,+side=status +resets=500,PASS))
+
+.PHONY: cdc-reset-mend
+cdc-reset-mend: $(foreach run,status_control status_fault config_control config_fault config_reset status_reset, \
+    $(CDC_MEND_DIR)/$(run).ok)
+
 # --------------------------------------------------------------------------
 # Detection to record latency
 # --------------------------------------------------------------------------
