@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =====================================
-Handshake Words Under Reset: Mend
+Candidate Mend of the Handshake Words
 =====================================
 
 ``rtl.patch`` applies with ``patch -p1`` to a copy of the repository and
