@@ -445,28 +445,44 @@ xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
 # --------------------------------------------------------------------------
 
 # The clock-crossing unit alone: at every take, the held word must be the
-# one loaded when the request rose. The controls (no resets) must pass and
-# the faults (the bench loads the held word again inside the window) must
-# fail. The status word under core resets fails on the design: a core reset
-# reloads the held word while the fabric may still take the request in
-# flight (a listed miss, outside CI and make signoff). The configuration
-# word under fabric resets is the same check the other way.
+# one loaded when the request rose, and loaded at least one core period
+# before the take. The controls (no resets) must pass and the faults must
+# fail: the bench loads the held word again inside the window, or bypasses
+# the receiver's request synchronizer. Resets are drawn 1 to 4 sender cycles
+# long, and again at the specification's minimum lengths and above (16 to
+# 24 core cycles, 8 to 12 fabric cycles). The status word under core resets
+# fails on the design at both lengths: a core reset reloads the held word
+# while the fabric may still take the request in flight (a listed miss,
+# outside CI and make signoff; run make -k cdc-reset to see every case).
+# The configuration word under fabric resets is the same check the other
+# way.
+CDC_RESET_CASES := status_control status_fault status_settle_fault \
+    config_control config_fault config_settle_fault config_reset \
+    config_reset_min status_reset status_reset_min
+
+define cdc_reset_cases
+$(eval $(call cdc_reset_case,$(1),status_control,+side=status,PASS))
+$(eval $(call cdc_reset_case,$(1),status_fault,+side=status +fault=1,FAIL))
+$(eval $(call cdc_reset_case,$(1),status_settle_fault,+side=status +fault=2,FAIL))
+$(eval $(call cdc_reset_case,$(1),config_control,+side=config,PASS))
+$(eval $(call cdc_reset_case,$(1),config_fault,+side=config +fault=1,FAIL))
+$(eval $(call cdc_reset_case,$(1),config_settle_fault,+side=config +fault=2,FAIL))
+$(eval $(call cdc_reset_case,$(1),config_reset,+side=config +resets=2000,PASS))
+$(eval $(call cdc_reset_case,$(1),config_reset_min,+side=config +resets=2000 +min_cycles=8 +max_cycles=12 +max_delay=6,PASS))
+$(eval $(call cdc_reset_case,$(1),status_reset,+side=status +resets=500,PASS))
+$(eval $(call cdc_reset_case,$(1),status_reset_min,+side=status +resets=500 +min_cycles=16 +max_cycles=24 +max_delay=12,PASS))
+endef
+
 $(CDC_RESET_DIR)/files.f: rtl/pmap_pkg.sv rtl/pmap_sync.sv rtl/pmap_cdc.sv tests/cdc_reset_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' $^ > $@
 
-$(eval $(call cdc_reset_run,status_control,+side=status,PASS))
-$(eval $(call cdc_reset_run,status_fault,+side=status +fault=1,FAIL))
-$(eval $(call cdc_reset_run,config_control,+side=config,PASS))
-$(eval $(call cdc_reset_run,config_fault,+side=config +fault=1,FAIL))
-$(eval $(call cdc_reset_run,config_reset,+side=config +resets=2000,PASS))
-$(eval $(call cdc_reset_run,status_reset,+side=status +resets=500,PASS))
+$(eval $(call cdc_reset_cases,$(CDC_RESET_DIR)))
 
 .PHONY: cdc-reset
-cdc-reset: $(foreach run,status_control status_fault config_control config_fault config_reset status_reset, \
-    $(CDC_RESET_DIR)/$(run).ok)
+cdc-reset: $(foreach run,$(CDC_RESET_CASES),$(CDC_RESET_DIR)/$(run).ok)
 
-# The same six cases on a copy of the unit with eco/cdc_reset/rtl.patch, a
+# The same cases on a copy of the unit with eco/cdc_reset/rtl.patch, a
 # candidate for a later RTL release. Here the status word under core resets
 # must pass as well.
 CDC_MEND_DIR := $(BUILD)/cdc_reset_mend
@@ -479,16 +495,10 @@ $(CDC_MEND_DIR)/rtl/pmap_cdc.sv: rtl/pmap_cdc.sv eco/cdc_reset/rtl.patch
 $(CDC_MEND_DIR)/files.f: rtl/pmap_pkg.sv rtl/pmap_sync.sv $(CDC_MEND_DIR)/rtl/pmap_cdc.sv tests/cdc_reset_tb.sv
 	@printf '%s\n' $^ > $@
 
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_control,+side=status,PASS))
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_fault,+side=status +fault=1,FAIL))
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_control,+side=config,PASS))
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_fault,+side=config +fault=1,FAIL))
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),config_reset,+side=config +resets=2000,PASS))
-$(eval $(call cdc_reset_case,$(CDC_MEND_DIR),status_reset,+side=status +resets=500,PASS))
+$(eval $(call cdc_reset_cases,$(CDC_MEND_DIR)))
 
 .PHONY: cdc-reset-mend
-cdc-reset-mend: $(foreach run,status_control status_fault config_control config_fault config_reset status_reset, \
-    $(CDC_MEND_DIR)/$(run).ok)
+cdc-reset-mend: $(foreach run,$(CDC_RESET_CASES),$(CDC_MEND_DIR)/$(run).ok)
 
 # --------------------------------------------------------------------------
 # Detection to record latency

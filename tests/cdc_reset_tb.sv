@@ -17,16 +17,27 @@
 //   +resets=N      sender's resets, one a trial, at a random number of
 //                  sender cycles after a request rises (0: no resets, the
 //                  control)
+//   +min_cycles=N  shortest and longest reset in sender cycles (1 and 4)
+//   +max_cycles=N
+//   +max_delay=N   latest reset start in sender cycles after the request
+//                  rises (5)
 //   +fault=1       no resets; the bench itself loads the held word again
 //                  inside the window once a trial, a bad input that the
 //                  check must catch
+//   +fault=2       no resets; the receiver's request synchronizer is
+//                  bypassed, so the receiver takes the word it expects but
+//                  too soon after its load, a bad input for the settling
+//                  check
 //   +seed=N        seed of the trial draw
 //
 // The core clock is 833 ps and the fabric clock 2500 ps, so the phase
 // between them moves by 1 ps each fabric cycle and the trials meet every
-// phase. The last line is CDC-RESET PASS or CDC-RESET FAIL, with the count
-// of takes, of takes of a reloaded word and the shortest time from the
-// held word's last load to the take.
+// phase. A take also fails when the held word last changed less than one
+// core period before it, since the constraints bound every crossing path
+// to one core period. The last line is CDC-RESET PASS or CDC-RESET FAIL,
+// with the count of takes, of takes of a reloaded word, of takes less than
+// one core period after a load, and the shortest time from the held word's
+// last load to a failing take.
 
 module cdc_reset_tb;
 
@@ -37,6 +48,7 @@ module cdc_reset_tb;
 
   localparam int CORE_HALF   = 416;  // 832 ps a core cycle, 833 with the odd one
   localparam int FABRIC_HALF = 1250;
+  localparam int CORE_PERIOD = 833;
 
   // ------------------------------------------------------------------------
   // Plusargs
@@ -44,12 +56,18 @@ module cdc_reset_tb;
 
   string side;
   int    resets;
+  int    min_cycles;
+  int    max_cycles;
+  int    max_delay;
   int    fault;
   int    seed;
 
   initial begin
     if (!$value$plusargs("side=%s", side))    side   = "status";
     if (!$value$plusargs("resets=%d", resets)) resets = 0;
+    if (!$value$plusargs("min_cycles=%d", min_cycles)) min_cycles = 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 4;
+    if (!$value$plusargs("max_delay=%d", max_delay))   max_delay  = 5;
     if (!$value$plusargs("fault=%d", fault))   fault  = 0;
     if (!$value$plusargs("seed=%d", seed))     seed   = 1;
     if (side != "status" && side != "config") begin
@@ -184,21 +202,27 @@ module cdc_reset_tb;
   // At every receiver edge with a take
   int  takes          = 0;
   int  bad_takes      = 0;
+  int  early_takes    = 0;
   time shortest       = 0;
   bit  shortest_valid = 0;
+  bit  bad;
+  bit  early;
 
   always @(posedge recv_clk) begin
     if (take === 1'b1 && ((side == "status") ? fabric_reset_n : core_reset_n)) begin
       takes++;
-      if (!launched_valid || reloaded || held !== launched) begin
-        bad_takes++;
+      bad   = !launched_valid || reloaded || held !== launched;
+      early = $time - last_load < CORE_PERIOD;
+      if (bad) bad_takes++;
+      if (early) early_takes++;
+      if (bad || early) begin
         if (!shortest_valid || $time - last_load < shortest) begin
           shortest       = $time - last_load;
           shortest_valid = 1;
         end
-        if (bad_takes <= 5) begin
-          $display("take at %0t ps of a held word loaded again %0t ps before the take",
-                   $time, $time - last_load);
+        if (bad_takes + early_takes <= 5) begin
+          $display("take at %0t ps of a held word %0sloaded %0t ps before the take",
+                   $time, bad ? "loaded again, " : "", $time - last_load);
         end
       end
       launched_valid = 0;
@@ -253,29 +277,33 @@ module cdc_reset_tb;
     repeat (8) @(negedge fabric_clk);
     core_reset_n   = 1'b1;
     fabric_reset_n = 1'b1;
+    if (fault == 2) begin
+      if (side == "status") force u_dut.status_request_sync = u_dut.status_request;
+      else                  force u_dut.config_request_sync = u_dut.config_request;
+    end
     repeat (20) @(negedge fabric_clk);
     for (int trial = 0; trial < trials; trial++) begin
       // Wait for a request to rise at the sender, then a random number of
       // sender cycles (0 to 5)
       @(posedge request);
-      delay  = $urandom_range(0, 5);
-      length = $urandom_range(1, 4);
+      delay  = $urandom_range(0, max_delay);
+      length = $urandom_range(min_cycles, max_cycles);
       repeat (delay) @(posedge send_clk);
       if (resets > 0) begin
         sender_reset(length);
-      end else if (fault != 0) begin
+      end else if (fault == 1) begin
         reload_held();
       end
       repeat (12 + $urandom_range(0, 7)) @(negedge fabric_clk);
     end
     repeat (20) @(negedge fabric_clk);
-    $display("CDC-RESET side %s resets %0d fault %0d seed %0d: %0d trials, %0d takes, %0d of a word loaded again, shortest %0s",
-             side, resets, fault, seed, trials, takes, bad_takes,
-             shortest_valid ? $sformatf("%0d ps", shortest) : "--");
+    $display("CDC-RESET side %s resets %0d of %0d to %0d cycles fault %0d seed %0d: %0d trials in %0d ns, %0d takes, %0d of a word loaded again, %0d within a core period of a load, shortest %0s",
+             side, resets, min_cycles, max_cycles, fault, seed, trials, $time / 1000, takes, bad_takes,
+             early_takes, shortest_valid ? $sformatf("%0d ps", shortest) : "--");
     if (takes == 0) begin
       $display("ERROR: no take seen");
       $display("CDC-RESET FAIL");
-    end else if (bad_takes != 0) begin
+    end else if (bad_takes != 0 || early_takes != 0) begin
       $display("CDC-RESET FAIL");
     end else begin
       $display("CDC-RESET PASS");
