@@ -738,9 +738,12 @@ findings. The change's record is the runs record CLEAR_DONE Change.
        software's handling (clear PLOT_OVERFLOW after the map clear that
        follows a core reset alone). CLEAR_BUSY is one bit and 1 during
        the map clear after the reset, so CLEAR_DONE is not affected.
-     - ``make cdc-reset`` (runs record Handshake Words Under Reset): the
-       held status word was reloaded before 166 of 3,009 fabric takes in
-       500 core resets, as late as 1 ps before the take; the check fails
-       on this case (a listed miss) and on the bench's own faulty reload,
-       and passes both controls and 2,000 fabric resets of the
-       configuration word
+     - ``make cdc-reset`` (runs record Handshake Words Under Reset): in
+       500 core resets of 16 to 24 core cycles, 48 of 1,934 fabric takes
+       came less than one core period after the held status word was
+       loaded again, as late as 3 ps before the take (2,145 of 3,009 with
+       resets of 1 to 4 cycles, below the minimum). The check fails on
+       both status cases (a listed miss) and on the bench's own two
+       faults, and passes both controls and 4,000 fabric resets of the
+       configuration word. ``make cdc-reset-mend`` passes every case on a
+       copy with the candidate RTL mend of ``eco/cdc_reset/``

@@ -733,17 +733,20 @@ fall, which sets CLEAR_DONE (Interface, section 7.5).
 
 A reset of the sending side does not keep its held word: the reset drops
 the request at once, and while its acknowledge synchronizer still reads 0
-the sender loads the held word again in every cycle of the reset, while
-the receiver may still take the request that was in flight. For the
-status word this happens in about one core reset in three, with the word
-reloaded as late as 1 ps before the fabric's edge in zero-delay
-simulation (runs record Handshake Words Under Reset), so the fabric can
-capture a mixed overflow count and set IRQ_STATUS.PLOT_OVERFLOW falsely.
-The configuration word is taken by the faster core clock within about one
-fabric cycle, before the fabric's reset reloads it, and no such take was
-seen in 2,000 fabric resets. The mend is a change of the handshake's RTL,
-which the metal-only release 1.2 cannot make: releases 1.0 to 1.2 keep the
-behaviour, and the Interface, section 7.5, gives software's handling.
+the sender loads the held word again early in the reset,
+while the receiver may still take the request that was in flight. For the
+status word, in zero-delay simulation of resets of the minimum length and
+above, about one core reset in ten gives a take less than one core period
+after such a load, as late as 3 ps before the fabric's edge (runs record
+Handshake Words Under Reset), so the fabric can capture a mixed overflow
+count and set IRQ_STATUS.PLOT_OVERFLOW falsely. The configuration word is
+taken by the faster core clock within about one fabric cycle, before the
+fabric's reset reloads it, and no such take was seen in 4,000 fabric
+resets. The mend is a change of the handshake's RTL, which the metal-only
+release 1.2 cannot make: releases 1.0 to 1.2 keep the behaviour, and the
+Interface, section 7.5, gives software's handling. A candidate mend, a
+hold-off of each sender's next handshake after its own reset, passes the
+same simulation and is described beside its patch in ``eco/cdc_reset/``.
 
 A register write and a column in progress meet as follows: the slices take
 G at each marker, and the other sweep settings at each sweep operation, so a

@@ -109,7 +109,7 @@ sender.
 5. Status
 =========
 
-``make cdc-reset-mend`` runs the six cases of ``make cdc-reset`` on a copy
+``make cdc-reset-mend`` runs the ten cases of ``make cdc-reset`` on a copy
 with the patch (runs record Handshake Words Under Reset, section 6). If the
 mend is taken into an RTL release, the Block Specification, section 10.3,
 and the Interface, section 7.5, no longer need their text on the status
