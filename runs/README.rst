@@ -99,6 +99,10 @@ Rel 1.2 strip slice sign-off   +25.8 ps   0      +7.1 ps  --        0     24,582
 Rel 1.2 strip top   sign-off   +32.2 ps   0      +8.9 ps  --        0     56,531 + 512, CLEAR_DONE   d5470be
 Rel 1.2 base top    sign-off   +21.9 ps   0      +6.6 ps  --        0     record failed (power)      d5470be
 Rel 1.2 base top    sign-off   +21.9 ps   0      +6.6 ps  --        0     again, record renewed      617aa9b
+Release 1.2 base    sign-off   +33.7 ps   0      +6.5 ps  --        0     slice, 24,288 + 256 spares f509933
+Release 1.2 strip   sign-off   +25.8 ps   0      +7.1 ps  --        0     slice, 24,582 + 256 spares f509933
+Release 1.2 strip   sign-off   +32.2 ps   0      +8.9 ps  --        0     changed top, 31 checks     f509933
+Release 1.2 base    sign-off   +21.9 ps   0      +6.6 ps  --        0     changed top, 31 checks     f509933
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -170,9 +170,11 @@ equivalence, gate simulation, DRC and LVS among them) and ``record``
 failed: the base row of the sign-off record held the 14.97 mW that the
 base working run above measured with the slices' power left out, for the
 same stale slice report that failed its ``levels``. The row is renewed
-from a recording run of the power check; release 1.2 needs a new clean
-run. The figures of this section and the next are confirmed by that
-run.
+from a recording run of the power check. The second release run, of
+f509933 (Whole Sign-off Runs record, section 10), made the same layouts
+again, byte-identical in their DEF and netlist, and signed off both
+changed tops with the release bars: SIGNOFF PASS with 31 checks each. The
+figures of this section and the next are confirmed by both runs.
 
 The mutants check of the release run passed on both changed tops (all
 28 of 30, control 19 of 20 with 3 proved equivalent), leaving survivors

@@ -340,8 +340,8 @@ register (+0.8 ps at FF in both modes). The functional pass, which now
 reads its port references after extraction, repaired it with every other
 end below its 5 ps margin (ECO Stage record, section 8).
 
-9. Release 1.2 Run
-==================
+9. First Release 1.2 Run
+========================
 
 ``make signoff THREADS=6`` (``RELEASE=1.2``, the default) was run once
 from a fresh clone of d5470be, with an empty build folder and an empty
@@ -418,7 +418,7 @@ command as ``make signoff`` but 14 cores
 
 Every level of release 1.2 has so passed with the release bars on the
 release run's layouts, but not in one clean ``make signoff``, which
-release 1.2 still needs.
+the run of section 10 then gave.
 
 The changed tops' runs count one check more than the release 1.1 tops'
 30: ``frozen`` (10 of 10 items: base layers, pins, pin order, outline,
@@ -472,3 +472,84 @@ those of the release 1.1 layouts in the same run (section 8 figures:
 slice 10.7% / 10.4%, top 3.5% / 3.5%, 59.6% / 64.1%, 11.610 um), since
 the change adds, removes, moves and resizes no cell, which the goals
 prove.
+
+10. Release 1.2 Run
+===================
+
+``make signoff THREADS=6`` (``RELEASE=1.2``) was run again from a fresh
+clone of f509933, which carries the renewed power row of section 9, with
+an empty build folder and an empty ``HOME``, from 14:20 UTC to 17:40 UTC
+on 2026-12-27 (3 h 20 min). The steps were those of section 9. It ended
+with exit status 0. The final DEF of every level, the changed tops among
+them, and the changed tops' netlists are byte-identical to those of the
+run of d5470be and of the working build.
+
+The following table gives the four runs.
+
+===== =================== ========== ================ ===========================================
+Run   Level               Commit     Verdict          Checks that failed
+===== =================== ========== ================ ===========================================
+25    base slice          f509933    PASS, 29 passed  --
+26    strip slice         f509933    PASS, 29 passed  --
+27    strip changed top   f509933    PASS, 31 passed  --
+28    base changed top    f509933    PASS, 31 passed  --
+===== =================== ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   strip figures: ... power_mw=77.819 setup_slack_ns=0.02578 hold_slack_ns=0.007117
+   strip SIGNOFF PASS pmap_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   base  figures: ... power_mw=77.887 setup_slack_ns=0.033663 hold_slack_ns=0.006484
+   base  SIGNOFF PASS pmap_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip PASS  frozen       10 of 10 items passed, 335 s
+   strip PASS  drc          3 of 3 items passed, 4179 s
+   strip PASS  goals        8 of 8 items passed, 0 s
+   strip PASS  record       22 of 22 items passed, 0 s
+   strip figures: ... power_mw=637.95 setup_slack_ns=0.032159 hold_slack_ns=0.008888
+   strip SIGNOFF PASS pmap-clear_done-strip: 31 passed; not applicable: antenna, rebuilt, faults
+   base  PASS  frozen       10 of 10 items passed, 304 s
+   base  PASS  drc          3 of 3 items passed, 4466 s
+   base  PASS  goals        7 of 7 items passed, 0 s
+   base  PASS  record       22 of 22 items passed, 0 s
+   base  figures: ... power_mw=638.06 setup_slack_ns=0.021889 hold_slack_ns=0.006556
+   base  SIGNOFF PASS pmap-clear_done-base: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+   release make signoff exit 0
+
+The IR items equal those of section 9 to the last digit (slices 0.31%,
+changed tops 0.40% / 0.41% strip and 0.41% / 0.35% base). The mutants
+check left the survivors of section 9: slice 0, 2, 21 and 27, and on the
+changed tops 21 and 23 (all) and 111 (control).
+
+The own checks of the same run gave the figures of section 9 on the
+changed tops, each also run on its faulty input where it has one, which
+failed as expected:
+
+.. code-block:: text
+
+   base  PASS idle_power: idle 7.773 mW is 13.0% of full load 59.600 mW, limit 15%
+   strip PASS idle_power: idle 7.790 mW is 13.1% of full load 59.470 mW, limit 15%
+   base  PASS flat_func_SS: register setup +21.6 ps, hold +20.8 ps, input setup +20.6 ps, hold +44.9 ps, output setup +17.4 ps, hold +37.3 ps
+   base  PASS flat_func_FF: register setup +357.7 ps, hold +6.4 ps, input setup +190.5 ps, hold +16.3 ps, output setup +180.1 ps, hold +10.5 ps
+   base  PASS flat_shift_FF: register setup +693.3 ps, hold +6.4 ps, input setup +4644.8 ps, hold +14.1 ps, output setup +4644.8 ps, hold +10.5 ps
+   strip PASS flat_func_SS: register setup +28.4 ps, hold +23.7 ps, input setup +57.6 ps, hold +42.5 ps, output setup +35.1 ps, hold +37.4 ps
+   strip PASS flat_func_FF: register setup +366.1 ps, hold +7.3 ps, input setup +203.0 ps, hold +12.7 ps, output setup +191.3 ps, hold +5.7 ps
+   base  reset check clear_done: PASS, exit 0 (expected PASS)
+   strip reset check clear_done: PASS, exit 0 (expected PASS)
+   base  scan shift build/clear_done/scan_sim/pmap: PASS, exit 0 (expected PASS), 3 s
+   strip PASS flat_shift_FF: register setup +676.3 ps, hold +7.3 ps, input setup +4586.5 ps, hold +12.7 ps, output setup +4586.5 ps, hold +5.7 ps
+   base  latency build/clear_done/latency/netlist: PASS, exit 0 (expected PASS), 10 s
+   strip scan shift build/strip/clear_done/scan_sim/pmap: PASS, exit 0 (expected PASS), 4 s
+   strip latency build/strip/clear_done/latency/netlist: PASS, exit 0 (expected PASS), 11 s
+   base  PASS handoff_check: LEF, Liberty SS, ... Liberty shift FF against the timer   (changed top)
+   strip PASS handoff_check: LEF, Liberty SS, ... Liberty shift FF against the timer   (changed top)
+   base  PASS pmap.lef equal to release 1.1 (comment lines aside)
+   base  PASS pmap_pins.csv equal to release 1.1 (comment lines aside)
+   strip PASS pmap.lef equal to release 1.1 (comment lines aside)
+   strip PASS pmap_pins.csv equal to release 1.1 (comment lines aside)
+
+The release 1.1 tops' own checks in the same run gave the figures of
+section 8 (idle 7.770 mW of 59.590 mW base and 7.788 mW of 59.470 mW
+strip). This run is release 1.2.
