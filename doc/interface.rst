@@ -82,6 +82,8 @@ Clock          Functional period   Shift period    Timed ports
 ``fabric_clk`` 2.5 ns (400 MHz)    10 ns (100 MHz) ``ahb_``, ``irq``
 ============== =================== =============== ===============================
 
+Other periods are outside this specification.
+
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In
 shift mode both are 1, both clock ports carry the shift clock, every clock
 gate is open and every register takes its reset from the reset port of its
@@ -116,13 +118,13 @@ A core reset has the following effects at the ports.
 * After release ``det_ready`` stays low until the map clear is done, at
   most 160 core cycles, and the core has taken its first configuration
   transfer (section 7.4).
-* The first marker after the reset only sets the sweep position
-  (section 5.2).
+* The first marker after the reset sets the sweep position and stores its
+  blank flag, and sweeps nothing (sections 5.2 and 5.3).
 
 A fabric reset has the following effects at the ports.
 
-* While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
-  is OKAY. ``irq`` is low from the first fabric edge of the reset.
+* While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high. ``ahb_hresp``
+  is OKAY and ``irq`` is low from the first fabric edge of the reset.
 * A transfer whose address phase falls in the first cycle after release is
   captured. If the register file is still in its internal reset when that
   transfer reaches its data phase, ``ahb_hreadyout`` is held low until the
@@ -216,15 +218,21 @@ With no contention a detection is written to its record 11 core cycles
 after the edge that accepts it. The following table gives the sustained
 rates that the top-level testbench measures over at least 4000 cycles.
 
-========================================== ========================================== ========
-Traffic                                    Figure                                     At least
-========================================== ========================================== ========
-Each lane a detection every cycle, the     ``spread_detections_per_kcycle``           3960
-four lanes to four different slices
-All four lanes to one slice, the           ``burst_detections_per_lane_kcycle``       990
-detections of each cycle in one word or    (per update lane)
-in distinct banks
-========================================== ========================================== ========
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Traffic
+     - Figure
+     - At least
+   * - Each lane a detection every cycle, the four lanes to four different
+       slices
+     - ``spread_detections_per_kcycle``
+     - 3960
+   * - All four lanes to one slice, the detections of each cycle in one
+       word or in distinct banks (bank {azimuth[0], range[4:2]})
+     - ``burst_detections_per_lane_kcycle`` (per update lane)
+     - 990
 
 Sixteen detections to one cell back to back on one lane are taken at one
 a cycle, and the record ends at the saturated sum.
@@ -344,8 +352,9 @@ same range in consecutive swept columns.
   this column or the previous one, is sent with ``truncated`` set.
 * A slot merged into another becomes free at the end of the next column.
 * At the end of a column, every open plot that got no cell in it is closed.
-  A plot whose azimuth extent (last column minus first column plus 1) has
-  reached ``PLOT_CFG.EXTENT_LIMIT`` is closed with ``extent`` set.
+  A plot that got a cell in the column and whose azimuth extent (last
+  column minus first column plus 1) has reached ``PLOT_CFG.EXTENT_LIMIT``
+  is closed with ``extent`` set. No other close sets it.
 * A blanked column closes every open plot.
 
 A plot is confirmed when at least one of its cells has the cluster flag,
@@ -379,7 +388,7 @@ Offset  Name              Access Fields (reset value)
 0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
 0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
 0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
-0x014   OVERFLOW_COUNT    RO     [15:0] plots lost, saturating at 0xFFFF (0)
+0x014   OVERFLOW_COUNT    RO     [15:0] runs lost (section 6.3), saturating at 0xFFFF (0)
 0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
 0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
 0x028   DOPPLER_MASK      RW     [31:0] (0xFFFFFFFF)
@@ -418,7 +427,8 @@ A read of COMMAND returns 0.
 
 The configuration crosses to the core continuously, so the core takes any
 written value within 20 fabric cycles plus 10 core cycles.
-``STATUS.CFG_PENDING`` is 1 from a write until the core has taken it.
+``STATUS.CFG_PENDING`` is 1 from a write to AMP_THR01 to PLOT_CFG, or of 1
+to ``COMMAND.CLEAR``, until the core has taken it.
 ``STATUS.CLEAR_BUSY`` is 1 from a write of ``COMMAND.CLEAR`` until the end of
 the clear has been transferred back, and during the map clear after a core
 reset. ``OVERFLOW_COUNT`` is a copy of the core's count and lags it by up to
@@ -431,7 +441,8 @@ either reset ends.
 ``irq`` is the OR over both bits of ``IRQ_STATUS & IRQ_ENABLE``, driven
 from a register: it follows the bits one fabric cycle later.
 ``IRQ_STATUS.PLOT_OVERFLOW`` is set when a transferred overflow count
-differs from the one before and is not zero. The first count after a fabric
+differs from the one before and is not zero, in the cycle in which
+``OVERFLOW_COUNT`` takes that count. The first count after a fabric
 reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
 reset sets nothing. The bit is cleared by writing 1 to it, and a new
 overflow in the same cycle leaves it set.
@@ -451,8 +462,9 @@ From release 1.2, ``IRQ_STATUS.CLEAR_DONE`` is set when
 ``STATUS`` after ``COMMAND.CLEAR``. If a read of ``STATUS`` in fabric
 cycle t would return CLEAR_BUSY = 1 and one in cycle t + 1 would return 0,
 a read of ``IRQ_STATUS`` returns CLEAR_DONE = 1 from cycle t + 2, and
-``irq`` rises in cycle t + 3 if ``IRQ_ENABLE.CLEAR_DONE`` is 1. Every fall
-sets it, whatever made CLEAR_BUSY 1: a clear commanded by
+``irq`` rises in cycle t + 3 if ``IRQ_ENABLE.CLEAR_DONE`` is 1. A read in
+cycle t is one whose data phase is in cycle t. Every fall sets it,
+whatever made CLEAR_BUSY 1: a clear commanded by
 ``COMMAND.CLEAR``, the map clear after a core reset (section 3.2), or both
 at once. The bit is cleared by writing 1 to it. A W1C write whose data
 phase is in cycle t + 1 leaves it set, and one in cycle t + 2 or later
@@ -462,7 +474,7 @@ like ``IRQ_ENABLE.PLOT_OVERFLOW``.
 
 CLEAR_BUSY follows the status words transferred from the core
 (section 7.4), so it falls up to one status transfer time after the core's
-clear has ended. The map clear after power-up normally sets CLEAR_DONE, so
+clear has ended. The map clear after power-up sets CLEAR_DONE, so
 software writes 2 to ``IRQ_STATUS`` before it sets
 ``IRQ_ENABLE.CLEAR_DONE``.
 

@@ -100,12 +100,13 @@ The following rules hold during and after a reset.
   map clear (128 cycles plus the pipeline, at most 160 core cycles) and the
   core has taken its first configuration transfer.
 * The AHB-Lite port follows the bus reset rules of AHB-Lite, with
-  ``fabric_rst_n`` as HRESETn. ``ahb_hreadyout`` is high and ``ahb_hresp``
-  OKAY while ``fabric_rst_n`` is low. The address-phase registers take
-  ``fabric_rst_n`` directly as a synchronous reset, so a transfer in the
-  first cycle after release is captured. If the internal synchronized reset
-  is still asserted when a captured transfer reaches its data phase,
-  ``ahb_hreadyout`` is held low until it ends. No transfer is lost or
+  ``fabric_rst_n`` as HRESETn. ``ahb_hreadyout`` is high while
+  ``fabric_rst_n`` is low, and ``ahb_hresp`` is OKAY from its first fabric
+  edge. The address-phase registers take ``fabric_rst_n`` directly as a
+  synchronous reset, so a transfer in the first cycle after release is
+  captured. If the internal synchronized reset is still asserted when a
+  captured transfer reaches its data phase, ``ahb_hreadyout`` is held low
+  until it ends. No transfer is lost or
   acknowledged while the register file is in reset.
 * The whole register set is transferred to the core again when either reset
   ends (section 10.3).
@@ -683,7 +684,7 @@ Offset  Name              Access Fields (reset value)
 0x008   STATUS            RO     [0] CLEAR_BUSY (0), [1] CFG_PENDING (0)
 0x00C   IRQ_STATUS        W1C    [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
 0x010   IRQ_ENABLE        RW     [0] PLOT_OVERFLOW (0), [1] CLEAR_DONE (0)
-0x014   OVERFLOW_COUNT    RO     [15:0] plots dropped, saturating at 0xFFFF (0)
+0x014   OVERFLOW_COUNT    RO     [15:0] runs lost (section 9.2), saturating at 0xFFFF (0)
 0x020   AMP_THR01         RW     [15:0] THR1 (0x0100), [31:16] THR2 (0x0400)
 0x024   AMP_THR2          RW     [15:0] THR3 (0x1000)
 0x028   DOPPLER_MASK      RW     [31:0] (0xFFFFFFFF)
@@ -714,7 +715,8 @@ transfer after a write of COMMAND.CLEAR, so no reset of either domain
 starts a clear of its own.
 
 Status (CLEAR_BUSY and the overflow count) crosses back the same way.
-STATUS.CFG_PENDING is 1 from a write until the core has taken it.
+STATUS.CFG_PENDING is 1 from a write to AMP_THR01 to PLOT_CFG, or of 1 to
+COMMAND.CLEAR, until the core has taken it.
 CLEAR_BUSY is 1 from the write of COMMAND.CLEAR until a status word taken
 after the clear has ended. IRQ_STATUS.PLOT_OVERFLOW is set when a
 transferred overflow count differs from the previous one and is not zero.
