@@ -733,17 +733,24 @@ findings. The change's record is the runs record CLEAR_DONE Change.
        later. If the fabric side captures the word in that window, it can
        take a mixed overflow count and set PLOT_OVERFLOW falsely.
      - Low
-     - None in this release: the mend is a change of the handshake's RTL,
-       beyond a metal-only change. The Interface, section 7.5, gives
-       software's handling (clear PLOT_OVERFLOW after the map clear that
-       follows a core reset alone). CLEAR_BUSY is one bit and 1 during
-       the map clear after the reset, so CLEAR_DONE is not affected.
-     - ``make cdc-reset`` (runs record Handshake Words Under Reset): in
-       500 core resets of 16 to 24 core cycles, 48 of 1,934 fabric takes
-       came less than one core period after the held status word was
-       loaded again, as late as 3 ps before the take (2,145 of 3,009 with
-       resets of 1 to 4 cycles, below the minimum). The check fails on
-       both status cases (a listed miss) and on the bench's own two
-       faults, and passes both controls and 4,000 fabric resets of the
-       configuration word. ``make cdc-reset-mend`` passes every case on a
-       copy with the candidate RTL mend of ``eco/cdc_reset/``
+     - Release 1.3 mends it in the RTL. Each sender holds off its next
+       handshake after a reset of its own domain, the status sender for 10
+       core cycles and the configuration sender for 4 fabric cycles, so
+       the held word stays as loaded until the receiver has taken it
+       (Block Specification, section 10.3). CLEAR_BUSY is one bit and 1
+       during the map clear after the reset, so CLEAR_DONE was never
+       affected.
+     - ``make cdc-reset``, part of ``make ci`` (runs record Handshake Words
+       Under Reset): ten cases, of which the two controls and the four
+       reset cases must pass and the bench's own four faults must fail. On
+       the release 1.2 RTL the status word under 500 core resets of 16 to
+       24 core cycles failed, with 48 of 1,934 fabric takes less than one
+       core period after the held word was loaded again, as little as 3 ps
+       after (2,145 of 3,009 takes with resets of 1 to 4 cycles). On the
+       release 1.3 RTL all ten cases give their expected verdicts, and the
+       same resets give 0 of
+       1,706 takes within one core period of a load and no word loaded
+       again. The configuration word passes on both (8,270 and 8,355 takes
+       in two runs of 2,000 fabric resets on release 1.2, 7,056 and 6,788
+       on release 1.3), because the faster core takes it before the sender could load
+       it again.

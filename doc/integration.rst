@@ -176,12 +176,6 @@ as a fabric input with 25% of the fabric period outside the block. The minimum l
 core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
-A core reset alone can set ``IRQ_STATUS.PLOT_OVERFLOW`` falsely, because
-the status word in flight at its assertion can be reloaded while the
-fabric side takes it (Block Specification, section 10.3). Software
-clears the bit after the core's map clear has ended, as the Interface,
-section 7.5, gives; the chip needs no change for it.
-
 The following table gives the clock arrival at the block's registers, from
 the clock reports of the routed layouts of commit 3193200 with extracted
 wires. The port

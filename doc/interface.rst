@@ -444,18 +444,11 @@ from a register: it follows the bits one fabric cycle later.
 differs from the one before and is not zero, in the cycle in which
 ``OVERFLOW_COUNT`` takes that count. The first count after a fabric
 reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
-reset sets nothing. The bit is cleared by writing 1 to it, and a new
-overflow in the same cycle leaves it set.
-
-A core reset alone can set ``IRQ_STATUS.PLOT_OVERFLOW`` although no plot
-was lost: the status word in flight when the core reset is asserted can
-be reloaded while the fabric side takes it, so the fabric side can take a
-count that is neither the old count nor zero (releases 1.0 to 1.2). After
-a core reset alone, software waits for the end of the map clear
-(``STATUS.CLEAR_BUSY`` 0, or ``IRQ_STATUS.CLEAR_DONE`` from release 1.2),
-then writes 1 to ``IRQ_STATUS.PLOT_OVERFLOW`` and reads
-``OVERFLOW_COUNT`` afresh before it trusts the bit. A fabric reset, alone
-or with a core reset, clears the bit and is not affected.
+reset sets nothing. A status word in flight at a core reset is kept until
+the fabric side has taken it, so after a core reset alone
+``OVERFLOW_COUNT`` goes from the old count to zero and only a lost run
+sets the bit. The bit is cleared by writing 1 to it, and a new overflow
+in the same cycle leaves it set.
 
 From release 1.2, ``IRQ_STATUS.CLEAR_DONE`` is set when
 ``STATUS.CLEAR_BUSY`` falls from 1 to 0, so that software need not poll
@@ -464,9 +457,8 @@ cycle t would return CLEAR_BUSY = 1 and one in cycle t + 1 would return 0,
 a read of ``IRQ_STATUS`` returns CLEAR_DONE = 1 from cycle t + 2, and
 ``irq`` rises in cycle t + 3 if ``IRQ_ENABLE.CLEAR_DONE`` is 1. A read in
 cycle t is one whose data phase is in cycle t. Every fall sets it,
-whatever made CLEAR_BUSY 1: a clear commanded by
-``COMMAND.CLEAR``, the map clear after a core reset (section 3.2), or both
-at once. The bit is cleared by writing 1 to it. A W1C write whose data
+whatever made CLEAR_BUSY 1: a clear commanded by ``COMMAND.CLEAR``, the
+map clear after a core reset (section 3.2), or both at once. The bit is cleared by writing 1 to it. A W1C write whose data
 phase is in cycle t + 1 leaves it set, and one in cycle t + 2 or later
 clears it. Writing 1 while CLEAR_BUSY is still 1 clears the bit, and the
 coming fall sets it again. ``IRQ_ENABLE.CLEAR_DONE`` is read and written

@@ -733,22 +733,43 @@ latched when a fabric reset was asserted is the first after the release,
 so CLEAR_BUSY can read 1 for one transfer after a fabric reset and then
 fall, which sets CLEAR_DONE (Interface, section 7.5).
 
-A reset of the sending side does not keep its held word: the reset drops
-the request at once, and while its acknowledge synchronizer still reads 0
-the sender loads the held word again early in the reset,
-while the receiver may still take the request that was in flight. For the
-status word, in zero-delay simulation of resets of the minimum length and
-above, about one core reset in ten gives a take less than one core period
-after such a load, as late as 3 ps before the fabric's edge (runs record
-Handshake Words Under Reset), so the fabric can capture a mixed overflow
-count and set IRQ_STATUS.PLOT_OVERFLOW falsely. The configuration word is
-taken by the faster core clock within about one fabric cycle, before the
-fabric's reset reloads it, and no such take was seen in 4,000 fabric
-resets. The mend is a change of the handshake's RTL, which the metal-only
-release 1.2 cannot make: releases 1.0 to 1.2 keep the behaviour, and the
-Interface, section 7.5, gives software's handling. A candidate mend, a
-hold-off of each sender's next handshake after its own reset, passes the
-same simulation and is described beside its patch in ``eco/cdc_reset/``.
+Each sender holds off its next handshake after a reset of its own domain,
+because the receiver can still take the request that the reset dropped.
+The synchronous reset loads a hold-off counter, which counts down to zero
+after the reset ends, and the sender starts no handshake, and loads no
+held word, until the counter is zero. In normal operation the counter
+stays at zero, and the handshake and its latency are as above.
+
+The lengths are derived from the sender's period Ts and the receiver's
+period Tr. The receiver can take the dropped request up to 2 Tr after the
+sender's first reset edge, through its two-stage synchronizer, and the
+acknowledge of that take reaches the sender's synchronizer output within
+3 Ts. Every sender edge up to 2 Tr + 3 Ts after the first reset edge must
+therefore be free of a start. A hold-off of L cycles allows the first
+start at the sender's edge L + 1, so the least length is the number of
+whole sender periods in that time. The following table gives both lengths
+in sender cycles for the clocks of section 2.1. Each has one cycle of
+margin.
+
+============== ======= ============================= ====== ======
+Handshake      Sender  2 Tr + 3 Ts                   Least  Length
+============== ======= ============================= ====== ======
+Configuration  fabric  2 x 0.833 + 3 x 2.5 = 9.17 ns 3      4
+                       (3.7 fabric periods)
+Status         core    2 x 2.5 + 3 x 0.833 = 7.50 ns 9      10
+                       (9.0 core periods)
+============== ======= ============================= ====== ======
+
+After the hold-off the sender starts only when its request is low and its
+acknowledge synchronizer reads 0. No take of the old request then remains,
+and the next take answers the new request. Every word that the receiver
+takes is the word loaded with the request it answers, and it has been
+stable for at least one core period before the take, which is the bound
+that the constraints set on every path between the clocks. After a core reset
+alone, OVERFLOW_COUNT goes from the old count to zero, and
+IRQ_STATUS.PLOT_OVERFLOW is set only by a real overflow (runs record
+Handshake Words Under Reset). The configuration hold-off ends long before
+a transfer after a fabric reset can be needed.
 
 A register write and a column in progress meet as follows: the slices take
 G at each marker, and the other sweep settings at each sweep operation, so a
