@@ -16,7 +16,7 @@ BENCH_FILES  := tb/pmap_model.sv tb/pmap_tb.sv
 # One word a run: plusargs without their plus signs, joined by colons
 BENCH_RUNS := \
   test=workload \
-  test=registers,map_clear,fabric_first_write,clear_drain \
+  test=registers,map_clear,fabric_first_write,clear_drain,clear_done \
   test=fold,beams_per_cycle,lane_revisit,same_cycle_word,sweep_lanes,credit_double_free,forward_lanes \
   test=bursts,spread,marker_barrier,thresholds,write_lanes,marker_holdoff,sweep_pace,lane_streams \
   test=guard_change,guard_raise,first_marker,config_idle,late_lanes \
