@@ -322,16 +322,6 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE)/views/pmap_slice_$(corner
 TOP     := $(BUILD)/pmap
 TOP_SDC := constraints/pmap_func.sdc constraints/pmap_shift.sdc
 
-# The release 1.2 top: release 1.1's with CLEAR_DONE wired from its spare
-# cells (eco/clear_done). RELEASE=1.1 signs off the release 1.1 tops.
-RELEASE    ?= 1.2
-CHANGE     := $(BUILD)/clear_done
-CHANGE_SRC := $(CHANGE)/src
-CHANGE_TOP := $(CHANGE)/pmap
-ifeq ($(filter 1.1 1.2,$(RELEASE)),)
-$(error RELEASE must be 1.1 or 1.2, not $(RELEASE))
-endif
-
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(RTL) $(word 1,$(TOP_SDC)) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTHESIS_DONT_USE_TOP) $(SYNTHESIS_CLOCK_GATE_TOP))
 
@@ -430,11 +420,6 @@ RESET_X_NETLIST := $(RESET_X_CELLS) models/fakeregfile_128x64.sv $(SLICE)/place.
     rtl/pmap_pkg.sv tests/reset_x_tb.sv
 $(eval $(call reset_x_run,netlist,$(RESET_X_NETLIST),PASS,netlist,reset_x_netlist))
 
-# The release 1.2 top's final netlist, whose CLEAR_DONE registers take
-# their reset through their data inputs
-$(eval $(call reset_x_run,clear_done,$(RESET_X_CELLS) models/fakeregfile_128x64.sv $(SLICE)/final.v \
-    $(CHANGE_TOP)/final.v rtl/pmap_pkg.sv tests/reset_x_tb.sv,PASS,netlist))
-
 .PHONY: xcheck xcheck-fault xcheck-netlist
 xcheck: $(BUILD)/xcheck/rtl/xcheck.ok
 xcheck-fault: $(BUILD)/xcheck/fault/xcheck.ok
@@ -450,12 +435,8 @@ xcheck-netlist: $(BUILD)/xcheck/netlist/xcheck.ok
 # fail: the bench loads the held word again inside the window, or bypasses
 # the receiver's request synchronizer. Resets are drawn 1 to 4 sender cycles
 # long, and again at the specification's minimum lengths and above (16 to
-# 24 core cycles, 8 to 12 fabric cycles). The status word under core resets
-# fails on the design at both lengths: a core reset reloads the held word
-# while the fabric may still take the request in flight (a listed miss,
-# outside CI and make signoff; run make -k cdc-reset to see every case).
-# The configuration word under fabric resets is the same check the other
-# way.
+# 24 core cycles, 8 to 12 fabric cycles): the status word under core
+# resets, and the configuration word under fabric resets.
 CDC_RESET_CASES := status_control status_fault status_settle_fault \
     config_control config_fault config_settle_fault config_reset \
     config_reset_min status_reset status_reset_min
@@ -481,24 +462,6 @@ $(eval $(call cdc_reset_cases,$(CDC_RESET_DIR)))
 
 .PHONY: cdc-reset
 cdc-reset: $(foreach run,$(CDC_RESET_CASES),$(CDC_RESET_DIR)/$(run).ok)
-
-# The same cases on a copy of the unit with eco/cdc_reset/rtl.patch, a
-# candidate for a later RTL release. Here the status word under core resets
-# must pass as well.
-CDC_MEND_DIR := $(BUILD)/cdc_reset_mend
-
-$(CDC_MEND_DIR)/rtl/pmap_cdc.sv: rtl/pmap_cdc.sv eco/cdc_reset/rtl.patch
-	@mkdir -p $(@D)
-	@cp rtl/pmap_cdc.sv $@
-	@patch -p1 --batch --no-backup-if-mismatch -d $(CDC_MEND_DIR) < eco/cdc_reset/rtl.patch > /dev/null
-
-$(CDC_MEND_DIR)/files.f: rtl/pmap_pkg.sv rtl/pmap_sync.sv $(CDC_MEND_DIR)/rtl/pmap_cdc.sv tests/cdc_reset_tb.sv
-	@printf '%s\n' $^ > $@
-
-$(eval $(call cdc_reset_cases,$(CDC_MEND_DIR)))
-
-.PHONY: cdc-reset-mend
-cdc-reset-mend: $(foreach run,$(CDC_RESET_CASES),$(CDC_MEND_DIR)/$(run).ok)
 
 # --------------------------------------------------------------------------
 # Detection to record latency
@@ -601,8 +564,9 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 # last netlist of each level against the RTL, the SLVT share, the
 # reset check on the RTL and the placed netlists, the scan shift
 # simulation of the final netlists, flat timing of both levels, the clock
-# report of each and the detection to record latency, and the testbench's
-# runs on the RTL. The faulty copies of the last six checks must fail.
+# report of each, the detection to record latency, the handshake words
+# under reset, and the testbench's runs on the RTL. The faulty copies of
+# the last seven checks must fail.
 ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early.ok) \
     $(SLICE)/route.ok $(SLICE)/final.gds $(SLICE)/equiv/final/equiv.ok \
     $(if $(filter pmap,$(LEVELS)),$(TOP)/route.ok $(TOP)/final.gds $(TOP)/equiv/final/equiv.ok) \
@@ -614,7 +578,7 @@ ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack.ok $(BUILD)/$(level)/early
     $(SLICE)/check.log $(if $(wildcard flow/pmap/check.tcl),$(TOP)/check.log) \
     $(if $(filter pmap,$(LEVELS)),flat-timing flat-timing-fault clock-report-slice clock-report-top \
         clock-report-fault) \
-    $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok eco-modes-fault \
+    $(BUILD)/latency/rtl/latency.ok $(BUILD)/latency/fault/latency.ok eco-modes-fault cdc-reset \
     $(if $(filter pmap,$(LEVELS)),$(BUILD)/latency/netlist/latency.ok $(BUILD)/latency/synth/latency.ok) \
     bench
 
@@ -881,13 +845,10 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 # faults run and the figures are compared with runs/signoff.csv, which a
 # release run may not write. SIGNOFF_BARS= gives a working run that
 # renews the record.
-# Release 1.2 signs off the changed top in place of release 1.1's, after
-# the project's checks of both and the change's own.
 SIGNOFF_BARS   ?= --release
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
-SIGNOFF_TOP    := $(if $(filter 1.1,$(RELEASE)),pmap,pmap_clear_done)
-SIGNOFF_CHECKS := ci idle-power flat-timing clock-report-slice clock-report-top handoff \
-    $(if $(filter 1.2,$(RELEASE)),clear-done-checks)
+SIGNOFF_TOP    := pmap
+SIGNOFF_CHECKS := ci idle-power flat-timing clock-report-slice clock-report-top handoff
 
 .PHONY: signoff signoff-revision
 signoff-revision: $(SIGNOFF_CHECKS)
@@ -949,13 +910,6 @@ doc/images/spares_$(REVISION).svg: doc/spares_$(REVISION)_pmap.csv doc/spares_$(
 # --------------------------------------------------------------------------
 
 -include flow/handoff.mk
-
-# --------------------------------------------------------------------------
-# Release 1.2 change
-# --------------------------------------------------------------------------
-
-# CLEAR_DONE on spare cells of the routed release 1.1 top
--include eco/clear_done/clear_done.mk
 
 # --------------------------------------------------------------------------
 # Mutant proofs

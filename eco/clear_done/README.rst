@@ -6,6 +6,12 @@
 CLEAR_DONE Interrupt Patch
 ==========================
 
+These patches and ``clear_done.mk`` made release 1.2, a metal-only change
+of the routed release 1.1 top. They run at commit f509933, whose Makefile
+includes ``clear_done.mk``. From release 1.3 the RTL, bench and model in
+``rtl/``, ``tb/`` carry the change, so the patches no longer apply there
+and the Makefile leaves them out of the build and CI.
+
 1. Testbench patch
 ==================
 
