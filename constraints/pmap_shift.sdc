@@ -38,13 +38,17 @@ set crossing_bound 833
 # Fabric to core: configuration data, request and clear toggle
 set_max_delay -ignore_clock_latency $crossing_bound \
     -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# Hold across the crossing is meaningless, because the clocks are taken as unrelated.
+# Hold across the crossing is not timed, because a capture pulses one clock
+# port alone (Integration Notes, section 3): no register of one clock
+# captures on the pulse on which a register of the other launches. While
+# shifting both ports pulse together, but no chain crosses a domain and
+# every scan flop takes its scan input.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Core to fabric: acknowledge, status data and request
 set_max_delay -ignore_clock_latency $crossing_bound \
     -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Hold across the crossing is meaningless, because the clocks are taken as unrelated.
+# Hold across the crossing is not timed, for the reason given above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # --------------------------------------------------------------------------

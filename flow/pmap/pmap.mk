@@ -144,6 +144,34 @@ endef
 $(foreach stage,$(PMAP_TIMING_STAGES),$(foreach mode,$(PMAP_MODES),$(foreach corner,$(PMAP_CORNERS), \
     $(eval $(call pmap_timing,$(stage),$(mode),$(corner))))))
 
+# Shift-mode hold between the clocks at a routed stage, at one corner, with
+# the shift SDC less its two clock-to-clock hold exceptions: the ends timed
+# and missed in each direction, as a record of what the capture rule of the
+# shift mode leaves untimed. The filter must remove both lines.
+$(PMAP_BUILD)/cross_hold.sdc: constraints/pmap_shift.sdc
+	@mkdir -p $(@D)
+	@grep -v -E '^set_false_path -hold -from \[get_clocks (fabric|core)_clk\] -to \[get_clocks (core|fabric)_clk\]$$' $< > $@
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 || { echo "FAIL cross_hold.sdc: two exceptions expected"; exit 1; }
+
+# $(1) stage, $(2) corner
+define pmap_cross_hold
+$(PMAP_BUILD)/cross_hold_$(1)_$(2).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
+$(PMAP_BUILD)/cross_hold_$(1)_$(2).figures: private export SLOW_LIBS = $$(call corner_libs,$(2)) $(call pmap_slice_view,$(2))
+$(PMAP_BUILD)/cross_hold_$(1)_$(2).figures: $(PMAP_BUILD)/$(1).odb scripts/cross_hold.tcl \
+        $(PMAP_BUILD)/cross_hold.sdc $(call pmap_slice_view,$(2))
+	@echo "shift-mode hold between the clocks of pmap at $(1), $(2)"
+	@RESULTS=$(PMAP_BUILD) REPORTS=$(PMAP_BUILD)/reports TIMING_STAGE=$(1) TIMING_CORNER=$(2) \
+	TIMING_SDC=$(PMAP_BUILD)/cross_hold.sdc \
+	$$(LAYOUT) scripts/cross_hold.tcl > $(PMAP_BUILD)/cross_hold_$(1)_$(2).log 2>&1 \
+	    || { tail -30 $(PMAP_BUILD)/cross_hold_$(1)_$(2).log; exit 1; }
+	@cat $$@
+endef
+
+$(foreach stage,eco final,$(foreach corner,$(PMAP_CORNERS),$(eval $(call pmap_cross_hold,$(stage),$(corner)))))
+
+.PHONY: cross-hold-top
+cross-hold-top: $(foreach stage,eco final,$(foreach corner,$(PMAP_CORNERS),$(PMAP_BUILD)/cross_hold_$(stage)_$(corner).figures))
+
 # $(1) corner
 define pmap_clock_report
 $(PMAP_BUILD)/clock_$(1).figures: private export MACRO_LEFS = $(PMAP_SLICE_LEF)
