@@ -592,8 +592,12 @@ plan of the release 1.2 change (the CLEAR_DONE logic, the nets and spare
 cells it uses, its clock connection, timing and tests) was given, with
 the requirements, to a reviewer who had no part in it. The reviewer
 worked cases through it on the patched register block, its transfer
-block and a stand-in for the core side. The following table gives the
-findings. The change's record is the runs record CLEAR_DONE Change.
+block and a stand-in for the core side. The change's record is the runs
+record CLEAR_DONE Change. Release 1.3 makes CLEAR_DONE in the RTL and lays
+out both revisions from it. The scripts and patches of the release 1.2
+change, with the make targets named below, stay in ``eco/clear_done/``
+outside the build and run at commit f509933 (release 1.2). The following
+table gives the findings.
 
 .. list-table::
    :header-rows: 1
@@ -724,7 +728,9 @@ findings. The change's record is the runs record CLEAR_DONE Change.
      - Low
      - Interface sections 7.2, 7.5 and 8, the Block Specification's
        register, interrupt and scan sections and the Integration Notes
-       give the change; the scan coverage cost is stated.
+       give the change; the scan coverage cost is stated. Release 1.3
+       makes CLEAR_DONE in the RTL, which puts its three registers on the
+       scan chains.
      - Scan shift simulation of the changed netlists
    * - CD-11
      - Found while working the change, present since release 1.0: a core

@@ -301,39 +301,23 @@ about 36 um from a group (runs record Spare Cells).
 7.1 Spares Used by Release 1.2
 ------------------------------
 
-Release 1.2 wires 16 top-level spare cells into the CLEAR_DONE interrupt
-(Block Specification, section 19). The spare lists of ``doc/`` describe
-the release 1.1 layouts, where every spare is free. In the release 1.2
-layouts the following cells are used, and every other spare cell of both
-levels is still tied off and free.
-
-========== ============================================================
-Revision   Spare cells used
-========== ============================================================
-Base       ``spare_g15``: flop_0, flop_1, inv_0, inv_1, nor_0, nor_1,
-           nand_0, nand_1, mux_0, oai_0, aoi_0; ``spare_g14``: flop_0,
-           nor_0, aoi_0, mux_0; ``spare_g26``: inv_0
-Strip      ``spare_g15``: the same eleven cells; ``spare_g14``: flop_0,
-           nor_0, aoi_0, mux_0, inv_0
-========== ============================================================
-
-Group numbers differ between the revisions, and the script that made the
-change picked the groups nearest the register file in each. The used
-flops are clocked by the ``irq`` register's leaf of the fabric tree and
-are on no scan chain.
+Release 1.3 uses no spare cell. CLEAR_DONE, which release 1.2 wired from
+16 top-level spare cells of the release 1.1 layouts, is part of the RTL of
+release 1.3 (Block Specification, section 19), and every spare cell of
+both levels is tied off and free. The spare lists of ``doc/`` describe the
+release 1.1 layouts.
 
 7.2 Register Change of Release 1.2
 ----------------------------------
 
-``IRQ_STATUS[1]`` (CLEAR_DONE, W1C) and ``IRQ_ENABLE[1]`` are new, and
-``irq`` is the OR of both enabled sources (Interface, sections 7.2 and
-7.5). The ports, pins, LEF, outline and the timing of every other path
-are those of release 1.1. In the hand-off models the arcs of
-``ahb_hrdata[1]`` and ``irq`` and the setup and hold arcs of the bus
-inputs into the new registers change; ``compare.log`` of the release 1.2
-hand-off lists every changed arc. The CLEAR_DONE bit reads 1 after
-power-up, so driver software clears it before enabling it, and tells the
-releases apart with the probe of the Interface document, section 1.
+``IRQ_STATUS[1]`` (CLEAR_DONE, W1C) and ``IRQ_ENABLE[1]`` came with
+release 1.2, and ``irq`` is the OR of both enabled sources (Interface,
+sections 7.2 and 7.5). Release 1.3 keeps the ports and registers of
+release 1.2. It is a new layout of both revisions from its RTL, and its
+hand-off views are written from those layouts. The CLEAR_DONE bit reads 1
+after power-up, so driver software clears it before enabling it, and
+tells release 1.1 from the later releases with the probe of the Interface
+document, section 1.
 
 8. Status
 =========

@@ -22,12 +22,13 @@ interrupt.
 This document gives everything that can be seen at the ports and
 registers. The internal structure is given in the Block Specification.
 
-Release 1.2 adds one interrupt source, ``CLEAR_DONE`` (sections 7.2, 7.5
-and 9). Everything else is as in release 1.1, and ``ID`` is the same in
-both. Software tells them apart with ``irq`` masked at its interrupt
+Release 1.3 has the ports and registers of release 1.2, which added one
+interrupt source, ``CLEAR_DONE`` (sections 7.2, 7.5 and 9), to those of
+release 1.1. ``ID`` is the same in every release. Software tells release
+1.1 from the later releases with ``irq`` masked at its interrupt
 controller: it reads ``IRQ_ENABLE``, writes the value read with bit 1 set,
-reads it back (bit 1 reads 0 in release 1.1 and 1 in release 1.2), writes
-the first value again and then writes 2 to ``IRQ_STATUS``.
+reads it back (bit 1 reads 0 in release 1.1 and 1 from release 1.2),
+writes the first value again and then writes 2 to ``IRQ_STATUS``.
 
 2. Ports
 ========
@@ -501,8 +502,7 @@ is the time of section 7.4 for a status word to cross.
 8. Scan
 =======
 
-Full scan covers both domains, with no chain crossing a domain. The three
-registers of CLEAR_DONE (release 1.2) are on no chain. Chain k
+Full scan covers both domains, with no chain crossing a domain. Chain k
 for k = 0 to 7 runs from ``scan_in[k]`` through the four chains of slice k
 to ``scan_out[k]``. Chains 8 to 12 hold the top's core-domain registers in
 five parts that differ by at most one register, and chain 13 holds its

@@ -810,18 +810,14 @@ enables are joined to ``scan_en`` when the scan flops are swapped in.
 12. Scan
 ========
 
-Full scan covers both domains, with no chain crossing a domain. The three
-CLEAR_DONE registers of release 1.2 (section 19) are spare flops without
-scan and are on no chain: 3 of the top's 15,820 registers (0.02%), or 3
-of the block's 43,484 (0.007%), are not scanned, and the logic between
-them and the register file is tested only through the registers around
-it. Each slice has 4 chains on its own scan ports. The top's ``scan_in[k]`` for k = 0 to 7
-feeds slice k's chains in series (chain 0 to 3) to ``scan_out[k]``, about
-3,460 registers. The top's core registers, about 15,500, would make one
-chain four and a half times as long, and the longest chain sets the test
-time. They are therefore cut into five chains (8 to 12) of about 3,100
-registers, each a compact region of the placed top, and chain 13 holds the
-fabric registers. No chain ends on a synchronizer's first stage.
+Full scan covers both domains, with no chain crossing a domain. Each
+slice has 4 chains on its own scan ports. The top's ``scan_in[k]`` for
+k = 0 to 7 feeds slice k's chains in series (chain 0 to 3) to
+``scan_out[k]``, about 3,460 registers. The top's core registers, about
+15,500, would make one chain four and a half times as long, and the
+longest chain sets the test time. They are therefore cut into five
+chains (8 to 12) of about 3,100 registers, each a compact region of the
+placed top, and chain 13 holds the fabric registers. No chain ends on a synchronizer's first stage.
 
 Every chain lies in one clock tree. A slice's chains are clocked by its own
 root gate, the top's core chains by the top's register tree and chain 13
@@ -1106,10 +1102,9 @@ them out. Utilization, idle power (their leakage), the cell ceiling of the
 sign-off configuration and the equivalence proofs count them as they stand.
 The Integration Notes list the groups of each level with their places.
 
-Release 1.2 uses 16 cells of the top-level groups nearest the register
-file's ``irq`` register (section 19): of three groups in the base
-revision and two in the strip revision. The rest of those groups, the
-other top groups and every slice group are still free.
+Release 1.3 uses no spare cell, because CLEAR_DONE, which release 1.2
+made on 16 top-level spare cells, is part of its RTL (section 19). Every
+group of both levels is free.
 
 16. Clock Structure
 ===================
@@ -1249,26 +1244,29 @@ runs records give the reason for each. The top's register clock gates are
 put in by synthesis and need no RTL change.
 After the freeze an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and the reason is recorded with the run
-that shows it.
+that shows it. Release 1.3 changes two units in this way. The register
+file holds CLEAR_DONE (section 19), and the clock-crossing unit holds off
+each sender after its own reset (section 10.3, review finding CD-11).
 
 19. Release 1.2: CLEAR_DONE
 ===========================
 
-Release 1.2 adds the end-of-clear interrupt of the Interface document
+Release 1.2 added the end-of-clear interrupt of the Interface document
 (sections 7.2, 7.5 and 9) as a change in the metal layers of the routed
-release 1.1 top, on its spare cells (section 15.7). The slices, the RTL,
-testbench and model of release 1.1 and every layout stage stay as they
-are, so the release 1.1 databases still build. The RTL, model and
-testbench of release 1.2 are patches of the release 1.1 sources, and the
-change is a layout stage that runs on the final top of each revision.
+release 1.1 top, on its spare cells (section 15.7). In release 1.3 the
+same logic is part of the RTL (``pmap_regs``), and both revisions are laid
+out from that RTL. Its three registers are on the scan chains like every
+other register, and no spare cell is used. The scripts and patches of the
+release 1.2 change stay in ``eco/clear_done/``, outside the build, and
+run at commit f509933 (release 1.2). The runs record CLEAR_DONE Change
+gives the spare cells, nets, layers and timing of that change.
 
 19.1 Logic
 ----------
 
-The register block gains three registers and two changed paths. The
-spare flops have only an inverted output and no reset, so each takes the
-register file's synchronous reset through its data input, as the other
-registers of the block do.
+The register block holds three registers for CLEAR_DONE and changes two
+paths. Each register takes the register file's synchronous reset, like
+the other registers of the block. The following table gives them.
 
 =================== ======================================================
 Register or path    Function
@@ -1281,52 +1279,5 @@ clear_done_enable   Loaded from HWDATA[1] by a write to IRQ_ENABLE, 0 in
                     reset
 ``irq``             (PLOT_OVERFLOW and its enable) or (CLEAR_DONE and its
                     enable), 0 in reset, from its own register
-Read data bit 1     Ored with CLEAR_DONE at IRQ_STATUS and with its enable
-                    at IRQ_ENABLE, at the first buffer after the read
-                    multiplexer
+Read data bit 1     CLEAR_DONE at IRQ_STATUS and its enable at IRQ_ENABLE
 =================== ======================================================
-
-The following table gives the spare cells that carry it, with the
-existing nets found by function in the release 1.1 netlist
-(``scripts/eco_nets.py``: every net's value over 4,096 random register
-states, compared with the wanted function). The equivalence proof of the
-changed netlist against the resynthesised patched RTL confirms every
-choice.
-
-=============== ============================================== ============
-Spare           Function                                       Group
-=============== ============================================== ============
-INVx2           CLEAR_BUSY from the existing inverted net      nearest
-NOR2x1          D of clear_busy_last: reset_n and CLEAR_BUSY   nearest
-DFFHQNx1        clear_busy_last, output inverted               nearest
-NOR2x1          Fall: clear_busy_last and not CLEAR_BUSY       nearest
-NAND2x1         Not (write enable and IRQ_STATUS decode)       nearest
-INVx2           Not HWDATA[1]                                  nearest
-AO22x1          Hold: clear_done and no W1C of bit 1           nearest
-OAI22x1         Inverted D of clear_done: reset_n and          nearest
-                (fall or hold)
-DFFHQNx1        clear_done                                     nearest
-AOI22x1         Inverted read term of bit 1                    nearest
-NOR2x1          reset_n and HWDATA[1]                          second
-AOI22x1         Inverted D of clear_done_enable: the enable    second
-                register's existing load and its inverse
-DFFHQNx1        clear_done_enable                              second
-AO22x1          Both interrupt terms, into the AND gate ahead  second
-                of the ``irq`` register in place of the first
-INVx2, NAND2x1  Read data bit 1 ored with the read term        by distance
-=============== ============================================== ============
-
-The three flops take the clock leaf of the ``irq`` register on the free
-fabric tree, so the new registers and ``irq`` are clocked alike. The
-inputs of the used spares leave their tie nets; no cell is added,
-removed, moved or resized.
-
-19.2 Layers and Timing
-----------------------
-
-The change's nets are guided onto M2 to M4. Every net whose pins change
-is routed anew in full, and the detailed router takes a few of them up to
-M7 near the register file. The change therefore differs from release 1.1
-on M1 (the landings of the new V1 vias on the cells' pins), M2 to M7 and
-V1 to V6, 13 masks, with M8, M9, V7, V8 and every base layer unchanged. The runs record CLEAR_DONE Change gives the nets, layers,
-timing and clock figures of each revision.
