@@ -742,7 +742,7 @@ table gives the findings.
      - Release 1.3 mends it in the RTL. Each sender holds off its next
        handshake after a reset of its own domain, the status sender for 10
        core cycles and the configuration sender for 4 fabric cycles, so
-       the held word stays as loaded until the receiver has taken it
+       the held word stays as loaded while the receiver can still take it
        (Block Specification, section 10.3). CLEAR_BUSY is one bit and 1
        during the map clear after the reset, so CLEAR_DONE was never
        affected.

@@ -445,8 +445,8 @@ from a register: it follows the bits one fabric cycle later.
 differs from the one before and is not zero, in the cycle in which
 ``OVERFLOW_COUNT`` takes that count. The first count after a fabric
 reset only loads ``OVERFLOW_COUNT``, and the count of zero after a core
-reset sets nothing. A status word in flight at a core reset is kept until
-the fabric side has taken it, so after a core reset alone
+reset sets nothing. A core reset leaves the status word in flight as it
+is while the fabric side can still take it, so after a core reset alone
 ``OVERFLOW_COUNT`` goes from the old count to zero and only a lost run
 sets the bit. The bit is cleared by writing 1 to it, and a new overflow
 in the same cycle leaves it set.
