@@ -839,8 +839,9 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 
 # Every level of a revision from its sources to GDS with the project's own
 # checks and the idle power check, then the sign-off command on the slice
-# and on the top, which needs the slice's run. Both runs go ahead whatever
-# the first gives, and the target fails if either fails.
+# and on the top, which needs the slice's run. The sign-off runs go ahead
+# whatever the own checks and the first run give, and the target fails if
+# any of them fails.
 # The release bars by default: nothing may stand open, the release-only
 # faults run and the figures are compared with runs/signoff.csv, which a
 # release run may not write. SIGNOFF_BARS= gives a working run that
@@ -848,11 +849,12 @@ clock-report-fault: $(CLOCKS)/fault/clock.ok
 SIGNOFF_BARS   ?= --release
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 SIGNOFF_TOP    := pmap
-SIGNOFF_CHECKS := ci idle-power flat-timing clock-report-slice clock-report-top handoff
+SIGNOFF_CHECKS := ci idle-power flat-timing clock-report-slice clock-report-top handoff cross-hold-top
 
 .PHONY: signoff signoff-revision
-signoff-revision: $(SIGNOFF_CHECKS)
+signoff-revision:
 	@status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	for level in pmap_slice $(SIGNOFF_TOP); do \
 	  lock=""; if [ $$level != pmap_slice ]; then lock="flock build/signoff.lock"; fi; \
 	  $$lock signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
