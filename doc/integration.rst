@@ -204,6 +204,17 @@ switches, with 25% of the shift period outside the block on the core
 clock, and its paths into the fabric domain are bounded by one shift
 period. There is no separate capture mode.
 
+A capture must pulse one clock port alone: each capture cycle pulses
+either ``core_clk`` or ``fabric_clk``, and the other port is held.
+Shifting pulses both ports together. The fabric clock reaches its
+registers 180 to 370 ps before the core clock reaches the top's core
+registers, so a capture on both ports at once could let a core register
+take the value that a fabric register launched on the same pulse. The
+shift SDC and the hand-off shift SDC therefore make hold false between
+the two clocks, with this rule as the reason. Paths between the domains
+are tested by a capture on the receiving clock alone, launched by the
+last shift pulse.
+
 4. Pins and Port Timing
 =======================
 
