@@ -26,19 +26,19 @@ pmap-base,bench_full_start_ns,423.3
 pmap-base,bench_idle_end_ns,8930.9
 pmap-base,bench_idle_start_ns,7262.9
 pmap-base,bench_spread_detections_per_kcycle,4000
-pmap-base,cell_area_um2,9965.44
+pmap-base,cell_area_um2,9873.33
 pmap-base,core_area_um2,148691
 pmap-base,die_area_um2,148691
-pmap-base,excepted_endpoints,3455
+pmap-base,excepted_endpoints,3481
 pmap-base,exceptions,16
-pmap-base,hold_slack_ns,0.006556
+pmap-base,hold_slack_ns,0.007265
 pmap-base,max_delays_ns,10.833
 pmap-base,period_ns,0.833
 pmap-base,power_mw,637.409
-pmap-base,setup_slack_ns,0.021889
-pmap-base,synth_cells,37056
-pmap-base,timed_endpoints,88485
-pmap-base,wire_length_um,588163
+pmap-base,setup_slack_ns,0.044107
+pmap-base,synth_cells,36940
+pmap-base,timed_endpoints,88535
+pmap-base,wire_length_um,588400
 pmap-clear_done-base,bench_burst_detections_per_lane_kcycle,999
 pmap-clear_done-base,bench_cycles,10708
 pmap-clear_done-base,bench_full_end_ns,7096.1
@@ -86,19 +86,19 @@ pmap-strip,bench_full_start_ns,423.3
 pmap-strip,bench_idle_end_ns,8930.9
 pmap-strip,bench_idle_start_ns,7262.9
 pmap-strip,bench_spread_detections_per_kcycle,4000
-pmap-strip,cell_area_um2,9992.46
+pmap-strip,cell_area_um2,9852.19
 pmap-strip,core_area_um2,139735
 pmap-strip,die_area_um2,139735
-pmap-strip,excepted_endpoints,3455
+pmap-strip,excepted_endpoints,3481
 pmap-strip,exceptions,16
-pmap-strip,hold_slack_ns,0.008888
+pmap-strip,hold_slack_ns,0.007941
 pmap-strip,max_delays_ns,10.833
 pmap-strip,period_ns,0.833
 pmap-strip,power_mw,637.425
-pmap-strip,setup_slack_ns,0.032159
-pmap-strip,synth_cells,37056
-pmap-strip,timed_endpoints,88485
-pmap-strip,wire_length_um,591887
+pmap-strip,setup_slack_ns,0.036373
+pmap-strip,synth_cells,36940
+pmap-strip,timed_endpoints,88535
+pmap-strip,wire_length_um,587319
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
 pmap_slice,bench_full_end_ns,7096.1
