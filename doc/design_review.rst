@@ -760,3 +760,26 @@ table gives the findings.
        in two runs of 2,000 fabric resets on release 1.2, 7,056 and 6,788
        on release 1.3), because the faster core takes it before the sender could load
        it again.
+   * - CD-12
+     - Found after release 1.2: the shift SDC made hold false between
+       ``fabric_clk`` and ``core_clk`` because the clocks were taken as
+       unrelated, which is not true in shift mode, where both ports carry
+       the one shift clock and capture is timed. The fabric clock reaches
+       its registers 183 to 402 ps before the core clock reaches the top's
+       core registers, so a capture pulse on both ports could let a core
+       register take the value launched on the same pulse. The hand-off
+       shift SDC carried the same exception.
+     - Medium
+     - A capture pulses one clock port alone (Integration Notes, section
+       3; Interface, section 3.1), and the two exceptions give this rule
+       as their reason. Timing the hold instead was tried: the shift pass
+       met it with 1,984 and 1,491 delay cells and left functional setup
+       at SS at -114.2 and -162.3 ps, because the padding at the core
+       registers' data pins also slows their same-clock load-enable
+       paths.
+     - ``make cross-hold-top`` (runs record Shift-Mode Hold Between the
+       Clocks) times this hold without the two exceptions, before the
+       shift pass and on the final top: all 134 fabric-to-core ends miss
+       it, by up to 234.2 ps at FF and 389.7 ps at SS in the base
+       revision, and the 366 core-to-fabric ends meet it. No pattern set
+       was generated with the rule.

@@ -177,23 +177,23 @@ core cycles for ``core_rst_n`` and 8 fabric cycles for ``fabric_rst_n``.
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 
 The following table gives the clock arrival at the block's registers, from
-the clock reports of the routed layouts of commit 3193200 with extracted
-wires. The port
+the clock reports of the final release 1.3 layouts with extracted wires
+(``make clock-report-top``). The port
 registers of the detection, plot and slice interfaces are among the top's
 core registers, and the AHB registers are the fabric registers.
 
 =================== ======== ===================== =====================
 Registers           Corner   Base (ps)             Strip (ps)
 =================== ======== ===================== =====================
-Top core registers  SS       531.6 to 560.5        488.2 to 511.7
-Top core registers  FF       310.0 to 334.3        286.6 to 309.8
-Fabric registers    SS       156.6 to 160.6        154.5 to 158.5
-Fabric registers    FF       98.9 to 105.7         97.4 to 106.2
+Top core registers  SS       565.2 to 591.6        493.4 to 525.3
+Top core registers  FF       335.9 to 353.2        292.3 to 314.0
+Fabric registers    SS       157.9 to 163.3        158.5 to 162.5
+Fabric registers    FF       103.7 to 112.4        100.6 to 108.9
 =================== ======== ===================== =====================
 
 The block has 14 scan chains, all shifting at 10 ns. Chains 0 to 7 run
 through the slices (3,458 flops each), chains 8 to 12 hold the top's core
-registers (3,097 or 3,098 each) and chain 13 the fabric registers (330),
+registers (3,098 or 3,099 each) and chain 13 the fabric registers (336),
 so a pattern takes 3,458 shift cycles. ``make scan-sim-top`` writes the
 length and polarity of every chain, walked from the routed netlist, to
 ``build/scan_sim/pmap/chains.txt`` and shifts every chain to confirm them.
@@ -207,7 +207,7 @@ period. There is no separate capture mode.
 A capture must pulse one clock port alone: each capture cycle pulses
 either ``core_clk`` or ``fabric_clk``, and the other port is held.
 Shifting pulses both ports together. The fabric clock reaches its
-registers 180 to 370 ps before the core clock reaches the top's core
+registers 183 to 402 ps before the core clock reaches the top's core
 registers, so a capture on both ports at once could let a core register
 take the value that a fabric register launched on the same pulse. The
 shift SDC and the hand-off shift SDC therefore make hold false between

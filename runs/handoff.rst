@@ -662,6 +662,56 @@ against the timer was +1.46 ps and -1.06 ps in the base revision
    handoff_check: Liberty SS against the timer: 654 setup and hold, 352 clock-to-output and 4 combinational arcs within 3.0 ps, largest difference +1.97 ps (det_data[185] setup from core_clk), 1 model arcs with a written reason
    handoff_check: Liberty shift FF against the timer: 656 setup and hold, 364 clock-to-output and 9 combinational arcs within 3.0 ps, largest difference -1.40 ps (det_data[185] hold from core_clk), 8 model arcs with a written reason
 
+7.7 Release 1.3 Layouts
+-----------------------
+
+The working build of the release 1.3 RTL ran ``make handoff`` on the new
+layouts of both revisions. The views were written, and the read-back
+failed on two arcs in each revision, both hold arcs of the shift model at
+SS. Every other arc lay within 3 ps.
+
+.. code-block:: text
+
+   FAIL handoff_check: Liberty shift SS against the timer: ahb_hsel hold arc to fabric_clk is -13.48 in the model and -18.90 in the timer, +5.42 ps beyond the tolerance of 3.0
+   FAIL handoff_check: Liberty shift SS against the timer: ahb_htrans[1] hold arc to fabric_clk is -10.68 in the model and -16.10 in the timer, +5.42 ps beyond the tolerance of 3.0
+
+In the strip revision the same two arcs are off by +5.51 ps (15.07 in the
+model against 9.56 in the timer). At FF the same arcs are off by +2.34 and
++2.41 ps, the largest differences there. The worst hold end of both ports
+is ``u_regs.data_address[2]``, an ``SDFHx2``.
+
+Single sessions on the base revision's final database narrowed it down.
+Each wrote the model of the base top from a changed copy of the shift
+view SDC (the hand-off SDC without driving cells) and read the first
+value of the ``ahb_hsel`` fall hold table, or timed the port's paths
+under the same SDC.
+
+============================================== ===================
+Session                                        ``ahb_hsel`` fall
+                                               hold, first value
+============================================== ===================
+Functional model, as built                     -18.79 ps
+Shift model, as built                          -13.37 ps
+Timer, shift view SDC and functional view SDC  -18.79 ps
+Shift, fabric clock period 2.5 ns              -13.37 ps
+Shift, functional maximum input delays         -13.37 ps
+Shift, ``scan_en`` held at 0 or at 1           -13.37 ps
+Shift, ``fabric_rst_n`` held at 1              -13.53 ps
+Shift, functional slice views                  -13.37 ps
+Shift, ``scan_mode`` held at 0                 -18.79 ps
+Shift, ``data_address[2]`` as ``SDFHx1``       -15.97 ps
+============================================== ===================
+
+So the model writer gives these two arcs, in shift mode alone, a
+constant 5.42 ps more than the timer finds on the same paths, at every
+point of the table. The timer has the same arcs in both modes. The term
+follows ``scan_mode`` and the endpoint's cell, and was not found further.
+The model is the stricter one: it asks the chip for 5.4 ps more hold at
+these two inputs than the block needs, against about 150 ps of hold slack
+at SS with the hand-off SDC's budget. This stays a listed miss.
+``make handoff`` fails at its read-back, and ``make signoff`` still runs
+the sign-off command and ends with a failure.
+
 8. Not Checked
 ==============
 
