@@ -316,7 +316,7 @@ Release 1.3 uses no spare cell. CLEAR_DONE, which release 1.2 wired from
 16 top-level spare cells of the release 1.1 layouts, is part of the RTL of
 release 1.3 (Block Specification, section 19), and every spare cell of
 both levels is tied off and free. The spare lists of ``doc/`` describe the
-release 1.1 layouts.
+release 1.3 layouts.
 
 7.2 Register Change of Release 1.2
 ----------------------------------

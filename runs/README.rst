@@ -145,4 +145,5 @@ Record                         Subject
 ``spare_cells.rst``            Spare cell groups at both levels
 ``clear_done.rst``             CLEAR_DONE interrupt on spare cells (release 1.2)
 ``cdc_reset.rst``              Clock-crossing words under their sender's reset
+``shift_cross_hold.rst``       Shift-mode hold between the clocks and its capture rule
 ============================== ====================================================

@@ -283,3 +283,38 @@ part of a make target.
   take while the receiver is in reset.
 * Only the specification's clocks were simulated. A slower fabric clock
   needs a longer status hold-off.
+
+7. Release 1.3
+==============
+
+Release 1.3 takes the mend of section 6 into ``rtl/pmap_cdc.sv`` with the
+same lengths (Block Specification, section 10.3), and ``make ci`` runs
+``make cdc-reset``. The following table gives the four reset cases on the
+RTL of release 1.2 (the frozen unit, from commit 778a2bd) and on the RTL
+of release 1.3, seed 1, from the runs of this session.
+
+===================== ========= ====== ======== ========== ======== =======
+Case                  RTL       Takes  Loaded   Within a   Shortest Verdict
+                                       again    core
+                                                period
+===================== ========= ====== ======== ========== ======== =======
+status_reset_min      1.2       1,934  183      48         3 ps     FAIL
+status_reset_min      1.3       1,706  0        0          --       PASS
+status_reset          1.2       3,009  166      2,145      0 ps     FAIL
+status_reset          1.3       1,706  0        0          --       PASS
+config_reset_min      1.2       8,270  0        0          --       PASS
+config_reset_min      1.3       7,056  0        0          --       PASS
+config_reset          1.2       8,355  0        0          --       PASS
+config_reset          1.3       6,788  0        0          --       PASS
+===================== ========= ====== ======== ========== ======== =======
+
+On the release 1.3 RTL the other six cases give their expected verdicts
+as well: both controls pass, and the four faults of the bench fail. The
+status cases fail before the mend and pass after it. The configuration
+cases pass on both, because at the specification's clocks the faster
+core takes a dropped request before the fabric sender could load its
+word again, so no case of this bench fails for the configuration word
+before the mend. The weaknesses of section 6.4 stand for the laid-out
+design, except the first two: the RTL is now synthesized, laid out,
+proved equal to its netlists and simulated by the sign-off command's
+benches.

@@ -700,12 +700,19 @@ Shift, ``fabric_rst_n`` held at 1              -13.53 ps
 Shift, functional slice views                  -13.37 ps
 Shift, ``scan_mode`` held at 0                 -18.79 ps
 Shift, ``data_address[2]`` as ``SDFHx1``       -15.97 ps
+Functional, reset synchronizer's ``scan_mode``  -13.37 ps
+inputs held at 1
 ============================================== ===================
 
 So the model writer gives these two arcs, in shift mode alone, a
 constant 5.42 ps more than the timer finds on the same paths, at every
 point of the table. The timer has the same arcs in both modes. The term
-follows ``scan_mode`` and the endpoint's cell, and was not found further.
+comes with the fabric registers' reset taken from the ``fabric_rst_n``
+port, as ``scan_mode`` selects in shift mode: the functional SDC with
+only the fabric reset synchronizer's two ``scan_mode`` inputs held at 1
+gives the shift model's value. That reset enters the logic ahead of
+``data_address[2]``, whose data input the two ports share. The cause
+inside the model writer was not found.
 The model is the stricter one: it asks the chip for 5.4 ps more hold at
 these two inputs than the block needs, against about 150 ps of hold slack
 at SS with the hand-off SDC's budget. This stays a listed miss.

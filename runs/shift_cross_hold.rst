@@ -33,9 +33,24 @@ with the shift SDC less its two clock-to-clock hold exceptions, on the
 routed top ahead of the shift-mode ECO pass (stage ``eco``) and on the
 final top, at SS and FF. The filter must remove exactly two lines, and the
 script fails if either direction has no timed end. The following table
-gives the results of the release 1.3 layouts (RELEASE_RUN_PLACEHOLDER).
+gives the results of the release 1.3 layouts, from the ``make signoff``
+run of f1d3c2b (runs record Whole Sign-off Runs, section 11). The final
+top gives the same figures as the shift pass's input in both revisions,
+because that pass repairs only what the shift SDC times.
 
-FIGURES_PLACEHOLDER
+========= ====== ==================== ==================== ================
+Revision  Corner Fabric to core       Core to fabric       Least gap of the
+                 (134 ends)           (366 ends)           clock arrivals
+========= ====== ==================== ==================== ================
+Base      FF     -234.2 ps, 134 miss  +234.6 ps, 0 miss    223.5 ps
+Base      SS     -389.7 ps, 134 miss  +444.8 ps, 0 miss    401.9 ps
+Strip     FF     -187.5 ps, 134 miss  +199.9 ps, 0 miss    183.4 ps
+Strip     SS     -313.3 ps, 134 miss  +375.9 ps, 0 miss    330.9 ps
+========= ====== ==================== ==================== ================
+
+The gap is the least core register arrival less the latest fabric
+register arrival of the clock reports (Integration Notes, section 3). Up
+to release 1.2 none of these ends was timed in either mode.
 
 3. Trial: Timing the Hold
 =========================
