@@ -103,6 +103,14 @@ Release 1.2 base    sign-off   +33.7 ps   0      +6.5 ps  --        0     slice,
 Release 1.2 strip   sign-off   +25.8 ps   0      +7.1 ps  --        0     slice, 24,582 + 256 spares f509933
 Release 1.2 strip   sign-off   +32.2 ps   0      +8.9 ps  --        0     changed top, 31 checks     f509933
 Release 1.2 base    sign-off   +21.9 ps   0      +6.6 ps  --        0     changed top, 31 checks     f509933
+Top, cross hold     ECO        -114.2 ps  -536   +5.9 ps  --        0     trial, 1,984 cells added   3418a35
+Strip, cross hold   ECO        -162.3 ps  --     +8.0 ps  --        0     trial, 1,491 cells added   3418a35
+Top 1.3 base        sign-off   +44.1 ps   0      +7.3 ps  --        --    record only, 8 checks      da73dbe
+Top 1.3 strip       sign-off   +36.4 ps   0      +7.9 ps  --        --    record only, 8 checks      da73dbe
+Release 1.3 base    sign-off   +33.7 ps   0      +6.5 ps  --        0     slice, 29 checks           f1d3c2b
+Release 1.3 strip   sign-off   +25.8 ps   0      +7.1 ps  --        0     slice, 29 checks           f1d3c2b
+Release 1.3 base    sign-off   +44.1 ps   0      +7.3 ps  --        0     top, 30 checks             f1d3c2b
+Release 1.3 strip   sign-off   +36.4 ps   0      +7.9 ps  --        0     top, 30 checks             f1d3c2b
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

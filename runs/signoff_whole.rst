@@ -553,3 +553,86 @@ failed as expected:
 The release 1.1 tops' own checks in the same run gave the figures of
 section 8 (idle 7.770 mW of 59.590 mW base and 7.788 mW of 59.470 mW
 strip). This run is release 1.2.
+
+11. Release 1.3 Run
+===================
+
+``make signoff THREADS=6`` was run once from a fresh clone of f1d3c2b,
+with an empty build folder and an empty ``HOME``, from 01:57 UTC to
+05:40 UTC on 2026-12-28 (3 h 42 min). It built both revisions side by
+side at both levels from the release 1.3 RTL to GDS, ran the project's
+own checks, the idle power check, flat timing, the clock reports, the
+hand-off views and the shift-mode hold between the clocks, ran the
+sign-off command with ``--release`` on the slice and then on the top of
+each revision (``signoff/pmap.toml``; the two top runs one after the
+other), and compared the pins of the two revisions. CI's own script ran
+beside it from 02:24 to 02:52 UTC. The sign-off record's rows of the two
+tops had been renewed from a working run of the same layouts (commit
+44568e9), because the base top's setup slack had moved from +21.9 to
++44.1 ps.
+
+The following table gives the four runs.
+
+===== =================== ========== ================ ===========================================
+Run   Level               Commit     Verdict          Checks that failed
+===== =================== ========== ================ ===========================================
+29    base slice          f1d3c2b    PASS, 29 passed  --
+30    strip slice         f1d3c2b    PASS, 29 passed  --
+31    base top            f1d3c2b    PASS, 30 passed  --
+32    strip top           f1d3c2b    PASS, 30 passed  --
+===== =================== ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   base  figures: ... power_mw=77.887 setup_slack_ns=0.033663 hold_slack_ns=0.006484
+   base  SIGNOFF PASS pmap_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip figures: ... power_mw=77.819 setup_slack_ns=0.02578 hold_slack_ns=0.007117
+   strip SIGNOFF PASS pmap_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   base  PASS  mutants      2 of 2 items passed, 4271 s
+   base  PASS  drc          3 of 3 items passed, 5322 s
+   base  PASS  record       22 of 22 items passed, 0 s
+   base  figures: ... power_mw=637.97 setup_slack_ns=0.044107 hold_slack_ns=0.007265
+   base  SIGNOFF PASS pmap-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   strip PASS  mutants      2 of 2 items passed, 4539 s
+   strip PASS  drc          3 of 3 items passed, 5265 s
+   strip PASS  record       22 of 22 items passed, 0 s
+   strip figures: ... power_mw=637.64 setup_slack_ns=0.036373 hold_slack_ns=0.007941
+   strip SIGNOFF PASS pmap-strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make: *** [Makefile:870: signoff] Error 1
+   end Mon Dec 28 05:40:07 UTC 2026 exit 2
+
+The slices' layouts and figures equal those of release 1.2 (section 10),
+since their netlists are the same. IR drop: slices 0.31% / 0.31% (base)
+and 0.31% / 0.30% (strip), base top 0.43% VDD and 0.42% VSS, strip top
+0.39% VDD and 0.37% VSS. The mutants check left the survivors of section 10 on the tops,
+21 and 23 (all) and 111 (control).
+
+The own checks of the same run, each also run on its faulty input where
+it has one, which failed as expected:
+
+.. code-block:: text
+
+   base  PASS idle_power: idle 7.679 mW is 12.9% of full load 59.510 mW, limit 15%
+   strip PASS idle_power: idle 7.754 mW is 13.1% of full load 59.160 mW, limit 15%
+   base  PASS flat_func_SS: register setup +21.6 ps, hold +18.1 ps, input setup +45.7 ps, hold +44.3 ps, output setup +66.1 ps, hold +40.8 ps
+   base  PASS flat_func_FF: register setup +357.7 ps, hold +5.9 ps, input setup +208.0 ps, hold +8.5 ps, output setup +191.2 ps, hold +9.8 ps
+   base  PASS flat_shift_FF: register setup +666.6 ps, hold +5.9 ps, input setup +4700.9 ps, hold +8.5 ps, output setup +4700.9 ps, hold +9.8 ps
+   strip PASS flat_func_SS: register setup +30.0 ps, hold +22.8 ps, input setup +41.8 ps, hold +47.9 ps, output setup +65.2 ps, hold +31.7 ps
+   strip PASS flat_func_FF: register setup +366.1 ps, hold +7.3 ps, input setup +200.7 ps, hold +10.9 ps, output setup +207.1 ps, hold +6.8 ps
+   strip PASS flat_shift_FF: register setup +640.9 ps, hold +7.3 ps, input setup +4652.8 ps, hold +10.9 ps, output setup +4652.8 ps, hold +6.8 ps
+   base  FAIL handoff_check: Liberty shift SS against the timer: ahb_hsel hold arc to fabric_clk is -13.48 in the model and -18.90 in the timer, +5.42 ps beyond the tolerance of 3.0
+   base  FAIL handoff_check: Liberty shift SS against the timer: ahb_htrans[1] hold arc to fabric_clk is -10.68 in the model and -16.10 in the timer, +5.42 ps beyond the tolerance of 3.0
+   strip FAIL handoff_check: Liberty shift SS against the timer: ahb_hsel hold arc to fabric_clk is 15.06 in the model and 9.56 in the timer, +5.51 ps beyond the tolerance of 3.0
+   strip FAIL handoff_check: Liberty shift SS against the timer: ahb_htrans[1] hold arc to fabric_clk is 17.63 in the model and 12.12 in the timer, +5.51 ps beyond the tolerance of 3.0
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+
+The hand-off read-back failed on these two arcs in each revision, a listed
+miss (Hand-off Views record, section 7.7); every faulty copy of the views
+was refused. The handshake bench's ten cases gave their expected verdicts
+in ``make ci``, and ``make cross-hold-top`` gave the figures of the
+Shift-Mode Hold Between the Clocks record, section 2. The run ended with
+exit status 2 on the read-back alone. The final DEF of every level and the tops' netlists are byte-identical to those of the
+working build from which the record's rows were renewed. This run is
+release 1.3.
