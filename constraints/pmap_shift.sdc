@@ -27,6 +27,10 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 # capture is timed into every scan flop and clock gate with its port budget.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Both resets are held inactive while shifting (Integration Notes, section
+# 3), so neither port switches in this mode.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
+
 # --------------------------------------------------------------------------
 # Crossings between the clocks
 # --------------------------------------------------------------------------
@@ -91,9 +95,9 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $port_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# AHB-Lite, interrupt, fabric reset and fabric chain
+# AHB-Lite, interrupt and fabric chain
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
-                              ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[13]}]
+                              ahb_hwdata[*] ahb_hready scan_in[13]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq scan_out[13]}]
 set_input_delay {*}$fabric_outside -max $port_budget $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
@@ -108,13 +112,3 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 set_input_delay {*}$core_outside -max $port_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency $period -from [get_ports scan_en] -to [get_clocks fabric_clk]
-
-# Core reset
-# The port has no relation to either clock, and in this mode it drives the
-# synchronous resets directly, so every path from it is bounded instead. The
-# bound is one shift period, because the paths that it gates to det_ready and
-# plot_tvalid end at outputs that take a quarter of that period outside.
-set reset_bound $period
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
-# An asynchronous input has no hold relation to any clock.
-set_false_path -hold -from [get_ports core_rst_n]

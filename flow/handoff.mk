@@ -315,10 +315,9 @@ slews and loads, with the timer's own paths on the hand-off SDC, within 3 ps.
 
 In the shift models the slices enter as shift-mode views written from the
 slice's final database and SPEF with the slice's shift SDC. In shift mode
-scan_mode has no arc (it is held at 1), scan_en has setup and hold arcs to
-both clocks, every scan_out has a clock-to-output arc, and core_rst_n has a
-setup arc and combinational arcs to det_ready and plot_tvalid, which it gates
-without its synchronizer.
+scan_mode, core_rst_n and fabric_rst_n have no arc (each is held at 1, the
+resets inactive while shifting), scan_en has setup and hold arcs to both
+clocks, and every scan_out has a clock-to-output arc.
 
 Read-back of each view against the final DEF (scripts/handoff_check.py):
 endef

@@ -34,12 +34,11 @@ EXCEPTIONS = {"func": {
 for chain in range(8, 14):
     EXCEPTIONS["func"]["scan_out[%d]" % chain] = (set(), "gated by scan_mode, so constant 0 in the functional mode")
 
-# In shift mode every chain output is clocked and scan_en is timed. The
-# slices hold their own reset inactive under scan_mode, so core_rst_n reaches
-# only the top's registers and the two outputs that it gates.
+# In shift mode every chain output is clocked and scan_en is timed. Both
+# resets are held inactive while shifting, so neither has an arc.
 EXCEPTIONS["shift"] = {
-    "core_rst_n": ({"setup"}, "drives the synchronous resets directly, bounded to one shift period; "
-                              "hold is false-pathed"),
+    "core_rst_n": (set(), "held inactive at 1 while shifting"),
+    "fabric_rst_n": (set(), "held inactive at 1 while shifting"),
     "scan_en": ({"setup", "hold"}, "timed on the core clock into the core scan flops and clock gates, "
                                    "and against the fabric clock into the fabric ones"),
     "scan_mode": (set(), "held at 1 in the shift mode"),
@@ -53,11 +52,8 @@ EXCEPTIONS["shift"] = {
 EXTRA_CLOCKS = {"func": {}, "shift": {"scan_en": {"fabric_clk"}}}
 
 # Outputs with combinational arcs, and the inputs that they come from. In
-# shift mode core_rst_n gates det_ready and plot_tvalid without its
-# synchronizer.
-COMBINATIONAL = {"func": {"ahb_hreadyout": {"fabric_rst_n"}, "ahb_hresp": {"fabric_rst_n"}}}
-COMBINATIONAL["shift"] = dict(COMBINATIONAL["func"], plot_tvalid={"core_rst_n"},
-                              **{"det_ready[%d]" % lane: {"core_rst_n"} for lane in range(4)})
+# shift mode the resets are held, so no output has one.
+COMBINATIONAL = {"func": {"ahb_hreadyout": {"fabric_rst_n"}, "ahb_hresp": {"fabric_rst_n"}}, "shift": {}}
 
 MODE_NAMES = {"func": "functional", "shift": "shift"}
 LIBRARY_SUFFIXES = {"func": "", "shift": "_shift"}
@@ -440,10 +436,7 @@ MODEL_ONLY = {"func": {}, "shift": {
     ("scan_en", "setup", "fabric_clk"): "bounded by one shift period with set_max_delay -to fabric_clk",
     ("scan_en", "hold", "fabric_clk"): "false-pathed for hold from core_clk to fabric_clk",
 }}
-for mode in MODE_NAMES:
-    MODEL_ONLY[mode][("core_rst_n", "setup", "core_clk")] = "bounded with set_max_delay -from core_rst_n"
-for output in ["det_ready[%d]" % lane for lane in range(4)] + ["plot_tvalid"]:
-    MODEL_ONLY["shift"][(output, "early", "core_rst_n")] = "false-pathed for hold from core_rst_n"
+MODEL_ONLY["func"][("core_rst_n", "setup", "core_clk")] = "bounded with set_max_delay -from core_rst_n"
 
 CHECK_KINDS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
 

@@ -67,12 +67,8 @@ modes  = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizer"
 
 # In shift mode scan_mode selects the reset ports in place of the
-# synchronizers, and the tester holds them.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "the reset port bypasses the synchronizer in test mode and is static while shifting"
+# synchronizers, and the shift SDC holds both inactive, as the tester does,
+# so neither crosses in that mode.
 
 [[crossing]]
 scheme = "synchroniser"
