@@ -72,15 +72,11 @@ first lines of each file name the reference registers and give their
 arrivals.
 
 Timed on the block's final database and SPEF, the hand-off SDC gives the
-same slack at every input as the project's constraints. It differs in two
-cases. At an output it gives up to 28.5 ps (FF) and 59.5 ps (SS)
-less slack, because a reference pin inside the block shares the clock tree
-with the launching register and earns clock reconvergence credit, which a
-capturing register outside the block cannot share. The paths from
-``core_rst_n`` to ``det_ready`` and ``plot_tvalid`` in shift mode, which are
-bounded with ``set_max_delay -ignore_clock_latency``, get up to 508 ps
-more slack, because that option leaves the reference arrival out of the
-project's output delay. They keep more than 6.8 ns of slack.
+same slack at every input as the project's constraints. At an output it
+gives up to 28.5 ps (FF) and 59.5 ps (SS) less slack, because a reference
+pin inside the block shares the clock tree with the launching register and
+earns clock reconvergence credit, which a capturing register outside the
+block cannot share.
 
 2.2 Timing Models
 -----------------
@@ -108,15 +104,14 @@ own timing uses 25 ps for setup and 10 ps for hold) and its own credit.
 The models leave out the SDC's exceptions with ``-to``. Where the hand-off
 SDC bounds a path with ``set_max_delay`` or makes it false for hold, the
 model still has a setup or hold arc, which the chip must treat as the SDC
-does: ``core_rst_n`` in both modes, ``scan_en`` to ``fabric_clk`` and the
-early arcs from ``core_rst_n`` to ``det_ready`` and ``plot_tvalid`` in
-shift mode.
+does: ``core_rst_n`` in the functional mode and ``scan_en`` to
+``fabric_clk`` in shift mode.
 
-In the shift models ``scan_mode`` has no arc, because it is held at 1, and
-``scan_en`` has setup and hold arcs to both clocks. Every ``scan_out`` has
-a clock-to-output arc. ``core_rst_n`` has a setup arc and a combinational
-arc to ``det_ready`` and ``plot_tvalid``, which it gates without its
-synchronizer in this mode. The shift SDC bounds the ``scan_en`` paths into
+In the shift models ``scan_mode``, ``core_rst_n`` and ``fabric_rst_n`` have
+no arc, because each is held at 1: both resets are held inactive while
+shifting (section 3), and the shift SDC holds them so. ``scan_en`` has setup
+and hold arcs to both clocks, and every ``scan_out`` has a clock-to-output
+arc. The shift SDC bounds the ``scan_en`` paths into
 the fabric domain by one shift period, so the model times them against
 ``fabric_clk`` at the shift period.
 
@@ -199,7 +194,8 @@ length and polarity of every chain, walked from the routed netlist, to
 ``build/scan_sim/pmap/chains.txt`` and shifts every chain to confirm them.
 In shift mode ``scan_en`` opens every clock gate and ``scan_mode`` selects
 the reset ports in place of the synchronizers, so both resets must be
-held inactive while shifting. ``scan_en`` is timed in shift mode as it
+held inactive while shifting, as the shift SDC and the shift models hold
+them. ``scan_en`` is timed in shift mode as it
 switches, with 25% of the shift period outside the block on the core
 clock, and its paths into the fabric domain are bounded by one shift
 period. There is no separate capture mode.

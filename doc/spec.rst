@@ -116,8 +116,9 @@ The following rules hold during and after a reset.
 
 The modes are ``func`` and ``shift``. In shift mode ``scan_en`` opens every
 clock gate through its test enable, and ``scan_mode`` selects the reset
-ports in place of the synchronizer outputs. Each mode has its own SDC at
-each level.
+ports in place of the synchronizer outputs. Both reset ports are held
+inactive while shifting (Integration Notes, section 3). Each mode has its
+own SDC at each level.
 
 3. Top-Level Ports
 ==================
@@ -172,9 +173,10 @@ Every port in shift mode      shift      2.5 ns            2.5 ns
 ============================= ========== ================= ==================
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional
-mode. In shift mode ``scan_mode`` is held at 1 and ``scan_en`` is timed on
-the core clock with the shift budget, and its paths into the fabric domain
-are bounded by one shift period.
+mode. In shift mode ``scan_mode``, ``core_rst_n`` and ``fabric_rst_n`` are
+held at 1 in the top's SDC, and ``scan_en`` is timed on the core clock with
+the shift budget, and its paths into the fabric domain are bounded by one
+shift period.
 
 A detection lane transfers a word in a cycle in which both ``det_valid[i]``
 and ``det_ready[i]`` are high. ``det_ready`` is registered and does not
