@@ -29,15 +29,15 @@ pmap-base,bench_spread_detections_per_kcycle,4000
 pmap-base,cell_area_um2,9873.33
 pmap-base,core_area_um2,148691
 pmap-base,die_area_um2,148691
-pmap-base,excepted_endpoints,3481
-pmap-base,exceptions,16
+pmap-base,excepted_endpoints,1659
+pmap-base,exceptions,15
 pmap-base,hold_slack_ns,0.007265
 pmap-base,max_delays_ns,10.833
 pmap-base,period_ns,0.833
 pmap-base,power_mw,637.409
 pmap-base,setup_slack_ns,0.044107
 pmap-base,synth_cells,36940
-pmap-base,timed_endpoints,88535
+pmap-base,timed_endpoints,88523
 pmap-base,wire_length_um,588400
 pmap-clear_done-base,bench_burst_detections_per_lane_kcycle,999
 pmap-clear_done-base,bench_cycles,10708
@@ -89,15 +89,15 @@ pmap-strip,bench_spread_detections_per_kcycle,4000
 pmap-strip,cell_area_um2,9852.19
 pmap-strip,core_area_um2,139735
 pmap-strip,die_area_um2,139735
-pmap-strip,excepted_endpoints,3481
-pmap-strip,exceptions,16
+pmap-strip,excepted_endpoints,1659
+pmap-strip,exceptions,15
 pmap-strip,hold_slack_ns,0.007941
 pmap-strip,max_delays_ns,10.833
 pmap-strip,period_ns,0.833
 pmap-strip,power_mw,637.425
 pmap-strip,setup_slack_ns,0.036373
 pmap-strip,synth_cells,36940
-pmap-strip,timed_endpoints,88535
+pmap-strip,timed_endpoints,88523
 pmap-strip,wire_length_um,587319
 pmap_slice,bench_burst_detections_per_lane_kcycle,999
 pmap_slice,bench_cycles,10708
