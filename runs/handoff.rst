@@ -713,11 +713,82 @@ only the fabric reset synchronizer's two ``scan_mode`` inputs held at 1
 gives the shift model's value. That reset enters the logic ahead of
 ``data_address[2]``, whose data input the two ports share. The cause
 inside the model writer was not found.
-The model is the stricter one: it asks the chip for 5.4 ps more hold at
-these two inputs than the block needs, against about 150 ps of hold slack
-at SS with the hand-off SDC's budget. This stays a listed miss.
-``make handoff`` fails at its read-back, and ``make signoff`` still runs
-the sign-off command and ends with a failure.
+The release run of f1d3c2b (Whole Sign-off Runs record, section 11) failed
+the read-back on the same four arcs, so release 1.3 is not signed off.
+Section 7.8 gives the cause and the mend.
+
+7.8 Reset Ports Held While Shifting
+-----------------------------------
+
+Single sessions on the base revision's final database of the release 1.3
+build, at SS in shift mode, each wrote the model from a changed copy of the
+shift view SDC or timed the ``ahb_hsel`` paths with it. The figure is the
+first value of the ``ahb_hsel`` fall hold table, against -18.79 ps in the
+timer (capture clock 162.533 ps, library hold 9.271 ps, data 190.597 ps to
+``u_regs.data_address[2]/D``).
+
+* Each element of the timer's path was given a fixed delay in turn
+  (``set_assigned_delay`` on the input buffer, the ``AND3x1`` that joins
+  ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, the ``BUFx2`` after it,
+  the ``AO32x1``'s ``A1`` arc, both hold buffers, the wire into the
+  ``AO32x1`` and the capture clock's leaf buffer), and the register's hold
+  check one (``set_assigned_check``). The model moved by the same amount
+  as the timer each time, so the term lay in no delay of the path. The
+  same term (5.33 ps) stood on ``data_address[1]``, and ``ahb_haddr[2]``,
+  whose path joins the same register at the ``AO32x1``'s ``A2`` pin, had
+  none.
+* The open timer, read from the routed netlist, the SPEF and the same SDC,
+  gave the path a slack of 155.913 ps against the flow's 155.899 ps. Its
+  model writer gives the arc the same value in both modes (-36.58 ps), but
+  writes scalar checks without the SDC's derates, so it cannot stand in
+  for the models that the read-back compares.
+* Reading the netlist from Verilog in place of the database left the model
+  at -13.37 ps.
+* With ``fabric_rst_n`` held at 1, the timer's own path became 5.27 ps
+  faster: the ``AO32x1``'s ``A1`` arc took 31.84 ps with its wire in place
+  of 37.04 ps, and the arc became -13.53 ps, equal to the model's -13.53 ps.
+  The ``AO32x1``'s ``A3`` pin is the fabric reset, which in shift mode comes
+  from the ``fabric_rst_n`` port and in the functional mode from the
+  synchronizer.
+
+So the model describes these gates with the reset port static, and the
+timer described them with it switching. The mode has no switching reset:
+both resets are held inactive while shifting (Integration Notes, section
+3), which the shift SDC did not state. It timed ``fabric_rst_n`` as a fabric
+input and bounded ``core_rst_n`` with ``set_max_delay`` and a hold false
+path. The shift SDC now holds both resets at 1 by case analysis and has
+neither exception; the read-back's shift expectations give both ports no
+arc and no combinational arc, and the sign-off configuration's shift-mode
+crossing entry for ``core_rst_n``, which then matched nothing, is removed.
+
+The working build ran the top's layout stages again, since each stage's
+stamp holds both SDCs. The DEFs and netlists of both revisions came out
+byte-identical to those of the release 1.3 run. ``make handoff`` then
+passed in both revisions, every faulty copy refused:
+
+.. code-block:: text
+
+   handoff_check: Liberty shift SS against the timer: 654 setup and hold, 364 clock-to-output and 0 combinational arcs within 3.0 ps, largest difference +1.36 ps (det_data[170] setup from core_clk), 2 model arcs with a written reason
+   handoff_check: Liberty shift FF against the timer: 654 setup and hold, 364 clock-to-output and 0 combinational arcs within 3.0 ps, largest difference -1.04 ps (det_data[170] hold from core_clk), 2 model arcs with a written reason
+
+The strip revision's largest difference is +2.28 ps at SS and -1.49 ps at FF
+(``det_data[244]``), in both modes. The four arcs of the miss now read:
+
+========== ================= ======= ========= ========== ============
+Revision   Arc               Corner  Model     Timer      Difference
+========== ================= ======= ========= ========== ============
+Base       ``ahb_hsel``      SS      -13.65 ps -13.64 ps  -0.01 ps
+Base       ``ahb_htrans[1]`` SS      -10.84 ps -10.83 ps  -0.01 ps
+Strip      ``ahb_hsel``      SS      14.89 ps  14.90 ps   -0.01 ps
+Strip      ``ahb_htrans[1]`` SS      17.45 ps  17.47 ps   -0.01 ps
+========== ================= ======= ========= ========== ============
+
+These hold arcs now ask the chip for 5.3 ps more hold in shift mode than
+the release 1.3 models did, which is what the block needs with the reset
+held. The functional models are unchanged. At each shift corner the
+read-back now compares 654 setup and hold arcs and no combinational arc,
+where the release 1.3 run compared 656 and 9: the arcs of the two reset
+ports.
 
 8. Not Checked
 ==============
