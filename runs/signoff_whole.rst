@@ -628,11 +628,11 @@ it has one, which failed as expected:
    strip FAIL handoff_check: Liberty shift SS against the timer: ahb_htrans[1] hold arc to fabric_clk is 17.63 in the model and 12.12 in the timer, +5.51 ps beyond the tolerance of 3.0
    PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
 
-The hand-off read-back failed on these two arcs in each revision, a listed
-miss (Hand-off Views record, section 7.7); every faulty copy of the views
-was refused. The handshake bench's ten cases gave their expected verdicts
+The hand-off read-back failed on these two arcs in each revision
+(Hand-off Views record, sections 7.7 and 7.8); every faulty copy of the
+views was refused. The handshake bench's ten cases gave their expected verdicts
 in ``make ci``, and ``make cross-hold-top`` gave the figures of the
 Shift-Mode Hold Between the Clocks record, section 2. The run ended with
 exit status 2 on the read-back alone. The final DEF of every level and the tops' netlists are byte-identical to those of the
 working build from which the record's rows were renewed. This run is
-release 1.3.
+release 1.3's, and its failed read-back leaves release 1.3 not signed off.
