@@ -111,6 +111,10 @@ Release 1.3 base    sign-off   +33.7 ps   0      +6.5 ps  --        0     slice,
 Release 1.3 strip   sign-off   +25.8 ps   0      +7.1 ps  --        0     slice, 29 checks           f1d3c2b
 Release 1.3 base    sign-off   +44.1 ps   0      +7.3 ps  --        0     top, 30 checks             f1d3c2b
 Release 1.3 strip   sign-off   +36.4 ps   0      +7.9 ps  --        0     top, 30 checks             f1d3c2b
+Release 1.4 base    sign-off   +33.7 ps   0      +6.5 ps  --        0     slice, 29 checks           22d793b
+Release 1.4 strip   sign-off   +25.8 ps   0      +7.1 ps  --        0     slice, 29 checks           22d793b
+Release 1.4 base    sign-off   +44.1 ps   0      +7.3 ps  --        0     top, 30 checks             22d793b
+Release 1.4 strip   sign-off   +36.4 ps   0      +7.9 ps  --        0     top, 30 checks             22d793b
 =================== ========== ========== ====== ======== ========= ===== ========================== ========
 
 2. Records

@@ -636,3 +636,73 @@ Shift-Mode Hold Between the Clocks record, section 2. The run ended with
 exit status 2 on the read-back alone. The final DEF of every level and the tops' netlists are byte-identical to those of the
 working build from which the record's rows were renewed. This run is
 release 1.3's, and its failed read-back leaves release 1.3 not signed off.
+
+12. Release 1.4 Run
+===================
+
+``make signoff THREADS=6`` was run once from a fresh clone of 22d793b,
+with an empty build folder and an empty ``HOME``, from 08:04 UTC to
+12:12 UTC on 2026-12-28. It built both revisions side by side at both
+levels from the RTL to GDS, ran the project's own checks, ran the
+sign-off command with ``--release`` on the slice and then on the top of
+each revision (the two top runs one after the other), and compared the
+pins of the two revisions. CI's own script ran beside it from 08:04 to
+08:35 UTC (7 steps passed, none failed). The only change from release 1.3
+that reaches a stage of the build is the shift SDC, which now holds both
+reset ports inactive (Hand-off Views record, section 7.8). The sign-off
+record's rows of the two tops had been renewed from a working run of the
+same layouts (commit 21fbd8e), because the shift SDC's exceptions changed
+(15 in place of 16, 1,659 excepted endpoints in place of 3,481).
+
+===== =================== ========== ================ ===========================================
+Run   Level               Commit     Verdict          Checks that failed
+===== =================== ========== ================ ===========================================
+33    base slice          22d793b    PASS, 29 passed  --
+34    strip slice         22d793b    PASS, 29 passed  --
+35    base top            22d793b    PASS, 30 passed  --
+36    strip top           22d793b    PASS, 30 passed  --
+===== =================== ========== ================ ===========================================
+
+The verdicts and main figures, from the run's log:
+
+.. code-block:: text
+
+   base  SIGNOFF PASS pmap_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   strip SIGNOFF PASS pmap_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   base  figures: ... power_mw=637.97 setup_slack_ns=0.044107 hold_slack_ns=0.007265
+   base  SIGNOFF PASS pmap-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   strip figures: ... power_mw=637.64 setup_slack_ns=0.036373 hold_slack_ns=0.007941
+   strip SIGNOFF PASS pmap-strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   end Mon Dec 28 12:12:44 UTC 2026 exit 0
+
+The sign-off figures equal those of release 1.3 (section 11): slices
++33.7 / +6.5 ps (base) and +25.8 / +7.1 ps (strip) setup / hold, base top
++44.1 / +7.3 ps; IR drop of the slices 0.31% / 0.31% and 0.31% / 0.30%,
+of the base top 0.43% VDD and 0.42% VSS, and strip top +36.4 / +7.9 ps with IR drop 0.39% VDD and 0.37% VSS.
+
+The own checks of the same run, each also run on its faulty input where
+it has one, which failed as expected:
+
+.. code-block:: text
+
+   base  PASS idle_power: idle 7.679 mW is 12.9% of full load 59.510 mW, limit 15%
+   strip PASS idle_power: idle 7.754 mW is 13.1% of full load 59.160 mW, limit 15%
+   base  PASS flat_func_SS: register setup +21.6 ps, hold +18.1 ps, input setup +45.7 ps, hold +44.3 ps, output setup +66.1 ps, hold +40.8 ps
+   base  PASS flat_func_FF: register setup +357.7 ps, hold +5.9 ps, input setup +208.0 ps, hold +8.5 ps, output setup +191.2 ps, hold +9.8 ps
+   base  PASS flat_shift_FF: register setup +666.6 ps, hold +5.9 ps, input setup +6621.1 ps, hold +8.5 ps, output setup +7075.8 ps, hold +9.8 ps
+   strip PASS flat_func_SS: register setup +30.0 ps, hold +22.8 ps, input setup +41.8 ps, hold +47.9 ps, output setup +65.2 ps, hold +31.7 ps
+   strip PASS flat_func_FF: register setup +366.1 ps, hold +7.3 ps, input setup +200.7 ps, hold +10.9 ps, output setup +207.1 ps, hold +6.8 ps
+   strip PASS flat_shift_FF: register setup +640.9 ps, hold +7.3 ps, input setup +6639.3 ps, hold +10.9 ps, output setup +7030.5 ps, hold +6.8 ps
+   base  handoff_check: Liberty shift SS against the timer: 654 setup and hold, 364 clock-to-output and 0 combinational arcs within 3.0 ps, largest difference +1.36 ps (det_data[170] setup from core_clk), 2 model arcs with a written reason
+   strip handoff_check: Liberty shift SS against the timer: 654 setup and hold, 364 clock-to-output and 0 combinational arcs within 3.0 ps, largest difference +2.28 ps (det_data[244] setup from core_clk), 2 model arcs with a written reason
+   base  PASS handoff_check: LEF, Liberty SS, ..., Liberty shift SS against the timer, Liberty shift FF against the timer
+   strip PASS handoff_check: LEF, Liberty SS, ..., Liberty shift SS against the timer, Liberty shift FF against the timer
+   PASS pins_moved: west, south and east pins in place, north pins down by 18.360 um in order
+
+The hand-off read-back passed in both revisions, on every arc at SS and FF
+in both modes, and refused every faulty copy of the views. The shift-mode
+flat timing's input setup figures are larger than release 1.3's (+4700.9
+and +4652.8 ps at FF), because the reset ports, now held, no longer set
+them. The final DEF and netlist of every level are byte-identical to
+those of release 1.3's run and of the working build. ``make signoff`` ended with exit status 0. This run is
+release 1.4.
