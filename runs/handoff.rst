@@ -675,7 +675,7 @@ SS. Every other arc lay within 3 ps.
    FAIL handoff_check: Liberty shift SS against the timer: ahb_hsel hold arc to fabric_clk is -13.48 in the model and -18.90 in the timer, +5.42 ps beyond the tolerance of 3.0
    FAIL handoff_check: Liberty shift SS against the timer: ahb_htrans[1] hold arc to fabric_clk is -10.68 in the model and -16.10 in the timer, +5.42 ps beyond the tolerance of 3.0
 
-In the strip revision the same two arcs are off by +5.51 ps (15.07 in the
+In the strip revision the same two arcs are off by +5.51 ps (15.06 in the
 model against 9.56 in the timer). At FF the same arcs are off by +2.34 and
 +2.41 ps, the largest differences there. The worst hold end of both ports
 is ``u_regs.data_address[2]``, an ``SDFHx2``.
@@ -783,12 +783,28 @@ Strip      ``ahb_hsel``      SS      14.89 ps  14.90 ps   -0.01 ps
 Strip      ``ahb_htrans[1]`` SS      17.45 ps  17.47 ps   -0.01 ps
 ========== ================= ======= ========= ========== ============
 
-These hold arcs now ask the chip for 5.3 ps more hold in shift mode than
-the release 1.3 models did, which is what the block needs with the reset
-held. The functional models are unchanged. At each shift corner the
-read-back now compares 654 setup and hold arcs and no combinational arc,
-where the release 1.3 run compared 656 and 9: the arcs of the two reset
-ports.
+These hold arcs of the models are within 0.2 ps of release 1.3's; the
+change is in the timer's figure, which with the resets held is 5.26 to
+5.35 ps higher than in release 1.3 and so agrees with the models. The
+release 1.3 figures are those of the read-back in its ``make signoff`` run
+(Whole Sign-off Runs record, section 11), the release 1.4 figures those of
+the read-back in the release 1.4 run (same record, section 12), which are
+equal to the working build's above:
+
+========== ================= ========= ========= ========== ==========
+Revision   Arc (shift, SS)   Model 1.3 Model 1.4 Timer 1.3  Timer 1.4
+========== ================= ========= ========= ========== ==========
+Base       ``ahb_hsel``      -13.48 ps -13.65 ps -18.90 ps  -13.64 ps
+Base       ``ahb_htrans[1]`` -10.68 ps -10.84 ps -16.10 ps  -10.83 ps
+Strip      ``ahb_hsel``      15.06 ps  14.89 ps  9.56 ps    14.90 ps
+Strip      ``ahb_htrans[1]`` 17.63 ps  17.45 ps  12.12 ps   17.47 ps
+========== ================= ========= ========= ========== ==========
+
+The release 1.4 models ask the chip for 0.16 to 0.18 ps less hold on these
+inputs than the release 1.3 models did. The functional models are
+unchanged. At each shift corner the read-back now compares 654 setup and
+hold arcs and no combinational arc, where the release 1.3 run compared 656
+and 9: the arcs of the two reset ports.
 
 8. Not Checked
 ==============
