@@ -108,8 +108,9 @@ does: ``core_rst_n`` in the functional mode and ``scan_en`` to
 ``fabric_clk`` in shift mode.
 
 In the shift models ``scan_mode``, ``core_rst_n`` and ``fabric_rst_n`` have
-no arc, because each is held at 1: both resets are held inactive while
-shifting (section 3), and the shift SDC holds them so. ``scan_en`` has setup
+no arc, because each is held at 1: both resets are held inactive throughout
+shift mode, in capture cycles as well as while shifting (section 3), and
+the shift SDC holds them so. ``scan_en`` has setup
 and hold arcs to both clocks, and every ``scan_out`` has a clock-to-output
 arc. The shift SDC bounds the ``scan_en`` paths into
 the fabric domain by one shift period, so the model times them against
@@ -194,11 +195,11 @@ length and polarity of every chain, walked from the routed netlist, to
 ``build/scan_sim/pmap/chains.txt`` and shifts every chain to confirm them.
 In shift mode ``scan_en`` opens every clock gate and ``scan_mode`` selects
 the reset ports in place of the synchronizers, so both resets must be
-held inactive while shifting, as the shift SDC and the shift models hold
-them. ``scan_en`` is timed in shift mode as it
-switches, with 25% of the shift period outside the block on the core
-clock, and its paths into the fabric domain are bounded by one shift
-period. There is no separate capture mode.
+held inactive throughout shift mode, in capture cycles as well as while
+shifting, as the shift SDC and the shift models hold them. ``scan_en``
+is timed in shift mode as it switches, with 25% of the shift period
+outside the block on the core clock, and its paths into the fabric domain
+are bounded by one shift period. There is no separate capture mode.
 
 A capture must pulse one clock port alone: each capture cycle pulses
 either ``core_clk`` or ``fabric_clk``, and the other port is held.

@@ -89,7 +89,8 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In
 shift mode both are 1, both clock ports carry the shift clock, every clock
 gate is open and every register takes its reset from the reset port of its
 domain in place of the reset synchronizer, so both reset ports must be
-held inactive while shifting. A capture pulses one clock port alone, and
+held inactive throughout shift mode, in capture cycles as well as while
+shifting. A capture pulses one clock port alone, and
 shifting pulses both (Integration Notes, section 3).
 
 3.2 Resets

@@ -117,7 +117,8 @@ The following rules hold during and after a reset.
 The modes are ``func`` and ``shift``. In shift mode ``scan_en`` opens every
 clock gate through its test enable, and ``scan_mode`` selects the reset
 ports in place of the synchronizer outputs. Both reset ports are held
-inactive while shifting (Integration Notes, section 3). Each mode has its
+inactive throughout shift mode, in capture cycles as well as while
+shifting (Integration Notes, section 3). Each mode has its
 own SDC at each level.
 
 3. Top-Level Ports
